@@ -1,0 +1,194 @@
+=========================
+Sapele-PQS Design Review
+=========================
+
+Before any design work the plan was reviewed by readers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only faults that they could
+show. A second review of the revised plan added five cases. Each fix below is
+part of the Sapele-PQS Specification. Tests are named by bench and run, and none
+has been run yet.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - At one op a cycle the two-entry window always issues its oldest op. With
+       insert, extract, insert, extract and both banks at 32, bank 0 fills to 63
+       while bank 1 drops to 1. Inserts spill with 62 free places and extracts
+       lose cycles, about 843 Mops against 850.
+     - serious
+     - The free bank takes an extract if it is the fuller bank and an insert if
+       it is the emptier. An insert may wait two cycles and an extract one.
+     - tile bench, run test=pattern, and tile bench, run test=workload
+   * - 2
+     - Four refills return during sustained extracts and take op slots. The
+       next extract is answered after five or six cycles, and a 5% spill rate
+       caps a tile at 808 Mops.
+     - serious
+     - Returned entries wait in a four-entry buffer and ride extracts as
+       replacements or enter in empty cycles.
+     - tile bench, run test=refill_latency
+   * - 3
+     - Refill space is reserved per tile but placed per bank, so refills can
+       land on a full bank. A mark of 127 issues a read that can never fit.
+     - serious
+     - No heap space is reserved. The mark is min(cfg_refill_low, 126) and
+       counts buffered entries and reads in flight.
+     - tile bench, run test=refill_mark
+   * - 4
+     - The dispatcher's view of sts_count lags. Extracts sent to a tile with one
+       heap entry and a full bucket wait more than eight cycles for memory and
+       block the tile's inserts.
+     - serious
+     - A tile with no heap entry and no buffered refill answers rsp_none at
+       once. The dispatcher counts outstanding extracts per tile and dispatches
+       again on rsp_none.
+     - tile bench, run test=drain, and top bench, run test=drain
+   * - 5
+     - Outer tiles have two more relay registers than centre tiles, so two
+       responses for one stream reach its FIFO in one cycle and one is lost.
+     - serious
+     - Every extract is answered exactly four cycles after it is accepted, and
+       every tile's path has the same register depth.
+     - top bench, run test=workload (every vertex comes out once, in dispatch
+       order per stream)
+   * - 6
+     - An 11-cycle credit loop against about ten credits limits each stream to
+       10/11 and the block to about 6,490 Mops.
+     - serious
+     - The FIFO depth and credits are 16, over the counted loop of 12.
+     - top bench, run test=workload
+   * - 7
+     - With cfg_bucket_shift = 6, bucket 15 takes every key from 960 and fills.
+       The next spill has nowhere to go. sts_ins_ok cleared at one free slot
+       arrives after about ten inserts are already on their way.
+     - serious
+     - A full bucket spills to the nearest bucket with room, upwards first.
+       sts_ins_ok clears at 16 free slots.
+     - tile bench, run test=store_full
+   * - 8
+     - An insert accepted one cycle before a sleep request is still in the
+       top when the tiles already look idle, and it is stranded by the clamps.
+     - serious
+     - DRAIN also waits for every skid buffer, relay, notch register, refill
+       buffer and credit, then for a settle count longer than the status
+       latency.
+     - top bench, run test=sleep_race
+   * - 9
+     - Reads outstanding at a core reset return afterwards as stale entries or
+       block mem_rsp.
+     - serious
+     - After a core reset the arbiter issues a marked fence read and drops
+       every response until the marker returns.
+     - top bench, run test=core_reset_fence
+   * - 10
+     - In test mode the controller's scan flops can drive pwr_req low during a
+       load, so the regulator switches VDD_PQ off under the tile chains.
+     - serious
+     - test_mode also forces pwr_req high.
+     - top bench, run test=test_mode
+   * - 11
+     - Sixteen scan ports of at most 1,500 flops cannot hold 47,000 flops, so
+       chains would reach 2,700 to 4,050 flops.
+     - serious
+     - Each tile chain has its own port and the top has one chain set per
+       clock, 40 ports in all.
+     - scan chain check in CI
+   * - 12
+     - About 439 nets per outer hub must cross the 12 um spine, against about
+       330 usable tracks.
+     - serious
+     - Each outer hub merges its tiles' spill and refill links, which brings
+       the count to about 310.
+     - first top global route (runs/)
+   * - 13
+     - A top insertion of about 400 ps would break the 640 ps output budget of
+       insN_ready if budgets counted from the clock port.
+     - no fault
+     - None needed. Budgets count from the mean clock arrival at the top's
+       registers, and port registers stay within 30 ps of it.
+     - sign-off timing of the top
+   * - 14
+     - A 110 x 73 um outline gives 62.8% utilization, over the 58% target.
+     - minor
+     - The outline is derived from the synthesized area, estimated at
+       114 x 76 um.
+     - first tile synthesis and floorplan (runs/)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 15
+     - With one bank empty, an extract whose wait runs out while the other bank
+       is busy has no bank to go to, and the four-cycle latency breaks.
+     - serious
+     - Such an extract is answered rsp_none at its fixed time, and the top
+       dispatches again.
+     - tile bench, run test=one_bank_empty
+   * - 16
+     - With mem_req stalled, the spill queue fills from inserts already on
+       their way, while sts_ins_ok still reports free slots.
+     - serious
+     - sts_ins_ok is also low while the spill queue holds 8 or more entries.
+     - tile bench, run test=spill_stall, and top bench, run test=mem_stall
+   * - 17
+     - sts_count can reach 130 (126 heap entries and 4 buffered), which a
+       7-bit count wraps, so the dispatcher stops sending extracts.
+     - serious
+     - sts_count and TILE_STATUS are widened to 8 bits.
+     - tile bench, run test=count_wide
+   * - 18
+     - A core reset during power-down leaves pwr_ack high for a while. The
+       controller, starting in UP, takes it as VDD_PQ being on and releases
+       the tiles while the supply goes off.
+     - serious
+     - After a core reset pwr_ack is ignored for 1,024 cycles, longer than the
+       regulator's required response bound.
+     - top bench, run test=stale_ack
+   * - 19
+     - In DRAIN insert ready is low. A consumer that stops extracting until its
+       inserts are taken keeps the tiles from draining, and the block deadlocks.
+     - serious
+     - A wake request or an insert waiting at a port in DRAIN cancels the sleep.
+     - top bench, run test=drain_cancel
+
+Found while writing the specification
+=====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 20
+     - With the top allowed 8 cycles to stop inserts after sts_ins_ok falls,
+       8 queued entries, up to 2 in the window and 8 more reach 18, over the
+       16-entry spill queue.
+     - serious
+     - The top must stop within 5 cycles, which its register depths give with
+       no extra status register. The bound is 15 entries.
+     - tile bench, run test=spill_stall, and the reference model's margin
+       check

@@ -1,0 +1,715 @@
+=========================
+Sapele-PQS Specification
+=========================
+
+Sapele-PQS is the relaxed priority-queue scheduler of one compute quadrant of a
+graph-traversal accelerator. It holds (key, vertex) entries ordered by a 16-bit
+distance key in flip-flop heaps, spills what does not fit to 16 distance buckets
+in memory, and returns small entries at one operation per cycle per tile. The die
+has four schedulers, one per quadrant. Each is built in ASAP7 at 850 MHz as two
+hardened levels with no macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Instances
+     - Planned cells
+   * - pqs_tile
+     - two heap banks, intake and root selector, bucket spill unit
+     - 8 (u_tile_0 to u_tile_7)
+     - 27,000 each
+   * - pqs_top
+     - insert steering, extract merge and dispatcher, hubs and relays, memory
+       arbiter, AHB-Lite registers, power-state control, isolation clamps
+     - 1
+     - 15,000
+
+The block comes to about 231,000 cells as placed. Order is exact within a heap
+bank and relaxed across banks and tiles. Every port and register, with the
+outcome wherever requests meet, is given in the Sapele-PQS Interface. This
+document gives the structure behind them and derives the main sizes and margins.
+
+Tile
+====
+
+The parameter BANKS sets the heap banks per tile. It is 2 by default and can be
+1. You count cells at the first synthesis and keep the value that comes nearest
+27,000 cells a tile. The throughput target assumes two banks, and throughput
+scales with the count.
+
+Heap bank
+---------
+
+A bank is a six-level binary heap. Level L holds 2\ :sup:`L` nodes, 63 in all.
+Each node holds a valid bit, key[15:0] and handle[15:0]. Each node at levels 0
+to 4 also keeps the number of valid entries in its subtree, in 6, 5, 4, 3 and 2
+bits. Between operations a valid node always has a valid parent, and no child
+key is smaller than its parent's key. Keys are compared alone, and handles never
+take part in a compare.
+
+Pipeline stage L holds at most one token (operation, carried entry, node
+position) and touches only levels L and L+1. The operations are these.
+
+Insert at node p of level L
+   An empty node takes the carried entry, and the token ends. Otherwise the node
+   keeps the smaller of the carried and stored entries, and the other goes on to
+   the child whose subtree count is lower. The node's count rises by one. On
+   equal keys the stored entry stays, and on equal counts the left child is
+   taken.
+
+Extract
+   The root's entry is the result. At stage L the hole is at node p. The smaller
+   valid child moves up into p, and the hole moves to that child. With no valid
+   child, p becomes empty and the token ends. Counts on the path fall by one. On
+   equal keys the left child moves up.
+
+Extract with replacement
+   A refill entry R rides the extract. If R's key is smaller than the root's, R
+   is the result and the bank is left as it was. Otherwise the root is the
+   result and R is carried down. At stage L, R fills the hole and the token ends
+   unless a valid child has a smaller key than R. In that case the smaller child
+   moves up and the hole moves to it. Counts on the path do not change.
+
+Stage L writes level L+1 and stage L+1 reads it, so a bank takes a new token at
+most every second cycle. A bank is free in a cycle if it took no token in the
+previous cycle. A token that enters stage 0 in cycle t has finished with levels
+0 and 1 by the end of cycle t+1, so the next token, at t+2, needs no bypass.
+
+The critical path is at the deepest level. It holds the 32-entry read mux, two
+16-bit compares, the swap select and the write fanout to 32 entries. The node
+position is carried one-hot, decoded one stage early and registered. The three
+compares (C0 < C1, R < C0, R < C1) run in parallel and their results select, so
+no compare waits for another.
+
+Intake and root selector
+------------------------
+
+The tile takes at most one operation per cycle and holds it in a window of two
+entries until a bank takes it. At most one token enters the banks in a cycle.
+With one operation every cycle the free bank alternates, and a window that only
+issued its oldest operation would send every insert of the pattern insert,
+extract, insert, extract to one bank. The intake therefore chooses by type. An
+insert may wait up to two cycles in the window, and an extract at most one, so
+an extract can pass an insert. Each cycle the intake picks at most one
+operation by these rules, in order:
+
+#. An operation that has reached its wait limit is taken.
+#. With both banks free, the oldest operation is taken.
+#. With one bank free, the free bank takes the oldest extract if it holds more
+   entries than the busy bank, and the oldest insert if it holds fewer. With
+   equal counts it takes the oldest operation.
+#. If none matches and the window is full, the oldest operation is taken, so
+   that the window never overflows. A single operation that does not match
+   waits.
+
+Entry counts here include tokens still in flight, because a bank's count changes
+in the cycle the token enters.
+
+A taken insert goes to the free bank, or to the emptier one when both are free
+(bank 0 on a tie). If that bank holds 63 entries the insert goes to the spill
+queue instead and takes no token.
+
+A taken extract goes to a free bank that holds entries. With two such banks the
+root selector picks the smaller root (bank 0 on a tie). If the refill buffer
+holds an entry, its oldest entry rides the extract as the replacement. When
+neither bank holds an entry the extract is answered from the refill buffer's
+oldest entry, or with rsp_none if the buffer is empty, and takes no token. An
+extract at its wait limit that finds no free bank holding entries while the
+other bank does is answered with rsp_none. This happens only when one bank is
+empty and the other took a token in the cycle before. rsp_none therefore means
+that the tile did not serve the extract at that moment, not that it is empty,
+and the top dispatches the stream again. Every
+extract is answered at the tile's ports at a fixed latency, padded where it
+issued early.
+
+In a cycle when the window is empty, the refill buffer's oldest entry enters as
+an insert to a free bank with room (the emptier one when both are free, bank 0
+on a tie). Refills therefore take no op slot.
+
+With BANKS = 1 the single bank is free at most every second cycle. The tile then
+also holds op_ready low in the cycle after each accepted operation. The top as
+specified sends up to one operation a cycle to a tile, so a one-bank build also
+needs the dispatcher limited to one operation every second cycle per tile.
+
+Bucket spill unit
+-----------------
+
+Each tile owns 16 buckets in memory. Each bucket is a stack of up to 1,024
+entries of 8 bytes. The home bucket of an entry is min(15, key >>
+cfg_bucket_shift). A spill writes the entry to its bucket's next slot and raises
+the bucket's count. When the home bucket is full the entry goes to the nearest
+bucket above it with room, and only when every higher bucket is full to the
+nearest one below. A refill reads the top slot of the lowest non-empty bucket
+and lowers its count.
+
+The spill queue holds 16 entries, and a spill write always takes its oldest
+entry. Spill writes and refill reads share the spill link, one request at a
+time. A request is issued when it is first presented, and the bucket count
+changes at that moment. A presented request stays until spl_ready takes it.
+When both could be presented, the spill write goes first. If every bucket is
+full the write waits at the head of the queue while refill reads still go.
+
+Returned entries wait in a refill buffer of four entries. A read is issued only
+while the entries in the buffer plus the reads in flight number fewer than four,
+so every returning entry has a place and rfl_ready never needs to fall. A read
+is also issued only while the heap entries, the buffer and the reads in flight
+together number fewer than min(cfg_refill_low, 126). Since 126 is the capacity
+of two banks, every buffered entry fits the heaps. Buffered entries leave as
+replacements on extracts or as inserts in empty cycles, as described above.
+
+sts_ins_ok tells the top whether it may send inserts. It is low when the free
+slots of all 16 buckets together number 16 or fewer, and while the spill queue
+holds 8 or more entries. Extracts are always accepted. The section Main sizes
+and margins derives both thresholds.
+
+Top
+===
+
+Insert steering
+---------------
+
+Each of the four insert streams carries a key and an 18-bit vertex. The handle is
+vertex[17:2]. With f the 3-bit XOR fold of the handle, the tile number is
+{f[2], f[1:0] ^ vertex[1:0]}. Each vertex maps to one tile, the four vertices
+that share a handle go to four different tiles, and so a tile never holds two
+vertices with the same handle. The vertex is rebuilt on extract as {handle,
+tile[1:0] ^ f[1:0]}.
+
+Each stream has a two-entry skid buffer. Each tile's op arbiter takes at most one
+insert a cycle from the streams whose head targets it, in round-robin order, and
+only while the tile's sts_ins_ok, as the centre hub sees it, is high. A stream
+whose head cannot go waits, and its ready falls when its skid buffer is full.
+
+Dispatcher and credits
+----------------------
+
+Each extract stream has an output FIFO of 16 entries and 16 credits. A credit is
+taken when an extract is dispatched and returned when its entry leaves on the
+stream, or when its response is rsp_none. Each cycle the dispatcher gives every
+stream that holds a credit a different tile that takes no insert that cycle, in
+round-robin order. It gives a tile an extract only while the tile's sts_count
+exceeds the extracts already outstanding at that tile. The op carries the stream
+number in op_tag, and the response returns it in rsp_tag. A response with
+rsp_none frees its credit, sends nothing, and the stream is dispatched again.
+
+Hubs and relays
+---------------
+
+Every tile's path through the top has the same number of registers in each
+direction. The centre tiles get their relay stage as a register in the centre
+hub.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers, in order
+   * - op (centre hub to tile)
+     - dispatch or arbiter output register, relay register, notch register
+   * - response, status, spill (tile to centre hub)
+     - notch register, relay register
+   * - refill (centre hub to tile)
+     - centre hub register, relay register, notch register
+
+The relay register of u_tile_0, u_tile_3, u_tile_4 and u_tile_7 sits in the
+outer hub, and that of u_tile_1, u_tile_2, u_tile_5 and u_tile_6 in the centre
+hub. The dispatcher and the op arbiters read the relay register's status output
+directly, with no further register. With the tile's fixed latency, each stream's
+responses come back in dispatch order, at most one a cycle.
+
+The west hub serves u_tile_0 and u_tile_4, the east hub u_tile_3 and u_tile_7.
+Each outer hub merges its two tiles' spill links into one link in round-robin
+order, with the tile number attached, and splits one refill link back to them by
+tile number. This keeps the spine within its tracks.
+
+Memory arbiter and fence
+------------------------
+
+The centre arbiter serves six spill links (the two merged links and those of
+u_tile_1, u_tile_2, u_tile_5 and u_tile_6) in round-robin order onto mem_req, one
+request a cycle. A request carries the operation, the tile number as its tag,
+the byte address spill_base + ((tile * 16 + bucket) * 1024 + slot) * 8, and for
+a write the 64-bit word. Read data returns on mem_rsp in request order with its
+tag, and the top sends it down that tile's refill path. The top counts its
+reads in flight for the power-state control.
+
+Reads issued before a core reset can still return after it. After each core
+reset the arbiter therefore issues one fence read, marked by a spare request
+bit, and drops every response until a response carrying the marker returns. No
+spill or refill is sent before that.
+
+Registers and clock crossing
+----------------------------
+
+A 32-bit AHB-Lite slave on fabric_clk holds control, power state, bucket shift,
+refill low mark, spill base, per-tile status and three operation counters. Every
+register lives in the core domain. The fabric side holds only the slave, the
+address and the write data. A write reaches the core through a four-phase
+request and acknowledge handshake, with a pqs_sync on each direction and the
+data held in the fabric domain until the acknowledge returns. A read goes the
+same way and returns the core's value. The slave inserts wait states until the
+handshake completes. The write-data and address hold registers have no reset,
+so a fabric reset cannot change the data of a write that the core is taking.
+
+Power-state control
+-------------------
+
+The controller runs on clk and on VDD. It drives pwr_req, iso_n, one clock-gate
+enable per tile and one tile reset per tile, each from a register. Each tile has
+one pqs_clock_gate, with test_en = scan_en | test_mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - iso_n
+     - Tile clocks
+     - Tile resets
+     - pwr_req
+     - Leaves when
+   * - ON
+     - 1
+     - on
+     - released
+     - 1
+     - a sleep request arrives (to DRAIN)
+   * - DRAIN
+     - 1
+     - on
+     - released
+     - 1
+     - the block has been empty for the settle count (to CLAMP), or a wake
+       request or waiting insert cancels the sleep (to ON)
+   * - CLAMP
+     - 0
+     - on
+     - released
+     - 1
+     - after one cycle (to STOP)
+   * - STOP
+     - 0
+     - gated
+     - asserted
+     - 1
+     - after one cycle (to OFF)
+   * - OFF
+     - 0
+     - gated
+     - asserted
+     - 0
+     - pwr_ack is low and a wake request or waiting insert is present (to UP)
+   * - UP
+     - 0
+     - gated
+     - asserted
+     - 1
+     - pwr_ack is high (to RESET)
+   * - RESET
+     - 0
+     - on
+     - asserted
+     - 1
+     - after 16 cycles (to RELEASE)
+   * - RELEASE
+     - 0
+     - on
+     - released
+     - 1
+     - after two cycles (to ON)
+
+In DRAIN the insert streams' ready is low and extracts are still dispatched. The
+block is empty when every tile reports sts_idle with sts_count at 0, no memory
+read is in flight, and every skid buffer, arbiter and dispatch register, relay,
+notch register and extract FIFO of the top is empty with every credit returned.
+This condition must hold for the settle count of 8 consecutive cycles. Note that
+with enable at 0 no extract is dispatched, so DRAIN then completes only if the
+tiles are already empty.
+
+A wake request or an insert waiting at an insert port in DRAIN cancels the sleep.
+Without this, a consumer that stops taking extracts while its own inserts are
+refused would keep the tiles from draining for good. A wake request that arrives
+in CLAMP, STOP or OFF is held and acted on in OFF once pwr_ack is low.
+
+After a core reset the controller starts in UP with pwr_req high and ignores
+pwr_ack for 1,024 cycles before it waits for pwr_ack high. A reset can arrive
+while the regulator is still acting on an earlier pwr_req low, and an
+acknowledge seen at once could then be stale. The integration notes require the
+regulator's longest response, an off-then-on sequence included, to be under
+1 us, and 1,024 cycles last 1.204 us.
+
+test_mode forces pwr_req high, iso_n high, the tile clocks on and the tile
+resets released. The controller's flops are scan flops and toggle during shift,
+so without the override they could clamp the tile chains or switch VDD_PQ off
+under a scan load.
+
+Isolation clamps
+----------------
+
+Every tile output passes through a pqs_iso_clamp in the parent, scan_out
+included. The clamp is an instantiated two-input AND gate on VDD enabled by
+iso_n, so synthesis keeps it, and every output clamps to 0. A tile that is off
+therefore looks not ready, silent, empty and not idle. The clamp banks sit in
+the notches.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Levels
+     - func and func_off
+     - shift
+   * - clk
+     - tile and top
+     - 1.176 ns (850 MHz)
+     - 10 ns
+   * - fabric_clk
+     - top only
+     - 2.5 ns, asynchronous to clk
+     - 10 ns
+
+Setup uncertainty is 35 ps on clk and 75 ps on fabric_clk, and hold uncertainty
+is 8 ps in every mode. Setup is met at SS (0.63 V, 100 C), and hold at SS and FF,
+with extracted parasitics and 5% OCV.
+
+The modes are func (tiles on, scan_en and test_mode low), func_off (top only,
+tiles off with iso_n low, so every tile output is constant) and shift (scan_en
+and test_mode high, both clocks at 100 MHz). The tile has func and shift.
+
+No flop in the block has an asynchronous reset, because the kit's scan flops have
+none. Each reset is used synchronously in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kind
+     - Minimum asserted length
+     - Clears
+   * - rst_n (top)
+     - asynchronous input, two-flop pqs_sync on clk
+     - 4 clk cycles
+     - every core-domain flop of the top, including the registers
+   * - fabric_rst_n (top)
+     - asynchronous input, two-flop pqs_sync on fabric_clk
+     - 4 fabric_clk cycles
+     - the AHB-Lite slave and the fabric half of the crossing
+   * - rst_n (tile)
+     - synchronous, from the power-state control
+     - 1 clk cycle
+     - every control flop and valid bit of the tile
+
+Every control flop and valid bit clears at one reset edge, and heap key and
+handle flops have no reset. For the top's resets one cycle can be lost where the
+assertion meets a clock edge, so four cycles give at least three low samples at
+the synchronizer and at least three reset edges at the logic two cycles later,
+of which one is needed. The synchronizer also delays the end of a reset, so the
+logic leaves reset at the third rising edge of its clock after the input rises.
+Four fabric cycles (10 ns) also outlast the core's answer to a request that was
+already on its way when the fabric reset arrived (two synchronizer cycles and one
+to act, about 3.5 ns), so the fabric leaves reset seeing the core's real
+acknowledge. The top holds each tile reset for 16 cycles in RESET, well above
+the one cycle that the tile needs.
+
+A reset of one domain alone has these effects.
+
+Core reset alone
+   The top's core logic returns to its reset state. The registers take their
+   reset values, so enable is 0 and the configuration is at its defaults. The
+   controller starts in UP, and the tiles lose their contents when it passes
+   through RESET. Entries spilled to memory are abandoned, and the fence read
+   keeps their late responses out. The fabric side is not reset. An access in
+   progress completes after the core reset, because the core acts on a request
+   that is still high after its reset. A write is then applied to the reset
+   registers, and it can be applied a second time if the core had already taken
+   it before the reset. A read returns a value read after the reset.
+
+Fabric reset alone
+   The slave and the fabric half of the crossing return to idle, and traffic on
+   clk goes on undisturbed. A write whose request had already reached the core is
+   applied once with its own data, and one that had not is not applied. A read
+   in progress is dropped. Out of reset, the fabric waits for the core's
+   acknowledge to be low before it raises a new request, so the first access
+   can take extra wait states.
+
+Tile reset
+   Only the power-state control drives it, in STOP, OFF, UP and RESET, when the
+   tile holds nothing that the top still expects.
+
+Floorplan
+=========
+
+Tile outline
+------------
+
+The tile is an L. Its bounding box is 3:2 with the top-right quarter notched out
+for the top's clamp bank and port registers, and it is sized from the
+synthesized cell area at 58% of the area of the L. The table derives the
+estimate from the planned cell count. The rows marked "measured at first
+synthesis" hold planned values until the first synthesis replaces them, and
+the rows below them follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Estimate
+     - Basis
+   * - Cell count and BANKS
+     - 27,000 cells, BANKS = 2
+     - measured at first synthesis
+   * - Scan flops
+     - 5,400 at 0.36 um\ :sup:`2`, 1,944 um\ :sup:`2`
+     - a fifth of the cells
+   * - Other cells
+     - 21,600 at 0.085 um\ :sup:`2`, 1,836 um\ :sup:`2`
+     - average cell area
+   * - Cell area
+     - 3,780 um\ :sup:`2`
+     - measured at first synthesis
+   * - Area of the L
+     - 6,517 um\ :sup:`2`
+     - cell area / 0.58
+   * - Bounding box
+     - 8,690 um\ :sup:`2`, 114.2 x 76.1 um
+     - area of the L / 0.75, width = 1.5 x height
+   * - Notch
+     - 57.1 x 38.1 um
+     - top-right quarter
+
+The outline is therefore about 114 x 76 um until the first synthesis gives the
+area. The ports sit on the notch's two inner edges, with the clock near the inner
+corner. The intake, root selector and spill unit sit at the inner corner beside
+the ports. Bank 0 fills the arm below the notch and bank 1 the arm beside it,
+each with its root near the corner and its deepest levels farthest out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Notch edge
+     - Length
+     - Pin layer
+     - Ports
+   * - horizontal (inner)
+     - 57 um
+     - M5
+     - clk and rst_n near the corner, op channel, response, status
+   * - vertical (inner)
+     - 38 um
+     - M4
+     - spill link, refill link, configuration, scan
+
+The horizontal edge carries 85 pins against about 1,190 M5 tracks, and the
+vertical edge 152 pins against about 790 M4 tracks. The tile routes on M1 to M6.
+
+Top layout
+----------
+
+The top has two rows of four tiles, the upper row mirrored about a horizontal
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Tiles, west to east
+     - Orientations
+     - Notches
+   * - lower
+     - u_tile_0, u_tile_1, u_tile_2, u_tile_3
+     - R0, R0, MY, MY
+     - top-right, top-right, top-left, top-left
+   * - upper
+     - u_tile_4, u_tile_5, u_tile_6, u_tile_7
+     - MX, MX, R180, R180
+     - bottom-right, bottom-right, bottom-left, bottom-left
+
+The notches of u_tile_1, u_tile_2, u_tile_5 and u_tile_6 meet at the die's centre
+and form the centre hub, about 126 x 88 um. The notches of u_tile_0 and u_tile_4
+face each other across the spine as the west hub, and those of u_tile_3 and
+u_tile_7 as the east hub, each about 57 x 88 um. Channels between tiles and the
+spine are at most 12 um wide. At that width the die is 4 x 114.2 + 3 x 12 =
+493 um by 2 x 76.1 + 12 = 164 um, about 490 x 165 um.
+
+Each tile's clamp bank, clock gate and notch registers sit in its own notch. The
+centre hub holds the steering, the dispatcher, the extract FIFOs, the memory
+arbiter, the registers and the power-state control. The outer hubs hold the
+relay registers of their two tiles and merge their spill and refill links.
+
+The top routes on M1 to M7, with M7 over the tiles, and power uses M8 and M9. The
+stream pins are on M7 on the bottom die edge, in line with the centre hub. The
+memory link, AHB-Lite, power handshake, test pins, clocks and resets are on M7 on
+the top die edge.
+
+Power
+=====
+
+VDD_PQ feeds the eight tiles and is switched off by the package regulator when
+the quadrant idles. VDD feeds the top and stays on. Both are 0.7 V with a common
+VSS, so there are no level shifters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power domain
+     - Supply
+     - Contents
+   * - PD_TOP
+     - VDD
+     - all top logic, the notch registers, clock gates, clamps and the
+       power-state control
+   * - PD_TILE
+     - VDD_PQ
+     - u_tile_0 to u_tile_7
+
+The UPF applies isolation to every output of every tile, in the parent, with
+clamp value 0 and control signal iso_n. The tile has M1 and M2 rails and M5 and
+M6 straps, denser over the banks because every heap flop switches at peak load,
+with its power pins on M6. The top has rails and M5 and M6 straps in its own
+rows, and an M8 and M9 mesh. VDD_PQ straps over the tile rows drop through M7 to
+the tiles' M6 pins. VDD straps over the spine and hubs feed the top's rows. Bumps
+sit on a 50 um array, with VDD_PQ and VSS alternating over the tile rows and VDD
+and VSS alternating over the spine, and these bump sites are the IR feed points.
+
+Static IR drop scales with current, so the limit of 3% per rail at 1.25 times
+peak power is 2.4% (16.8 mV) at the peak workload's power. The drops of the two
+levels add, so the budget is shared as 0.6% (4.2 mV) within the tile and 1.8%
+(12.6 mV) from the bumps to the tile pins and top cells. The peak workload is
+sustained insert and extract with full heaps and spill traffic.
+
+Clock tree
+==========
+
+Each tile builds one tree from its clk pin near the inner corner, with clock
+gates on the heap's entry groups. Its insertion delay is at most 250 ps at SS,
+and it is published with the tile's timing model. The top's tree starts in the
+centre hub and reaches each tile's clock pin earlier than the top's own flops by
+that insertion delay, so that registers on both sides of the boundary see one
+arrival. Port budgets count from the mean clock arrival at the top's registers,
+and every register on a port path is within 30 ps of that mean. The block's
+insertion delay is recorded in the Sapele-PQS Integration Notes.
+
+Test
+====
+
+Every flop is a scan flop, and every clock gate takes scan_en on its test enable.
+Tile scan outputs pass through the clamps like any tile output. A chain holds at
+most 1,500 flops, and the top has at most 40 scan ports each way. The
+Sapele-PQS Interface, section Scan ports, gives the port map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Count
+     - Flops each (estimate)
+   * - tile chains, 4 in each of the 8 tiles
+     - clk
+     - 32
+     - about 1,350
+   * - top chains
+     - clk
+     - 7
+     - at most 1,500, about 3,800 flops in all
+   * - top chain
+     - fabric_clk
+     - 1
+     - the fabric domain's flops
+
+The tile chains are stitched inside the tile by the layout flow, and each tile
+chain has its own top scan port, 32 ports in all. The eight top chains take the
+remaining ports. The flop counts will be replaced by those of the first
+synthesis.
+
+Main sizes and margins
+======================
+
+Utilization
+   The tile's outline is derived in the section Floorplan from the cell area at
+   58% of the L. The die follows from four tile widths and three channels by
+   two tile heights and the spine.
+
+Spine tracks
+   An outer hub exchanges with the centre hub its two tiles' op paths (36 each),
+   response paths (36 each), status (10 each) and controls (clock enable, reset
+   and iso_n, 3 each), one merged spill link (67), one merged refill link (66)
+   and the configuration (11). That is 314 signals over the 70 um between the
+   hubs. The 12 um spine holds 250 M4 tracks at 48 nm and 187 M6 tracks at
+   64 nm, 437 in all, of which the signals take 72%. Without the merge the count
+   would be 447, more than the tracks. Spine routing is checked at the first top
+   global route.
+
+Credit loop
+   A credit taken in cycle d loads the dispatch register. The op passes the
+   relay and notch registers and is accepted by the tile in cycle d+3, and the
+   response leaves the tile in cycle d+7. It passes the notch and relay
+   registers and is written to the FIFO at the end of cycle d+9, can leave on the
+   stream in cycle d+10, and the credit is usable again from cycle d+11. With
+   the credit-return register the loop is 12 cycles, so 12 credits keep one
+   extract a cycle in flight for a stream. The 16 credits and 16 FIFO entries
+   leave a margin of 4.
+
+Settle count
+   A tile's status reaches the controller three cycles after the tile's state
+   changes (the tile's status register, the notch register and the relay
+   register). An op or refill that has just left a notch register is therefore
+   invisible to DRAIN for up to three cycles, while the top's own valid bits are
+   seen at once. A settle count of 8 cycles covers this with margin.
+
+Spill margin
+   sts_ins_ok falls when the spill queue holds 8 of its 16 entries, which leaves
+   8 entries for inserts that are already on their way. Up to 2 of them can wait
+   in the tile's window. The rest are those the top sends before it sees the
+   status. The tile's status register drives the tile port in the first cycle
+   that sts_ins_ok is low, and the top's arbiters see it two cycles later
+   through the notch and relay registers. An insert decided in the cycle before
+   they see it still reaches the tile three cycles after its decision. The top
+   therefore sends at most 5 inserts that reach the tile from the first cycle in
+   which sts_ins_ok is low, and it must not add a register to either path. That makes 8 + 2 + 5 = 15
+   entries at most, one under the queue's depth. op_ready falls only when the
+   spill queue and the inserts waiting in the window together reach 16, so it
+   never falls in correct use, even with the memory link stalled.
+
+Free-slot margin
+   When the free bucket slots fall to 16, the entries that can still need a slot
+   are at most 7 in the queue, 2 in the window and 5 from the top, 14 in all, so
+   the store never overflows in correct use.
+
+Refill mark
+   The mark is capped at 126, the capacity of two banks, and counts the buffer
+   and the reads in flight, so a returning entry always fits without reserving
+   heap space.
+
+Status widths
+   sts_count covers up to 126 heap entries and 4 buffered entries, 130 in all,
+   and so takes 8 bits.
+
+Verification
+============
+
+The reference model is a transaction-level Python model of the tile, cycle by
+cycle at the ports, with the intake rules, the fixed latency, the rsp_none
+rules, the spill unit and the status outputs of this document. It also holds the
+top's steering hash and address calculation, and it is written to be used as a
+library by the benches' scripts. Its own checks cover the hash round trip for
+every vertex, bucket choice, nearest-bucket spill, the spill margin and
+conservation of entries under random traffic.
+
+The tile and the top each have a self-checking testbench written from this
+specification and the Sapele-PQS Interface. Each workload run prints the
+operations accepted at the level's ports per microsecond over a steady window,
+with 850 as the goal for the tile and 6,800 for the block. The steady window has
+4 inserts and 4 extracts offered every cycle, inserts hashed to four different
+tiles each cycle in random order, full heaps and spill traffic.
+
+The spill and refill protocol between the spill units, the memory arbiter and
+memory is to be model-checked in Murphi before its RTL is written. The planned
+model holds two tiles, two buckets and stacks two deep, and checks conservation
+of entries, lowest-bucket refill, tag routing, reservation and deadlock,
+including a sleep request with reads in flight. Its findings and the choices
+made in writing it will be added here. No results exist yet.
