@@ -1,0 +1,43 @@
+// Kit cell models for simulation
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Hold the enable while the clock is high
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module DFFHQNx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  output logic QN
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= ~D;
+  end
+
+endmodule
+
+module AND2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A & B;
+
+endmodule
