@@ -1,0 +1,151 @@
+# Layout flow
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci-place tile-equiv tile-views tile-early
+.PHONY: tile-check-floorplan tile-check-floorplan-case FORCE
+
+TILE_BUILD := $(BUILD)/pqs_tile
+TILE_RTL := rtl/pqs_tile.sv rtl/pqs_intake.sv rtl/pqs_spill_unit.sv rtl/pqs_heap_bank.sv \
+	rtl/pqs_clock_gate.sv rtl/pqs_sync.sv
+TILE_SDC := constraints/pqs_tile.sdc
+TILE_PARAMETERS ?=
+TILE_CPUS ?= 7-14
+TILE_KEYS := $(TILE_BUILD)/keys
+TILE_SYNTH := $(TILE_BUILD)/synth
+TILE_NETLIST := $(TILE_SYNTH)/pqs_tile.v
+TILE_WORK := $(TILE_BUILD)/orfs
+TILE_RESULTS := $(TILE_WORK)/results/asap7/pqs_tile/base
+TILE_REPORTS := $(TILE_BUILD)/reports
+TILE_DEF := $(TILE_BUILD)/pqs_tile_placed.def
+TILE_PICTURE := $(TILE_BUILD)/pqs_tile_placed.png
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_TOP_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/pqs_tile/config.mk)
+PIN := taskset -c $(TILE_CPUS)
+
+# Allow flops only as DFFHQN, whose scan twin is SDFH, and clock gates only from the RTL
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+
+TILE_ORFS = cd $(ROOT) && $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/pqs_tile/config.mk WORK_HOME=$(TILE_WORK) \
+	NUM_CORES=$(TOOL_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+# Stage keys
+# A key holds the checksums of a stage's inputs, its settings and any variable given on make's
+# command line. It is rewritten only when these change, so that a stage is redone for new
+# content and never for a new date alone.
+define stage_key
+	@mkdir -p $(TILE_KEYS)
+	@{ sha256sum $(1); echo '$(2) $(MAKEOVERRIDES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+FORCE:
+
+# Synthesis
+$(TILE_KEYS)/synth: FORCE
+	$(call stage_key,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(TILE_PARAMETERS) $(SYNTH_VERSION))
+
+$(TILE_NETLIST): $(TILE_KEYS)/synth
+	rm -rf $(TILE_SYNTH) && mkdir -p $(TILE_SYNTH)
+	@echo "Synthesizing pqs_tile"
+	$(PIN) $(call SYNTHESIZE,$(TILE_SYNTH),$(TILE_SDC),$(TILE_PARAMETERS) $(TILE_RTL))
+	@grep -A4 -i "^cells" $(TILE_SYNTH)/results.txt || true
+
+tile-synth: $(TILE_NETLIST)
+
+# Floorplan, pins, scan flops and power grid
+$(TILE_KEYS)/floorplan: $(TILE_NETLIST) FORCE
+	$(call stage_key,$(TILE_NETLIST) $(TILE_SDC) flow/pqs_tile/config.mk flow/pqs_tile/notch.tcl \
+		flow/pqs_tile/die.tcl flow/pqs_tile/pins.tcl flow/pqs_tile/floorplan.tcl flow/pqs_tile/pdn.tcl \
+		flow/pqs_tile/pdn_done.tcl flow/common/scan_swap.tcl,$(TILE_DONT_USE) $(PNR_VERSION))
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_KEYS)/floorplan
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS) do-1_synth do-floorplan
+
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+
+# Global placement and scan stitch
+$(TILE_KEYS)/global_place: $(TILE_RESULTS)/2_floorplan.odb FORCE
+	$(call stage_key,$(TILE_KEYS)/floorplan flow/pqs_tile/place.mk flow/pqs_tile/notch.tcl \
+		flow/pqs_tile/global_place.tcl flow/pqs_tile/detail_place.tcl flow/common/scan_stitch.tcl \
+		flow/common/region_join.tcl,)
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_KEYS)/global_place
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
+
+# Repair and detailed placement
+$(TILE_KEYS)/place: $(TILE_RESULTS)/3_3_place_gp.odb FORCE
+	$(call stage_key,$(TILE_KEYS)/global_place flow/pqs_tile/place.mk,)
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_KEYS)/place
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Placed timing, DEF and picture
+$(TILE_KEYS)/placed_report: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stage_key,$(TILE_KEYS)/place flow/pqs_tile/report_place.tcl flow/common/picture.tcl,)
+
+$(TILE_DEF): $(TILE_KEYS)/placed_report
+	mkdir -p $(TILE_REPORTS)
+	rm -f $(TILE_DEF)
+	cd $(ROOT) && TILE_RESULTS=$(TILE_RESULTS) TILE_REPORTS=$(TILE_REPORTS) TILE_DEF=$(TILE_DEF) \
+		$(PIN) $(PNR) flow/pqs_tile/report_place.tcl > $(TILE_REPORTS)/place_report.log 2>&1 \
+		|| { tail -n 20 $(TILE_REPORTS)/place_report.log; exit 1; }
+	cd $(ROOT) && TILE_DEF=$(TILE_DEF) TILE_PICTURE=$(TILE_PICTURE) QT_QPA_PLATFORM=offscreen \
+		$(PIN) openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TILE_REPORTS)/picture.log 2>&1
+	cat $(TILE_REPORTS)/place_summary.txt
+
+tile-place: $(TILE_DEF)
+
+# CI: global placement, then the checks that stop a landing, in every mode
+tile-ci-place: $(TILE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(TILE_BUILD)/ci
+	for mode in flow func shift; do \
+		cd $(ROOT) && TILE_RESULTS=$(TILE_RESULTS) TILE_CI=$(TILE_BUILD)/ci TILE_MODE=$$mode \
+			TILE_SDC=$(TILE_SDC) $(PIN) $(PNR) flow/pqs_tile/ci_checks.tcl > $(TILE_BUILD)/ci/ci_$$mode.log 2>&1; \
+		grep -E "^(FAIL|No |Checked|CI )" $(TILE_BUILD)/ci/ci_$$mode.log; \
+		grep -q "^CI checks passed" $(TILE_BUILD)/ci/ci_$$mode.log || exit 1; \
+	done
+	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/ci/pqs_tile_gp.def --config flow/pqs_tile/config.mk
+
+# Equivalence of the global-placement netlist with the RTL
+tile-equiv: tile-ci-place
+	$(call EQUIVALENCE,$(TILE_BUILD)/equiv,pqs_tile,$(TILE_BUILD)/ci/pqs_tile_gp.v,$(TILE_SYNTH)/stages,$(TILE_RTL))
+
+# Floorplan and scan targets on the placed DEF
+tile-check-floorplan: $(TILE_DEF)
+	python3 scripts/check_floorplan.py --def $(TILE_DEF) --config flow/pqs_tile/config.mk
+
+# The same check on a bad floorplan, which it must refuse with the listed failures
+tile-check-floorplan-case:
+	mkdir -p $(TILE_BUILD)
+	! python3 scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def \
+		--config flow/pqs_tile/config.mk > $(TILE_BUILD)/check_floorplan_bad.log
+	while IFS= read -r line; do \
+		grep -qF "$$line" $(TILE_BUILD)/check_floorplan_bad.log || { echo "Not reported: $$line"; exit 1; }; \
+	done < tests/cases/check_floorplan_bad.expect
+	@echo "The floorplan check refused the bad floorplan as expected"
+
+# Early sign-off on the placed DEF
+tile-early: $(TILE_DEF)
+	signoff run signoff/pqs_tile.toml --early $(TILE_DEF)
+
+# Abstract views of the placed tile, one session a corner
+$(TILE_KEYS)/views: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stage_key,$(TILE_KEYS)/place flow/pqs_tile/notch.tcl flow/pqs_tile/views.tcl,)
+
+$(TILE_VIEWS)/pqs_tile.lef: $(TILE_KEYS)/views
+	mkdir -p $(TILE_VIEWS)
+	grep -Ev "^(set_driving_cell|set_timing_derate|set_clock_uncertainty)" $(TILE_RESULTS)/3_place.sdc \
+		> $(TILE_VIEWS)/pqs_tile_views.sdc
+	for corner in SS FF; do \
+		cd $(ROOT) && TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_VIEWS) TILE_TOP_LAYER=$(TILE_TOP_LAYER) \
+			VIEW_CORNER=$$corner $(PIN) $(PNR) flow/pqs_tile/views.tcl > $(TILE_VIEWS)/views_$$corner.log 2>&1 \
+			|| { tail -n 20 $(TILE_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(TILE_VIEWS)
+
+tile-views: $(TILE_VIEWS)/pqs_tile.lef

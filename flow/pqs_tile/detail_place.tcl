@@ -1,0 +1,3 @@
+# Fences before legalization
+
+source $::env(TILE_ROOT)/flow/common/region_join.tcl
