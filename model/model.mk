@@ -1,0 +1,43 @@
+# Protocol models
+
+# Keep the default goal of the including Makefile, wherever the include sits.
+MURPHI_GOAL := $(.DEFAULT_GOAL)
+
+MURPHI_MODELS := spill_messages spill_pipeline
+MURPHI_BUILD ?= build/murphi
+MURPHI_THREADS ?= 2
+MURPHI_PIN ?= taskset -c 0,1
+MURPHI_TIMEOUT ?= 300
+RUMUR ?= rumur
+MURPHI_CC ?= cc
+MURPHI_CFLAGS ?= -O2 -mcx16 -std=c11
+
+MURPHI_RUNS := $(MURPHI_MODELS:%=$(MURPHI_BUILD)/%.log)
+
+.PHONY: model
+model: $(MURPHI_RUNS)
+
+# Keep a failed run as .part so that its trace can be read. Only a run that
+# printed "No error found" leaves the .log behind.
+$(MURPHI_RUNS): $(MURPHI_BUILD)/%.log: model/murphi/%.m model/model.mk
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)"; exit 1; }
+	@mkdir -p $(MURPHI_BUILD)
+	@echo "model: generating $*"
+	@$(RUMUR) --quiet --threads $(MURPHI_THREADS) --deadlock-detection stuttering \
+	  --output $(MURPHI_BUILD)/$*.c $<
+	@echo "model: compiling $*"
+	@$(MURPHI_CC) $(MURPHI_CFLAGS) -o $(MURPHI_BUILD)/$* $(MURPHI_BUILD)/$*.c -lpthread
+	@echo "model: checking $* (limit $(MURPHI_TIMEOUT) s)"
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(MURPHI_PIN) timeout $(MURPHI_TIMEOUT) $(MURPHI_BUILD)/$* > $@.part 2>&1; status=$$?; \
+	end=$$(date +%s); \
+	grep -E "cover|states, " $@.part | sed 's/^[[:space:]]*/model: $*: /'; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $@.part; then \
+	  grep -E -i "failed|deadlock|error" $@.part | head -n 5 | sed 's/^[[:space:]]*/model: $*: /'; \
+	  echo "model: $* FAILED (exit $$status, log $@.part)"; exit 1; \
+	fi; \
+	echo "model: $* passed in $$((end - start)) s"
+	@mv $@.part $@
+
+.DEFAULT_GOAL := $(MURPHI_GOAL)
