@@ -10,8 +10,8 @@ registers. Both are explored exhaustively by the Rumur model checker at the
 smallest size at which requests collide: two tiles, two buckets per tile and
 stacks two deep.
 
-The protocol itself is given in the specification, sections Bucket spill unit,
-Memory arbiter and Power-state control.
+The protocol itself is given in the Sapele-PQS Specification, sections Bucket
+spill unit, Memory arbiter and fence, and Power-state control.
 
 Running the models
 ------------------
