@@ -42,11 +42,12 @@ module pqs_ahb_slave (
   assign start = ahb_hsel & ahb_htrans[1] & ahb_hready;
 
   // Hold the data phase in wait states until the core acknowledges
-  // HREADYOUT stays high in reset, as AHB-Lite asks, while no address phase is taken.
+  // HREADYOUT is low in reset, so that a transfer started while the synchronized reset is
+  // still active waits for it to end rather than being lost.
   always_ff @(posedge fabric_clk) begin
     if (!rst_n) begin
       state <= BUS_IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       request <= 1'b0;
       ahb_hrdata <= '0;
     end else begin
