@@ -775,11 +775,11 @@ reset's minimum length.
        low until enable is set and the state reaches ON. A waiting AHB access
        completes on the reset registers.
    * - fabric_rst_n
-     - ahb_hreadyout is high, ahb_hresp is 0 and ahb_hrdata is 0. An address
-       phase is ignored, and an access in progress ends without effect unless
+     - ahb_hreadyout is low, ahb_hresp is 0 and ahb_hrdata is 0, so no
+       transfer completes. An access in progress ends without effect unless
        its write had already reached the core, in which case it is applied once.
        Core traffic goes on.
-     - An address phase at the first or second edge after fabric_rst_n rises
-       is ignored, completes with OKAY and reads 0. One at the third edge or
-       later is taken. It can take extra wait states while the core finishes a
-       handshake from before the reset.
+     - ahb_hreadyout stays low up to the third edge after fabric_rst_n rises.
+       An address phase presented meanwhile waits and is then taken. It can
+       take extra wait states while the core finishes a handshake from before
+       the reset.
