@@ -55,40 +55,41 @@ module pqs_spill_unit (
   // bucket and refill decisions.
   always_ff @(posedge clk) begin
     bucket_shift <= cfg_bucket_shift;
-    refill_mark <= (cfg_refill_low > REFILL_CEILING) ? REFILL_CEILING : cfg_refill_low;
+
+    // Take a mark of 0 as 1. With 0 no refill would ever issue, so spilled
+    // entries would never return and a power-down drain would never finish.
+    if (cfg_refill_low > REFILL_CEILING) begin
+      refill_mark <= REFILL_CEILING;
+    end else if (cfg_refill_low == 7'd0) begin
+      refill_mark <= 7'd1;
+    end else begin
+      refill_mark <= cfg_refill_low;
+    end
   end
-
-  // Home bucket of a spilled key
-  logic [15:0] shifted_key;
-  logic [3:0]  home_bucket;
-
-  assign shifted_key = spill_key >> bucket_shift;
-  assign home_bucket = (|shifted_key[15:4]) ? 4'd15 : shifted_key[3:0];
 
   // Spill queue
   logic [15:0] queue_key [QUEUE_DEPTH];
   logic [15:0] queue_handle [QUEUE_DEPTH];
-  logic [3:0]  queue_bucket [QUEUE_DEPTH];
   logic [3:0]  queue_write;
   logic [3:0]  queue_read;
   logic [4:0]  queue_count;
   logic        queue_pop;
 
+  // Write behind the queued entries
+  assign queue_write = queue_read + queue_count[3:0];
+
   always_ff @(posedge clk) begin
     if (spill_valid) begin
       queue_key[queue_write] <= spill_key;
       queue_handle[queue_write] <= spill_handle;
-      queue_bucket[queue_write] <= home_bucket;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      queue_write <= queue_write + 4'(spill_valid);
       queue_read <= queue_read + 4'(queue_pop);
       queue_count <= queue_count + 5'(spill_valid) - 5'(queue_pop);
     end
@@ -121,13 +122,25 @@ module pqs_spill_unit (
     end
   end
 
+  // Home buckets of the spilling key and of the entry behind the head
+  logic [15:0] spill_shifted;
+  logic [3:0]  spill_bucket;
+  logic [15:0] queued_shifted;
+  logic [3:0]  queued_bucket;
+
+  assign spill_shifted = spill_key >> bucket_shift;
+  assign spill_bucket = (|spill_shifted[15:4]) ? 4'd15 : spill_shifted[3:0];
+  assign queued_shifted = queue_key[queue_read + 4'd1] >> bucket_shift;
+  assign queued_bucket = (|queued_shifted[15:4]) ? 4'd15 : queued_shifted[3:0];
+
   // Buckets at or above the home bucket of the queue head
   logic [BUCKETS-1:0] head_mask;
   logic [3:0]         next_head_bucket;
 
   // Keep the head's search mask in a register, so the bucket search starts from
-  // a flop and not from the queue read mux.
-  assign next_head_bucket = (queue_count == 5'(queue_pop)) ? home_bucket : queue_bucket[queue_read + 4'd1];
+  // a flop and not from the queue read mux. With one entry or none queued, the
+  // next head is the entry spilling now, and its late key has its own shifter.
+  assign next_head_bucket = (queue_count <= 5'd1) ? spill_bucket : queued_bucket;
 
   always_ff @(posedge clk) begin
     if (queue_pop || queue_count == 0) begin
