@@ -1,0 +1,67 @@
+# Top synthesis
+#
+# gatesyn tools/top_synth.tcl OUT_DIR SDC TILE_LIB THREADS SOURCES ..
+
+lassign $argv out_dir sdc_file tile_lib threads
+set sources [lrange $argv 4 end]
+file mkdir $out_dir
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+set_thread_count $threads
+
+# Read the slow corner, RVT first so that flops and clock cells come from it, and the tile last
+foreach vt {RVT LVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $tile_lib
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+flow_source $platform_dir/setRC.tcl
+
+# Bar weak cells, every flop without a scan twin and every LVT flop
+# DFFHQN maps one to one onto SDFH in layout. Clock gates come from the RTL alone.
+set_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
+  DFFHQN*_ASAP7_75t_L
+}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+set_port_buffer BUFx2_ASAP7_75t_R
+
+# Keep registers by name and in their polarity, for the equivalence check and scan
+set_design_rules -same_polarity -keep_macros
+set_register_policy keep
+set_keep_registers
+
+# Keep the units as modules, so that the floorplan finds the notch, hub and clamp cells by name
+set_keep_hierarchy -all -min_size 40 -across
+
+# Read the design, the tile standing as its Liberty cell
+read_rtl -top pqs_top {*}$sources
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# Keep the instantiated clock gates and clamps
+set clock_gates [get_cells -hierarchical *.u_icg]
+puts "Clock gates kept: [llength $clock_gates]"
+set_dont_touch $clock_gates
+set clamps [get_cells -hierarchical *u_clamp]
+puts "Clamp gates kept: [llength $clamps]"
+set_dont_touch $clamps
+
+# Build
+synthesize -effort high -stages $out_dir/stages
+
+# Report
+report_results
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_checks -path_count 20 > $out_dir/paths.txt
+report_estimate > $out_dir/estimate.txt
+report_self_check > $out_dir/self_check.txt
+write_netlist $out_dir/pqs_top.v
