@@ -1,0 +1,78 @@
+# Top layout settings
+
+export TOP_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# Design
+export DESIGN_NAME = pqs_top
+export DESIGN_NICKNAME = pqs_top
+export PLATFORM = asap7
+export VERILOG_FILES = $(TOP_ROOT)/rtl/pqs_top.sv
+export SDC_FILE = $(TOP_ROOT)/constraints/pqs_top.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# Libraries: slow corner, RVT first for flops and the clock tree
+# The make call names the run-time LEF copies that give the tile its L (TECH_LEF, TOP_RUN_LEF) and
+# the tile's slow Liberty (TOP_RUN_LIB).
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = $(TOP_RUN_LEF)
+export ADDITIONAL_LIBS = $(TOP_RUN_LIB)
+export SKIP_REPORT_METRICS = 1
+export TOP_TOOL_SETTINGS = $(TOP_ROOT)/tools/top_layout.tcl
+
+# Floorplan
+# Two rows of four tiles about a horizontal spine. The die is four tile widths and three channels by
+# two tile heights and the spine.
+export TOP_CHANNEL = 12.0
+export TOP_SPINE = 12.0
+export TOP_ROW_HALO = 0.5
+export TOP_NOTCH_BAND = 10.8
+export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
+export TOP_ENABLE_BUFFER = BUFx12f_ASAP7_75t_R
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export TOP_TAP_PITCH = 25.0
+export TOP_SPINE_DENSITY = 20
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Pins, placed after the grid so that they keep off its M7 straps
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M6
+export IO_PLACER_V = M7
+
+# Placement
+# Every step that places or checks cells sources placers.tcl first, so that the cells can use the notches.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/placers.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
+
+# Scan chains, stitched after global placement
+# Seven chains on clk and one on fabric_clk take scan_in and scan_out from bit 32 up.
+export SCAN_CLK_CHAINS = 7
+export SCAN_FIRST_PORT = 32
+export SCAN_CHAIN_LIMIT = 1500
+export SCAN_BAND = 6.0
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Clock tree
+# The SDC is read again once the tree is built, so that port budgets follow it. Repair behind the
+# tree and at global route waits for tile views that carry the tile's own tree: views of the placed
+# tile load its clock pin with every flop (about 820 fF), which no clock gate in a notch can drive.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_REPAIR_AFTER_TREE = 0
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/placers.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/placers.tcl
+export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(TOP_REPAIR_AFTER_TREE)),0,1)

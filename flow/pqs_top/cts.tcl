@@ -1,0 +1,14 @@
+# Port budgets after the clock tree
+
+# Read the constraints again once the tree is built, so that the port budgets count from the
+# registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Repair against them where the flow asks for it
+if {$::env(TOP_REPAIR_AFTER_TREE)} {
+  repair_timing_helper
+  detailed_placement
+  estimate_parasitics -placement
+}

@@ -1,0 +1,73 @@
+# Top power grid
+
+source $::env(TOP_FLOW_DIR)/outline.tcl
+set block [ord::get_db_block]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+
+# Connect the tiles to the switched rail and everything else to VDD
+add_global_connection -net VDD_PQ -inst_pattern {u_tile_.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PQ
+
+# Keep the first pass's M7 off every tile's L
+# A grid over the tiles claims each tile's whole box on M7, notch included, so the grid is built
+# in two passes, each steered by M7 blockages that are removed after it.
+set steering {}
+foreach inst [top_tiles] {
+  foreach box [top_tile_outline $inst] {
+    lappend steering [odb::dbObstruction_create $block $m7 {*}$box]
+  }
+}
+
+# Build the top's rails, M5 and M6 straps in its own rows, M7 over the hubs, channels and spine,
+# and the M8 and M9 mesh of all three nets
+# The M8 offset puts a VDD strap on the middle of the spine.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
+set spine_middle [expr {[top_microns [[$block getDieArea] dy]] / 2}]
+set mesh_offset [expr {fmod($spine_middle - 6.8, 12.0)}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.4 -pitch 12.0 -offset $mesh_offset -nets {VDD_PQ VSS VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.4 -pitch 12.0 -offset 2.0 -nets {VDD_PQ VSS VDD VSS}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+pdngen
+foreach obstruction $steering {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Keep the second pass's M7 out of the notches
+set steering {}
+foreach inst [top_tiles] {
+  lappend steering [odb::dbObstruction_create $block $m7 {*}[top_tile_notch $inst]]
+}
+
+# Drop VDD_PQ and VSS from M8 through M7 straps to the tiles' M6 pins
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PQ
+define_pdn_grid -name tiles -macro -cells [[[lindex [top_tiles] 0] getMaster] getName] -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tiles -layers {M7 M8}
+pdngen
+foreach obstruction $steering {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Check that each net is one connected grid
+foreach net {VDD VDD_PQ VSS} {
+  check_power_grid -net $net
+}
+
+# Leave no grid defined, so that the flow's own pdngen after this script lays nothing more
+pdngen -reset
