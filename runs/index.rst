@@ -1,0 +1,67 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup slack at SS
+(0.63 V, 100 C) with 5% OCV and the specification's uncertainty, on the stage's own
+parasitics (placement or global-route estimates, ideal clocks unless the stage has a
+tree). Overflow is global-route overflow in gcells. Area is standard-cell area without
+taps or fill. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `Tile first synthesis`_
+     - pqs_tile
+     - synthesis
+     - met (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16,920
+     - 2,962
+   * - `Tile first placement`_
+     - pqs_tile
+     - detailed placement
+     - +39.8
+     - 0
+     - +16.1
+     - \-
+     - \-
+     - 17,499
+     - 3,512
+   * - `Tile placement, 5,938 flops`_
+     - pqs_tile
+     - detailed placement
+     - +37.9
+     - 0
+     - +16.6
+     - \-
+     - \-
+     - 17,499
+     - 3,473
+   * - `Top first placement and global route`_
+     - pqs_top
+     - global route
+     - -19.4
+     - -19.4
+     - +20.2
+     - 174
+     - \-
+     - 24,348
+     - 4,083
+
+.. include:: tile_first_synthesis.rst
+.. include:: tile_first_placement.rst
+.. include:: top_first_placement.rst
