@@ -39,7 +39,7 @@ taps or fill. A dash means the stage did not produce the figure.
      - +16.1
      - \-
      - \-
-     - 17,499
+     - \-
      - 3,512
    * - `Tile placement, 5,938 flops`_
      - pqs_tile
