@@ -1,0 +1,2098 @@
+// Scheduler top testbench
+
+`timescale 1ns / 1ps
+
+module pqs_top_tb;
+
+  // Vertex states
+  localparam byte unsigned FREE = 0;
+  localparam byte unsigned QUEUED = 1;
+  localparam byte unsigned HELD = 2;
+  localparam byte unsigned LOST = 3;
+  localparam byte unsigned RETIRED = 4;
+
+  // Register map
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_PWR = 12'h004;
+  localparam logic [11:0] REG_BUCKET_SHIFT = 12'h008;
+  localparam logic [11:0] REG_REFILL_LOW = 12'h00C;
+  localparam logic [11:0] REG_SPILL_BASE = 12'h010;
+  localparam logic [11:0] REG_OP_COUNT = 12'h014;
+  localparam logic [11:0] REG_SPILL_COUNT = 12'h018;
+  localparam logic [11:0] REG_REFILL_COUNT = 12'h01C;
+  localparam logic [11:0] REG_TILE_STATUS = 12'h020;
+
+  localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_SLEEP = 32'h2;
+  localparam logic [31:0] CTRL_WAKE = 32'h4;
+
+  // Power states
+  localparam int PWR_ON = 0;
+  localparam int PWR_DRAIN = 1;
+  localparam int PWR_CLAMP = 2;
+  localparam int PWR_STOP = 3;
+  localparam int PWR_OFF = 4;
+  localparam int PWR_UP = 5;
+  localparam int PWR_RESET = 6;
+  localparam int PWR_RELEASE = 7;
+
+  // Sink patterns
+  localparam int SINK_OPEN = 0;
+  localparam int SINK_RANDOM = 1;
+  localparam int SINK_CLOSED = 2;
+  localparam int SINK_BURSTS = 3;
+
+  // Insert sources
+  localparam int SOURCE_QUEUE = 0;
+  localparam int SOURCE_SPREAD = 1;
+
+  localparam int VERTICES = 1 << 18;
+  localparam int BUCKET_SLOTS = 1024;
+  localparam int EXTRACT_CREDITS = 16;
+  localparam int PWR_ACK_HOLDOFF = 1024;
+  localparam int ERROR_LIMIT = 20;
+
+  // Run settings
+  real period_ns = 1.176;
+  real fabric_period_ns = 2.5;
+  int unsigned seed = 1;
+  string test_name = "workload";
+  int trace = 0;
+
+  // Clocks, resets and ports
+  logic clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  logic ins_valid [4] = '{default: 1'b0};
+  logic [33:0] ins_data [4] = '{default: '0};
+  logic ins_ready [4];
+  logic ext_valid [4];
+  logic [33:0] ext_data [4];
+  logic ext_ready [4] = '{default: 1'b0};
+
+  logic mem_req_valid;
+  logic [127:0] mem_req_data;
+  logic mem_req_ready = 1'b0;
+  logic mem_rsp_valid = 1'b0;
+  logic [127:0] mem_rsp_data = '0;
+  logic mem_rsp_ready;
+
+  logic ahb_hsel = 1'b0;
+  logic ahb_hwrite = 1'b0;
+  logic ahb_hready;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic pwr_req;
+  logic pwr_ack = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  // Single AHB-Lite slave, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  pqs_top dut (
+    .clk           (clk),
+    .fabric_clk    (fabric_clk),
+    .rst_n         (rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .ins0_valid    (ins_valid[0]),
+    .ins0_data     (ins_data[0]),
+    .ins0_ready    (ins_ready[0]),
+    .ins1_valid    (ins_valid[1]),
+    .ins1_data     (ins_data[1]),
+    .ins1_ready    (ins_ready[1]),
+    .ins2_valid    (ins_valid[2]),
+    .ins2_data     (ins_data[2]),
+    .ins2_ready    (ins_ready[2]),
+    .ins3_valid    (ins_valid[3]),
+    .ins3_data     (ins_data[3]),
+    .ins3_ready    (ins_ready[3]),
+    .ext0_valid    (ext_valid[0]),
+    .ext0_data     (ext_data[0]),
+    .ext0_ready    (ext_ready[0]),
+    .ext1_valid    (ext_valid[1]),
+    .ext1_data     (ext_data[1]),
+    .ext1_ready    (ext_ready[1]),
+    .ext2_valid    (ext_valid[2]),
+    .ext2_data     (ext_data[2]),
+    .ext2_ready    (ext_ready[2]),
+    .ext3_valid    (ext_valid[3]),
+    .ext3_data     (ext_data[3]),
+    .ext3_ready    (ext_ready[3]),
+    .mem_req_valid (mem_req_valid),
+    .mem_req_data  (mem_req_data),
+    .mem_req_ready (mem_req_ready),
+    .mem_rsp_valid (mem_rsp_valid),
+    .mem_rsp_data  (mem_rsp_data),
+    .mem_rsp_ready (mem_rsp_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .pwr_req       (pwr_req),
+    .pwr_ack       (pwr_ack),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Bench state
+  longint cycle = 0;
+  longint fabric_cycle = 0;
+  int error_count = 0;
+  longint watchdog_cycles = 60000;
+  bit clocks_running = 0;
+  real fabric_offset_ns = 0.0;
+
+  // Scoreboard
+  byte unsigned vertex_state [VERTICES];
+  logic [15:0] vertex_key [VERTICES];
+  int held_count = 0;
+  int held_per_tile [8] = '{default: 0};
+  int queued_per_tile [8] = '{default: 0};
+
+  // Transfer counts since the last core reset
+  longint inserts_accepted = 0;
+  longint entries_delivered = 0;
+  longint spill_writes = 0;
+  longint refill_reads = 0;
+  longint window_transfers = 0;
+  longint window_insert_stalls = 0;
+  longint window_extract_gaps = 0;
+  bit window_open = 0;
+
+  // Insert sources
+  int source_mode = SOURCE_QUEUE;
+  int spread_budget = 0;
+  int fill_target [8] = '{default: 0};
+  int insert_gap_percent = 0;
+  int key_low = 0;
+  int key_high = 65535;
+  logic [33:0] insert_queue [4][$];
+  longint last_accept_cycle [4] = '{default: 0};
+  bit offered_from_queue [4] = '{default: 1'b0};
+
+  // Extract sinks
+  int sink_mode [4] = '{default: SINK_CLOSED};
+  int sink_percent [4] = '{default: 50};
+  int burst_left [4] = '{default: 0};
+  bit burst_high [4] = '{default: 1'b0};
+  longint last_delivery_cycle = 0;
+
+  // Tile ordering check
+  bit order_check = 0;
+  int order_skip [4] = '{default: 0};
+  int chain_low [4][8];
+  int chain_high [4][8];
+  int order_checked = 0;
+
+  // Memory model
+  logic [63:0] memory_words [logic [31:0]];
+  int bucket_depth [8][16];
+  logic [127:0] response_data [$];
+  longint response_due [$];
+  int memory_latency = 20;
+  int memory_ready_percent = 90;
+  int response_gap_percent = 0;
+  int memory_stall_left = 0;
+  longint memory_last_activity = 0;
+  bit fence_required = 0;
+  bit fence_returned = 0;
+  logic [31:0] fence_alternative_base = '0;
+  int fences_seen = 0;
+
+  // Register shadows in the core domain
+  bit shadow_enable = 0;
+  logic [3:0] shadow_shift = 4'd12;
+  logic [6:0] shadow_refill_low = 7'd96;
+  logic [31:0] shadow_spill_base = '0;
+  longint enable_change_cycle = 0;
+
+  // Core reset tracking
+  int reset_low_edges = 0;
+  longint edges_since_release = 64'd1 << 40;
+  bit core_alive = 0;
+  int core_reset_count = 0;
+
+  // Fabric reset tracking
+  int fabric_low_edges = 0;
+  bit fabric_alive = 0;
+
+  // Regulator model
+  int regulator_on_cycles = 20;
+  int regulator_off_cycles = 20;
+  bit supply_on = 0;
+  longint supply_rise_cycle = 0;
+  longint supply_fall_cycle = 0;
+
+  // Port rule state
+  bit previous_pwr_req = 1'b1;
+  bit previous_ext_stall [4] = '{default: 1'b0};
+  logic [33:0] previous_ext_data [4];
+  bit previous_req_stall = 0;
+  logic [127:0] previous_req_data;
+  longint test_mode_cycle = 0;
+  bit scan_phase = 0;
+
+  // Sleep sweep probe
+  int watch_stream = -1;
+  longint watch_low_cycle = -1;
+  int sleep_gaps_seen [64] = '{default: 0};
+  int sleep_offset_sum = 0;
+  int sleep_offset_count = 0;
+
+  // Power-state observations
+  int states_seen [8] = '{default: 0};
+  int previous_state = -1;
+  int previous_state_reset = -1;
+  longint previous_state_cycle = 0;
+
+  // Values applied a hold time after each edge
+  logic drive_ins_valid [4] = '{default: 1'b0};
+  logic [33:0] drive_ins_data [4] = '{default: '0};
+  logic drive_ext_ready [4] = '{default: 1'b0};
+  logic drive_mem_req_ready = 1'b0;
+  logic drive_mem_rsp_valid = 1'b0;
+  logic [127:0] drive_mem_rsp_data = '0;
+  logic [39:0] drive_scan_in = '0;
+  real fabric_hold_ns = 0.3;
+
+  // AHB master
+  bit ahb_busy = 0;
+  int ahb_limit = 2000;
+
+  // Reports and errors
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("stopping after %0d errors", error_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void progress(input string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // Steering hash
+
+  function automatic logic [2:0] fold(input logic [15:0] handle);
+    return handle[2:0] ^ handle[5:3] ^ handle[8:6] ^ handle[11:9] ^ handle[14:12] ^ {2'b00, handle[15]};
+  endfunction
+
+  function automatic int tile_of(input logic [17:0] vertex);
+    logic [2:0] folded;
+    folded = fold(vertex[17:2]);
+    return int'({folded[2], folded[1:0] ^ vertex[1:0]});
+  endfunction
+
+  function automatic logic [17:0] vertex_of(input logic [15:0] handle, input int tile);
+    logic [2:0] folded;
+    logic [2:0] tile_bits;
+    folded = fold(handle);
+    tile_bits = 3'(tile);
+    return {handle, tile_bits[1:0] ^ folded[1:0]};
+  endfunction
+
+  function automatic int home_bucket(input logic [15:0] key);
+    int bucket;
+    bucket = int'(key >> shadow_shift);
+    return (bucket > 15) ? 15 : bucket;
+  endfunction
+
+  function automatic int tile_depth(input int tile);
+    int total = 0;
+    for (int bucket = 0; bucket < 16; bucket++) total += bucket_depth[tile][bucket];
+    return total;
+  endfunction
+
+  function automatic int total_depth();
+    int total = 0;
+    for (int tile = 0; tile < 8; tile++) total += tile_depth(tile);
+    return total;
+  endfunction
+
+  function automatic int refill_mark();
+    return (shadow_refill_low > 126) ? 126 : int'(shadow_refill_low);
+  endfunction
+
+  // Vertex allocation
+
+  function automatic logic [17:0] allocate_vertex(input int tile);
+    logic [15:0] handle;
+    logic [17:0] vertex;
+    logic [2:0] folded;
+    logic [2:0] tile_bits;
+    tile_bits = 3'(tile);
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      handle = 16'($urandom);
+      folded = fold(handle);
+      if (folded[2] != tile_bits[2]) handle[14] = ~handle[14];
+      vertex = vertex_of(handle, tile);
+      if (vertex_state[vertex] == FREE) begin
+        vertex_state[vertex] = QUEUED;
+        queued_per_tile[tile]++;
+        return vertex;
+      end
+    end
+    fail($sformatf("no free vertex left for tile %0d", tile));
+    return '0;
+  endfunction
+
+  function automatic logic [15:0] random_key();
+    return 16'($urandom_range(key_high, key_low));
+  endfunction
+
+  function automatic logic [33:0] new_item(input int tile);
+    logic [17:0] vertex;
+    logic [15:0] key;
+    vertex = allocate_vertex(tile);
+    key = random_key();
+    vertex_key[vertex] = key;
+    return {key, vertex};
+  endfunction
+
+  // Queue count inserts on random streams, to random tiles unless one is given
+  function automatic void queue_inserts(input int count, input int tile = -1, input int stream = -1);
+    int target_tile;
+    int target_stream;
+    for (int index = 0; index < count; index++) begin
+      target_tile = (tile < 0) ? int'($urandom_range(7)) : tile;
+      target_stream = (stream < 0) ? int'($urandom_range(3)) : stream;
+      insert_queue[target_stream].push_back(new_item(target_tile));
+    end
+  endfunction
+
+  function automatic int queued_inserts();
+    int total = 0;
+    for (int stream = 0; stream < 4; stream++) total += insert_queue[stream].size() + int'(ins_valid[stream]);
+    return total;
+  endfunction
+
+  // Core reset bookkeeping
+
+  function automatic void core_reset_begins();
+    int lost = 0;
+    for (int vertex = 0; vertex < VERTICES; vertex++) begin
+      if (vertex_state[vertex] == HELD) begin
+        vertex_state[vertex] = LOST;
+        lost++;
+      end
+    end
+    held_count = 0;
+    for (int tile = 0; tile < 8; tile++) held_per_tile[tile] = 0;
+    fence_required = 1;
+    fence_returned = 0;
+    core_reset_count++;
+    if (core_alive) progress($sformatf("core reset seen, %0d entries given up", lost));
+  endfunction
+
+  function automatic void core_reset_ends();
+    shadow_enable = 0;
+    shadow_shift = 4'd12;
+    shadow_refill_low = 7'd96;
+    shadow_spill_base = '0;
+    inserts_accepted = 0;
+    entries_delivered = 0;
+    spill_writes = 0;
+    refill_reads = 0;
+  endfunction
+
+  function automatic bit in_reset_grace();
+    return reset_low_edges >= 1 && reset_low_edges <= 4;
+  endfunction
+
+  // Ports show their reset values from the fifth edge with rst_n low to the third edge after it rises
+  function automatic bit in_reset_window();
+    return reset_low_edges >= 5 || (edges_since_release >= 1 && edges_since_release <= 3);
+  endfunction
+
+  // Port rules at each rising edge of clk
+
+  function automatic void check_ports();
+    bit any_ready;
+
+    if (scan_phase) begin
+      if (pwr_req !== 1'b1) fail("pwr_req not high during scan shift");
+      return;
+    end
+
+    if (!core_alive) return;
+
+    // Control outputs are never unknown
+    if (!in_reset_window() && !in_reset_grace()) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        if ($isunknown(ins_ready[stream])) fail($sformatf("ins%0d_ready unknown", stream));
+        if ($isunknown(ext_valid[stream])) fail($sformatf("ext%0d_valid unknown", stream));
+        if (ext_valid[stream] === 1'b1 && $isunknown(ext_data[stream])) fail($sformatf("ext%0d_data unknown", stream));
+      end
+      if ($isunknown(mem_req_valid)) fail("mem_req_valid unknown");
+      if (mem_req_valid === 1'b1 && $isunknown(mem_req_data)) fail("mem_req_data unknown");
+      if ($isunknown(mem_rsp_ready)) fail("mem_rsp_ready unknown");
+    end
+    if ($isunknown(pwr_req) && !in_reset_grace()) fail("pwr_req unknown");
+
+    // Nothing is accepted or offered while the core is in reset
+    if (in_reset_window()) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        if (ins_ready[stream] !== 1'b0) fail($sformatf("ins%0d_ready high in core reset", stream));
+        if (ext_valid[stream] !== 1'b0) fail($sformatf("ext%0d_valid high in core reset", stream));
+      end
+      if (mem_req_valid !== 1'b0) fail("mem_req_valid high in core reset");
+      if (mem_rsp_ready !== 1'b0) fail("mem_rsp_ready high in core reset");
+    end
+
+    any_ready = 0;
+    for (int stream = 0; stream < 4; stream++) any_ready |= (ins_ready[stream] === 1'b1);
+
+    // Inserts wait for a fresh acknowledge after a core reset
+    if (any_ready && reset_low_edges == 0 && edges_since_release <= PWR_ACK_HOLDOFF)
+      fail($sformatf("insert port ready %0d cycles after core reset", edges_since_release));
+
+    // Inserts need powered tiles
+    if (any_ready && test_mode !== 1'b1) begin
+      if (!supply_on) fail("insert port ready while the tile supply is off");
+      else if (cycle - supply_rise_cycle < 16) fail("insert port ready less than 16 cycles after the supply returned");
+      if (pwr_req !== 1'b1) fail("insert port ready while pwr_req is low");
+    end
+
+    // Disabled block takes no inserts
+    if (any_ready && !shadow_enable && cycle - enable_change_cycle > 8) fail("insert port ready while disabled");
+
+    // test_mode holds pwr_req high
+    if (test_mode === 1'b1 && cycle - test_mode_cycle > 2 && pwr_req !== 1'b1) fail("pwr_req low in test_mode");
+
+    // Sleep only with nothing held
+    if (previous_pwr_req && pwr_req === 1'b0 && test_mode !== 1'b1 && !in_reset_grace() && !in_reset_window()) begin
+      if (held_count != 0) fail($sformatf("pwr_req fell with %0d entries held", held_count));
+      if (total_depth() != 0) fail($sformatf("pwr_req fell with %0d entries in buckets", total_depth()));
+      if (response_data.size() != 0) fail($sformatf("pwr_req fell with %0d reads in flight", response_data.size()));
+    end
+    previous_pwr_req = (pwr_req === 1'b1);
+
+    // Valid stays up and data stays put until taken
+    for (int stream = 0; stream < 4; stream++) begin
+      if (previous_ext_stall[stream] && !in_reset_grace() && !in_reset_window()) begin
+        if (ext_valid[stream] !== 1'b1) fail($sformatf("ext%0d_valid withdrawn before ready", stream));
+        else if (ext_data[stream] !== previous_ext_data[stream]) fail($sformatf("ext%0d_data changed while stalled", stream));
+      end
+      previous_ext_stall[stream] = (ext_valid[stream] === 1'b1) && !ext_ready[stream];
+      previous_ext_data[stream] = ext_data[stream];
+    end
+    if (previous_req_stall && !in_reset_grace() && !in_reset_window()) begin
+      if (mem_req_valid !== 1'b1) fail("mem_req_valid withdrawn before ready");
+      else if (mem_req_data !== previous_req_data) fail("mem_req_data changed while stalled");
+    end
+    previous_req_stall = (mem_req_valid === 1'b1) && !mem_req_ready;
+    previous_req_data = mem_req_data;
+  endfunction
+
+  // Insert side
+
+  function automatic void take_insert(input int stream);
+    logic [17:0] vertex;
+    int tile;
+    vertex = ins_data[stream][17:0];
+    tile = tile_of(vertex);
+    if (vertex_state[vertex] != QUEUED) begin
+      fail($sformatf("ins%0d accepted vertex %0d in state %0d", stream, vertex, vertex_state[vertex]));
+      return;
+    end
+    queued_per_tile[tile]--;
+    if (reset_low_edges > 0) begin
+      vertex_state[vertex] = LOST;
+    end else begin
+      vertex_state[vertex] = HELD;
+      held_count++;
+      held_per_tile[tile]++;
+    end
+    inserts_accepted++;
+    if (window_open) window_transfers++;
+    last_accept_cycle[stream] = cycle;
+    if (trace > 1) progress($sformatf("ins%0d vertex %0d key %0d tile %0d", stream, vertex, ins_data[stream][33:18], tile));
+  endfunction
+
+  function automatic bit spread_item(inout logic [7:0] used_tiles, output logic [33:0] item);
+    int candidates [$];
+    int tile;
+    item = '0;
+    for (int candidate = 0; candidate < 8; candidate++) begin
+      if (used_tiles[candidate]) continue;
+      if (fill_target[candidate] > 0 && held_per_tile[candidate] + queued_per_tile[candidate] >= fill_target[candidate]) continue;
+      candidates.push_back(candidate);
+    end
+    if (candidates.size() == 0) return 1'b0;
+    tile = candidates[$urandom_range(candidates.size() - 1)];
+    used_tiles[tile] = 1'b1;
+    item = new_item(tile);
+    return 1'b1;
+  endfunction
+
+  function automatic void drive_inserts();
+    bit next_valid [4];
+    logic [33:0] next_data [4];
+    logic [7:0] used_tiles;
+    int order [4];
+    int swap_index;
+    int swap_value;
+
+    // Retire accepted items
+    for (int stream = 0; stream < 4; stream++) begin
+      next_valid[stream] = ins_valid[stream];
+      next_data[stream] = ins_data[stream];
+      if (ins_valid[stream] && ins_ready[stream] === 1'b1 && core_alive && !scan_phase) begin
+        take_insert(stream);
+        next_valid[stream] = 1'b0;
+        if (offered_from_queue[stream]) void'(insert_queue[stream].pop_front());
+        offered_from_queue[stream] = 1'b0;
+      end
+    end
+
+    // Offer new items
+    if (source_mode == SOURCE_SPREAD) begin
+      used_tiles = '0;
+      for (int stream = 0; stream < 4; stream++)
+        if (next_valid[stream]) used_tiles[tile_of(next_data[stream][17:0])] = 1'b1;
+      for (int stream = 0; stream < 4; stream++) order[stream] = stream;
+      for (int stream = 3; stream > 0; stream--) begin
+        swap_index = $urandom_range(stream);
+        swap_value = order[stream];
+        order[stream] = order[swap_index];
+        order[swap_index] = swap_value;
+      end
+      for (int index = 0; index < 4; index++) begin
+        if (next_valid[order[index]] || spread_budget <= 0) continue;
+        if (spread_item(used_tiles, next_data[order[index]])) begin
+          next_valid[order[index]] = 1'b1;
+          spread_budget--;
+        end
+      end
+    end else begin
+      for (int stream = 0; stream < 4; stream++) begin
+        if (next_valid[stream] || insert_queue[stream].size() == 0) continue;
+        if ($urandom_range(99) < insert_gap_percent) continue;
+        next_valid[stream] = 1'b1;
+        next_data[stream] = insert_queue[stream][0];
+        offered_from_queue[stream] = 1'b1;
+      end
+    end
+
+    for (int stream = 0; stream < 4; stream++) begin
+      drive_ins_valid[stream] = next_valid[stream];
+      drive_ins_data[stream] = next_data[stream];
+    end
+  endfunction
+
+  // Extract side
+
+  function automatic void check_order(input int stream, input int tile, input logic [15:0] key);
+    if (order_skip[stream] > 0) begin
+      order_skip[stream]--;
+      return;
+    end
+    order_checked++;
+    if (int'(key) >= chain_high[stream][tile]) begin
+      chain_high[stream][tile] = int'(key);
+    end else if (int'(key) >= chain_low[stream][tile]) begin
+      chain_low[stream][tile] = int'(key);
+    end else begin
+      fail($sformatf("tile %0d returned key %0d on ext%0d after keys %0d and %0d, so one bank gave keys out of order",
+                     tile, key, stream, chain_low[stream][tile], chain_high[stream][tile]));
+    end
+  endfunction
+
+  function automatic void take_extract(input int stream);
+    logic [17:0] vertex;
+    logic [15:0] key;
+    int tile;
+    vertex = ext_data[stream][17:0];
+    key = ext_data[stream][33:18];
+    tile = tile_of(vertex);
+    case (vertex_state[vertex])
+      HELD: begin
+        if (key != vertex_key[vertex])
+          fail($sformatf("ext%0d vertex %0d came out with key %0d, inserted with %0d", stream, vertex, key, vertex_key[vertex]));
+        vertex_state[vertex] = FREE;
+        held_count--;
+        held_per_tile[tile]--;
+        if (order_check) check_order(stream, tile, key);
+      end
+      LOST: begin
+        if (in_reset_grace()) vertex_state[vertex] = RETIRED;
+        else fail($sformatf("ext%0d returned vertex %0d from before a core reset", stream, vertex));
+      end
+      default: fail($sformatf("ext%0d returned vertex %0d key %0d in state %0d", stream, vertex, key, vertex_state[vertex]));
+    endcase
+    entries_delivered++;
+    if (window_open) window_transfers++;
+    last_delivery_cycle = cycle;
+    if (trace > 1) progress($sformatf("ext%0d vertex %0d key %0d tile %0d", stream, vertex, key, tile));
+  endfunction
+
+  function automatic void drive_sinks();
+    bit next_ready;
+    for (int stream = 0; stream < 4; stream++) begin
+      if (ext_ready[stream] && ext_valid[stream] === 1'b1 && core_alive && !scan_phase) take_extract(stream);
+      case (sink_mode[stream])
+        SINK_OPEN: next_ready = 1'b1;
+        SINK_RANDOM: next_ready = ($urandom_range(99) < sink_percent[stream]);
+        SINK_BURSTS: begin
+          if (burst_left[stream] <= 0) begin
+            burst_high[stream] = ~burst_high[stream];
+            burst_left[stream] = $urandom_range(burst_high[stream] ? 40 : 60, 1);
+          end
+          burst_left[stream]--;
+          next_ready = burst_high[stream];
+        end
+        default: next_ready = 1'b0;
+      endcase
+      if (scan_phase) next_ready = 1'b0;
+      drive_ext_ready[stream] = next_ready;
+    end
+  endfunction
+
+  // Memory model
+
+  function automatic void memory_request(input logic [127:0] request);
+    bit is_write;
+    bit is_fence;
+    logic [2:0] tag;
+    logic [31:0] address;
+    logic [63:0] word;
+    logic [31:0] offset;
+    int index;
+    int tile;
+    int bucket;
+    int slot;
+    logic [17:0] vertex;
+    logic [15:0] key;
+    int home;
+    logic [2:0] folded;
+    logic [2:0] tile_bits;
+
+    is_write = request[100];
+    is_fence = request[99];
+    tag = request[98:96];
+    address = request[95:64];
+    word = request[63:0];
+    memory_last_activity = cycle;
+    if (trace > 1) progress($sformatf("mem request %h", request));
+
+    if (request[127:101] != '0) fail($sformatf("mem request has reserved bits set: %h", request));
+
+    // Fence read after a core reset
+    if (is_fence) begin
+      fences_seen++;
+      if (is_write) fail("fence marker on a write");
+      if (word != '0) fail("fence read carries data");
+      if (!fence_required) fail("fence read without a core reset");
+      if (address != shadow_spill_base && address != fence_alternative_base)
+        fail($sformatf("fence read at %h, spill base is %h", address, shadow_spill_base));
+      fence_required = 0;
+      for (int reset_tile = 0; reset_tile < 8; reset_tile++)
+        for (int reset_bucket = 0; reset_bucket < 16; reset_bucket++) bucket_depth[reset_tile][reset_bucket] = 0;
+      response_data.push_back({60'h0, 1'b1, tag, memory_words.exists(address) ? memory_words[address] : 64'h0000_0000_ffff_0000});
+      response_due.push_back(cycle + memory_latency);
+      return;
+    end
+
+    if ((fence_required || !fence_returned) && !in_reset_grace()) fail("spill or refill sent before the fence read returned");
+
+    // Address decode
+    offset = address - shadow_spill_base;
+    if (offset[2:0] != 3'b000 || offset >= 32'(8 * 16 * BUCKET_SLOTS * 8)) begin
+      fail($sformatf("mem address %h outside the spill area at %h", address, shadow_spill_base));
+      return;
+    end
+    index = int'(offset >> 3);
+    slot = index % BUCKET_SLOTS;
+    bucket = (index / BUCKET_SLOTS) % 16;
+    tile = index / (16 * BUCKET_SLOTS);
+    if (int'(tag) != tile) fail($sformatf("mem request tag %0d for an address of tile %0d", tag, tile));
+
+    if (is_write) begin
+      if (word[63:32] != '0) fail($sformatf("spill word has upper bits set: %h", word));
+      key = word[31:16];
+      folded = fold(word[15:0]);
+      tile_bits = 3'(tile);
+      if (folded[2] != tile_bits[2]) begin
+        fail($sformatf("tile %0d spilled handle %h that does not belong to it", tile, word[15:0]));
+        return;
+      end
+      vertex = vertex_of(word[15:0], tile);
+      if (vertex_state[vertex] == LOST && in_reset_grace()) begin
+        // spilled just before a core reset
+      end else if (vertex_state[vertex] != HELD) begin
+        fail($sformatf("tile %0d spilled vertex %0d that it does not hold (state %0d)", tile, vertex, vertex_state[vertex]));
+      end else if (key != vertex_key[vertex]) begin
+        fail($sformatf("tile %0d spilled vertex %0d with key %0d, inserted with %0d", tile, vertex, key, vertex_key[vertex]));
+      end
+      home = home_bucket(key);
+      if (bucket_depth[tile][home] < BUCKET_SLOTS && bucket != home)
+        fail($sformatf("tile %0d spilled key %0d to bucket %0d, its bucket %0d has room", tile, key, bucket, home));
+      if (slot != bucket_depth[tile][bucket])
+        fail($sformatf("tile %0d bucket %0d spill to slot %0d, depth is %0d", tile, bucket, slot, bucket_depth[tile][bucket]));
+      if (bucket_depth[tile][bucket] < BUCKET_SLOTS) bucket_depth[tile][bucket]++;
+      memory_words[address] = word;
+      spill_writes++;
+    end else begin
+      if (word != '0) fail("refill read carries data");
+      if (bucket_depth[tile][bucket] == 0) begin
+        fail($sformatf("tile %0d reads empty bucket %0d", tile, bucket));
+      end else begin
+        if (slot != bucket_depth[tile][bucket] - 1)
+          fail($sformatf("tile %0d bucket %0d read of slot %0d, top is %0d", tile, bucket, slot, bucket_depth[tile][bucket] - 1));
+        for (int lower = 0; lower < bucket; lower++)
+          if (bucket_depth[tile][lower] != 0) fail($sformatf("tile %0d refills bucket %0d while bucket %0d holds entries", tile, bucket, lower));
+        bucket_depth[tile][bucket]--;
+      end
+      response_data.push_back({60'h0, 1'b0, tag, memory_words.exists(address) ? memory_words[address] : 64'hdead_beef_dead_beef});
+      response_due.push_back(cycle + memory_latency);
+      refill_reads++;
+    end
+  endfunction
+
+  function automatic void drive_memory();
+    bit next_ready;
+    bit response_taken;
+
+    // Request
+    if (mem_req_ready && mem_req_valid === 1'b1 && core_alive && !scan_phase) memory_request(mem_req_data);
+
+    // Response
+    response_taken = 0;
+    if (mem_rsp_valid && mem_rsp_ready === 1'b1 && core_alive && !scan_phase) begin
+      if (mem_rsp_data[67] && !fence_required && reset_low_edges == 0) fence_returned = 1;
+      void'(response_data.pop_front());
+      void'(response_due.pop_front());
+      response_taken = 1;
+      memory_last_activity = cycle;
+    end
+
+    // Hold an offered response until it is taken
+    if (!mem_rsp_valid || response_taken) begin
+      if (response_data.size() != 0 && response_due[0] <= cycle && $urandom_range(99) >= response_gap_percent && !scan_phase) begin
+        drive_mem_rsp_valid = 1'b1;
+        drive_mem_rsp_data = response_data[0];
+      end else begin
+        drive_mem_rsp_valid = 1'b0;
+      end
+    end
+    if (response_data.size() != 0) memory_last_activity = cycle;
+
+    next_ready = ($urandom_range(99) < memory_ready_percent);
+    if (memory_stall_left > 0) begin
+      memory_stall_left--;
+      next_ready = 1'b0;
+    end
+    if (scan_phase || !core_alive) next_ready = 1'b0;
+    drive_mem_req_ready = next_ready;
+  endfunction
+
+  // Core-domain bench step
+
+  always @(posedge clk) begin
+    // Every process draws from its own generator, so seed this one too
+    if (cycle == 0) void'($urandom(seed + 1));
+    cycle++;
+
+    // Track rst_n as the block's synchronizer sees it
+    if (rst_n !== 1'b1) begin
+      reset_low_edges++;
+      edges_since_release = 0;
+      if (reset_low_edges == 1) core_reset_begins();
+    end else if (reset_low_edges > 0) begin
+      reset_low_edges = 0;
+      edges_since_release = 1;
+      core_reset_ends();
+    end else begin
+      edges_since_release++;
+      if (edges_since_release == 4 && !core_alive) core_alive = 1;
+    end
+
+    check_ports();
+
+    // Lost slots in the steady window
+    if (window_open)
+      for (int stream = 0; stream < 4; stream++) begin
+        if (ins_valid[stream] && ins_ready[stream] !== 1'b1) window_insert_stalls++;
+        if (ext_ready[stream] && ext_valid[stream] !== 1'b1) window_extract_gaps++;
+      end
+
+    drive_inserts();
+    drive_sinks();
+    drive_memory();
+
+    if (scan_phase) drive_scan_in = 40'({$urandom, $urandom});
+
+    // Sleep sweep probe on an idle stream
+    if (watch_stream >= 0 && watch_low_cycle < 0 && ins_ready[watch_stream] !== 1'b1) watch_low_cycle = cycle;
+
+    if (trace > 2 && cycle % 128 == 0)
+      progress($sformatf("ports: ins_valid %b%b%b%b ready %b%b%b%b ext_valid %b%b%b%b ready %b%b%b%b mem %b%b/%b%b pwr %b%b held %0d queued %0d budget %0d",
+                         ins_valid[0], ins_valid[1], ins_valid[2], ins_valid[3], ins_ready[0], ins_ready[1], ins_ready[2], ins_ready[3],
+                         ext_valid[0], ext_valid[1], ext_valid[2], ext_valid[3], ext_ready[0], ext_ready[1], ext_ready[2], ext_ready[3],
+                         mem_req_valid, mem_req_ready, mem_rsp_valid, mem_rsp_ready, pwr_req, pwr_ack, held_count, queued_inserts(), spread_budget));
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run passed %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // Apply inputs a fifth of a period after the edge, so that no flop of the block on a derived clock sees them early
+    #(period_ns * 0.2);
+    for (int stream = 0; stream < 4; stream++) begin
+      ins_valid[stream] = drive_ins_valid[stream];
+      ins_data[stream] = drive_ins_data[stream];
+      ext_ready[stream] = drive_ext_ready[stream];
+    end
+    mem_req_ready = drive_mem_req_ready;
+    mem_rsp_valid = drive_mem_rsp_valid;
+    mem_rsp_data = drive_mem_rsp_data;
+    scan_in = drive_scan_in;
+  end
+
+  // Fabric-domain monitor
+
+  always @(posedge fabric_clk) begin
+    fabric_cycle++;
+    if (fabric_rst_n !== 1'b1) begin
+      fabric_low_edges++;
+    end else begin
+      if (fabric_low_edges > 0 && !fabric_alive) fabric_alive = 1;
+      fabric_low_edges = 0;
+    end
+    if (fabric_alive && fabric_low_edges == 0 && !scan_phase) begin
+      if ($isunknown(ahb_hreadyout)) fail("ahb_hreadyout unknown");
+      if (ahb_hresp !== 1'b0) fail("ahb_hresp not OKAY");
+    end
+  end
+
+  // Regulator model. Once the request falls, the regulator completes its off cycle before the supply returns
+  initial begin
+    wait (clocks_running);
+    void'($urandom(seed + 2));
+    forever begin
+      wait (pwr_req === 1'b1);
+      repeat (regulator_on_cycles) @(posedge clk);
+      #(period_ns * $urandom_range(90, 10) / 100.0);
+      pwr_ack = 1'b1;
+      supply_on = 1;
+      supply_rise_cycle = cycle;
+      wait (pwr_req === 1'b0);
+      repeat (regulator_off_cycles) @(posedge clk);
+      #(period_ns * $urandom_range(90, 10) / 100.0);
+      pwr_ack = 1'b0;
+      supply_on = 0;
+      supply_fall_cycle = cycle;
+    end
+  end
+
+  // Clocks
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(fabric_offset_ns);
+    forever begin
+      #(fabric_period_ns / 2.0);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // Waits
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_fabric_cycles(input int count);
+    repeat (count) @(negedge fabric_clk);
+  endtask
+
+  // Resets
+
+  task automatic pulse_core_reset(input int edges);
+    @(negedge clk);
+    #(period_ns * $urandom_range(45, 0) / 100.0);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(period_ns * $urandom_range(90, 10) / 100.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_fabric_reset(input int edges);
+    @(negedge fabric_clk);
+    #(fabric_period_ns * $urandom_range(45, 0) / 100.0);
+    fabric_rst_n = 1'b0;
+    repeat (edges) @(posedge fabric_clk);
+    #(fabric_period_ns * $urandom_range(90, 10) / 100.0);
+    fabric_rst_n = 1'b1;
+  endtask
+
+  // AHB-Lite master
+
+  task automatic ahb_acquire();
+    @(posedge fabric_clk);
+    while (ahb_busy) @(posedge fabric_clk);
+    ahb_busy = 1;
+  endtask
+
+  task automatic ahb_release();
+    ahb_busy = 0;
+  endtask
+
+  // Called just after a rising edge of fabric_clk, like every drive of the master
+  task automatic ahb_idle();
+    #(fabric_hold_ns);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  // One transfer, started just after a rising edge of fabric_clk. done stays 0 when a fabric reset cuts it off
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit done);
+    int waited;
+    done = 0;
+    read_data = 'x;
+    while (fabric_rst_n !== 1'b1) @(posedge fabric_clk);
+
+    // Address phase
+    #(fabric_hold_ns);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    waited = 0;
+    forever begin
+      @(posedge fabric_clk);
+      if (fabric_rst_n !== 1'b1) begin
+        ahb_idle();
+        return;
+      end
+      if (ahb_hreadyout === 1'b1) break;
+      if (++waited > ahb_limit) begin
+        fail($sformatf("AHB address phase at %h held off for %0d cycles", address, waited));
+        ahb_idle();
+        return;
+      end
+    end
+
+    // Data phase
+    ahb_idle();
+    ahb_hwdata = write ? write_data : $urandom;
+    waited = 0;
+    forever begin
+      @(posedge fabric_clk);
+      if (fabric_rst_n !== 1'b1) return;
+      if (ahb_hreadyout === 1'b1) break;
+      if (++waited > ahb_limit) begin
+        fail($sformatf("AHB %s at %h hangs for %0d cycles", write ? "write" : "read", address, waited));
+        return;
+      end
+    end
+    read_data = ahb_hrdata;
+    if (ahb_hresp !== 1'b0) fail($sformatf("AHB error response at %h", address));
+    done = 1;
+    if (trace > 0) progress($sformatf("AHB %s %h: %h", write ? "write" : "read", address, write ? write_data : read_data));
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, output bit done, input logic [2:0] size = 3'b010);
+    logic [31:0] unused;
+    ahb_acquire();
+    ahb_transfer(1'b1, address, data, size, unused, done);
+    ahb_release();
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output bit done);
+    ahb_acquire();
+    ahb_transfer(1'b0, address, '0, 3'b010, data, done);
+    ahb_release();
+  endtask
+
+  // Register access with shadows
+
+  function automatic void update_shadow(input logic [11:0] address, input logic [31:0] data);
+    case (address)
+      REG_CTRL: begin
+        if (shadow_enable != data[0]) enable_change_cycle = cycle;
+        shadow_enable = data[0];
+      end
+      REG_BUCKET_SHIFT: shadow_shift = data[3:0];
+      REG_REFILL_LOW: shadow_refill_low = data[6:0];
+      REG_SPILL_BASE: shadow_spill_base = {data[31:3], 3'b000};
+      default: ;
+    endcase
+  endfunction
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    bit done;
+    // The core can act on an enable before the write completes on the bus
+    if (address == REG_CTRL && data[0]) shadow_enable = 1;
+    ahb_write(address, data, done);
+    if (!done) fail($sformatf("write to %h did not complete", address));
+    update_shadow(address, data);
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    bit done;
+    longint start;
+    start = cycle;
+    ahb_read(address, data, done);
+    if (!done) fail($sformatf("read of %h did not complete", address));
+    else if (address == REG_PWR) check_pwr_word(data, start);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string label);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== expected) fail($sformatf("%s: register %h reads %h, expected %h", label, address, data, expected));
+  endtask
+
+  // Power-state register
+
+  function automatic bit transition_legal(input int from, input int to);
+    case (from)
+      PWR_ON: return to inside {PWR_ON, PWR_DRAIN, PWR_CLAMP, PWR_STOP, PWR_OFF};
+      PWR_DRAIN: return to inside {PWR_DRAIN, PWR_CLAMP, PWR_STOP, PWR_OFF, PWR_ON};
+      PWR_CLAMP: return to inside {PWR_CLAMP, PWR_STOP, PWR_OFF};
+      PWR_STOP: return to inside {PWR_STOP, PWR_OFF};
+      PWR_OFF: return to inside {PWR_OFF, PWR_UP, PWR_RESET, PWR_RELEASE, PWR_ON};
+      PWR_UP: return to inside {PWR_UP, PWR_RESET, PWR_RELEASE, PWR_ON};
+      PWR_RESET: return to inside {PWR_RESET, PWR_RELEASE, PWR_ON};
+      default: return to inside {PWR_RELEASE, PWR_ON};
+    endcase
+  endfunction
+
+  function automatic void check_pwr_word(input logic [31:0] word, input longint start);
+    int state;
+    bit request;
+    bit isolation_off;
+    if ($isunknown(word) || word[31:6] != '0) begin
+      fail($sformatf("PWR reads %h", word));
+      return;
+    end
+    state = int'(word[2:0]);
+    request = word[3];
+    isolation_off = word[5];
+    states_seen[state]++;
+
+    if (test_mode === 1'b1) begin
+      if (!request || !isolation_off) fail($sformatf("PWR %h in test_mode: pwr_req and iso_n must read 1", word));
+    end else begin
+      if (request != (state != PWR_OFF)) fail($sformatf("PWR %h: pwr_req does not match state %0d", word, state));
+      if (isolation_off != (state inside {PWR_ON, PWR_DRAIN})) fail($sformatf("PWR %h: iso_n does not match state %0d", word, state));
+      if (isolation_off && !supply_on && supply_fall_cycle <= start && supply_rise_cycle <= supply_fall_cycle)
+        fail($sformatf("PWR %h: clamps open while the tile supply is off", word));
+    end
+
+    // Judge steps only between back-to-back reads
+    if (previous_state >= 0 && previous_state_reset == core_reset_count && start - previous_state_cycle < 8
+        && test_mode !== 1'b1 && !transition_legal(previous_state, state))
+      fail($sformatf("power state went from %0d to %0d", previous_state, state));
+    previous_state = state;
+    previous_state_reset = core_reset_count;
+    previous_state_cycle = cycle;
+  endfunction
+
+  task automatic read_power_state(output int state);
+    logic [31:0] word;
+    register_read(REG_PWR, word);
+    state = int'(word[2:0]);
+  endtask
+
+  task automatic wait_power_state(input int target, input int limit, input string label);
+    int state;
+    longint start;
+    start = cycle;
+    forever begin
+      read_power_state(state);
+      if (state == target) return;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: power state %0d after %0d cycles, waiting for %0d", label, state, cycle - start, target));
+        return;
+      end
+    end
+  endtask
+
+  // Block set-up
+
+  task automatic configure(input int shift, input int refill_low, input logic [31:0] spill_base);
+    register_write(REG_BUCKET_SHIFT, 32'(shift));
+    register_write(REG_REFILL_LOW, 32'(refill_low));
+    register_write(REG_SPILL_BASE, spill_base);
+    expect_register(REG_BUCKET_SHIFT, 32'(shift), "configure");
+    expect_register(REG_REFILL_LOW, 32'(refill_low), "configure");
+    expect_register(REG_SPILL_BASE, spill_base, "configure");
+  endtask
+
+  task automatic enable_block();
+    register_write(REG_CTRL, CTRL_ENABLE);
+    wait_power_state(PWR_ON, 6000, "power-up");
+    progress("block on");
+  endtask
+
+  function automatic logic [31:0] random_spill_base();
+    return (32'($urandom_range(32'hffe)) << 20) | (32'($urandom_range(1023)) << 3);
+  endfunction
+
+  function automatic void set_sinks(input int mode);
+    for (int stream = 0; stream < 4; stream++) sink_mode[stream] = mode;
+  endfunction
+
+  function automatic void random_sinks();
+    for (int stream = 0; stream < 4; stream++) begin
+      sink_mode[stream] = $urandom_range(3);
+      sink_percent[stream] = $urandom_range(95, 20);
+    end
+  endfunction
+
+  // Release both resets, held from time 0 for the given number of edges of their own clocks
+  task automatic start_block(input int edges);
+    clocks_running = 1;
+    fork
+      begin
+        repeat (edges) @(posedge clk);
+        #(period_ns * $urandom_range(90, 10) / 100.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (edges) @(posedge fabric_clk);
+        #(fabric_period_ns * $urandom_range(90, 10) / 100.0);
+        fabric_rst_n = 1'b1;
+      end
+    join
+    wait (core_alive && fabric_alive);
+    wait_cycles(4);
+  endtask
+
+  // Traffic helpers
+
+  task automatic wait_inserts_done(input int limit);
+    longint start;
+    start = cycle;
+    while (queued_inserts() != 0 || (source_mode == SOURCE_SPREAD && spread_budget > 0)) begin
+      wait_cycles(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d inserts still waiting after %0d cycles", queued_inserts(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_memory_quiet(input int idle_cycles, input int limit);
+    longint start;
+    start = cycle;
+    while (cycle - memory_last_activity < idle_cycles) begin
+      wait_cycles(1);
+      if (cycle - start > limit) begin
+        fail("memory link never went quiet");
+        return;
+      end
+    end
+  endtask
+
+  // Stop inserts and open every sink until every held entry is out
+  task automatic drain_all(input int limit, input string label);
+    longint start;
+    source_mode = SOURCE_QUEUE;
+    spread_budget = 0;
+    wait_inserts_done(limit);
+    set_sinks(SINK_OPEN);
+    start = cycle;
+    while (held_count != 0) begin
+      wait_cycles(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d entries never came out (tiles %0d %0d %0d %0d %0d %0d %0d %0d, buckets %0d)", label, held_count,
+                       held_per_tile[0], held_per_tile[1], held_per_tile[2], held_per_tile[3],
+                       held_per_tile[4], held_per_tile[5], held_per_tile[6], held_per_tile[7], total_depth()));
+        // Later phases would only fail on the same entries
+        check_tile_status(label);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    progress($sformatf("%s: drained in %0d cycles", label, cycle - start));
+  endtask
+
+  // Compare every tile's status with the scoreboard, with the block disabled so the extract FIFOs empty
+  task automatic check_tile_status(input string label);
+    logic [31:0] word;
+    int expected;
+    int saved_modes [4];
+    longint start;
+    for (int stream = 0; stream < 4; stream++) saved_modes[stream] = sink_mode[stream];
+    register_write(REG_CTRL, 32'h0);
+    set_sinks(SINK_OPEN);
+    start = cycle;
+    while (cycle - last_delivery_cycle < 64 || cycle - memory_last_activity < 64) begin
+      wait_cycles(1);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: block never settled", label));
+        break;
+      end
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      register_read(REG_TILE_STATUS + 12'(4 * tile), word);
+      expected = held_per_tile[tile] - tile_depth(tile);
+      if (word[31:10] != '0 || $isunknown(word)) fail($sformatf("%s: TILE_STATUS_%0d reads %h", label, tile, word));
+      if (int'(word[7:0]) != expected)
+        fail($sformatf("%s: tile %0d count %0d, expected %0d (%0d held, %0d in buckets)", label, tile, word[7:0], expected,
+                       held_per_tile[tile], tile_depth(tile)));
+      if (tile_depth(tile) != 0 && int'(word[7:0]) < refill_mark())
+        fail($sformatf("%s: tile %0d holds %0d with %0d in buckets and the mark at %0d", label, tile, word[7:0], tile_depth(tile), refill_mark()));
+      if (word[9] != (tile_depth(tile) == 0)) fail($sformatf("%s: tile %0d idle reads %0d with %0d in buckets", label, tile, word[9], tile_depth(tile)));
+      if (word[8] != 1'b1) fail($sformatf("%s: tile %0d has ins_ok low at rest", label, tile));
+    end
+    register_write(REG_CTRL, CTRL_ENABLE);
+    for (int stream = 0; stream < 4; stream++) sink_mode[stream] = saved_modes[stream];
+    progress($sformatf("%s: tile status matches, %0d held, %0d in buckets", label, held_count, total_depth()));
+  endtask
+
+  task automatic check_counters(input string label);
+    expect_register(REG_OP_COUNT, 32'(inserts_accepted + entries_delivered), {label, " OP_COUNT"});
+    expect_register(REG_SPILL_COUNT, 32'(spill_writes), {label, " SPILL_COUNT"});
+    expect_register(REG_REFILL_COUNT, 32'(refill_reads), {label, " REFILL_COUNT"});
+  endtask
+
+  // Drain, then hold every tile, bucket and counter against the scoreboard
+  task automatic final_checks(input string label);
+    drain_all(12000, label);
+    wait_memory_quiet(64, 20000);
+    if (total_depth() != 0) fail($sformatf("%s: %0d entries left in buckets", label, total_depth()));
+    check_tile_status(label);
+    check_counters(label);
+    progress($sformatf("%s: %0d inserts, %0d delivered, %0d spills, %0d refills since reset",
+                       label, inserts_accepted, entries_delivered, spill_writes, refill_reads));
+  endtask
+
+  // Fill every tile to the given count with the sinks closed
+  task automatic prefill(input int per_tile, input string label);
+    set_sinks(SINK_CLOSED);
+    for (int tile = 0; tile < 8; tile++) fill_target[tile] = per_tile;
+    spread_budget = 8 * per_tile;
+    source_mode = SOURCE_SPREAD;
+    while (1) begin
+      int missing;
+      missing = 0;
+      for (int tile = 0; tile < 8; tile++)
+        if (held_per_tile[tile] + queued_per_tile[tile] < fill_target[tile]) missing++;
+      if (missing <= 0 || cycle > watchdog_cycles) break;
+      wait_cycles(16);
+    end
+    wait_cycles(8);
+    source_mode = SOURCE_QUEUE;
+    spread_budget = 0;
+    for (int tile = 0; tile < 8; tile++) fill_target[tile] = 0;
+    wait_inserts_done(20000);
+    wait_memory_quiet(64, 40000);
+    progress($sformatf("%s: %0d held, %0d in buckets", label, held_count, total_depth()));
+  endtask
+
+  task automatic wait_fence();
+    longint start;
+    start = cycle;
+    while (fence_required && cycle - start < 200) wait_cycles(1);
+    if (fence_required) fail("no fence read within 200 cycles of a core reset");
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    longint window_start;
+    longint window_cycles;
+    real window_ns;
+    real mops;
+    configure(12, 96, random_spill_base());
+    enable_block();
+    memory_latency = 24;
+    memory_ready_percent = 95;
+
+    prefill(170, "prefill");
+    check_tile_status("prefill");
+
+    progress("steady traffic: 4 inserts and 4 extracts offered every cycle");
+    set_sinks(SINK_OPEN);
+    source_mode = SOURCE_SPREAD;
+    spread_budget = 1 << 30;
+    wait_cycles(500);
+    window_transfers = 0;
+    window_insert_stalls = 0;
+    window_extract_gaps = 0;
+    window_open = 1;
+    window_start = cycle;
+    $display("FIGURE steady_start_ns %0.1f", $realtime);
+    wait_cycles(4000);
+    window_open = 0;
+    window_cycles = cycle - window_start;
+    window_ns = window_cycles * period_ns;
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    mops = window_transfers * 1000.0 / window_ns;
+    progress($sformatf("steady window: %0d transfers in %0d cycles, %0d insert stalls, %0d extract gaps, %0d spills and %0d refills so far",
+                       window_transfers, window_cycles, window_insert_stalls, window_extract_gaps, spill_writes, refill_reads));
+    $display("FIGURE mops %0.1f", mops);
+    final_checks("workload");
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] data;
+    bit done;
+    logic [11:0] unused_offsets [5];
+    unused_offsets = '{12'h040, 12'h044, 12'h100, 12'h7fc, 12'hffc};
+    progress("registers: masks, read-only and unused offsets");
+
+    // Writable fields and their masks
+    register_write(REG_BUCKET_SHIFT, 32'hffff_fff5);
+    expect_register(REG_BUCKET_SHIFT, 32'h0000_0005, "BUCKET_SHIFT mask");
+    register_write(REG_REFILL_LOW, 32'hffff_ffd3);
+    expect_register(REG_REFILL_LOW, 32'h0000_0053, "REFILL_LOW mask");
+    register_write(REG_SPILL_BASE, 32'hffff_ffff);
+    expect_register(REG_SPILL_BASE, 32'hffff_fff8, "SPILL_BASE mask");
+    register_write(REG_SPILL_BASE, 32'h1234_5678);
+    expect_register(REG_SPILL_BASE, 32'h1234_5678, "SPILL_BASE");
+    register_write(REG_CTRL, 32'hffff_fff9);
+    expect_register(REG_CTRL, 32'h0000_0001, "CTRL mask");
+
+    // Byte and halfword sizes write the whole word
+    ahb_write(REG_BUCKET_SHIFT, 32'h0000_0009, done, 3'b000);
+    expect_register(REG_BUCKET_SHIFT, 32'h0000_0009, "byte-size write");
+    ahb_write(REG_REFILL_LOW, 32'h0000_0041, done, 3'b001);
+    expect_register(REG_REFILL_LOW, 32'h0000_0041, "halfword-size write");
+
+    // Read-only registers ignore writes
+    register_read(REG_OP_COUNT, data);
+    register_write(REG_OP_COUNT, ~data);
+    expect_register(REG_OP_COUNT, data, "OP_COUNT write");
+    register_read(REG_SPILL_COUNT, data);
+    register_write(REG_SPILL_COUNT, ~data);
+    expect_register(REG_SPILL_COUNT, data, "SPILL_COUNT write");
+    register_read(REG_REFILL_COUNT, data);
+    register_write(REG_REFILL_COUNT, ~data);
+    expect_register(REG_REFILL_COUNT, data, "REFILL_COUNT write");
+    register_read(REG_TILE_STATUS + 12'h01C, data);
+    register_write(REG_TILE_STATUS + 12'h01C, ~data);
+    expect_register(REG_TILE_STATUS + 12'h01C, data, "TILE_STATUS_7 write");
+    register_write(REG_PWR, 32'hffff_ffff);
+    expect_register(REG_PWR, 32'h0000_0038, "PWR write");
+
+    // Unused offsets
+    foreach (unused_offsets[index]) begin
+      register_write(unused_offsets[index], 32'hffff_ffff);
+      expect_register(unused_offsets[index], 32'h0, "unused offset");
+    end
+    expect_register(REG_BUCKET_SHIFT, 32'h0000_0009, "after unused writes");
+
+    // Idle and deselected cycles write nothing
+    ahb_acquire();
+    #(fabric_hold_ns);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_haddr = REG_BUCKET_SHIFT;
+    ahb_hwrite = 1'b1;
+    @(posedge fabric_clk);
+    #(fabric_hold_ns);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_hwdata = 32'h3;
+    @(posedge fabric_clk);
+    ahb_idle();
+    ahb_hwdata = 32'h3;
+    repeat (3) @(posedge fabric_clk);
+    ahb_release();
+    expect_register(REG_BUCKET_SHIFT, 32'h0000_0009, "idle and deselected cycles");
+  endtask
+
+  task automatic test_random();
+    int epochs;
+    epochs = 5;
+    configure(12, 96, random_spill_base());
+    enable_block();
+    register_checks();
+    configure(12, 96, random_spill_base());
+
+    for (int epoch = 0; epoch < epochs; epoch++) begin
+      int shift;
+      int refill_low;
+      shift = $urandom_range(14, 6);
+      refill_low = $urandom_range(127, 8);
+      configure(shift, refill_low, random_spill_base());
+      register_write(REG_CTRL, CTRL_ENABLE);
+      memory_latency = $urandom_range(80, 1);
+      memory_ready_percent = $urandom_range(100, 40);
+      response_gap_percent = $urandom_range(30);
+      insert_gap_percent = $urandom_range(60);
+      key_low = (epoch % 2) ? 0 : int'($urandom_range(60000));
+      key_high = key_low + ((epoch % 3 == 0) ? 63 : int'($urandom_range(65535 - key_low)));
+      if (key_high > 65535) key_high = 65535;
+      random_sinks();
+      progress($sformatf("epoch %0d: shift %0d, refill low %0d, latency %0d, ready %0d%%, keys %0d..%0d",
+                         epoch, shift, refill_low, memory_latency, memory_ready_percent, key_low, key_high));
+      for (int burst = 0; burst < 6; burst++) begin
+        queue_inserts($urandom_range(400, 50));
+        wait_cycles($urandom_range(400, 50));
+        if ($urandom_range(1)) random_sinks();
+      end
+      wait_inserts_done(40000);
+      if (epoch == 1) check_tile_status("random traffic");
+      final_checks($sformatf("epoch %0d", epoch));
+    end
+    key_low = 0;
+    key_high = 65535;
+    insert_gap_percent = 0;
+    response_gap_percent = 0;
+  endtask
+
+  // Keys from each tile on one stream form at most two rising runs, one for each bank
+  task automatic order_phase(input int per_tile);
+    longint start;
+    progress($sformatf("ordering: %0d entries a tile, extracted on ext0 only", per_tile));
+    configure(12, 96, shadow_spill_base);
+    register_write(REG_CTRL, CTRL_ENABLE);
+    for (int stream = 0; stream < 4; stream++)
+      for (int tile = 0; tile < 8; tile++) begin
+        chain_low[stream][tile] = -1;
+        chain_high[stream][tile] = -1;
+      end
+    set_sinks(SINK_CLOSED);
+    for (int tile = 0; tile < 8; tile++) queue_inserts(per_tile, tile);
+    wait_inserts_done(20000);
+    wait_cycles(200);
+    if (total_depth() != 0) fail("ordering set spilled");
+    order_checked = 0;
+    order_skip[0] = EXTRACT_CREDITS;
+    order_check = 1;
+    sink_mode[0] = SINK_OPEN;
+    start = cycle;
+    while (held_count > 3 * EXTRACT_CREDITS && cycle - start < 8000) wait_cycles(8);
+    wait_cycles(100);
+    order_check = 0;
+    progress($sformatf("ordering: %0d keys checked", order_checked));
+    if (order_checked < 8 * per_tile - 4 * EXTRACT_CREDITS - 16) fail($sformatf("ordering checked only %0d keys", order_checked));
+    final_checks("ordering");
+  endtask
+
+  // The sleep write starts on a fixed fabric edge and the insert moves a core cycle at a time
+  task automatic sleep_sweep_step(input int offset, input bit sink_open);
+    int stream;
+    longint accept_cycle;
+    bit reached_off;
+    bit done;
+    logic [31:0] unused;
+    longint start;
+    logic [17:0] vertex;
+
+    stream = (offset < 0) ? 0 : offset % 4;
+    watch_stream = (stream + 1) % 4;
+    watch_low_cycle = -1;
+    set_sinks(sink_open ? SINK_OPEN : SINK_CLOSED);
+    accept_cycle = -1;
+    ahb_acquire();
+    fork
+      begin
+        repeat (8) @(posedge fabric_clk);
+        ahb_transfer(1'b1, REG_CTRL, CTRL_ENABLE | CTRL_SLEEP, 3'b010, unused, done);
+        ahb_release();
+        if (!done) fail("sleep write cut off");
+      end
+      begin
+        wait_cycles(offset);
+        insert_queue[stream].push_back(new_item($urandom_range(7)));
+        vertex = insert_queue[stream][0][17:0];
+        start = cycle;
+        while (vertex_state[vertex] == QUEUED && cycle - start < 3000) wait_cycles(1);
+        if (vertex_state[vertex] != QUEUED) accept_cycle = last_accept_cycle[stream];
+      end
+    join
+
+    // Wait for the sleep to finish or hold
+    start = cycle;
+    while (!(pwr_req === 1'b0 && pwr_ack === 1'b0) && cycle - start < 300) wait_cycles(1);
+    reached_off = (pwr_req === 1'b0);
+    register_write(REG_CTRL, CTRL_ENABLE | CTRL_WAKE);
+    wait_power_state(PWR_ON, 3000, "wake");
+    set_sinks(SINK_OPEN);
+    start = cycle;
+    while (held_count != 0 && cycle - start < 2000) wait_cycles(1);
+    if (held_count != 0) fail($sformatf("sleep offset %0d: vertex %0d never came out", offset, vertex));
+    if (watch_low_cycle >= 0 && accept_cycle >= 0 && watch_low_cycle - accept_cycle >= 0 && watch_low_cycle - accept_cycle < 64)
+    begin
+      sleep_gaps_seen[watch_low_cycle - accept_cycle]++;
+      sleep_offset_sum += offset + int'(watch_low_cycle - accept_cycle);
+      sleep_offset_count++;
+    end
+    if (watch_low_cycle >= 0 && accept_cycle >= 0)
+      progress($sformatf("sleep offset %0d, sinks %s: insert taken %0d cycles before the ports closed, %s",
+                         offset, sink_open ? "open" : "closed", watch_low_cycle - accept_cycle,
+                         reached_off ? "slept" : "sleep held off"));
+    else
+      progress($sformatf("sleep offset %0d, sinks %s: %s", offset, sink_open ? "open" : "closed",
+                         reached_off ? "slept" : "sleep held off"));
+    watch_stream = -1;
+  endtask
+
+  task automatic test_sleep();
+    int state;
+    configure(12, 96, random_spill_base());
+    enable_block();
+    memory_latency = 16;
+
+    // The insert path from port to tile is a few cycles long, so cover every gap up to 10
+    progress("sleep requested around an accepted insert");
+    for (int offset = 8; offset <= 27; offset++) begin
+      sleep_sweep_step(offset, 1'b1);
+      sleep_sweep_step(offset, 1'b0);
+    end
+
+    // Retry gaps that clock drift skipped, at the offset the sweep predicts
+    for (int attempt = 0; attempt < 6; attempt++)
+      for (int gap = 1; gap <= 10; gap++)
+        if (sleep_gaps_seen[gap] == 0 && sleep_offset_count > 0)
+          sleep_sweep_step(sleep_offset_sum / sleep_offset_count - gap + attempt % 3 - 1, attempt % 2 == 0);
+    begin
+      string gaps;
+      gaps = "";
+      for (int gap = 0; gap < 64; gap++)
+        if (sleep_gaps_seen[gap] != 0) gaps = {gaps, $sformatf(" %0d", gap)};
+      progress({"ports closed these many cycles after an accepted insert:", gaps});
+    end
+    for (int gap = 1; gap <= 10; gap++)
+      if (sleep_gaps_seen[gap] == 0) fail($sformatf("no sleep request landed %0d cycles after an accepted insert", gap));
+
+    // Whole cycle with a slow regulator, the state read back over AHB
+    progress("sleep and wake cycle read back through PWR");
+    regulator_on_cycles = 150;
+    regulator_off_cycles = 150;
+    for (int round = 0; round < 4; round++) begin
+      queue_inserts(200);
+      set_sinks(SINK_CLOSED);
+      wait_inserts_done(5000);
+      register_write(REG_CTRL, CTRL_ENABLE | CTRL_SLEEP);
+      wait_power_state(PWR_DRAIN, 500, "drain");
+      for (int poll = 0; poll < 6; poll++) begin
+        read_power_state(state);
+        if (state != PWR_DRAIN) fail($sformatf("left DRAIN for state %0d with entries held", state));
+      end
+      set_sinks(SINK_OPEN);
+      wait_power_state(PWR_OFF, 3000, "sleep");
+      register_write(REG_CTRL, CTRL_ENABLE | CTRL_WAKE);
+      wait_power_state(PWR_ON, 3000, "wake");
+    end
+    regulator_on_cycles = 20;
+    regulator_off_cycles = 20;
+    progress($sformatf("power states seen: ON %0d, DRAIN %0d, CLAMP %0d, STOP %0d, OFF %0d, UP %0d, RESET %0d, RELEASE %0d",
+                       states_seen[0], states_seen[1], states_seen[2], states_seen[3],
+                       states_seen[4], states_seen[5], states_seen[6], states_seen[7]));
+    foreach (states_seen[state_index])
+      if (states_seen[state_index] == 0 && state_index inside {PWR_ON, PWR_DRAIN, PWR_OFF, PWR_UP})
+        fail($sformatf("power state %0d never read back", state_index));
+    final_checks("sleep");
+  endtask
+
+  // Core reset in OFF with pwr_ack still high
+  task automatic stale_ack_case(input int off_cycles, input int on_cycles);
+    longint start;
+    longint reset_cycle;
+    int state;
+    progress($sformatf("core reset in OFF, regulator off after %0d and on after %0d cycles", off_cycles, on_cycles));
+    regulator_off_cycles = off_cycles;
+    regulator_on_cycles = on_cycles;
+    register_write(REG_CTRL, CTRL_ENABLE | CTRL_SLEEP);
+    start = cycle;
+    while (pwr_req !== 1'b0 && cycle - start < 2000) wait_cycles(1);
+    if (pwr_req !== 1'b0) fail("block never reached OFF");
+    wait_cycles($urandom_range(40, 5));
+    if (pwr_ack !== 1'b1) fail("regulator already acknowledged");
+    pulse_core_reset($urandom_range(10, 4));
+    reset_cycle = cycle;
+    queue_inserts(4, -1, 0);
+    register_write(REG_CTRL, CTRL_ENABLE);
+
+    // Clamps stay shut until the fresh acknowledge
+    while (cycle - reset_cycle < PWR_ACK_HOLDOFF + 100) begin
+      read_power_state(state);
+      if (state == PWR_ON) break;
+    end
+    wait_power_state(PWR_ON, 4000, "stale acknowledge");
+    if (supply_rise_cycle < reset_cycle) fail("block came up on the acknowledge from before its reset");
+    progress($sformatf("block on %0d cycles after the reset, %0d after the supply returned", cycle - reset_cycle, cycle - supply_rise_cycle));
+    configure(12, 96, random_spill_base());
+    regulator_off_cycles = 20;
+    regulator_on_cycles = 20;
+    drain_all(4000, "stale acknowledge");
+  endtask
+
+  task automatic test_power();
+    int state;
+    longint start;
+    configure(12, 96, random_spill_base());
+    enable_block();
+
+    stale_ack_case(500, 300);
+    stale_ack_case(200, 500);
+    stale_ack_case(900, 400);
+
+    // Sleep with the consumer stalled and inserts waiting
+    progress("sleep with the sinks stalled and inserts waiting");
+    set_sinks(SINK_CLOSED);
+    queue_inserts(200);
+    wait_cycles(20);
+    register_write(REG_CTRL, CTRL_ENABLE | CTRL_SLEEP);
+    wait_inserts_done(2000);
+    wait_power_state(PWR_ON, 2000, "waiting insert");
+
+    progress("sleep with the sinks stalled, then wake");
+    register_write(REG_CTRL, CTRL_ENABLE | CTRL_SLEEP);
+    wait_power_state(PWR_DRAIN, 500, "stalled drain");
+    start = cycle;
+    while (cycle - start < 200) begin
+      for (int stream = 0; stream < 4; stream++)
+        if (ins_ready[stream] === 1'b1) fail("insert port ready in DRAIN");
+      wait_cycles(1);
+    end
+    read_power_state(state);
+    if (state != PWR_DRAIN) fail($sformatf("stalled drain left DRAIN for %0d", state));
+    register_write(REG_CTRL, CTRL_ENABLE | CTRL_WAKE);
+    wait_power_state(PWR_ON, 500, "wake from DRAIN");
+
+    progress("sleep with the sinks stalled, then an insert");
+    register_write(REG_CTRL, CTRL_ENABLE | CTRL_SLEEP);
+    wait_power_state(PWR_DRAIN, 500, "stalled drain");
+    queue_inserts(8);
+    wait_inserts_done(1000);
+    wait_power_state(PWR_ON, 500, "insert in DRAIN");
+
+    final_checks("power");
+  endtask
+
+  task automatic check_reset_values(input string label);
+    logic [31:0] word;
+    expect_register(REG_CTRL, 32'h0, label);
+    expect_register(REG_BUCKET_SHIFT, 32'd12, label);
+    expect_register(REG_REFILL_LOW, 32'd96, label);
+    expect_register(REG_SPILL_BASE, 32'h0, label);
+    expect_register(REG_OP_COUNT, 32'h0, label);
+    expect_register(REG_SPILL_COUNT, 32'h0, label);
+    expect_register(REG_REFILL_COUNT, 32'h0, label);
+    register_read(REG_PWR, word);
+    if (int'(word[2:0]) != PWR_UP) fail($sformatf("%s: power state %0d after core reset, expected UP", label, word[2:0]));
+  endtask
+
+  // Core reset in traffic, with an insert, an AHB read and stale responses waiting as it ends
+  task automatic core_reset_in_traffic(input int edges, input string label);
+    logic [31:0] word;
+    bit done;
+    int stale;
+    stale = response_data.size();
+    progress($sformatf("%s: rst_n for %0d cycles, %0d responses outstanding", label, edges, stale));
+    fork
+      pulse_core_reset(edges);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        ahb_read(REG_BUCKET_SHIFT, word, done);
+        if (!done || word !== 32'd12) fail($sformatf("%s: first read after reset gives %h", label, word));
+      end
+    join
+    queue_inserts(4);
+  endtask
+
+  task automatic test_fence();
+    configure(11, 126, random_spill_base());
+    enable_block();
+    memory_latency = 64;
+    memory_ready_percent = 90;
+
+    // Reads outstanding with a long memory
+    prefill(160, "fence prefill");
+    set_sinks(SINK_OPEN);
+    source_mode = SOURCE_SPREAD;
+    spread_budget = 1 << 30;
+    while (response_data.size() < 6 && cycle < watchdog_cycles) wait_cycles(1);
+    core_reset_in_traffic($urandom_range(12, 4), "reset with reads outstanding");
+    check_reset_values("after core reset");
+    configure(11, 126, random_spill_base());
+    enable_block();
+    prefill(150, "refill after reset");
+    set_sinks(SINK_OPEN);
+    source_mode = SOURCE_SPREAD;
+    spread_budget = 1 << 30;
+
+    // Reset again, and once more while that reset's fence read is outstanding
+    memory_latency = 100;
+    while (response_data.size() < 4 && cycle < watchdog_cycles) wait_cycles(1);
+    core_reset_in_traffic(5, "second reset in traffic");
+    wait_fence();
+    wait_cycles(10);
+    if (response_data.size() == 0) fail("fence read already answered");
+    core_reset_in_traffic(4, "reset with the fence read outstanding");
+    configure(11, 126, random_spill_base());
+    enable_block();
+    memory_latency = 64;
+    prefill(150, "refill after the last reset");
+    set_sinks(SINK_RANDOM);
+    source_mode = SOURCE_SPREAD;
+    spread_budget = 3000;
+    wait_inserts_done(8000);
+    final_checks("fence");
+  endtask
+
+  task automatic test_mode_run();
+    int state;
+    logic [31:0] word;
+    configure(12, 96, random_spill_base());
+    enable_block();
+    queue_inserts(300);
+    set_sinks(SINK_RANDOM);
+    wait_cycles(400);
+    drain_all(5000, "before sleep");
+    register_write(REG_CTRL, CTRL_ENABLE | CTRL_SLEEP);
+    wait_power_state(PWR_OFF, 3000, "sleep");
+    wait_cycles(60);
+
+    // test_mode over a sleeping block
+    progress("test_mode from OFF");
+    test_mode_cycle = cycle;
+    test_mode = 1'b1;
+    wait_cycles(4);
+    register_read(REG_PWR, word);
+    if (int'(word[2:0]) != PWR_OFF) fail($sformatf("test_mode moved the power state to %0d", word[2:0]));
+    for (int tile = 0; tile < 8; tile++)
+      expect_register(REG_TILE_STATUS + 12'(4 * tile), 32'h0000_0300, "unclamped tile in test_mode");
+
+    // Shift with random scan data
+    progress("scan shift with random data");
+    @(negedge clk);
+    scan_phase = 1;
+    scan_en = 1'b1;
+    fork
+      begin
+        @(negedge pwr_req);
+        if (scan_phase) fail("pwr_req fell during scan shift");
+      end
+      wait_cycles(3000);
+    join_any
+    scan_en = 1'b0;
+    wait_cycles(2);
+    scan_phase = 0;
+
+    // Both resets with test_mode still high
+    fork
+      pulse_core_reset(4);
+      pulse_fabric_reset(4);
+    join
+    wait_cycles(8);
+    register_read(REG_PWR, word);
+    progress($sformatf("PWR after reset in test_mode: %h", word));
+
+    progress("test_mode off");
+    test_mode = 1'b0;
+    wait_cycles(2);
+    configure(12, 96, random_spill_base());
+    enable_block();
+    queue_inserts(300);
+    set_sinks(SINK_BURSTS);
+    wait_cycles(600);
+    final_checks("test_mode");
+  endtask
+
+  task automatic test_drain();
+    configure(12, 4, random_spill_base());
+    enable_block();
+    memory_latency = 40;
+
+    // Heaps run dry while buckets still hold entries
+    progress("drain with a refill mark of 4");
+    prefill(200, "low mark prefill");
+    check_tile_status("low mark");
+    drain_all(40000, "low mark");
+    final_checks("low mark");
+
+    // Mark at its ceiling with the heaps near full
+    progress("refill mark 127 near full");
+    configure(12, 127, random_spill_base());
+    register_write(REG_CTRL, CTRL_ENABLE);
+    prefill(156, "high mark prefill");
+    check_tile_status("high mark");
+    for (int stream = 0; stream < 4; stream++) begin
+      sink_mode[stream] = SINK_RANDOM;
+      sink_percent[stream] = 30;
+    end
+    source_mode = SOURCE_SPREAD;
+    spread_budget = 2000;
+    wait_inserts_done(20000);
+    check_tile_status("high mark traffic");
+    final_checks("high mark");
+
+    order_phase(50);
+  endtask
+
+  task automatic test_mem_stall();
+    configure(12, 96, random_spill_base());
+    enable_block();
+    memory_latency = 30;
+    memory_ready_percent = 95;
+    prefill(170, "stall prefill");
+    set_sinks(SINK_OPEN);
+    source_mode = SOURCE_SPREAD;
+    spread_budget = 1 << 30;
+    for (int stall = 0; stall < 6; stall++) begin
+      wait_cycles($urandom_range(400, 200));
+      progress("mem_req_ready low for 100 cycles");
+      memory_stall_left = 100;
+      if (stall == 3) random_sinks();
+    end
+    wait_cycles(300);
+    final_checks("memory stall");
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] word;
+    logic [31:0] spill_base;
+    bit done;
+    configure(10, 100, random_spill_base());
+    enable_block();
+    memory_latency = 20;
+    prefill(150, "fabric prefill");
+    random_sinks();
+    source_mode = SOURCE_SPREAD;
+    spread_budget = 1 << 30;
+    spill_base = shadow_spill_base;
+
+    for (int round = 0; round < 4; round++) begin
+      int edges;
+      int core_resets;
+      edges = (round == 0) ? 4 : int'($urandom_range(12, 4));
+      core_resets = core_reset_count;
+      progress($sformatf("fabric_rst_n for %0d cycles during register reads", edges));
+      fork
+        begin
+          for (int poll = 0; poll < 40; poll++) begin
+            ahb_read(REG_TILE_STATUS + 12'(4 * (poll % 8)), word, done);
+            if (!done) break;
+          end
+        end
+        begin
+          wait_fabric_cycles($urandom_range(60, 5));
+          pulse_fabric_reset(edges);
+        end
+      join
+
+      // Access in the first cycle after the reset
+      ahb_write(REG_REFILL_LOW, 32'd90 + 32'(round), done);
+      if (!done) fail("first write after fabric reset cut off");
+      else shadow_refill_low = 7'd90 + 7'(round);
+      expect_register(REG_REFILL_LOW, 32'd90 + 32'(round), "first write after fabric reset");
+      expect_register(REG_BUCKET_SHIFT, 32'd10, "core register after fabric reset");
+      expect_register(REG_SPILL_BASE, spill_base, "core register after fabric reset");
+      if (core_reset_count != core_resets) fail("fabric reset reached the core");
+      wait_cycles($urandom_range(600, 200));
+    end
+    final_checks("fabric reset");
+  endtask
+
+  task automatic traffic_burst(input int cycles);
+    queue_inserts(cycles);
+    random_sinks();
+    wait_cycles(cycles);
+  endtask
+
+  task automatic test_min_reset();
+    logic [31:0] word;
+    bit done;
+    memory_latency = 20;
+
+    check_reset_values("after both resets");
+    configure(13, 96, random_spill_base());
+    enable_block();
+    traffic_burst(600);
+    final_checks("both at minimum");
+
+    progress("rst_n alone at minimum length in traffic");
+    prefill(140, "core reset prefill");
+    random_sinks();
+    source_mode = SOURCE_SPREAD;
+    spread_budget = 1 << 30;
+    wait_cycles(200);
+    core_reset_in_traffic(4, "minimum core reset");
+    check_reset_values("after minimum core reset");
+    configure(13, 96, random_spill_base());
+    enable_block();
+    wait_cycles(600);
+    final_checks("minimum core reset");
+
+    progress("fabric_rst_n alone at minimum length during a read");
+    fork
+      ahb_read(REG_TILE_STATUS, word, done);
+      begin
+        wait_fabric_cycles(2);
+        pulse_fabric_reset(4);
+      end
+    join
+    expect_register(REG_CTRL, 32'h1, "after minimum fabric reset");
+    traffic_burst(400);
+
+    progress("both resets at minimum length in traffic");
+    source_mode = SOURCE_SPREAD;
+    spread_budget = 1 << 30;
+    wait_cycles(300);
+    fork
+      pulse_core_reset(4);
+      begin
+        #(period_ns * $urandom_range(400) / 100.0);
+        pulse_fabric_reset(4);
+      end
+    join
+    check_reset_values("after both resets in traffic");
+    configure(12, 96, random_spill_base());
+    enable_block();
+    wait_cycles(400);
+    final_checks("both in traffic");
+  endtask
+
+  // Reset one domain at each cycle of a SPILL_BASE write
+  task automatic test_crossing();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] word;
+    logic [31:0] second;
+    bit done;
+    longint start_fabric;
+    longint start_core;
+    int fabric_length;
+    int core_length;
+    configure(12, 96, 32'h0010_0000);
+    enable_block();
+    old_value = 32'h5a5a_5a58;
+    new_value = 32'ha5a5_a5a0;
+
+    // Undisturbed length of one write
+    register_write(REG_SPILL_BASE, old_value);
+    start_fabric = fabric_cycle;
+    start_core = cycle;
+    register_write(REG_SPILL_BASE, new_value);
+    fabric_length = int'(fabric_cycle - start_fabric);
+    core_length = int'(cycle - start_core);
+    progress($sformatf("one register write takes %0d fabric cycles, %0d core cycles", fabric_length, core_length));
+
+    // Fabric reset at each fabric cycle of the write
+    ahb_limit = 200;
+    for (int offset = 0; offset <= fabric_length + 1; offset++) begin
+      register_write(REG_SPILL_BASE, old_value);
+      fork
+        ahb_write(REG_SPILL_BASE, new_value, done);
+        begin
+          wait_fabric_cycles(offset);
+          pulse_fabric_reset(4);
+        end
+      join
+      register_read(REG_SPILL_BASE, word);
+      register_read(REG_SPILL_BASE, second);
+      if (word !== old_value && word !== new_value) fail($sformatf("fabric reset at %0d: SPILL_BASE reads %h, part of a write", offset, word));
+      if (second !== word) fail($sformatf("fabric reset at %0d: SPILL_BASE changed from %h to %h after the write", offset, word, second));
+      if (word === new_value && !done) progress($sformatf("fabric reset at %0d: write landed after the bus gave it up", offset));
+      else progress($sformatf("fabric reset at %0d: write %s", offset, word === new_value ? "completed" : "lost"));
+      shadow_spill_base = word;
+    end
+
+    // Core reset at each core cycle of the write
+    fence_alternative_base = new_value;
+    for (int offset = 0; offset <= core_length + 2; offset++) begin
+      register_write(REG_SPILL_BASE, old_value);
+      fork
+        begin
+          ahb_write(REG_SPILL_BASE, new_value, done);
+          if (!done) fail($sformatf("core reset at %0d: write cut off", offset));
+        end
+        begin
+          wait_cycles(offset);
+          pulse_core_reset(4);
+        end
+      join
+      wait_fence();
+      register_read(REG_SPILL_BASE, word);
+      if (word !== 32'h0 && word !== new_value) fail($sformatf("core reset at %0d: SPILL_BASE reads %h", offset, word));
+      progress($sformatf("core reset at %0d: write %s", offset, word === new_value ? "completed" : "lost"));
+      shadow_spill_base = word;
+    end
+    fence_alternative_base = '0;
+    ahb_limit = 2000;
+    configure(12, 96, random_spill_base());
+    enable_block();
+    traffic_burst(500);
+    final_checks("crossing");
+  endtask
+
+  // Main sequence
+  initial begin
+    for (int vertex = 0; vertex < VERTICES; vertex++) vertex_state[vertex] = FREE;
+    for (int tile = 0; tile < 8; tile++)
+      for (int bucket = 0; bucket < 16; bucket++) bucket_depth[tile][bucket] = 0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("trace=%d", trace));
+    void'($urandom(seed));
+    fabric_offset_ns = $urandom_range(2400) / 1000.0;
+    $display("pqs_top_tb: test %s, seed %0d, clk period %0.3f ns, fabric_clk period %0.3f ns", test_name, seed, period_ns, fabric_period_ns);
+
+    // The minimum-length run starts from whatever state the simulator gives the flops
+    if (test_name == "min_reset") begin
+      progress("both resets at minimum length from the power-up state");
+      start_block(4);
+    end else begin
+      start_block(8);
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "sleep": test_sleep();
+      "power": test_power();
+      "fence": test_fence();
+      "test_mode": test_mode_run();
+      "drain": test_drain();
+      "mem_stall": test_mem_stall();
+      "fabric_reset": test_fabric_reset();
+      "min_reset": test_min_reset();
+      "crossing": test_crossing();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(20);
+    progress($sformatf("%s done: %0d errors, %0d cycles, %0d core resets", test_name, error_count, cycle, core_reset_count));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
