@@ -6,8 +6,8 @@ Before any design work the plan was reviewed by readers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only faults that they could
 show. A second review of the revised plan added five cases. Each fix below is
-part of the Sapele-PQS Specification. Tests are named by bench and run, and none
-has been run yet.
+part of the Sapele-PQS Specification. A test is named by its bench (tile or top)
+and run.
 
 First review
 ============
@@ -29,7 +29,7 @@ First review
      - serious
      - The free bank takes an extract if it is the fuller bank and an insert if
        it is the emptier. An insert may wait two cycles and an extract one.
-     - tile bench, run test=pattern, and tile bench, run test=workload
+     - tile periodic and workload
    * - 2
      - Four refills return during sustained extracts and take op slots. The
        next extract is answered after five or six cycles, and a 5% spill rate
@@ -37,14 +37,14 @@ First review
      - serious
      - Returned entries wait in a four-entry buffer and ride extracts as
        replacements or enter in empty cycles.
-     - tile bench, run test=refill_latency
+     - tile refill
    * - 3
      - Refill space is reserved per tile but placed per bank, so refills can
        land on a full bank. A mark of 127 issues a read that can never fit.
      - serious
-     - No heap space is reserved. The mark is min(cfg_refill_low, 126) and
-       counts buffered entries and reads in flight.
-     - tile bench, run test=refill_mark
+     - No heap space is reserved. The mark is max(1, min(cfg_refill_low, 126))
+       and counts buffered entries and reads in flight.
+     - tile mark (no run sets a mark of 0)
    * - 4
      - The dispatcher's view of sts_count lags. Extracts sent to a tile with one
        heap entry and a full bucket wait more than eight cycles for memory and
@@ -53,21 +53,21 @@ First review
      - A tile with no heap entry and no buffered refill answers rsp_none at
        once. The dispatcher counts outstanding extracts per tile and dispatches
        again on rsp_none.
-     - tile bench, run test=drain, and top bench, run test=drain
+     - tile drain, top drain
    * - 5
      - Outer tiles have two more relay registers than centre tiles, so two
        responses for one stream reach its FIFO in one cycle and one is lost.
      - serious
      - Every extract is answered exactly four cycles after it is accepted, and
        every tile's path has the same register depth.
-     - top bench, run test=workload (every vertex comes out once, in dispatch
-       order per stream)
+     - the assertion in pqs_top that no stream gets two responses in a cycle,
+       in top workload
    * - 6
      - An 11-cycle credit loop against about ten credits limits each stream to
        10/11 and the block to about 6,490 Mops.
      - serious
      - The FIFO depth and credits are 16, over the counted loop of 12.
-     - top bench, run test=workload
+     - top workload
    * - 7
      - With cfg_bucket_shift = 6, bucket 15 takes every key from 960 and fills.
        The next spill has nowhere to go. sts_ins_ok cleared at one free slot
@@ -75,7 +75,7 @@ First review
      - serious
      - A full bucket spills to the nearest bucket with room, upwards first.
        sts_ins_ok clears at 16 free slots.
-     - tile bench, run test=store_full
+     - tile store
    * - 8
      - An insert accepted one cycle before a sleep request is still in the
        top when the tiles already look idle, and it is stranded by the clamps.
@@ -83,47 +83,49 @@ First review
      - DRAIN also waits for every skid buffer, relay, notch register, refill
        buffer and credit, then for a settle count longer than the status
        latency.
-     - top bench, run test=sleep_race
+     - top sleep
    * - 9
      - Reads outstanding at a core reset return afterwards as stale entries or
        block mem_rsp.
      - serious
      - After a core reset the arbiter issues a marked fence read and drops
        every response until the marker returns.
-     - top bench, run test=core_reset_fence
+     - top fence
    * - 10
      - In test mode the controller's scan flops can drive pwr_req low during a
        load, so the regulator switches VDD_PQ off under the tile chains.
      - serious
      - test_mode also forces pwr_req high.
-     - top bench, run test=test_mode
+     - top test_mode
    * - 11
      - Sixteen scan ports of at most 1,500 flops cannot hold 47,000 flops, so
        chains would reach 2,700 to 4,050 flops.
      - serious
      - Each tile chain has its own port and the top has one chain set per
        clock, 40 ports in all.
-     - scan chain check in CI
+     - the floorplan check in CI (tile chains), the top's scan stitch (top
+       chains)
    * - 12
      - About 439 nets per outer hub must cross the 12 um spine, against about
        330 usable tracks.
      - serious
      - Each outer hub merges its tiles' spill and refill links, which brings
        the count to about 310.
-     - first top global route (runs/)
+     - Top first placement and global route (174 gcells of overflow at the
+       west hub's exit, still open)
    * - 13
      - A top insertion of about 400 ps would break the 640 ps output budget of
        insN_ready if budgets counted from the clock port.
      - no fault
      - None needed. Budgets count from the mean clock arrival at the top's
        registers, and port registers stay within 30 ps of it.
-     - sign-off timing of the top
+     - sign-off timing of the top, not yet run
    * - 14
      - A 110 x 73 um outline gives 62.8% utilization, over the 58% target.
      - minor
-     - The outline is derived from the synthesized area, estimated at
-       114 x 76 um.
-     - first tile synthesis and floorplan (runs/)
+     - The outline is derived from the synthesized area, which gave
+       108.540 x 72.360 um.
+     - Tile first synthesis, Tile first placement
 
 Second review
 =============
@@ -143,19 +145,20 @@ Second review
      - serious
      - Such an extract is answered rsp_none at its fixed time, and the top
        dispatches again.
-     - tile bench, run test=one_bank_empty
+     - tile starve
    * - 16
      - With mem_req stalled, the spill queue fills from inserts already on
        their way, while sts_ins_ok still reports free slots.
      - serious
-     - sts_ins_ok is also low while the spill queue holds 8 or more entries.
-     - tile bench, run test=spill_stall, and top bench, run test=mem_stall
+     - sts_ins_ok is also low while the spill queue and the inserts in the
+       intake window hold 8 or more entries.
+     - tile stall, top mem_stall
    * - 17
      - sts_count can reach 130 (126 heap entries and 4 buffered), which a
        7-bit count wraps, so the dispatcher stops sending extracts.
      - serious
      - sts_count and TILE_STATUS are widened to 8 bits.
-     - tile bench, run test=count_wide
+     - tile mark (its mark 126 phase needs an sts_count of 128 or more)
    * - 18
      - A core reset during power-down leaves pwr_ack high for a while. The
        controller, starting in UP, takes it as VDD_PQ being on and releases
@@ -163,13 +166,13 @@ Second review
      - serious
      - After a core reset pwr_ack is ignored for 1,024 cycles, longer than the
        regulator's required response bound.
-     - top bench, run test=stale_ack
+     - top power
    * - 19
      - In DRAIN insert ready is low. A consumer that stops extracting until its
        inserts are taken keeps the tiles from draining, and the block deadlocks.
      - serious
      - A wake request or an insert waiting at a port in DRAIN cancels the sleep.
-     - top bench, run test=drain_cancel
+     - top power
 
 Found while writing the specification
 =====================================
@@ -189,6 +192,5 @@ Found while writing the specification
        16-entry spill queue.
      - serious
      - The top must stop within 5 cycles, which its register depths give with
-       no extra status register. The bound is 15 entries.
-     - tile bench, run test=spill_stall, and the reference model's margin
-       check
+       no extra status register. The bound is 13 entries.
+     - tile stall, the reference model's margin test (queue alone, bound 15)

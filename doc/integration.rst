@@ -3,10 +3,11 @@ Sapele-PQS Integration Notes
 ================================
 
 Sapele-PQS is the priority-queue scheduler of one compute quadrant, and the chip
-has four of them. Each is one hard block, pqs_top, about 490 x 165 um, with its
-eight heap tiles on the switched supply VDD_PQ and everything else on VDD. These
-notes give what you need to connect it. Every port, format and register is
-specified in the Sapele-PQS Interface.
+has four of them. Each is one hard block, pqs_top, of 470.016 x 156.600 um (run
+Top first placement and global route), with its eight heap tiles on the switched
+supply VDD_PQ and everything else on VDD. These notes give what you need to
+connect it. Every port, format and register is specified in the Sapele-PQS
+Interface.
 
 Clocks
 ======
@@ -48,7 +49,7 @@ port registers.
      - 40% of the shift period
 
 The block's clock insertion delay, from the clk pin to the mean arrival at its
-port registers, has not been measured yet. It will be given here from the first
+port registers, is still to be measured. It will be given here from the first
 routed top, together with the run that measured it. Until then, plan with the
 tile's limit of 250 ps at SS plus the top's own tree.
 
@@ -74,10 +75,10 @@ running while it is asserted and for three edges after it ends.
      - Resets the AHB-Lite slave only. Core traffic goes on.
 
 Assert rst_n at power-up of VDD, with clk running. The synchronizer flops have no
-reset of their own. Start the first AHB-Lite transfer no earlier than the third
-fabric_clk edge after fabric_rst_n rises, because earlier address phases are
-ignored. The Sapele-PQS Specification, section Clocks, modes and resets, gives
-what each reset does alone.
+reset of their own. ahb_hreadyout is low during a fabric reset and up to the
+third fabric_clk edge after fabric_rst_n rises. A transfer presented in that
+time waits and is then taken. The Sapele-PQS Specification, section Clocks,
+modes and resets, gives what each reset does alone.
 
 Regulator handshake
 ===================
@@ -106,11 +107,19 @@ must:
 * copy request bits [98:96] (tag) and [99] (fence marker) into response bits
   [66:64] and [67].
 
+Memory must also return every read response within 1,024 clk cycles of the
+request being presented on mem_req, or of the end of a core reset, whichever is
+later. The fence marker is a single bit, so a slower response to a fence sent
+before an earlier core reset could end the drop window too early. The tiles send
+no request until at least 1,042 cycles after a core reset, by which time the
+bound has cleared every older response. The Spill and refill protocol model,
+section Rules for the RTL, gives the failing case. Within the bound, long
+latency only lowers refill throughput.
+
 At a core reset mem_req_valid can fall without a transfer, and the memory side
 must then drop that request. mem_rsp_ready is low during the block's core reset,
 and responses that arrive after it are dropped until the fence read's response
-returns. Latency is not bounded by the block, but long latency lowers refill
-throughput.
+returns.
 
 Registers
 =========
@@ -153,9 +162,13 @@ The block has 40 scan inputs and 40 scan outputs with at most 1,500 flops a chai
 scan_in[31:0] and scan_out[31:0] serve the 32 tile chains, scan_in[38:32] and
 scan_out[38:32] the top chains on clk, and scan_in[39] and scan_out[39] the top
 chain on fabric_clk. The Sapele-PQS Interface, section Scan ports, gives the
-full map. Hold scan_en and test_mode high for shift at 100 MHz on both clocks.
-test_mode holds the clamps open, the tile clocks on, the tile resets released and
-pwr_req high. Tie scan_en and test_mode low in functional use.
+full map. As stitched, a tile chain holds 1,484 or 1,485 flops (run Tile
+placement, 5,938 flops), each top chain on clk 1,007 and the fabric_clk chain 94
+(run Top first placement and global route).
+
+Hold scan_en and test_mode high for shift at 100 MHz on both clocks. test_mode
+holds the clamps open, the tile clocks on, the tile resets released and pwr_req
+high. Tie scan_en and test_mode low in functional use.
 
 Pins and edges
 ==============

@@ -156,9 +156,10 @@ An operation is accepted in cycle t when op_valid and op_ready are high at the
 edge that ends cycle t and rst_n is high at that edge. The tile accepts at most
 one operation a cycle. op_ready is low while the tile is in reset and in the
 cycle after. Otherwise it falls only when the spill queue and the inserts waiting
-in the intake window together hold 16 entries, which does not happen when the
-top follows sts_ins_ok. With BANKS = 1, op_ready is also low in the cycle after
-each accepted operation.
+in the intake window together hold more than 16 entries, which does not happen
+when the top follows sts_ins_ok. With BANKS = 1, op_ready does not fall for a
+busy bank. An insert that would hold up an extract behind it then goes to the
+spill queue, even with room in the bank.
 
 An extract accepted in cycle t has rsp_valid high in cycle t+4, exactly, with
 rsp_tag equal to its op_tag. Inserts get no response, so at most one response
@@ -166,8 +167,8 @@ appears in a cycle. The response carries rsp_none = 1 in these cases and no
 others:
 
 * the tile holds no heap entry and no buffered refill when the extract issues,
-* the extract reaches its one-cycle wait limit with no free bank holding entries
-  while the other bank holds entries.
+* the extract reaches its one-cycle wait limit while the heaps hold entries but
+  no free bank holds any.
 
 In the second case the tile is not empty, and the sender should extract again.
 Otherwise the response carries one entry that the tile held. Which entry depends
@@ -190,35 +191,39 @@ min(15, key >> cfg_bucket_shift), or to the nearest bucket above it with room,
 or failing that to the nearest below. A refill read takes the top slot of the
 lowest non-empty bucket. Each bucket behaves as a stack, so the slot of a write
 is the bucket's count before the write and the slot of a read is its count after
-the read. When a write and a read could both be presented, the write goes first.
+the read. When a write and a read could both be presented, the read goes first.
 spl_ready can stay low for any time without loss.
 
 A read is presented only while the refill buffer and the reads in flight hold
 fewer than 4 entries, and only while the heap entries, the buffer and the reads
-in flight number fewer than min(cfg_refill_low, 126).
+in flight number fewer than max(1, min(cfg_refill_low, 126)).
 
 Refill link
 -----------
 
 rfl_data must return the entries of the tile's reads in the order of the reads,
 one transfer each. rfl_ready is low while the tile is in reset and in the cycle
-after, and high otherwise. A refill that arrives while the tile has no read in
-flight is taken and discarded.
+after, and high otherwise. Outside reset, rfl_valid must be high only for a read
+in flight and only while rfl_ready is high. The tile takes rfl_valid without
+checking either, and a refill outside them would enter the refill buffer as an
+entry.
 
 Status
 ------
 
 sts_count is the number of entries in both heap banks plus the refill buffer. It
 does not count spilled entries, the spill queue or operations in the intake
-window. sts_ins_ok is low when the free slots of all buckets together number 16
-or fewer, while the spill queue holds 8 or more entries, in reset and in the
-cycle after. The sender must send no insert that reaches op_valid later than the
-fifth cycle counted from the first cycle in which sts_ins_ok is low, for as long
-as it stays low. Extracts may always be sent. sts_idle is high when no token is
+window. sts_ins_ok counts the entries in the spill queue together with the
+inserts waiting in the intake window. It is low while that count is 8 or more,
+while the free slots of all buckets less that count number 16 or fewer (shown
+one cycle later than the count), in reset and in the cycle after. The sender
+must send no insert that reaches op_valid later than the fifth cycle counted
+from the first cycle in which sts_ins_ok is low, for as long as it stays low.
+Extracts may always be sent. sts_idle is high when no token is
 in a bank, no operation waits or awaits its response, the spill queue is empty,
 no read is in flight, the refill buffer is empty and every bucket is empty. Note
 that sts_idle says nothing about the heaps, which can hold entries while it is
-high. In reset and the cycle after, sts_count is 0 and sts_idle is 1.
+high. In reset and the cycle after, sts_count and sts_idle are 0.
 
 Configuration
 -------------
@@ -713,7 +718,7 @@ Where requests meet
        below. With every bucket full it waits at the head of the spill queue
        while refill reads still go.
    * - A spill write and a refill read are both ready to go
-     - The write goes first.
+     - The read goes first.
    * - A write and a read of one address
      - Memory keeps their order. A read issued after the write returns the
        written entry, and a read issued before it returns the old one. A tile
@@ -724,7 +729,8 @@ Where requests meet
      - The requests go to mem_req one a cycle in round-robin order. The order
        between tiles is free, and each tile's order is kept.
    * - A refill reaches a tile with no read in flight
-     - The tile takes it and discards it.
+     - Not allowed. The tile would take it into its refill buffer. The top
+       sends a tile only the responses to its own reads.
    * - A register write and a later read of it
      - An access completes only when the core has acted on it, so the read
        returns the written value.
@@ -758,8 +764,8 @@ reset's minimum length.
    * - tile rst_n
      - Nothing is taken at an edge where rst_n is low, even if op_ready or
        rfl_ready is still high in that cycle. From the next cycle op_ready,
-       rfl_ready, rsp_valid, spl_valid and sts_ins_ok are low, sts_count is 0
-       and sts_idle is 1. Responses still due are not given.
+       rfl_ready, rsp_valid, spl_valid, sts_ins_ok, sts_count and sts_idle
+       are 0. Responses still due are not given.
      - In the first cycle with rst_n high, op_ready and rfl_ready are still
        low, so an operation presented then is not taken. It can be taken from
        the second cycle.

@@ -26,7 +26,8 @@ hardened levels with no macros.
      - 1
      - 15,000
 
-The block comes to about 231,000 cells as placed. Order is exact within a heap
+The plan puts the block at about 231,000 cells as placed, and the tiles came out
+smaller at the first synthesis (section Tile). Order is exact within a heap
 bank and relaxed across banks and tiles. Every port and register, with the
 outcome wherever requests meet, is given in the Sapele-PQS Interface. This
 document gives the structure behind them and derives the main sizes and margins.
@@ -35,9 +36,10 @@ Tile
 ====
 
 The parameter BANKS sets the heap banks per tile. It is 2 by default and can be
-1. You count cells at the first synthesis and keep the value that comes nearest
-27,000 cells a tile. The throughput target assumes two banks, and throughput
-scales with the count.
+1. The first synthesis gave 16,920 cells with two banks and 10,915 with one (run
+Tile first synthesis). Both are below the planned 27,000, because ASAP7's flops
+and muxes map to fewer cells than the plan assumed. Two banks come nearer it, so
+BANKS stays 2. The throughput target assumes two banks.
 
 Heap bank
 ---------
@@ -128,10 +130,12 @@ In a cycle when the window is empty, the refill buffer's oldest entry enters as
 an insert to a free bank with room (the emptier one when both are free, bank 0
 on a tie). Refills therefore take no op slot.
 
-With BANKS = 1 the single bank is free at most every second cycle. The tile then
-also holds op_ready low in the cycle after each accepted operation. The top as
-specified sends up to one operation a cycle to a tile, so a one-bank build also
-needs the dispatcher limited to one operation every second cycle per tile.
+With BANKS = 1 the single bank is free at most every second cycle, and op_ready
+does not fall for it. When the window holds an insert with an extract behind it
+and the bank is busy, the insert goes to the spill queue, so that the extract
+can still issue within its wait limit. An extract at its wait limit that finds
+the bank busy is answered with rsp_none. The tile bench's workload gave about
+740 Mops with one bank against 850.3 with two (run Tile first synthesis).
 
 Bucket spill unit
 -----------------
@@ -144,25 +148,30 @@ bucket above it with room, and only when every higher bucket is full to the
 nearest one below. A refill reads the top slot of the lowest non-empty bucket
 and lowers its count.
 
-The spill queue holds 16 entries, and a spill write always takes its oldest
-entry. Spill writes and refill reads share the spill link, one request at a
-time. A request is issued when it is first presented, and the bucket count
-changes at that moment. A presented request stays until spl_ready takes it.
-When both could be presented, the spill write goes first. If every bucket is
-full the write waits at the head of the queue while refill reads still go.
+The spill queue holds 16 entries of key and handle, and a spill write always
+takes its oldest entry. The home bucket of that entry is computed from its key
+when it becomes the head of the queue. Spill writes and refill reads share the
+spill link, one request at a time. A request is issued when it is first
+presented, and the bucket count changes at that moment. A presented request
+stays until spl_ready takes it. When both could be presented, the refill read
+goes first. If every bucket is full the write waits at the head of the queue
+while refill reads still go.
 
 Returned entries wait in a refill buffer of four entries. A read is issued only
 while the entries in the buffer plus the reads in flight number fewer than four,
 so every returning entry has a place and rfl_ready never needs to fall. A read
 is also issued only while the heap entries, the buffer and the reads in flight
-together number fewer than min(cfg_refill_low, 126). Since 126 is the capacity
-of two banks, every buffered entry fits the heaps. Buffered entries leave as
+together number fewer than the mark, max(1, min(cfg_refill_low, 126)). A mark of
+0 is taken as 1, because at 0 no refill issues and a drain never finishes, as
+the Spill and refill protocol model shows. Buffered entries leave as
 replacements on extracts or as inserts in empty cycles, as described above.
 
-sts_ins_ok tells the top whether it may send inserts. It is low when the free
-slots of all 16 buckets together number 16 or fewer, and while the spill queue
-holds 8 or more entries. Extracts are always accepted. The section Main sizes
-and margins derives both thresholds.
+sts_ins_ok tells the top whether it may send inserts. The spill unit counts the
+entries in the spill queue together with the inserts waiting in the intake
+window. sts_ins_ok is low while that count is 8 or more, and while the free
+slots of all 16 buckets less that count number 16 or fewer. op_ready falls only
+when the count exceeds 16. The top may always send extracts. The section Main
+sizes and margins derives the thresholds.
 
 Top
 ===
@@ -447,42 +456,56 @@ Tile outline
 ------------
 
 The tile is an L. Its bounding box is 3:2 with the top-right quarter notched out
-for the top's clamp bank and port registers, and it is sized from the
-synthesized cell area at 58% of the area of the L. The table derives the
-estimate from the planned cell count. The rows marked "measured at first
-synthesis" hold planned values until the first synthesis replaces them, and
-the rows below them follow.
+for the top's clamp bank and port registers. The layout flow sizes it from the
+netlist's cell area, with every flop counted at the area of the scan flop that
+replaces it, at 58% of the area of the L, and snaps the box to row pairs and
+sites. The plan's estimate stands beside the measured values.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Estimate
-     - Basis
-   * - Cell count and BANKS
-     - 27,000 cells, BANKS = 2
-     - measured at first synthesis
-   * - Scan flops
-     - 5,400 at 0.36 um\ :sup:`2`, 1,944 um\ :sup:`2`
-     - a fifth of the cells
-   * - Other cells
-     - 21,600 at 0.085 um\ :sup:`2`, 1,836 um\ :sup:`2`
-     - average cell area
-   * - Cell area
+     - Plan
+     - Measured
+     - Run
+   * - Cells, BANKS = 2
+     - 27,000
+     - 16,920, and 16,628 after the flop reduction
+     - Tile first synthesis
+   * - Cells, BANKS = 1
+     - \-
+     - 10,915
+     - Tile first synthesis
+   * - Flops, BANKS = 2
+     - 5,400 (a fifth of the cells)
+     - 5,984, and 5,938 after the flop reduction
+     - Tile first synthesis
+   * - Cell area, flops at scan-flop area
      - 3,780 um\ :sup:`2`
-     - measured at first synthesis
+     - about 3,380 um\ :sup:`2` (57.3% of the L)
+     - Tile placement, 5,938 flops
    * - Area of the L
      - 6,517 um\ :sup:`2`
-     - cell area / 0.58
+     - 5,890.5 um\ :sup:`2`
+     - Tile first placement
    * - Bounding box
-     - 8,690 um\ :sup:`2`, 114.2 x 76.1 um
-     - area of the L / 0.75, width = 1.5 x height
+     - 114.2 x 76.1 um
+     - 108.540 x 72.360 um
+     - Tile first placement
    * - Notch
      - 57.1 x 38.1 um
-     - top-right quarter
+     - 54.270 x 36.180 um
+     - Tile first placement
+   * - Utilization of the L at floorplan
+     - 58%
+     - 57.3%
+     - Tile placement, 5,938 flops
 
-The outline is therefore about 114 x 76 um until the first synthesis gives the
-area. The ports sit on the notch's two inner edges, with the clock near the inner
+The flop reduction took the bucket field out of the spill queue and derived its
+write pointer, because the RTL had grown past the 6,000 flops that four chains
+of 1,500 can hold (run Tile first synthesis).
+
+The ports sit on the notch's two inner edges, with the clock near the inner
 corner. The intake, root selector and spill unit sit at the inner corner beside
 the ports. Bank 0 fills the arm below the notch and bank 1 the arm beside it,
 each with its root near the corner and its deepest levels farthest out.
@@ -495,16 +518,16 @@ each with its root near the corner and its deepest levels farthest out.
      - Pin layer
      - Ports
    * - horizontal (inner)
-     - 57 um
+     - 54.27 um
      - M5
      - clk and rst_n near the corner, op channel, response, status
    * - vertical (inner)
-     - 38 um
+     - 36.18 um
      - M4
      - spill link, refill link, configuration, scan
 
-The horizontal edge carries 85 pins against about 1,190 M5 tracks, and the
-vertical edge 152 pins against about 790 M4 tracks. The tile routes on M1 to M6.
+The horizontal edge carries 85 pins against about 1,130 M5 tracks, and the
+vertical edge 152 pins against about 750 M4 tracks. The tile routes on M1 to M6.
 
 Top layout
 ----------
@@ -529,11 +552,12 @@ spine.
      - bottom-right, bottom-right, bottom-left, bottom-left
 
 The notches of u_tile_1, u_tile_2, u_tile_5 and u_tile_6 meet at the die's centre
-and form the centre hub, about 126 x 88 um. The notches of u_tile_0 and u_tile_4
+and form the centre hub, about 120 x 84 um. The notches of u_tile_0 and u_tile_4
 face each other across the spine as the west hub, and those of u_tile_3 and
-u_tile_7 as the east hub, each about 57 x 88 um. Channels between tiles and the
-spine are at most 12 um wide. At that width the die is 4 x 114.2 + 3 x 12 =
-493 um by 2 x 76.1 + 12 = 164 um, about 490 x 165 um.
+u_tile_7 as the east hub, each about 54 x 84 um. Channels between tiles and the
+spine are at most 12 um wide. The placed top has channels of 11.94 to 11.95 um
+and a spine of 11.88 um, which give a die of 470.016 x 156.600 um (run Top
+first placement and global route).
 
 Each tile's clamp bank, clock gate and notch registers sit in its own notch. The
 centre hub holds the steering, the dispatcher, the extract FIFOs, the memory
@@ -591,7 +615,8 @@ centre hub and reaches each tile's clock pin earlier than the top's own flops by
 that insertion delay, so that registers on both sides of the boundary see one
 arrival. Port budgets count from the mean clock arrival at the top's registers,
 and every register on a port path is within 30 ps of that mean. The block's
-insertion delay is recorded in the Sapele-PQS Integration Notes.
+insertion delay is still to be measured, and the Sapele-PQS Integration Notes
+will give it.
 
 Test
 ====
@@ -607,24 +632,27 @@ Sapele-PQS Interface, section Scan ports, gives the port map.
    * - Chains
      - Clock
      - Count
-     - Flops each (estimate)
+     - Flops each
+     - Run
    * - tile chains, 4 in each of the 8 tiles
      - clk
      - 32
-     - about 1,350
+     - 1,484 or 1,485
+     - Tile placement, 5,938 flops
    * - top chains
      - clk
      - 7
-     - at most 1,500, about 3,800 flops in all
+     - 1,007
+     - Top first placement and global route
    * - top chain
      - fabric_clk
      - 1
-     - the fabric domain's flops
+     - 94
+     - Top first placement and global route
 
 The tile chains are stitched inside the tile by the layout flow, and each tile
 chain has its own top scan port, 32 ports in all. The eight top chains take the
-remaining ports. The flop counts will be replaced by those of the first
-synthesis.
+remaining ports.
 
 Main sizes and margins
 ======================
@@ -638,11 +666,13 @@ Spine tracks
    An outer hub exchanges with the centre hub its two tiles' op paths (36 each),
    response paths (36 each), status (10 each) and controls (clock enable, reset
    and iso_n, 3 each), one merged spill link (67), one merged refill link (66)
-   and the configuration (11). That is 314 signals over the 70 um between the
-   hubs. The 12 um spine holds 250 M4 tracks at 48 nm and 187 M6 tracks at
-   64 nm, 437 in all, of which the signals take 72%. Without the merge the count
-   would be 447, more than the tracks. Spine routing is checked at the first top
-   global route.
+   and the configuration (11). That is 314 signals over the 66 um between the
+   hubs. The 11.88 um spine holds 247 M4 tracks at 48 nm and 185 M6 tracks at
+   64 nm, 432 in all, of which the signals take 73%. Without the merge the count
+   would be 447, more than the tracks. The first top global route (run Top first
+   placement and global route) still overflows by 174 gcells at the west hub's
+   exit into the spine, where both west tiles bring their spill and refill links
+   to the spine end of the notch's vertical edge. This is open.
 
 Credit loop
    A credit taken in cycle d loads the dispatch register. The op passes the
@@ -662,23 +692,24 @@ Settle count
    seen at once. A settle count of 8 cycles covers this with margin.
 
 Spill margin
-   sts_ins_ok falls when the spill queue holds 8 of its 16 entries, which leaves
-   8 entries for inserts that are already on their way. Up to 2 of them can wait
-   in the tile's window. The rest are those the top sends before it sees the
-   status. The tile's status register drives the tile port in the first cycle
-   that sts_ins_ok is low, and the top's arbiters see it two cycles later
-   through the notch and relay registers. An insert decided in the cycle before
-   they see it still reaches the tile three cycles after its decision. The top
-   therefore sends at most 5 inserts that reach the tile from the first cycle in
-   which sts_ins_ok is low, and it must not add a register to either path. That makes 8 + 2 + 5 = 15
-   entries at most, one under the queue's depth. op_ready falls only when the
-   spill queue and the inserts waiting in the window together reach 16, so it
-   never falls in correct use, even with the memory link stalled.
+   sts_ins_ok falls in the first cycle in which the spill queue and the inserts
+   waiting in the window together hold 8 entries. The tile's status register
+   drives the tile port in that cycle, and the top's arbiters see it two cycles
+   later through the notch and relay registers. An insert decided in the cycle
+   before they see it still reaches the tile three cycles after its decision.
+   The top therefore sends at most 5 inserts that reach the tile from the first
+   cycle in which sts_ins_ok is low, and it must not add a register to either
+   path. That makes 8 + 5 = 13 entries at most, under the queue's depth of 16.
+   op_ready falls only above 16, so it never falls in correct use, even with
+   the memory link stalled.
 
 Free-slot margin
-   When the free bucket slots fall to 16, the entries that can still need a slot
-   are at most 7 in the queue, 2 in the window and 5 from the top, 14 in all, so
-   the store never overflows in correct use.
+   The free-slot rule subtracts the queued and waiting entries from the free
+   slots, so those entries already have their slots when the rule holds
+   sts_ins_ok low at 16. The rule reaches the port one cycle later than the
+   count of 8 does, so one more insert can arrive before the 5 from the top,
+   and at least 10 slots stay free. The store therefore never overflows in
+   correct use.
 
 Refill mark
    The mark is capped at 126, the capacity of two banks, and counts the buffer
@@ -696,9 +727,23 @@ The reference model is a transaction-level Python model of the tile, cycle by
 cycle at the ports, with the intake rules, the fixed latency, the rsp_none
 rules, the spill unit and the status outputs of this document. It also holds the
 top's steering hash and address calculation, and it is written to be used as a
-library by the benches' scripts. Its own checks cover the hash round trip for
-every vertex, bucket choice, nearest-bucket spill, the spill margin and
-conservation of entries under random traffic.
+library, although neither bench calls it. Its own checks cover the hash round
+trip for every vertex, bucket choice, nearest-bucket spill, the spill margin, a
+refill mark of 0 and conservation of entries under random traffic.
+
+The model was written before the RTL and differs from it, and from this
+document, in these points:
+
+* it presents a waiting spill write before a refill read, where the RTL
+  presents the read first,
+* its sts_ins_ok counts the spill queue alone, its queue keeps an entry until
+  the spill link takes it, and its op_ready falls at 16, where the RTL also
+  counts the window's inserts, frees the entry when it is loaded into the link
+  register and drops op_ready only above 16,
+* with BANKS = 1 it holds op_ready low after each accepted operation, where the
+  RTL spills an insert that would hold up an extract,
+* it discards a refill that arrives with no read in flight, and it shows
+  sts_idle high in reset.
 
 The tile and the top each have a self-checking testbench written from this
 specification and the Sapele-PQS Interface. Each workload run prints the
@@ -708,8 +753,7 @@ with 850 as the goal for the tile and 6,800 for the block. The steady window has
 tiles each cycle in random order, full heaps and spill traffic.
 
 The spill and refill protocol between the spill units, the memory arbiter and
-memory is to be model-checked in Murphi before its RTL is written. The planned
-model holds two tiles, two buckets and stacks two deep, and checks conservation
-of entries, lowest-bucket refill, tag routing, reservation and deadlock,
-including a sleep request with reads in flight. Its findings and the choices
-made in writing it will be added here. No results exist yet.
+memory is model-checked in two Murphi models at two tiles, two buckets and
+stacks two deep. The Spill and refill protocol model gives their properties,
+results and the rules they add for the RTL, among them the refill mark of 0 and
+the memory latency bound.

@@ -521,7 +521,8 @@ class TileModel:
 
     def _refill_allowed(self) -> bool:
         pending = len(self.refill_buffer) + self.reads_in_flight
-        mark = min(self.refill_low, REFILL_MARK_CEILING)
+        # Take a mark of 0 as 1, or spilled entries would never return
+        mark = max(1, min(self.refill_low, REFILL_MARK_CEILING))
         if pending >= REFILL_BUFFER_DEPTH:
             return False
         if self.heap_entries + pending >= mark:

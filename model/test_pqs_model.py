@@ -86,7 +86,7 @@ def test_nearest_bucket_spill():
 
 
 def test_full_bucket_spills_downward():
-    tile = TileModel(bucket_shift=6, refill_low=0)
+    tile = TileModel(bucket_shift=6, refill_low=1)
     memory = SpillMemory()
     reset(tile)
     handle = 0
@@ -106,11 +106,12 @@ def test_full_bucket_spills_downward():
     assert all(request.bucket == 15 for request in writes[:BUCKET_SLOTS])
     assert all(request.bucket == 14 for request in writes[BUCKET_SLOTS:])
     assert [request.slot for request in writes[BUCKET_SLOTS:]] == [0, 1, 2, 3]
+    assert tile.stats["refills"] == 0
     print(f"spilled {len(writes)} entries")
 
 
 def test_periodic_pattern_keeps_banks_balanced():
-    tile = TileModel(refill_low=0)
+    tile = TileModel(refill_low=1)
     reset(tile)
     rng = random.Random(7)
 
@@ -145,7 +146,7 @@ def test_periodic_pattern_keeps_banks_balanced():
 
 
 def test_extract_with_one_bank_empty():
-    tile = TileModel(refill_low=0)
+    tile = TileModel(refill_low=1)
     reset(tile)
     start = tile.cycle
 
@@ -280,7 +281,7 @@ def test_conservation_single_bank():
 
 def spill_stall(seed, op_delay):
     rng = random.Random(seed)
-    tile = TileModel(refill_low=0)
+    tile = TileModel(refill_low=1)
     reset(tile)
     status = deque([tile.outputs()] * (STATUS_DELAY + 1), maxlen=STATUS_DELAY + 1)
     op_pipe = deque([None] * op_delay)
@@ -308,6 +309,9 @@ def spill_stall(seed, op_delay):
         waiting_inserts = sum(1 for item in tile.window if not item.op.extract)
         worst = max(worst, len(tile.spill_queue) + waiting_inserts)
         status.append(tile.outputs())
+
+    # A mark of 1 reads only into an empty heap, which this traffic never leaves
+    assert tile.stats["refills"] == 0
     return worst, ready_fell
 
 
@@ -324,9 +328,45 @@ def test_spill_margin_fails_with_eight_cycle_loop():
     assert any(ready_fell for _, ready_fell in results)
 
 
+def test_refill_mark_of_zero_still_drains():
+    tile = TileModel(refill_low=0)
+    memory = SpillMemory(latency=10)
+    reset(tile)
+    returned = Counter()
+
+    def step(op=None):
+        refill = memory.response(tile.cycle)
+        events = tile.clock(op=op, spl_ready=True, refill=refill)
+        if events.spl_sent is not None:
+            memory.accept(tile.cycle, events.spl_sent)
+        if refill is not None and events.refill_taken:
+            memory.retire()
+        rsp = tile.outputs().rsp
+        if rsp is not None and not rsp.none:
+            returned[Entry(rsp.key, rsp.handle)] += 1
+        return events
+
+    # Fill the heaps and spill 20 entries to buckets 0 and 1
+    entries = [Entry((index % 2) * 4096 + index, index) for index in range(2 * BANK_ENTRIES + 20)]
+    for entry in entries:
+        assert step(Op(False, entry.key, entry.handle)).accepted
+        step()
+        step()
+    assert sum(tile.bucket_counts[:2]) == 20
+
+    # Extract until every entry is back
+    for cycle in range(5000):
+        if len(returned) == len(entries):
+            break
+        step(Op(True) if cycle % 4 == 0 else None)
+    assert returned == Counter(entries)
+    assert tile.stats["refills"] == 20
+    print(f"returned {sum(returned.values())} entries, {tile.stats['refills']} refills")
+
+
 def test_heap_order_within_bank():
     rng = random.Random(3)
-    tile = TileModel(refill_low=0)
+    tile = TileModel(refill_low=1)
     reset(tile)
     keys = [rng.randrange(1 << 16) for _ in range(40)]
     for handle, key in enumerate(keys):
