@@ -18,17 +18,18 @@ sdc = ["constraints/pqs_tile.sdc"]
 
 # Port budgets at the notch, from the mean clock arrival
 # The top's notch registers and clamps sit at the ports and need about 100 ps.
+# In shift the scan ports run to the top's scan ports, which take 40% of the shift period.
 [[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-
-[[timing.port]]
-name = ["*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = ["*"]
