@@ -24,3 +24,10 @@ ci:
 bench:
 	signoff run signoff/pqs_tile.toml --only lock,design,bench --out build/signoff/bench_tile
 	signoff run signoff/pqs_top.toml --only lock,design,bench --out build/signoff/bench_top
+
+# Layout pictures for the documents, scaled from the flow's own
+.PHONY: pictures
+pictures:
+	mkdir -p doc/images
+	convert $(BUILD)/pqs_top/pqs_top_placed.png -resize 900x doc/images/pqs_top_placed.png
+	convert $(BUILD)/pqs_tile/pqs_tile_placed.png -resize 450x doc/images/pqs_tile_placed.png
