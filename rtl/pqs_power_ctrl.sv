@@ -16,7 +16,8 @@ module pqs_power_ctrl (
   output logic       insert_open,
   output logic       extract_open,
   output logic       tile_clock,
-  output logic       tile_reset
+  output logic       tile_reset,
+  output logic       tile_iso_n
 );
 
   localparam logic [2:0] ON = 3'd0;
@@ -32,8 +33,9 @@ module pqs_power_ctrl (
   // Ignore pwr_ack for 1,024 cycles after a core reset, longer than the regulator's 1 us off-then-on answer
   localparam logic [9:0] ACK_IGNORE = 10'd1023;
   localparam logic [9:0] RESET_HOLD = 10'd15;
-  // Hold RELEASE for 3 cycles, so iso_n rises two cycles after the tile's own reset register falls
-  localparam logic [9:0] RELEASE_HOLD = 10'd2;
+  // Hold RELEASE for 2 cycles. The notch delays iso_n and the tile reset alike, so the clamps open
+  // two cycles after the tile's reset ends.
+  localparam logic [9:0] RELEASE_HOLD = 10'd1;
   // Settle for 8 cycles, longer than the 3 registers from a tile's status port to block_idle_q
   localparam logic [9:0] SETTLE = 10'd7;
 
@@ -143,6 +145,7 @@ module pqs_power_ctrl (
 
   assign insert_open = state_next == ON;
   assign extract_open = iso_q;
+  assign tile_iso_n = iso_q;
 
   // Test mode keeps the tiles powered and unclamped while these flops shift
   assign pwr_req = pwr_req_q | test_mode;

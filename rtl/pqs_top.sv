@@ -95,6 +95,9 @@ module pqs_top (
   logic [7:0][34:0]  port_op;
   logic [7:0]        tile_clk;
   logic [7:0]        tile_rst_n;
+  logic [7:0]        clamp_iso_n;
+  logic [7:0][3:0]   tile_bucket_shift;
+  logic [7:0][6:0]   tile_refill_low;
   logic [7:0]        tile_op_ready;
   logic [7:0]        tile_rsp_valid;
   logic [7:0]        tile_rsp_none;
@@ -158,6 +161,7 @@ module pqs_top (
   logic              extract_open;
   logic              tile_clock;
   logic              tile_reset;
+  logic              tile_iso_n;
   logic              test_enable;
   logic              block_idle;
 
@@ -444,10 +448,16 @@ module pqs_top (
     .scan_en          (scan_en),
     .tile_reset       (tile_reset),
     .tile_clock       (tile_clock),
+    .tile_iso_n       (tile_iso_n),
     .test_mode        (test_mode),
     .test_enable      (test_enable),
     .tile_clk         (tile_clk[0]),
     .tile_rst_n       (tile_rst_n[0]),
+    .clamp_iso_n      (clamp_iso_n[0]),
+    .bucket_shift     (bucket_shift),
+    .refill_low       (refill_low),
+    .tile_bucket_shift (tile_bucket_shift[0]),
+    .tile_refill_low  (tile_refill_low[0]),
     .op_in_valid      (relay_op_valid[0]),
     .op_in            (relay_op[0]),
     .op_out_valid     (port_op_valid[0]),
@@ -494,8 +504,8 @@ module pqs_top (
     .sts_count        (tile_sts_count[0]),
     .sts_ins_ok       (tile_sts_ins_ok[0]),
     .sts_idle         (tile_sts_idle[0]),
-    .cfg_bucket_shift (bucket_shift),
-    .cfg_refill_low   (refill_low),
+    .cfg_bucket_shift (tile_bucket_shift[0]),
+    .cfg_refill_low   (tile_refill_low[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:0]),
     .scan_out         (tile_scan_out[0])
@@ -506,7 +516,7 @@ module pqs_top (
   pqs_iso_clamp #(
     .WIDTH (117)
   ) u_clamp_0 (
-    .iso_n (iso_n),
+    .iso_n (clamp_iso_n[0]),
     .d     (tile_out[0]),
     .q     (clamped[0])
   );
@@ -520,10 +530,16 @@ module pqs_top (
     .scan_en          (scan_en),
     .tile_reset       (tile_reset),
     .tile_clock       (tile_clock),
+    .tile_iso_n       (tile_iso_n),
     .test_mode        (test_mode),
     .test_enable      (test_enable),
     .tile_clk         (tile_clk[1]),
     .tile_rst_n       (tile_rst_n[1]),
+    .clamp_iso_n      (clamp_iso_n[1]),
+    .bucket_shift     (bucket_shift),
+    .refill_low       (refill_low),
+    .tile_bucket_shift (tile_bucket_shift[1]),
+    .tile_refill_low  (tile_refill_low[1]),
     .op_in_valid      (relay_op_valid[1]),
     .op_in            (relay_op[1]),
     .op_out_valid     (port_op_valid[1]),
@@ -570,8 +586,8 @@ module pqs_top (
     .sts_count        (tile_sts_count[1]),
     .sts_ins_ok       (tile_sts_ins_ok[1]),
     .sts_idle         (tile_sts_idle[1]),
-    .cfg_bucket_shift (bucket_shift),
-    .cfg_refill_low   (refill_low),
+    .cfg_bucket_shift (tile_bucket_shift[1]),
+    .cfg_refill_low   (tile_refill_low[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:4]),
     .scan_out         (tile_scan_out[1])
@@ -582,7 +598,7 @@ module pqs_top (
   pqs_iso_clamp #(
     .WIDTH (117)
   ) u_clamp_1 (
-    .iso_n (iso_n),
+    .iso_n (clamp_iso_n[1]),
     .d     (tile_out[1]),
     .q     (clamped[1])
   );
@@ -596,10 +612,16 @@ module pqs_top (
     .scan_en          (scan_en),
     .tile_reset       (tile_reset),
     .tile_clock       (tile_clock),
+    .tile_iso_n       (tile_iso_n),
     .test_mode        (test_mode),
     .test_enable      (test_enable),
     .tile_clk         (tile_clk[2]),
     .tile_rst_n       (tile_rst_n[2]),
+    .clamp_iso_n      (clamp_iso_n[2]),
+    .bucket_shift     (bucket_shift),
+    .refill_low       (refill_low),
+    .tile_bucket_shift (tile_bucket_shift[2]),
+    .tile_refill_low  (tile_refill_low[2]),
     .op_in_valid      (relay_op_valid[2]),
     .op_in            (relay_op[2]),
     .op_out_valid     (port_op_valid[2]),
@@ -646,8 +668,8 @@ module pqs_top (
     .sts_count        (tile_sts_count[2]),
     .sts_ins_ok       (tile_sts_ins_ok[2]),
     .sts_idle         (tile_sts_idle[2]),
-    .cfg_bucket_shift (bucket_shift),
-    .cfg_refill_low   (refill_low),
+    .cfg_bucket_shift (tile_bucket_shift[2]),
+    .cfg_refill_low   (tile_refill_low[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:8]),
     .scan_out         (tile_scan_out[2])
@@ -658,7 +680,7 @@ module pqs_top (
   pqs_iso_clamp #(
     .WIDTH (117)
   ) u_clamp_2 (
-    .iso_n (iso_n),
+    .iso_n (clamp_iso_n[2]),
     .d     (tile_out[2]),
     .q     (clamped[2])
   );
@@ -672,10 +694,16 @@ module pqs_top (
     .scan_en          (scan_en),
     .tile_reset       (tile_reset),
     .tile_clock       (tile_clock),
+    .tile_iso_n       (tile_iso_n),
     .test_mode        (test_mode),
     .test_enable      (test_enable),
     .tile_clk         (tile_clk[3]),
     .tile_rst_n       (tile_rst_n[3]),
+    .clamp_iso_n      (clamp_iso_n[3]),
+    .bucket_shift     (bucket_shift),
+    .refill_low       (refill_low),
+    .tile_bucket_shift (tile_bucket_shift[3]),
+    .tile_refill_low  (tile_refill_low[3]),
     .op_in_valid      (relay_op_valid[3]),
     .op_in            (relay_op[3]),
     .op_out_valid     (port_op_valid[3]),
@@ -722,8 +750,8 @@ module pqs_top (
     .sts_count        (tile_sts_count[3]),
     .sts_ins_ok       (tile_sts_ins_ok[3]),
     .sts_idle         (tile_sts_idle[3]),
-    .cfg_bucket_shift (bucket_shift),
-    .cfg_refill_low   (refill_low),
+    .cfg_bucket_shift (tile_bucket_shift[3]),
+    .cfg_refill_low   (tile_refill_low[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:12]),
     .scan_out         (tile_scan_out[3])
@@ -734,7 +762,7 @@ module pqs_top (
   pqs_iso_clamp #(
     .WIDTH (117)
   ) u_clamp_3 (
-    .iso_n (iso_n),
+    .iso_n (clamp_iso_n[3]),
     .d     (tile_out[3]),
     .q     (clamped[3])
   );
@@ -748,10 +776,16 @@ module pqs_top (
     .scan_en          (scan_en),
     .tile_reset       (tile_reset),
     .tile_clock       (tile_clock),
+    .tile_iso_n       (tile_iso_n),
     .test_mode        (test_mode),
     .test_enable      (test_enable),
     .tile_clk         (tile_clk[4]),
     .tile_rst_n       (tile_rst_n[4]),
+    .clamp_iso_n      (clamp_iso_n[4]),
+    .bucket_shift     (bucket_shift),
+    .refill_low       (refill_low),
+    .tile_bucket_shift (tile_bucket_shift[4]),
+    .tile_refill_low  (tile_refill_low[4]),
     .op_in_valid      (relay_op_valid[4]),
     .op_in            (relay_op[4]),
     .op_out_valid     (port_op_valid[4]),
@@ -798,8 +832,8 @@ module pqs_top (
     .sts_count        (tile_sts_count[4]),
     .sts_ins_ok       (tile_sts_ins_ok[4]),
     .sts_idle         (tile_sts_idle[4]),
-    .cfg_bucket_shift (bucket_shift),
-    .cfg_refill_low   (refill_low),
+    .cfg_bucket_shift (tile_bucket_shift[4]),
+    .cfg_refill_low   (tile_refill_low[4]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[19:16]),
     .scan_out         (tile_scan_out[4])
@@ -810,7 +844,7 @@ module pqs_top (
   pqs_iso_clamp #(
     .WIDTH (117)
   ) u_clamp_4 (
-    .iso_n (iso_n),
+    .iso_n (clamp_iso_n[4]),
     .d     (tile_out[4]),
     .q     (clamped[4])
   );
@@ -824,10 +858,16 @@ module pqs_top (
     .scan_en          (scan_en),
     .tile_reset       (tile_reset),
     .tile_clock       (tile_clock),
+    .tile_iso_n       (tile_iso_n),
     .test_mode        (test_mode),
     .test_enable      (test_enable),
     .tile_clk         (tile_clk[5]),
     .tile_rst_n       (tile_rst_n[5]),
+    .clamp_iso_n      (clamp_iso_n[5]),
+    .bucket_shift     (bucket_shift),
+    .refill_low       (refill_low),
+    .tile_bucket_shift (tile_bucket_shift[5]),
+    .tile_refill_low  (tile_refill_low[5]),
     .op_in_valid      (relay_op_valid[5]),
     .op_in            (relay_op[5]),
     .op_out_valid     (port_op_valid[5]),
@@ -874,8 +914,8 @@ module pqs_top (
     .sts_count        (tile_sts_count[5]),
     .sts_ins_ok       (tile_sts_ins_ok[5]),
     .sts_idle         (tile_sts_idle[5]),
-    .cfg_bucket_shift (bucket_shift),
-    .cfg_refill_low   (refill_low),
+    .cfg_bucket_shift (tile_bucket_shift[5]),
+    .cfg_refill_low   (tile_refill_low[5]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[23:20]),
     .scan_out         (tile_scan_out[5])
@@ -886,7 +926,7 @@ module pqs_top (
   pqs_iso_clamp #(
     .WIDTH (117)
   ) u_clamp_5 (
-    .iso_n (iso_n),
+    .iso_n (clamp_iso_n[5]),
     .d     (tile_out[5]),
     .q     (clamped[5])
   );
@@ -900,10 +940,16 @@ module pqs_top (
     .scan_en          (scan_en),
     .tile_reset       (tile_reset),
     .tile_clock       (tile_clock),
+    .tile_iso_n       (tile_iso_n),
     .test_mode        (test_mode),
     .test_enable      (test_enable),
     .tile_clk         (tile_clk[6]),
     .tile_rst_n       (tile_rst_n[6]),
+    .clamp_iso_n      (clamp_iso_n[6]),
+    .bucket_shift     (bucket_shift),
+    .refill_low       (refill_low),
+    .tile_bucket_shift (tile_bucket_shift[6]),
+    .tile_refill_low  (tile_refill_low[6]),
     .op_in_valid      (relay_op_valid[6]),
     .op_in            (relay_op[6]),
     .op_out_valid     (port_op_valid[6]),
@@ -950,8 +996,8 @@ module pqs_top (
     .sts_count        (tile_sts_count[6]),
     .sts_ins_ok       (tile_sts_ins_ok[6]),
     .sts_idle         (tile_sts_idle[6]),
-    .cfg_bucket_shift (bucket_shift),
-    .cfg_refill_low   (refill_low),
+    .cfg_bucket_shift (tile_bucket_shift[6]),
+    .cfg_refill_low   (tile_refill_low[6]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[27:24]),
     .scan_out         (tile_scan_out[6])
@@ -962,7 +1008,7 @@ module pqs_top (
   pqs_iso_clamp #(
     .WIDTH (117)
   ) u_clamp_6 (
-    .iso_n (iso_n),
+    .iso_n (clamp_iso_n[6]),
     .d     (tile_out[6]),
     .q     (clamped[6])
   );
@@ -976,10 +1022,16 @@ module pqs_top (
     .scan_en          (scan_en),
     .tile_reset       (tile_reset),
     .tile_clock       (tile_clock),
+    .tile_iso_n       (tile_iso_n),
     .test_mode        (test_mode),
     .test_enable      (test_enable),
     .tile_clk         (tile_clk[7]),
     .tile_rst_n       (tile_rst_n[7]),
+    .clamp_iso_n      (clamp_iso_n[7]),
+    .bucket_shift     (bucket_shift),
+    .refill_low       (refill_low),
+    .tile_bucket_shift (tile_bucket_shift[7]),
+    .tile_refill_low  (tile_refill_low[7]),
     .op_in_valid      (relay_op_valid[7]),
     .op_in            (relay_op[7]),
     .op_out_valid     (port_op_valid[7]),
@@ -1026,8 +1078,8 @@ module pqs_top (
     .sts_count        (tile_sts_count[7]),
     .sts_ins_ok       (tile_sts_ins_ok[7]),
     .sts_idle         (tile_sts_idle[7]),
-    .cfg_bucket_shift (bucket_shift),
-    .cfg_refill_low   (refill_low),
+    .cfg_bucket_shift (tile_bucket_shift[7]),
+    .cfg_refill_low   (tile_refill_low[7]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[31:28]),
     .scan_out         (tile_scan_out[7])
@@ -1038,7 +1090,7 @@ module pqs_top (
   pqs_iso_clamp #(
     .WIDTH (117)
   ) u_clamp_7 (
-    .iso_n (iso_n),
+    .iso_n (clamp_iso_n[7]),
     .d     (tile_out[7]),
     .q     (clamped[7])
   );
@@ -1148,7 +1200,8 @@ module pqs_top (
     .insert_open    (insert_open),
     .extract_open   (extract_open),
     .tile_clock     (tile_clock),
-    .tile_reset     (tile_reset)
+    .tile_reset     (tile_reset),
+    .tile_iso_n     (tile_iso_n)
   );
 
   // Top chains are stitched in layout
