@@ -1,6 +1,7 @@
 # Layout flow
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci-place tile-equiv tile-views tile-early
+.PHONY: tile-cts tile-groute tile-route tile-gds tile-final tile-signoff
 .PHONY: tile-check-floorplan tile-check-floorplan-case FORCE
 
 TILE_BUILD := $(BUILD)/pqs_tile
@@ -18,6 +19,10 @@ TILE_REPORTS := $(TILE_BUILD)/reports
 TILE_DEF := $(TILE_BUILD)/pqs_tile_placed.def
 TILE_PICTURE := $(TILE_BUILD)/pqs_tile_placed.png
 TILE_VIEWS := $(TILE_BUILD)/views
+TILE_FINAL := $(TILE_BUILD)/final
+TILE_ORFS_REPORTS := $(TILE_WORK)/reports/asap7/pqs_tile/base
+TILE_ORFS_LOGS := $(TILE_WORK)/logs/asap7/pqs_tile/base
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TILE_TOP_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/pqs_tile/config.mk)
 PIN := taskset -c $(TILE_CPUS)
 
@@ -56,7 +61,7 @@ tile-synth: $(TILE_NETLIST)
 $(TILE_KEYS)/floorplan: $(TILE_NETLIST) FORCE
 	$(call stage_key,$(TILE_NETLIST) $(TILE_SDC) flow/pqs_tile/config.mk flow/pqs_tile/notch.tcl \
 		flow/pqs_tile/die.tcl flow/pqs_tile/pins.tcl flow/pqs_tile/floorplan.tcl flow/pqs_tile/pdn.tcl \
-		flow/pqs_tile/pdn_done.tcl flow/common/scan_swap.tcl,$(TILE_DONT_USE) $(PNR_VERSION))
+		flow/pqs_tile/pdn_done.tcl flow/pqs_tile/wire_rc.tcl flow/common/scan_swap.tcl,$(TILE_DONT_USE) $(PNR_VERSION))
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_KEYS)/floorplan
 	mkdir -p $(TILE_RESULTS)
@@ -100,6 +105,91 @@ $(TILE_DEF): $(TILE_KEYS)/placed_report
 
 tile-place: $(TILE_DEF)
 
+# Stage report on a saved database: $(call tile_report,stage,database[,parasitics])
+define tile_report
+	mkdir -p $(TILE_REPORTS)
+	cd $(ROOT) && TILE_FLOW_DIR=$(ROOT)/flow/pqs_tile TILE_RESULTS=$(TILE_RESULTS) TILE_REPORTS=$(TILE_REPORTS) \
+		TILE_STAGE=$(1) TILE_STAGE_DB=$(2) $(if $(3),TILE_SPEF=$(3)) TILE_SDC=$(TILE_SDC) PLATFORM_DIR=$(TILE_PLATFORM) \
+		$(PIN) $(PNR) flow/pqs_tile/report_timing.tcl > $(TILE_REPORTS)/$(1)_report.log 2>&1 \
+		|| { tail -n 20 $(TILE_REPORTS)/$(1)_report.log; exit 1; }
+endef
+
+# Clock tree, and repair behind it at both corners
+$(TILE_KEYS)/cts: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stage_key,$(TILE_KEYS)/place flow/pqs_tile/cts.mk flow/pqs_tile/cts_setup.tcl flow/pqs_tile/cts_repair.tcl,)
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_KEYS)/cts
+	$(TILE_ORFS) do-cts
+
+$(TILE_REPORTS)/cts_summary.txt: $(TILE_RESULTS)/4_cts.odb flow/pqs_tile/report_timing.tcl
+	$(call tile_report,cts,4_cts.odb)
+	cat $@
+
+tile-cts: $(TILE_REPORTS)/cts_summary.txt
+
+# Global route, and repair on its wires
+# Global routing writes a congestion report only where it leaves overflow, so any such report
+# stops the flow ahead of detailed routing.
+$(TILE_KEYS)/groute: $(TILE_RESULTS)/4_cts.odb FORCE
+	$(call stage_key,$(TILE_KEYS)/cts,)
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_KEYS)/groute
+	rm -f $(TILE_ORFS_REPORTS)/congestion*.rpt
+	$(TILE_ORFS) do-5_1_grt
+
+$(TILE_REPORTS)/groute_summary.txt: $(TILE_RESULTS)/5_1_grt.odb flow/pqs_tile/report_timing.tcl
+	$(call tile_report,groute,5_1_grt.odb)
+	awk '/Final congestion report/ {table = 1} table && /^Total/ {line = $$0; table = 0} \
+		END {split(line, field); print "global route overflow, horizontal / vertical / total: " field[5] " / " field[7] " / " field[9]}' \
+		$(TILE_ORFS_LOGS)/5_1_grt.log >> $@
+	cat $@
+	@if ls $(TILE_ORFS_REPORTS)/congestion*.rpt > /dev/null 2>&1; then \
+		echo "Global routing left overflow:"; head -n 20 $(TILE_ORFS_REPORTS)/congestion*.rpt; rm -f $@; exit 1; fi
+
+tile-groute: $(TILE_REPORTS)/groute_summary.txt
+
+# Detailed route and fill
+$(TILE_KEYS)/route: $(TILE_REPORTS)/groute_summary.txt FORCE
+	$(call stage_key,$(TILE_KEYS)/groute,)
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_KEYS)/route
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TILE_REPORTS)/route_summary.txt: $(TILE_RESULTS)/5_route.odb
+	mkdir -p $(TILE_REPORTS)
+	echo "router violations: $$(grep -c '^violation type' $(TILE_ORFS_REPORTS)/5_route_drc.rpt)" > $@
+	cat $@
+
+tile-route: $(TILE_REPORTS)/route_summary.txt
+
+# Final database, DEF and netlist, with the flow's own extraction
+$(TILE_KEYS)/final: $(TILE_RESULTS)/5_route.odb FORCE
+	$(call stage_key,$(TILE_KEYS)/route,)
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_KEYS)/final
+	$(TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TILE_FINAL)/pqs_tile.def: $(TILE_RESULTS)/6_final.odb $(TILE_REPORTS)/route_summary.txt flow/pqs_tile/report_timing.tcl
+	$(call tile_report,final,6_final.odb,$(TILE_RESULTS)/6_final.spef)
+	cat $(TILE_REPORTS)/route_summary.txt >> $(TILE_REPORTS)/final_summary.txt
+	cat $(TILE_REPORTS)/final_summary.txt
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $@
+	cd $(ROOT) && TILE_DEF=$@ TILE_PICTURE=$(TILE_BUILD)/pqs_tile_final.png QT_QPA_PLATFORM=offscreen \
+		$(PIN) openroad -no_init -no_splash -exit flow/common/picture.tcl > $(TILE_REPORTS)/final_picture.log 2>&1
+
+# GDS, merged with the cells' layouts by KLayout
+$(TILE_FINAL)/pqs_tile.gds: $(TILE_FINAL)/pqs_tile.def
+	$(TILE_ORFS) do-gds
+	cp $(TILE_RESULTS)/6_final.gds $@
+
+tile-gds: $(TILE_FINAL)/pqs_tile.gds
+tile-final: $(TILE_FINAL)/pqs_tile.def $(TILE_FINAL)/pqs_tile.gds
+
+# Sign-off of the tile, one whole run at a time
+tile-signoff: tile-final
+	$(PIN) signoff run signoff/pqs_tile.toml -j $(TOOL_THREADS)
+
 # CI: global placement, then the checks that stop a landing, in every mode
 tile-ci-place: $(TILE_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(TILE_BUILD)/ci
@@ -133,19 +223,26 @@ tile-check-floorplan-case:
 tile-early: $(TILE_DEF)
 	signoff run signoff/pqs_tile.toml --early $(TILE_DEF)
 
-# Abstract views of the placed tile, one session a corner
-$(TILE_KEYS)/views: $(TILE_RESULTS)/3_place.odb FORCE
-	$(call stage_key,$(TILE_KEYS)/place flow/pqs_tile/notch.tcl flow/pqs_tile/views.tcl,)
+# Abstract views of the routed tile, one session a corner
+# The views' SDC drops the driving cell, which the timing model would count into every arc, and
+# leaves derates and uncertainty to the top.
+$(TILE_KEYS)/views: $(TILE_RESULTS)/6_final.odb FORCE
+	$(call stage_key,$(TILE_KEYS)/final $(TILE_SDC) flow/pqs_tile/notch.tcl flow/pqs_tile/views.tcl,)
 
 $(TILE_VIEWS)/pqs_tile.lef: $(TILE_KEYS)/views
 	mkdir -p $(TILE_VIEWS)
-	grep -Ev "^(set_driving_cell|set_timing_derate|set_clock_uncertainty)" $(TILE_RESULTS)/3_place.sdc \
-		> $(TILE_VIEWS)/pqs_tile_views.sdc
-	for corner in SS FF; do \
-		cd $(ROOT) && TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_VIEWS) TILE_TOP_LAYER=$(TILE_TOP_LAYER) \
-			VIEW_CORNER=$$corner $(PIN) $(PNR) flow/pqs_tile/views.tcl > $(TILE_VIEWS)/views_$$corner.log 2>&1 \
+	grep -Ev "^(set_driving_cell|set_timing_derate|set_clock_uncertainty)" $(TILE_SDC) > $(TILE_VIEWS)/pqs_tile_views.sdc
+	for corner in SS TT FF; do \
+		cd $(ROOT) && TILE_FLOW_DIR=$(ROOT)/flow/pqs_tile TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_VIEWS) \
+			TILE_TOP_LAYER=$(TILE_TOP_LAYER) PLATFORM_DIR=$(TILE_PLATFORM) VIEW_CORNER=$$corner \
+			$(PIN) $(PNR) flow/pqs_tile/views.tcl > $(TILE_VIEWS)/views_$$corner.log 2>&1 \
 			|| { tail -n 20 $(TILE_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
+	{ echo "corner  mean ps  min ps  max ps  slew ps  registers"; cat $(addprefix $(TILE_VIEWS)/insertion_,SS.txt TT.txt FF.txt); } \
+		> $(TILE_VIEWS)/pqs_tile_insertion.txt
+	rm -f $(TILE_VIEWS)/insertion_*.txt
+	@echo "Clock insertion delay from clk to the register clock pins, midway between early and late:"
+	@cat $(TILE_VIEWS)/pqs_tile_insertion.txt
 	ls -l $(TILE_VIEWS)
 
 tile-views: $(TILE_VIEWS)/pqs_tile.lef

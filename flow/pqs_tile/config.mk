@@ -11,9 +11,14 @@ export PLATFORM = asap7
 export SDC_FILE = $(TILE_ROOT)/constraints/pqs_tile.sdc
 
 # Libraries
-# The slow corner, with RVT named first so that flops and the clock tree take it.
+# The slow corner, with RVT named first so that flops take it. Timing and repair see the fast
+# corner as well, for hold.
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/wire_rc.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan
@@ -31,5 +36,6 @@ export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TILE_FLOW_DIR)/pdn_done.tcl
 export TILE_STRAP_PITCH = 5.4
 
-# Placement
+# Placement and clock tree
 include $(TILE_FLOW_DIR)/place.mk
+include $(TILE_FLOW_DIR)/cts.mk

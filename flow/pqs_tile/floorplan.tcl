@@ -30,9 +30,33 @@ foreach row [$block getRows] {
 puts "Cut $cut rows back from the notch"
 
 # Block routing and placement over the notch
+# A pin that touches the blockage counts as a short to the router, which also takes the blockage
+# for wide metal (72 nm spacing on M4 and M5), so the blockage on a pin's layer leaves two track
+# pitches clear around the pin's outer end.
+set pin_ends [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set clearance [expr {2 * [$layer getPitch]}]
+      dict lappend pin_ends [$layer getName] [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+}
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
-    odb::dbObstruction_create $block $layer $notch_x1 $notch_y1 $notch_x2 $notch_y2
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
+    continue
+  }
+  set rects [list [list $notch_x1 $notch_y1 $notch_x2 $notch_y2]]
+  if {[dict exists $pin_ends [$layer getName]]} {
+    foreach clear [dict get $pin_ends [$layer getName]] {
+      set rects [tile_subtract $rects $clear]
+    }
+  }
+  foreach rect $rects {
+    odb::dbObstruction_create $block $layer {*}$rect
   }
 }
 odb::dbBlockage_create $block $notch_x1 $notch_y1 $notch_x2 $notch_y2

@@ -1,52 +1,47 @@
-# Abstract views of the placed tile
+# Abstract views of the routed tile
 
-source flow/pqs_tile/notch.tcl
+source $::env(TILE_FLOW_DIR)/notch.tcl
 set results $::env(TILE_RESULTS)
 set views $::env(TILE_VIEWS)
 set corner $::env(VIEW_CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-# Load the placed tile with this corner's libraries alone
+# Load the routed tile with this corner's libraries alone
 # A session with several corners loaded gives every view the slow clock-to-output.
 foreach vt {RVT LVT} {
-  foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*] {
-    read_liberty $lib
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*]] {
+    if {[file type $lib] ne "link"} {
+      read_liberty $lib
+    }
   }
 }
-read_db $results/3_place.odb
+read_db $results/6_final.odb
+set ::clock_tree_built 1
 read_sdc $views/pqs_tile_views.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+source $::env(TILE_FLOW_DIR)/wire_rc.tcl
+read_spef $results/6_final.spef
 
-# Write the timing view
+# Write the timing view, whose arcs carry the tile's clock tree
 write_timing_model -library_name pqs_tile_$corner -cell_name pqs_tile $views/pqs_tile_$corner.lib
 puts "Wrote $views/pqs_tile_$corner.lib"
+
+# Measure the insertion delay and the clock slew at the registers
+set times {}
+set slew 0.0
+foreach pin [all_registers -clock_pins] {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    lappend times [expr {($early + $late) / 2}]
+  }
+  set slew [expr {max($slew, [get_property $pin slew_max])}]
+}
+set insertion [open $views/insertion_$corner.txt w]
+puts $insertion [format "%s  %6.1f  %6.1f  %6.1f  %6.1f  %5d" $corner \
+  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+  [tcl::mathfunc::max {*}$times] $slew [llength $times]]
+close $insertion
 if {$corner ne "SS"} {
   exit
-}
-
-# Subtract a rectangle from each rectangle of a list, all as {x1 y1 x2 y2}
-proc subtract {rects cut} {
-  lassign $cut cx1 cy1 cx2 cy2
-  set kept {}
-  foreach rect $rects {
-    lassign $rect x1 y1 x2 y2
-    if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
-      lappend kept $rect
-      continue
-    }
-    if {$cx1 > $x1} { lappend kept [list $x1 $y1 $cx1 $y2] }
-    if {$cx2 < $x2} { lappend kept [list $cx2 $y1 $x2 $y2] }
-    set mx1 [expr {max($x1, $cx1)}]
-    set mx2 [expr {min($x2, $cx2)}]
-    if {$cy1 > $y1} { lappend kept [list $mx1 $y1 $mx2 $cy1] }
-    if {$cy2 < $y2} { lappend kept [list $mx1 $cy2 $mx2 $y2] }
-  }
-  return $kept
-}
-
-proc rect_text {rect} {
-  return [format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {tile_microns $value}]]
 }
 
 # Start the abstract with the die
@@ -59,6 +54,10 @@ set lef [open $views/pqs_tile.lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 puts $lef "MACRO pqs_tile\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;"
 puts $lef [format "  SIZE %.3f BY %.3f ;\n  SYMMETRY X Y ;" [tile_microns $die_x2] [tile_microns $die_y2]]
+
+proc rect_text {rect} {
+  return [format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $rect {tile_microns $value}]]
+}
 
 # Write every pin with its shapes, the supply pins with their straps, and keep the shapes by layer
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
@@ -93,7 +92,7 @@ foreach layer [$tech getLayers] {
   if {[dict exists $pin_shapes $name]} {
     foreach rect [dict get $pin_shapes $name] {
       lassign $rect x1 y1 x2 y2
-      set rects [subtract $rects [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]]
+      set rects [tile_subtract $rects [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]]
     }
   }
   puts $lef "    LAYER $name ;"
