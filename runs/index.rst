@@ -51,6 +51,16 @@ taps or fill. A dash means the stage did not produce the figure.
      - \-
      - 17,499
      - 3,473
+   * - `Tile first sign-off`_
+     - pqs_tile
+     - GDS, whole sign-off run
+     - +66.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 16,628 (synthesized)
+     - 3,647
    * - `Top first placement and global route`_
      - pqs_top
      - global route
@@ -65,3 +75,4 @@ taps or fill. A dash means the stage did not produce the figure.
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
+.. include:: tile_first_signoff.rst
