@@ -13,6 +13,7 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include scripts/checks.mk
 -include model/model.mk
 
 # Continuous integration

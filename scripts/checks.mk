@@ -1,0 +1,96 @@
+# Target checks beside sign-off
+
+.PHONY: checks check-clamps check-targets check-clock check-ir checks-bad-cases
+
+BUILD ?= $(abspath build)
+CHECK_BUILD := $(BUILD)/checks
+CHECK_BAD := $(CHECK_BUILD)/bad
+CHECK_CPUS ?= 0
+CHECK_PIN := taskset -c $(CHECK_CPUS)
+
+# Final files where they exist, else the placed ones
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/pqs_top/final/pqs_top.v) $(BUILD)/pqs_top/reports/pqs_top_placed.v)
+CHECK_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/pqs_top/final/pqs_top.def) $(BUILD)/pqs_top/pqs_top_placed.def)
+# The tile is sized at 58% of the L from its placed cells, so its placed DEF is judged; the
+# outline and pins are the same in the final one, which adds clock and hold buffers.
+CHECK_TILE_DEF ?= $(BUILD)/pqs_tile/pqs_tile_placed.def
+CHECK_TILE_LEF ?= $(BUILD)/pqs_tile/views/pqs_tile.lef
+CHECK_UPF ?= upf/pqs_top.upf
+
+# Each level's netlist and slow parasitics as sign-off exported and extracted them
+CHECK_TILE_TIMED ?= $(BUILD)/signoff/pqs_tile/layout/final.v
+CHECK_TILE_SPEF ?= $(BUILD)/signoff/pqs_tile/parasitics/SS.spef
+CHECK_TOP_TIMED ?= $(BUILD)/signoff/pqs_top/layout/final.v
+CHECK_TOP_SPEF ?= $(BUILD)/signoff/pqs_top/parasitics/SS.spef
+CHECK_TILE_SLOW_LIB ?= $(BUILD)/pqs_tile/views/pqs_tile_SS.lib
+CHECK_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_SS_LIBS := $(foreach vt,RVT LVT SLVT,--lib-glob '$(CHECK_KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*')
+
+CHECK_TILE_REPORT ?= $(BUILD)/signoff/pqs_tile/report.json
+CHECK_TOP_REPORT ?= $(BUILD)/signoff/pqs_top/report.json
+
+checks:
+	status=0; \
+	for target in check-clamps check-targets check-clock check-ir; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+# Isolation clamps on every tile output
+check-clamps:
+	@echo "Clamps of $(CHECK_TOP_NETLIST)"
+	$(CHECK_PIN) python3 scripts/check_clamps.py --netlist $(CHECK_TOP_NETLIST) --def $(CHECK_TOP_DEF) \
+		--upf $(CHECK_UPF) --tile-lef $(CHECK_TILE_LEF)
+
+# Cell flavour, tile outline, pins and top channels
+check-targets:
+	$(CHECK_PIN) python3 scripts/check_targets.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) \
+		--tile-lef $(CHECK_TILE_LEF)
+
+# Insertion delay of the tile and port register arrival of the top, at SS
+check-clock:
+	mkdir -p $(CHECK_BUILD)
+	status=0; \
+	$(CHECK_PIN) python3 scripts/check_clock.py --level tile --design pqs_tile --netlist $(CHECK_TILE_TIMED) \
+		--spef $(CHECK_TILE_SPEF) --sdc constraints/pqs_tile.sdc $(CHECK_SS_LIBS) \
+		--report $(CHECK_BUILD)/clock_tile.rpt || status=1; \
+	$(CHECK_PIN) python3 scripts/check_clock.py --level top --design pqs_top --netlist $(CHECK_TOP_TIMED) \
+		--spef $(CHECK_TOP_SPEF) --sdc constraints/pqs_top.sdc $(CHECK_SS_LIBS) --lib-glob $(CHECK_TILE_SLOW_LIB) \
+		--report $(CHECK_BUILD)/clock_top.rpt || status=1; \
+	exit $$status
+
+# IR drop of each rail, shared between the levels
+check-ir:
+	python3 scripts/check_ir.py --tile-report $(CHECK_TILE_REPORT) --top-report $(CHECK_TOP_REPORT) --upf $(CHECK_UPF)
+
+# Each check on its bad input, which it must refuse with the listed failures
+# $(call check_expected,case): every line of tests/cases/CASE.expect must be in the case's log
+define check_expected
+	@while IFS= read -r line; do \
+		grep -qF -- "$$line" $(CHECK_BAD)/$(1).log || { echo "Not reported by $(1): $$line"; exit 1; }; \
+	done < tests/cases/$(1).expect
+	@echo "$(1): refused as expected"
+endef
+
+checks-bad-cases:
+	rm -rf $(CHECK_BAD) && mkdir -p $(CHECK_BAD)
+	! python3 scripts/check_clamps.py --netlist tests/cases/check_clamps_bad.v --def tests/cases/check_clamps_bad.def \
+		--upf tests/cases/check_clamps_bad.upf --tile-lef tests/cases/check_clamps_bad.lef > $(CHECK_BAD)/check_clamps_bad.log
+	$(call check_expected,check_clamps_bad)
+	! python3 scripts/check_targets.py --tile-def tests/cases/check_targets_bad_tile.def \
+		--top-def tests/cases/check_targets_bad_top.def --tile-lef tests/cases/check_targets_bad.lef \
+		> $(CHECK_BAD)/check_targets_bad.log
+	$(call check_expected,check_targets_bad)
+	! python3 scripts/check_clock.py --level tile --design pqs_tile --read \
+		--report tests/cases/check_clock_bad_tile.rpt > $(CHECK_BAD)/check_clock_bad.log
+	! python3 scripts/check_clock.py --level top --design pqs_top --read \
+		--report tests/cases/check_clock_bad_top.rpt >> $(CHECK_BAD)/check_clock_bad.log
+	! python3 scripts/check_clock.py --level top --design pqs_top --netlist tests/cases/check_clock_absent.v \
+		--spef tests/cases/check_clock_absent.spef --sdc constraints/pqs_top.sdc $(CHECK_SS_LIBS) \
+		--report $(CHECK_BAD)/clock_absent.rpt >> $(CHECK_BAD)/check_clock_bad.log
+	$(call check_expected,check_clock_bad)
+	! python3 scripts/check_ir.py --tile-report tests/cases/check_ir_bad_tile.json \
+		--top-report tests/cases/check_ir_bad_top.json --upf upf/pqs_top.upf > $(CHECK_BAD)/check_ir_bad.log
+	! python3 scripts/check_ir.py --tile-report tests/cases/check_ir_bad_tile.json \
+		--top-report tests/cases/check_ir_absent.json --upf upf/pqs_top.upf >> $(CHECK_BAD)/check_ir_bad.log
+	$(call check_expected,check_ir_bad)
