@@ -38,6 +38,8 @@ module pqs_reg_block (
   localparam logic [9:0] TILE_STATUS = 10'h008;
 
   logic        request_sync;
+  logic [3:0]  settle_count;
+  logic        settled;
   logic        access;
   logic        write_access;
   logic [31:0] register_value;
@@ -55,8 +57,22 @@ module pqs_reg_block (
     .q   (request_sync)
   );
 
+  // Wait 16 cycles after a core reset before taking a request
+  // When both resets end together, the fabric's request flop clears and crosses the
+  // synchronizer up to about 5 core cycles after the core leaves reset, so until then the
+  // synchronized request can still hold a value from before the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  assign settled = &settle_count;
+
   // Serve a request once, including one still raised when a reset ends
-  assign access = request_sync & !acknowledge;
+  assign access = settled & request_sync & !acknowledge;
   assign write_access = access & request_write;
 
   always_ff @(posedge clk) begin
@@ -64,7 +80,7 @@ module pqs_reg_block (
       acknowledge <= 1'b0;
     end else if (access) begin
       acknowledge <= 1'b1;
-    end else if (!request_sync) begin
+    end else if (settled && !request_sync) begin
       acknowledge <= 1'b0;
     end
   end
