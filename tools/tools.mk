@@ -53,3 +53,8 @@ endef
 # Versions, which enter the stage keys
 SYNTH_VERSION = $(shell $(SYNTH_EXE) --version)
 PNR_VERSION = $(shell $(PNR_EXE) -version)
+
+# Simulation of netlists and benches, four-state, without timing
+SIM_THREADS ?= 3
+SIMULATE = $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top {top}
+SIMULATE_RANDOM = $(SIMULATE) -initreg random:{seed}
