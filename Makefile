@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
+include tests/sim/sim.mk
 -include model/model.mk
 
 # Continuous integration

@@ -1,0 +1,90 @@
+# Scan, unknown-state and power-down simulations
+
+.PHONY: sim sim-scan sim-xcheck sim-powerdown sim-cases sim-scan-case sim-xcheck-case sim-powerdown-case
+
+SIM_BUILD := $(BUILD)/sim
+SIM_CPUS ?= 4-6
+SIM_SEED ?= 1
+
+# Netlists, read where the layout flow leaves them
+SIM_TILE_SYNTH ?= $(BUILD)/pqs_tile/synth/pqs_tile.v
+SIM_TILE_PLACED ?= $(BUILD)/pqs_tile/reports/pqs_tile_placed.v
+SIM_TILE_ROUTED ?= $(wildcard $(BUILD)/pqs_tile/final/pqs_tile.v)
+SIM_TOP_SYNTH ?= $(BUILD)/pqs_top/synth/pqs_top.v
+SIM_TOP_PLACED ?= $(BUILD)/pqs_top/reports/pqs_top_placed.v
+SIM_TOP_ROUTED ?= $(wildcard $(BUILD)/pqs_top/final/pqs_top.v)
+
+# The tiles inside the top run from the latest tile netlist
+SIM_TILE_LATEST = $(if $(SIM_TILE_ROUTED),$(SIM_TILE_ROUTED),$(SIM_TILE_PLACED))
+
+# Say which routed runs are left out, and why
+SIM_ROUTED_NOTE = $(if $(SIM_TILE_ROUTED),,echo "No routed tile netlist ($(BUILD)/pqs_tile/final/pqs_tile.v): its runs are left out";) \
+	$(if $(SIM_TOP_ROUTED),,echo "No routed top netlist ($(BUILD)/pqs_top/final/pqs_top.v): its runs are left out";)
+
+SIM_CHECK = cd $(ROOT) && taskset -c $(SIM_CPUS) python3 scripts/sim_check.py --build $(SIM_BUILD) \
+	--seed $(SIM_SEED) --simulate '$(SIMULATE)' --simulate-random '$(SIMULATE_RANDOM)'
+
+sim: sim-scan sim-xcheck sim-powerdown
+
+# Every run goes ahead, and the target fails if any run failed
+sim-scan:
+	$(SIM_ROUTED_NOTE) status=0; \
+	$(SIM_CHECK) scan --level tile --name tile_placed --netlist $(SIM_TILE_PLACED) \
+		--tile-registers $(SIM_TILE_SYNTH) || status=1; \
+	$(if $(SIM_TILE_ROUTED),$(SIM_CHECK) scan --level tile --name tile_routed --netlist $(SIM_TILE_ROUTED) \
+		--tile-registers $(SIM_TILE_SYNTH) || status=1;) \
+	$(SIM_CHECK) scan --level top --name top_placed --netlist $(SIM_TOP_PLACED) --tile-netlist $(SIM_TILE_LATEST) \
+		--registers $(SIM_TOP_SYNTH) --tile-registers $(SIM_TILE_SYNTH) || status=1; \
+	$(if $(SIM_TOP_ROUTED),$(SIM_CHECK) scan --level top --name top_routed --netlist $(SIM_TOP_ROUTED) \
+		--tile-netlist $(SIM_TILE_LATEST) --registers $(SIM_TOP_SYNTH) --tile-registers $(SIM_TILE_SYNTH) \
+		|| status=1;) \
+	exit $$status
+
+sim-xcheck:
+	$(SIM_ROUTED_NOTE) status=0; \
+	$(SIM_CHECK) xcheck --level tile --name tile_rtl || status=1; \
+	$(SIM_CHECK) xcheck --level tile --name tile_synth --netlist $(SIM_TILE_SYNTH) || status=1; \
+	$(SIM_CHECK) xcheck --level tile --name tile_placed --netlist $(SIM_TILE_PLACED) || status=1; \
+	$(if $(SIM_TILE_ROUTED),$(SIM_CHECK) xcheck --level tile --name tile_routed --netlist $(SIM_TILE_ROUTED) \
+		|| status=1;) \
+	$(SIM_CHECK) xcheck --level top --name top_rtl || status=1; \
+	$(SIM_CHECK) xcheck --level top --name top_synth --netlist $(SIM_TOP_SYNTH) \
+		--tile-netlist $(SIM_TILE_SYNTH) || status=1; \
+	$(SIM_CHECK) xcheck --level top --name top_placed --netlist $(SIM_TOP_PLACED) \
+		--tile-netlist $(SIM_TILE_PLACED) || status=1; \
+	$(if $(SIM_TOP_ROUTED),$(SIM_CHECK) xcheck --level top --name top_routed --netlist $(SIM_TOP_ROUTED) \
+		--tile-netlist $(SIM_TILE_LATEST) || status=1;) \
+	exit $$status
+
+sim-powerdown:
+	$(SIM_ROUTED_NOTE)
+	$(SIM_CHECK) powerdown --name top --netlist $(if $(SIM_TOP_ROUTED),$(SIM_TOP_ROUTED),$(SIM_TOP_PLACED)) \
+		--tile-netlist $(SIM_TILE_LATEST)
+
+# Bad cases, each of which its check must refuse with every line of its expectation
+# $(call SIM_CASE,case,arguments of the check)
+define SIM_CASE
+	mkdir -p $(SIM_BUILD)/cases
+	@echo "Bad case $(1), which the check must refuse"
+	$(SIM_CHECK) $(2) --case tests/cases/$(1).json 2>&1 | tee $(SIM_BUILD)/cases/$(1).log; \
+		test $${PIPESTATUS[0]} -ne 0 || { echo "The check passed bad case $(1)"; exit 1; }
+	while IFS= read -r line; do \
+		grep -qF -- "$$line" $(SIM_BUILD)/cases/$(1).log || { echo "Not reported: $$line"; exit 1; }; \
+	done < tests/cases/$(1).expect
+	@echo "The check refused bad case $(1) as expected"
+endef
+
+sim-cases: sim-scan-case sim-xcheck-case sim-powerdown-case
+
+sim-scan-case:
+	$(call SIM_CASE,sim_scan_short_chain,scan --level tile --name case_short_chain --netlist $(SIM_TILE_PLACED) \
+		--tile-registers $(SIM_TILE_SYNTH))
+	$(call SIM_CASE,sim_scan_enable_cut,scan --level tile --name case_enable_cut --netlist $(SIM_TILE_PLACED) \
+		--tile-registers $(SIM_TILE_SYNTH))
+
+sim-xcheck-case:
+	$(call SIM_CASE,sim_xcheck_no_reset,xcheck --level tile --name case_no_reset)
+
+sim-powerdown-case:
+	$(call SIM_CASE,sim_powerdown_open_clamp,powerdown --name case_open_clamp --netlist $(SIM_TOP_PLACED) \
+		--tile-netlist $(SIM_TILE_PLACED))
