@@ -63,6 +63,15 @@ if {$top_mode eq "flow"} {
   # in shift, where sign-off times this path at the shift period, so the flow leaves it out rather
   # than chain buffers after it.
   set_false_path -to [get_pins u_tile_*/scan_en]
+  # For the same reason the flow gives scan_en's paths to the scan enables of the top's own flops
+  # and clock gates the time that shift leaves them, its period less the input budget, which is
+  # five core periods. Timed in one, they grew into chains of buffers along the spine.
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
+  # scan_en also reaches the scan enables of the flops on fabric_clk, where the bound on the clock
+  # crossing below would leave it one core period less its input budget. The flow gives those
+  # paths the same five core periods.
+  set_max_delay -from [get_ports scan_en] -to [get_clocks fabric_clk] [expr {5 * $clk_period}]
 }
 
 # Tiles off

@@ -1,6 +1,6 @@
 # Top layout flow
 
-.PHONY: top-synth top-floorplan top-place top-groute top-early top-lef
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-bumps top-early top-lef
 
 TOP_BUILD := $(BUILD)/pqs_top
 TOP_TILE_ONLY := rtl/pqs_tile.sv rtl/pqs_intake.sv rtl/pqs_spill_unit.sv rtl/pqs_heap_bank.sv
@@ -15,13 +15,18 @@ TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pqs_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_DEF := $(TOP_BUILD)/pqs_top_placed.def
+TOP_FINAL := $(TOP_BUILD)/final
 TOP_PIN := taskset -c $(TOP_CPUS)
 
-# Tile views, as the tile flow writes them from the placed tile
+# Tile views, as the tile flow writes them
+# The top reads them as files and never as targets of the tile flow, so that no top step can
+# start a tile build. Their checksums enter the stage keys instead.
 TOP_TILE_VIEWS ?= $(TILE_VIEWS)
 TOP_TILE_LEF := $(TOP_TILE_VIEWS)/pqs_tile.lef
 TOP_TILE_SLOW_LIB := $(TOP_TILE_VIEWS)/pqs_tile_SS.lib
+TOP_TILE_TYPICAL_LIB := $(TOP_TILE_VIEWS)/pqs_tile_TT.lib
 TOP_TILE_FAST_LIB := $(TOP_TILE_VIEWS)/pqs_tile_FF.lib
+TOP_TILE_GDS ?= $(TILE_FINAL)/pqs_tile.gds
 
 # Run-time LEF copies with the tile's L outline, never committed
 TOP_LEF_DIR := $(TOP_BUILD)/lef
@@ -35,17 +40,21 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* D
 TOP_ORFS = cd $(ROOT) && $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/pqs_top/config.mk WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-	TECH_LEF=$(TOP_TECH_LEF) TOP_RUN_LEF=$(TOP_LEF) TOP_RUN_LIB=$(abspath $(TOP_TILE_SLOW_LIB))
+	TECH_LEF=$(TOP_TECH_LEF) TOP_RUN_LEF=$(TOP_LEF) TOP_RUN_LIB=$(abspath $(TOP_TILE_SLOW_LIB)) \
+	TOP_RUN_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_RUN_GDS=$(abspath $(TOP_TILE_GDS)) \
+	TOP_RUN_INSERTION=$(abspath $(TOP_TILE_VIEWS)/pqs_tile_insertion.txt)
 
 # Stage keys, rewritten only when a stage's inputs or settings change
 define top_stage_key
 	@mkdir -p $(TOP_KEYS)
+	@for view in $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_FAST_LIB); do \
+		test -s $$view || { echo "Missing tile view $$view: run make tile-views"; exit 1; }; done
 	@{ sha256sum $(1); echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Synthesis, the tile standing as its slow view
-$(TOP_KEYS)/synth: $(TOP_TILE_LEF) FORCE
+$(TOP_KEYS)/synth: FORCE
 	$(call top_stage_key,$(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl $(TOP_TILE_SLOW_LIB),$(SYNTH_VERSION))
 
 $(TOP_NETLIST): $(TOP_KEYS)/synth
@@ -58,7 +67,7 @@ $(TOP_NETLIST): $(TOP_KEYS)/synth
 top-synth: $(TOP_NETLIST)
 
 # Run-time LEF copies
-$(TOP_KEYS)/lef: $(TOP_TILE_LEF) FORCE
+$(TOP_KEYS)/lef: FORCE
 	$(call top_stage_key,$(KIT_TECH_LEF) $(TOP_TILE_LEF) flow/pqs_top/notch_lef.py,)
 
 $(TOP_LEF): $(TOP_KEYS)/lef
@@ -69,7 +78,7 @@ top-lef: $(TOP_LEF)
 
 # Floorplan: tiles, rows, taps, scan flops and power grid
 $(TOP_KEYS)/floorplan: $(TOP_NETLIST) $(TOP_LEF) FORCE
-	$(call top_stage_key,$(TOP_NETLIST) $(TOP_LEF) $(TOP_SDC) flow/pqs_top/config.mk flow/pqs_top/outline.tcl \
+	$(call top_stage_key,$(TOP_NETLIST) $(TOP_LEF) $(TOP_TILE_FAST_LIB) $(TOP_SDC) flow/pqs_top/config.mk flow/pqs_top/outline.tcl \
 		flow/pqs_top/die.tcl flow/pqs_top/floorplan.tcl flow/pqs_top/rows.tcl flow/pqs_top/pdn.tcl \
 		flow/pqs_top/pins.tcl flow/common/scan_swap.tcl tools/top_layout.tcl,$(TOP_DONT_USE) $(PNR_VERSION))
 
@@ -107,13 +116,51 @@ $(TOP_DEF): $(TOP_KEYS)/placed_report
 top-place: $(TOP_DEF)
 $(TOP_DEF): TOOL_THREADS = $(TOP_THREADS)
 
-# Clock tree and global route
-$(TOP_KEYS)/groute: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call top_stage_key,$(TOP_KEYS)/place flow/pqs_top/cts.tcl flow/pqs_top/report_route.tcl \
-		flow/pqs_top/congestion_map.py,)
+# Stage timing at both corners: $(call top_timing,stage,database,wires)
+define top_timing
+	mkdir -p $(TOP_REPORTS)
+	set -o pipefail; cd $(ROOT) && TOP_STAGE=$(1) TOP_STAGE_DB=$(2) TOP_STAGE_WIRES=$(3) TOP_REPORTS=$(TOP_REPORTS) \
+		TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) $(TOP_PIN) $(PNR) flow/pqs_top/report_timing.tcl > $(TOP_REPORTS)/$(1)_timing.log 2>&1 \
+		|| { tail -n 20 $(TOP_REPORTS)/$(1)_timing.log; exit 1; }
+	@cat $(TOP_REPORTS)/$(1)_timing.txt
+endef
+
+# Clock arrival at the top's registers and the tiles' at each corner: $(call top_clock,database,wires)
+define top_clock
+	for corner in SS TT FF; do \
+		cd $(ROOT) && TOP_CORNER=$$corner TOP_CLOCK_DB=$(1) TOP_CLOCK_WIRES=$(2) TOP_REPORTS=$(TOP_REPORTS) \
+			TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+			$(TOP_PIN) $(PNR) flow/pqs_top/report_clock.tcl > $(TOP_REPORTS)/clock_$$corner.log 2>&1 \
+			|| { tail -n 20 $(TOP_REPORTS)/clock_$$corner.log; exit 1; }; \
+		cat $(TOP_REPORTS)/clock_$$corner.txt; \
+	done
+endef
+
+# Clock tree, and repair behind it at both corners
+$(TOP_KEYS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call top_stage_key,$(TOP_KEYS)/place flow/pqs_top/clock_trunk.tcl flow/pqs_top/cts.tcl flow/pqs_top/clock_balance.tcl \
+		$(TOP_TILE_VIEWS)/pqs_tile_insertion.txt,)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts
+	$(TOP_ORFS) do-cts
+
+TOP_REPORT_SCRIPTS := flow/pqs_top/report_timing.tcl flow/pqs_top/report_clock.tcl flow/pqs_top/libraries.tcl
+$(TOP_REPORTS)/cts_timing.txt: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORT_SCRIPTS)
+	$(call top_timing,cts,$(TOP_RESULTS)/4_cts.odb,placement)
+	$(call top_clock,$(TOP_RESULTS)/4_cts.odb,placement)
+
+top-cts: $(TOP_REPORTS)/cts_timing.txt
+$(TOP_REPORTS)/cts_timing.txt: TOOL_THREADS = $(TOP_THREADS)
+
+# Global route, and repair on its wires
+$(TOP_KEYS)/groute: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call top_stage_key,$(TOP_KEYS)/cts flow/pqs_top/global_route.tcl,)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/groute
-	$(TOP_ORFS) do-cts do-5_1_grt
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_REPORTS)/groute_summary.txt: $(TOP_RESULTS)/5_1_grt.odb flow/pqs_top/report_route.tcl flow/pqs_top/congestion_map.py \
+		$(TOP_REPORT_SCRIPTS)
 	mkdir -p $(TOP_REPORTS)
 	set -o pipefail; cd $(ROOT) && TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) TOP_FLOW_DIR=$(ROOT)/flow/pqs_top \
 		TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_LEF=$(TOP_LEF) TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
@@ -123,9 +170,90 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/groute
 	cd $(ROOT) && TOP_PICTURE_DEF=$(TOP_REPORTS)/pqs_top_groute.def TOP_PICTURE=$(TOP_BUILD)/pqs_top_groute.png \
 		TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_LEF=$(TOP_LEF) QT_QPA_PLATFORM=offscreen \
 		$(TOP_PIN) openroad -no_init -no_splash -exit flow/pqs_top/picture.tcl > $(TOP_REPORTS)/groute_picture.log 2>&1
+	$(call top_timing,groute,$(TOP_RESULTS)/5_1_grt.odb,global_route)
+	$(call top_clock,$(TOP_RESULTS)/5_1_grt.odb,global_route)
 
-top-groute: $(TOP_RESULTS)/5_1_grt.odb
-$(TOP_RESULTS)/5_1_grt.odb: TOOL_THREADS = $(TOP_THREADS)
+top-groute: $(TOP_REPORTS)/groute_summary.txt
+$(TOP_REPORTS)/groute_summary.txt: TOOL_THREADS = $(TOP_THREADS)
+
+# Detailed route on M1 to M7, and filler cells
+# Detailed routing starts only from a global route whose overflow is within TOP_ROUTE_OVERFLOW,
+# which is 0 unless a run names another.
+TOP_ROUTE_OVERFLOW ?= 0
+$(TOP_KEYS)/route: $(TOP_REPORTS)/groute_summary.txt FORCE
+	$(call top_stage_key,$(TOP_KEYS)/groute,)
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_KEYS)/route
+	@total=$$(awk '/^Total/ {print $$NF}' $(TOP_REPORTS)/groute_summary.txt | head -n 1); \
+		if [ -z "$$total" ] || [ "$$total" -gt $(TOP_ROUTE_OVERFLOW) ]; then \
+			echo "Global route overflow is $$total, over $(TOP_ROUTE_OVERFLOW): not starting detailed routing"; exit 1; fi; \
+		echo "Global route overflow $$total, limit $(TOP_ROUTE_OVERFLOW)"
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+$(TOP_REPORTS)/route_summary.txt: $(TOP_RESULTS)/5_3_fillcell.odb
+	mkdir -p $(TOP_REPORTS)
+	echo "router violations: $$(grep -c '^violation type' $(TOP_WORK)/reports/asap7/pqs_top/base/5_route_drc.rpt)" > $@
+	cat $@
+
+top-route: $(TOP_REPORTS)/route_summary.txt
+
+# Setup and hold repair on the routed database, on its extracted wires, at both corners
+TOP_FILL_CELLS := $(foreach threshold,R L,$(addsuffix _ASAP7_75t_$(threshold),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+TOP_ECO_HOLD_MARGIN ?= 3
+TOP_ECO_SPLIT = TOP_ECO_SPLIT_FANOUT=64 TOP_ECO_SPLIT_GROUP=24 TOP_ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_R \
+	TOP_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_R
+$(TOP_KEYS)/eco: $(TOP_REPORTS)/route_summary.txt FORCE
+	$(call top_stage_key,$(TOP_KEYS)/route flow/pqs_top/eco.tcl flow/pqs_top/eco_extract.tcl flow/pqs_top/libraries.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SPLIT))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/eco
+	set -o pipefail; cd $(ROOT) && TOP_ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco_routed.spef \
+		$(TOP_PIN) $(PNR) flow/pqs_top/eco_extract.tcl > $(TOP_REPORTS)/eco_extract.log 2>&1 \
+		|| { tail -n 20 $(TOP_REPORTS)/eco_extract.log; exit 1; }
+	set -o pipefail; cd $(ROOT) && TOP_ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco_routed.spef \
+		TOP_ECO_OUT=$@ TOP_REPORTS=$(TOP_REPORTS) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_SDC=$(TOP_SDC) \
+		TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_ROOT=$(ROOT) TOP_DONT_USE='$(TOP_DONT_USE)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SPLIT) $(TOP_PIN) $(PNR) flow/pqs_top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco.log \
+		| grep -E "^(Routed|Pins over|Inputs with|Buffered|Splitting|Routing again|No miss)|RSZ-00(32|38|40)|DRT-0199"
+	test -s $@
+
+top-eco: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: TOOL_THREADS = $(TOP_THREADS)
+
+# Final database, DEF and netlist, with the flow's own extraction, and the GDS merged with the
+# cells' and the tile's layouts
+$(TOP_KEYS)/final: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call top_stage_key,$(TOP_KEYS)/eco $(TOP_TILE_GDS),)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/final
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_FINAL)/pqs_top.def: $(TOP_RESULTS)/6_final.odb $(TOP_REPORT_SCRIPTS)
+	$(call top_timing,final,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef)
+	$(call top_clock,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $@
+	cd $(ROOT) && TOP_PICTURE_DEF=$@ TOP_PICTURE=$(TOP_BUILD)/pqs_top_final.png \
+		TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_LEF=$(TOP_LEF) QT_QPA_PLATFORM=offscreen \
+		$(TOP_PIN) openroad -no_init -no_splash -exit flow/pqs_top/picture.tcl > $(TOP_REPORTS)/final_picture.log 2>&1
+$(TOP_FINAL)/pqs_top.def: TOOL_THREADS = $(TOP_THREADS)
+
+$(TOP_FINAL)/pqs_top.gds: $(TOP_FINAL)/pqs_top.def
+	test -s $(TOP_TILE_GDS) || { echo "Missing tile GDS $(TOP_TILE_GDS)"; exit 1; }
+	$(TOP_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+top-final: $(TOP_FINAL)/pqs_top.def $(TOP_FINAL)/pqs_top.gds
+
+# Supply feed points under the bumps, for sign-off's power sources
+# The target fails while the sources in signoff/pqs_top.toml differ from the final layout's.
+TOP_BUMPS := $(TOP_REPORTS)/bump_sources.toml
+top-bumps: $(TOP_RESULTS)/6_final.odb
+	cd $(ROOT) && TOP_BUMP_DB=$(TOP_RESULTS)/6_final.odb TOP_BUMP_PITCH=50 TOP_BUMP_PAD=16 TOP_BUMP_LAYER=M9 \
+		TOP_BUMP_OUT=$(TOP_BUMPS) $(TOP_PIN) $(PNR) flow/pqs_top/bump_sources.tcl > $(TOP_REPORTS)/bump_sources.log 2>&1 \
+		|| { tail -n 20 $(TOP_REPORTS)/bump_sources.log; exit 1; }
+	grep -E "feed points" $(TOP_REPORTS)/bump_sources.log
+	@grep '^sources\.' signoff/pqs_top.toml | diff - $(TOP_BUMPS) \
+		|| { echo "signoff/pqs_top.toml has other power sources than $(TOP_BUMPS)"; exit 1; }
 
 # Early sign-off on the placed DEF
 top-early: $(TOP_DEF)

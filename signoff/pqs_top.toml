@@ -13,7 +13,7 @@ gds = "build/pqs_top/final/pqs_top.gds"
 name = "pqs_tile"
 lef = "build/pqs_tile/views/pqs_tile.lef"
 gds = "build/pqs_tile/final/pqs_tile.gds"
-lib = { slow = "build/pqs_tile/views/pqs_tile_SS.lib", fast = "build/pqs_tile/views/pqs_tile_FF.lib" }
+lib = { slow = "build/pqs_tile/views/pqs_tile_SS.lib", typical = "build/pqs_tile/views/pqs_tile_TT.lib", fast = "build/pqs_tile/views/pqs_tile_FF.lib" }
 
 [[mode]]
 name = "func"
@@ -44,3 +44,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched by the layout flow after the first global placement"
+
+# Bumps of the 50 um array, centred on the die: VDD_PQ and VSS alternate over the tile rows, VDD and
+# VSS over the spine. Each feed point is an M9 strap under a bump's 16 um pad, as
+# flow/pqs_top/bump_sources.tcl finds them on the final layout (make top-bumps).
+[power]
+sources.VDD_PQ = [["M9", 14.000, 28.300], ["M9", 110.000, 28.300], ["M9", 218.000, 28.300], ["M9", 206.000, 28.300], ["M9", 314.000, 28.300], ["M9", 410.000, 28.300], ["M9", 14.000, 128.300], ["M9", 110.000, 128.300], ["M9", 218.000, 128.300], ["M9", 206.000, 128.300], ["M9", 314.000, 128.300], ["M9", 410.000, 128.300]]
+sources.VSS = [["M9", 65.000, 28.300], ["M9", 59.000, 28.300], ["M9", 53.000, 28.300], ["M9", 167.000, 28.300], ["M9", 161.000, 28.300], ["M9", 155.000, 28.300], ["M9", 263.000, 28.300], ["M9", 257.000, 28.300], ["M9", 365.000, 28.300], ["M9", 359.000, 28.300], ["M9", 353.000, 28.300], ["M9", 467.000, 28.300], ["M9", 461.000, 28.300], ["M9", 455.000, 28.300], ["M9", 65.000, 78.300], ["M9", 59.000, 78.300], ["M9", 53.000, 78.300], ["M9", 167.000, 78.300], ["M9", 161.000, 78.300], ["M9", 155.000, 78.300], ["M9", 263.000, 78.300], ["M9", 257.000, 78.300], ["M9", 365.000, 78.300], ["M9", 359.000, 78.300], ["M9", 353.000, 78.300], ["M9", 467.000, 78.300], ["M9", 461.000, 78.300], ["M9", 455.000, 78.300], ["M9", 65.000, 128.300], ["M9", 59.000, 128.300], ["M9", 53.000, 128.300], ["M9", 167.000, 128.300], ["M9", 161.000, 128.300], ["M9", 155.000, 128.300], ["M9", 263.000, 128.300], ["M9", 257.000, 128.300], ["M9", 365.000, 128.300], ["M9", 359.000, 128.300], ["M9", 353.000, 128.300], ["M9", 467.000, 128.300], ["M9", 461.000, 128.300], ["M9", 455.000, 128.300]]
+sources.VDD = [["M9", 8.000, 78.300], ["M9", 116.000, 78.300], ["M9", 104.000, 78.300], ["M9", 212.000, 78.300], ["M9", 308.000, 78.300], ["M9", 416.000, 78.300], ["M9", 404.000, 78.300]]

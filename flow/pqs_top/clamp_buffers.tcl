@@ -4,22 +4,36 @@ set block [ord::get_db_block]
 set tiles [top_tiles]
 
 # Give each clamp bank its enable from a buffer of its own
-# iso_n comes from one register in the centre hub to 936 clamps in eight notches. Left to repair,
-# that net grows into chains, so each bank's inputs hang on one buffer among its clamps, and repair
-# builds the tree to eight loads. Placement and synthesis split iso_n over nets of true polarity,
-# and any of them can feed a bank's buffer. The buffers come after global placement, since the flow
-# takes out every buffer before it.
+# Each notch registers iso_n and drives its own bank's 117 enables from one gate. Left to repair,
+# that net grows into a chain along the bank's L, so the bank's inputs hang on one buffer among
+# its clamps. The buffers come after global placement, since the flow takes out every buffer
+# before it.
 set enable_master [[ord::get_db] findMaster $::env(TOP_ENABLE_BUFFER)]
-set old_nets {}
 foreach inst $tiles {
   regexp {([0-9]+)$} [$inst getName] -> index
   set enables {}
   foreach cell [$block getInsts] {
-    if {[string match "u_clamp_$index/*" [$cell getName]]} {
+    if {[string match "u_clamp_$index/*" [$cell getName]] && [string match {AND2*} [[$cell getMaster] getName]]} {
       lappend enables [$cell findITerm B]
     }
   }
   set source_net [[lindex $enables 0] getNet]
+  foreach iterm $enables {
+    if {[$iterm getNet] ne $source_net} {
+      utl::error FLW 948 "Clamp enables of [$inst getName] are on [$source_net getName] and [[$iterm getNet] getName]"
+    }
+  }
+  set driver ""
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  if {![string match "u_notch_$index\[./\]*" $driver]} {
+    utl::error FLW 949 "Clamp enable of [$inst getName] is driven by '$driver', not by u_notch_$index"
+  }
+
+  # Place the buffer at the centre of the bank's clamps
   set buffer [odb::dbInst_create $block $enable_master clamp_enable_buffer_$index]
   set bank_net [odb::dbNet_create $block clamp_enable_$index]
   [$buffer findITerm A] connect $source_net
@@ -33,48 +47,20 @@ foreach inst $tiles {
   }
   $buffer setLocation [expr {$x / [llength $enables]}] [expr {$y / [llength $enables]}]
   $buffer setPlacementStatus PLACED
+
+  # Move the clamps' enables onto the buffer and keep it
+  # Left free, repair on global route wires took one bank's buffer out again and split the bank
+  # over repeaters.
   foreach iterm $enables {
-    if {[[$iterm getNet] getName] ni $old_nets} {
-      lappend old_nets [[$iterm getNet] getName]
-    }
     set clamp [$iterm getInst]
     $clamp setDoNotTouch 0
     $iterm disconnect
     $iterm connect $bank_net
     $clamp setDoNotTouch 1
   }
-  puts "Clamp enable of [$inst getName] through [$buffer getName] to [llength $enables] clamps"
+  $buffer setDoNotTouch 1
+  puts "Clamp enable of [$inst getName] from $driver through [$buffer getName] to [llength $enables] clamps"
 }
-
-# Remove the inverters of the old enable nets that now drive nothing
-set removed 0
-while {[llength $old_nets]} {
-  set net [$block findNet [lindex $old_nets 0]]
-  set old_nets [lrange $old_nets 1 end]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
-    continue
-  }
-  set input [[$driver findITerm A] getNet]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  if {$input ne "NULL" && [$input getName] ni $old_nets} {
-    lappend old_nets [$input getName]
-  }
-  incr removed
-}
-puts "Removed $removed enable inverters that drove nothing"
 
 # Buffer the outputs that a clamp drives
 # The clamps are kept as they are, and neither the flow's port buffering nor insert_buffer puts a

@@ -12,12 +12,17 @@ export SDC_FILE = $(TOP_ROOT)/constraints/pqs_top.sdc
 export TOP_SDC = $(SDC_FILE)
 
 # Libraries: slow corner, RVT first for flops and the clock tree
-# The make call names the run-time LEF copies that give the tile its L (TECH_LEF, TOP_RUN_LEF) and
-# the tile's slow Liberty (TOP_RUN_LIB).
+# The make call names the run-time LEF copies that give the tile its L (TECH_LEF, TOP_RUN_LEF),
+# the tile's slow and fast Liberty (TOP_RUN_LIB, TOP_RUN_FAST_LIB) and its GDS (TOP_RUN_GDS).
+# Timing and repair see the fast corner as well, for hold.
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_RUN_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_RUN_FAST_LIB)
 export ADDITIONAL_LEFS = $(TOP_RUN_LEF)
 export ADDITIONAL_LIBS = $(TOP_RUN_LIB)
+export ADDITIONAL_GDS = $(TOP_RUN_GDS)
 export SKIP_REPORT_METRICS = 1
 export TOP_TOOL_SETTINGS = $(TOP_ROOT)/tools/top_layout.tcl
 
@@ -36,6 +41,8 @@ export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export TOP_TAP_PITCH = 25.0
 export TOP_SPINE_DENSITY = 20
+export TOP_BAND_END_REACH = 6.0
+export TOP_BAND_END_DENSITY = 20
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -65,14 +72,38 @@ export SCAN_BAND = 6.0
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Clock tree
-# The SDC is read again once the tree is built, so that port budgets follow it. Repair behind the
-# tree and at global route waits for tile views that carry the tile's own tree: views of the placed
-# tile load its clock pin with every flop (about 820 fF), which no clock gate in a notch can drive.
+# A trunk of its own runs from the root in the spine below the clock pin, through a repeater and a
+# hub buffer, to every tile's clock gate, and the tree builder grows the top's tree below
+# clock_top. The skew
+# bound keeps the builder from spending skew on data paths, which would move the port registers
+# off the mean arrival that the port budgets count from. Once the tree stands, buffers ahead of
+# the trunks or of the top's tree bring the tiles' registers within TOP_CLOCK_BALANCE of the
+# top's mean arrival at SS.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export TOP_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
+export TOP_CLOCK_HUB_BUFFER = BUFx24_ASAP7_75t_R
+export TOP_CLOCK_HUB_OFFSET = 14.0
+export TOP_CLOCK_BALANCE = 8.0
+export CTS_ARGS = -max_skew 20
+
+# Repair behind the tree, once the SDC is read again
+# Hold repair behind the tree keeps 5 ps in hand at the fast corner, for the difference between
+# estimated and extracted wires. The repair pads every end that meets hold by less than its
+# margin, so on global route wires it mends only ends that fail by over 1 ps, and the last misses
+# on extracted wires are left to the repair of the routed database.
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_REPAIR_AFTER_TREE = 0
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/placers.tcl
+export TOP_REPAIR_AFTER_TREE = 1
+export HOLD_SLACK_MARGIN = 5
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 
-# Global route
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/placers.tcl
+# Global route, and repair on its wires
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export TOP_ROUTE_HOLD_MARGIN = -1
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(TOP_REPAIR_AFTER_TREE)),0,1)
+
+# Detailed route and fill
+# Static drop is judged at sign-off from the bumps, so the final report runs no grid analysis.
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/placers.tcl
+export PRE_FILLCELL_TCL = $(TOP_FLOW_DIR)/placers.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

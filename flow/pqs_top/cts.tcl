@@ -4,6 +4,8 @@
 # registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # Repair against them where the flow asks for it

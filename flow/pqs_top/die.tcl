@@ -34,7 +34,7 @@ foreach mterm [$tile_master getMTerms] {
 }
 set clamps 0
 foreach inst [$block getInsts] {
-  if {[string match {u_clamp_*} [$inst getName]]} {
+  if {[string match {u_clamp_*} [$inst getName]] && [string match {AND2*} [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
     incr clamps
   }

@@ -92,7 +92,32 @@ foreach inst $tiles {
   if {$members == 0} {
     utl::error FLW 946 "No clamp or notch cells for [$inst getName]"
   }
-  puts "Fenced $members cells of u_clamp_$index and u_notch_$index at the ports of [$inst getName]"
+
+  # Fence the tie cells of the tile's unused inputs with them
+  # Left free, they sit wherever the placer leaves them, and the 32 ties of rfl_data[63:32]
+  # gathered at the spine's end.
+  set ties 0
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} {
+      continue
+    }
+    set loads {}
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads [[$iterm getInst] getName]
+        }
+      }
+    }
+    if {[lsort -unique $loads] eq [list [$inst getName]]} {
+      $group addInst $cell
+      incr ties
+    }
+  }
+  puts "Fenced $members cells of u_clamp_$index and u_notch_$index and $ties tie cells at the ports of [$inst getName]"
 }
 
 # Fence each outer hub's relays and link merge into the hub, around the notch bands

@@ -5,7 +5,9 @@ set block [ord::get_db_block]
 set m7 [[[ord::get_db] getTech] findLayer M7]
 
 # Connect the tiles to the switched rail and everything else to VDD
-add_global_connection -net VDD_PQ -inst_pattern {u_tile_.*} -pin_pattern {^VDD$} -power
+# The pattern names the tiles alone, since the tie cells of their inputs take names that begin
+# with the tile's and must stay on VDD.
+add_global_connection -net VDD_PQ -inst_pattern {^u_tile_[0-9]+$} -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect

@@ -61,7 +61,7 @@ proc free_tracks {x1 x2 y1 y2} {
 }
 
 # Spread a group of ports evenly over the free tracks of one edge span and fix them there
-proc place_group {names edge span} {
+proc place_group {names edge span {keep_out {}}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set pin_width [[[[ord::get_db] getTech] findLayer M7] getWidth]
@@ -72,7 +72,12 @@ proc place_group {names edge span} {
   } else {
     set y [expr {[$die yMax] - $pin_length / 2}]
   }
-  set tracks [free_tracks $x1 $x2 [expr {$y - $pin_length}] [expr {$y + $pin_length}]]
+  set tracks {}
+  foreach track [free_tracks $x1 $x2 [expr {$y - $pin_length}] [expr {$y + $pin_length}]] {
+    if {$keep_out eq "" || $track < [lindex $keep_out 0] || $track > [lindex $keep_out 1]} {
+      lappend tracks $track
+    }
+  }
   set count [llength $names]
   if {[llength $tracks] < $count} {
     utl::error FLW 961 "[llength $tracks] free M7 tracks on the $edge edge for $count pins"
@@ -97,14 +102,25 @@ set east_span [list [lindex $notch(u_tile_7) 0] [lindex $notch(u_tile_7) 2]]
 # Streams on the bottom edge, in line with the centre hub
 place_group [top_ports {ins0_* ins1_* ext0_* ext1_* ins2_* ins3_* ext2_* ext3_*}] bottom $centre_span
 
-# Memory link, clocks, resets, test, AHB-Lite and power handshake on the top edge over the centre hub,
-# with the top chains and the chains of the centre tiles
+# Put the core clock over the channel between u_tile_5 and u_tile_6
+# From there it drops straight into the centre hub, where the clock tree starts, and no other pin
+# stands within a micron of it.
+set die [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
+set clock_tracks [free_tracks [expr {[$die xCenter] - $micron}] [expr {[$die xCenter] + $micron}] \
+  [expr {[$die yMax] - $micron}] [$die yMax]]
+set clock_x [lindex $clock_tracks [expr {[llength $clock_tracks] / 2}]]
+place_group clk top [list $clock_x $clock_x]
+set clock_keep_out [list [expr {$clock_x - $micron}] [expr {$clock_x + $micron}]]
+
+# Memory link, resets, test, AHB-Lite, the fabric clock and power handshake on the top edge over
+# the centre hub, with the top chains and the chains of the centre tiles
 set centre_scan {}
 foreach bit {4 5 6 7 8 9 10 11 20 21 22 23 24 25 26 27 32 33 34 35 36 37 38 39} {
   lappend centre_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-place_group [concat [top_ports {mem_req_* clk rst_n scan_en test_mode}] $centre_scan \
-  [top_ports {mem_rsp_* fabric_clk fabric_rst_n ahb_* pwr_*}]] top $centre_span
+place_group [concat [top_ports {mem_req_* rst_n scan_en test_mode}] $centre_scan \
+  [top_ports {mem_rsp_* fabric_clk fabric_rst_n ahb_* pwr_*}]] top $centre_span $clock_keep_out
 
 # Scan ports of the outer tiles above their hubs
 set west_scan {}

@@ -20,13 +20,13 @@ proc top_close_tiles {masters} {
 }
 
 # Let the placers use the notches
-# The global and detailed placers here take a block's whole box as taken, whatever its OVERLAP
-# outline, so no cell would stand in a tile's notch. While they run, the tile masters are marked
+# The global and detailed placers and the filler placer here take a block's whole box as taken,
+# whatever its OVERLAP outline, so no cell would stand in a tile's notch. While they run, the tile masters are marked
 # as covers, which the placers pass over, and the rows, cut around each tile's L, keep every cell
 # off the L. The masters are blocks again before anything is written. Cells that repair or the
 # clock tree added inside a fence join it before each legalization.
 if {[info commands ::top_full_global_placement] eq ""} {
-  foreach command {global_placement detailed_placement improve_placement} {
+  foreach command {global_placement detailed_placement improve_placement filler_placement} {
     rename ::$command ::top_full_$command
     proc ::$command {args} [string map [list COMMAND $command] {
       if {"COMMAND" eq "detailed_placement"} {

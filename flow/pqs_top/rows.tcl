@@ -85,6 +85,20 @@ foreach {x1 x2} [list [lindex [dict get $hubs west] 2] [lindex [dict get $hubs c
   puts [format "Spine from %.3f to %.3f um held to %s%% cells" [top_microns $x1] [top_microns $x2] $::env(TOP_SPINE_DENSITY)]
 }
 
+# Keep the corner where each notch's horizontal port band meets the channel mostly for wires
+# The hub's cells that serve the band's far end gathered against the band's edge there during
+# global placement, and the global route overflowed beside them.
+set band [expr {round($::env(TOP_NOTCH_BAND) * $dbu)}]
+set reach [expr {round($::env(TOP_BAND_END_REACH) * $dbu)}]
+foreach inst [top_tiles] {
+  set master [$inst getMaster]
+  lassign [top_tile_notch_master $master] x1 y1 x2 y2
+  lassign [top_map_box $inst [list [expr {$x2 - $reach}] $y1 [expr {$x2 + $reach}] [expr {$y1 + $band + $reach}]]] bx1 by1 bx2 by2
+  create_blockage -region [list [top_microns $bx1] [top_microns $by1] [top_microns $bx2] [top_microns $by2]] \
+    -max_density $::env(TOP_BAND_END_DENSITY)
+}
+puts "Held the far ends of the notches' horizontal port bands to $::env(TOP_BAND_END_DENSITY)% cells"
+
 # Place a tap at both ends of each piece and at even steps between, offset by half a step
 # on alternate rows
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
