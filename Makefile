@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
 include tests/sim/sim.mk
+-include scripts/flat.mk
 -include model/model.mk
 
 # Continuous integration
@@ -33,3 +34,17 @@ pictures:
 	mkdir -p doc/images
 	convert $(BUILD)/pqs_top/pqs_top_placed.png -resize 900x doc/images/pqs_top_placed.png
 	convert $(BUILD)/pqs_tile/pqs_tile_placed.png -resize 450x doc/images/pqs_tile_placed.png
+
+# Whole sign-off of both levels from the sources, then the project's own checks
+# Every step runs even after a failure, so that one run shows every miss.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory tile-final tile-views || status=1; \
+	signoff run signoff/pqs_tile.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	signoff run signoff/pqs_top.toml -j 8 || status=1; \
+	for check in checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
