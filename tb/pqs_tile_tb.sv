@@ -108,6 +108,9 @@ module pqs_tile_tb;
   longint     response_accept [$];
   bit         response_must_serve [$];
 
+  // Directed results in response order, -1 for rsp_none
+  int         expect_result [$];
+
   // Memory behaviour
   int     spill_stall_percent = 0;
   bit     long_stalls = 1'b0;
@@ -120,6 +123,8 @@ module pqs_tile_tb;
   bit     refill_bursts = 1'b0;
   bit     burst_open = 1'b0;
   bit     reset_junk = 1'b0;
+  int     refill_mode = 0;
+  bit     refill_release = 1'b0;
 
   // Traffic
   int     op_percent = 100;
@@ -291,6 +296,7 @@ module pqs_tile_tb;
     response_tag.delete();
     response_accept.delete();
     response_must_serve.delete();
+    expect_result.delete();
     op_history = '0;
     quiet_reads = 0;
     stalls_since_op = 0;
@@ -321,6 +327,17 @@ module pqs_tile_tb;
     if (accepted >= window_start && accepted < window_end) window_served++;
   endtask
 
+  task automatic check_expected(longint accepted);
+    int wanted = expect_result.pop_front();
+    if (wanted < 0 && rsp_none !== 1'b1) begin
+      fail($sformatf("extract at edge %0d returned key %04h, rsp_none was due", accepted, rsp_key));
+    end else if (wanted >= 0 && rsp_none === 1'b1) begin
+      fail($sformatf("extract at edge %0d returned rsp_none, key %04h was due", accepted, wanted));
+    end else if (wanted >= 0 && rsp_key !== wanted[15:0]) begin
+      fail($sformatf("extract at edge %0d returned key %04h, key %04h was due", accepted, rsp_key, wanted));
+    end
+  endtask
+
   task automatic check_response(longint clock_edge);
     logic [1:0] tag;
     longint accepted;
@@ -347,6 +364,7 @@ module pqs_tile_tb;
         return;
       end
       if (rsp_tag !== tag) fail($sformatf("rsp_tag %0d, the extract carried %0d", rsp_tag, tag));
+      if (expect_result.size() > 0) check_expected(accepted);
       if (rsp_none === 1'b1) begin
         none_returned++;
         if (stored_count > 0) none_with_buckets++;
@@ -623,6 +641,7 @@ module pqs_tile_tb;
 
   task automatic drive_memory();
     int ready_reads = 0;
+    bit deliver;
 
     if (spill_hold) begin
       spl_ready = 1'b0;
@@ -644,7 +663,15 @@ module pqs_tile_tb;
       if (read_word.size() == 0) burst_open = 1'b0;
     end
 
-    if (rst_n === 1'b1 && rfl_ready === 1'b1 && ready_reads > 0 && (!refill_bursts || burst_open)) begin
+    // Hold refills for the directed phases, which deliver them with an extract or on release
+    case (refill_mode)
+      1: deliver = op_valid === 1'b1 && op_extract === 1'b1;
+      2: deliver = refill_release;
+      default: deliver = 1'b1;
+    endcase
+    refill_release = 1'b0;
+
+    if (rst_n === 1'b1 && rfl_ready === 1'b1 && ready_reads > 0 && (!refill_bursts || burst_open) && deliver) begin
       rfl_valid = 1'b1;
       rfl_data = {$urandom, read_word[0]};
     end else begin
@@ -818,6 +845,7 @@ module pqs_tile_tb;
     stalled = 1'b0;
     spill_hold = 1'b0;
     refill_bursts = 1'b0;
+    refill_mode = 0;
   endtask
 
   task automatic set_traffic(int op_chance, int insert_chance, int style, int low, int high);
@@ -835,6 +863,107 @@ module pqs_tile_tb;
       else send_extract();
       idle(1);
     end
+  endtask
+
+  // Directed phases
+
+  // Tie rules at equal bank counts
+  task automatic tie_rules();
+    int keys [4] = '{1, 5, 100, 50};
+    set_memory(0, 2, 6, 0);
+    apply_reset(2, 12, 96);
+    idle(2);
+    say("equal bank counts with one bank free");
+    foreach (keys[index]) begin
+      send_insert(keys[index]);
+      idle(2);
+    end
+
+    // The third extract follows the second at once, so only the bank that served
+    // the first is free. The counts are equal, so that bank must serve it with 100,
+    // although 50 is held in the other bank.
+    expect_result = '{1, 5, 100, 50};
+    send_extract();
+    idle(2);
+    send_extract();
+    send_extract();
+    idle(2);
+    send_extract();
+    idle(8);
+    need(expect_result.size() == 0, "responses to the directed extracts");
+  endtask
+
+  // An extract to empty heaps sees the refill buffer as it was when it issued
+  task automatic buffer_answer();
+    int first_key;
+    longint first_edge;
+    set_memory(0, 2, 4, 0);
+    apply_reset(4, 12, 96);
+    set_traffic(100, 100, 0, 0, 65535);
+    fill(HEAP_ENTRIES + 40);
+    idle(40);
+
+    say("empty the heaps while the refill reads are held");
+    refill_mode = 2;
+    while (held_count > 0 && !finished) begin
+      send_extract();
+      idle(1);
+    end
+    idle(10);
+    need(read_word.size() >= 2, "two refill reads held with the heaps empty");
+    if (read_word.size() < 2) return;
+
+    // The first refill arrives with an extract, which must return it. The second
+    // arrives at the end of the next extract's issue cycle, too late for it.
+    say("refill with an extract, then an extract just ahead of the next refill");
+    first_key = read_word[0][31:16];
+    expect_result = '{first_key, -1};
+    refill_release = 1'b1;
+    offer_extract();
+    step();
+    first_edge = op_taken_edge;
+    offer_extract();
+    step();
+    if (op_taken_edge != first_edge + 1) fail("directed extracts not accepted on consecutive edges");
+    refill_release = 1'b1;
+    step();
+    idle(8);
+    need(expect_result.size() == 0, "responses to the directed extracts");
+    refill_mode = 0;
+    drain(100);
+  endtask
+
+  // Spaced extracts, each with a refill arriving as it is accepted, so that every
+  // one carries a replacement and must still return the smallest entry held
+  task automatic ordered_replacements(int shift, int heap_low, int heap_high, int spill_low, int spill_high);
+    longint reads = refill_reads;
+    set_memory(0, 2, 5, 0);
+    apply_reset(4, shift, 127);
+    set_traffic(100, 100, 0, heap_low, heap_high);
+    fill(HEAP_ENTRIES);
+    set_traffic(100, 100, 0, spill_low, spill_high);
+    fill(HEAP_ENTRIES + 300);
+    idle(40);
+    say($sformatf("spaced extracts with replacement, heap keys %04h..%04h, spilled keys %04h..%04h",
+                  heap_low, heap_high, spill_low, spill_high));
+    refill_mode = 1;
+    check_order = 1'b1;
+    while (stored_count + read_word.size() > 0 && !finished) begin
+      send_extract();
+      idle(8);
+    end
+    check_order = 1'b0;
+    refill_mode = 0;
+    need(refill_reads - reads >= 300, "refill reads for every spilled entry");
+    drain(100);
+  endtask
+
+  task automatic spaced_drain();
+    while (held_count > 0 && !finished) begin
+      send_extract();
+      idle(1);
+    end
+    idle(8);
   endtask
 
   // Tests
@@ -881,11 +1010,11 @@ module pqs_tile_tb;
     say("exact order, narrow keys with repeats");
     set_traffic(100, 50, 0, 1000, 1031);
     spaced_ops(600, 100);
-    while (held_count > 0 && !finished) begin
-      send_extract();
-      idle(1);
-    end
-    idle(8);
+    spaced_drain();
+    say("exact order, deep heaps, keys within 512");
+    set_traffic(100, 60, 0, 512, 1023);
+    spaced_ops(1500, 120);
+    spaced_drain();
     check_order = 1'b0;
 
     say("both banks at 32, then insert and extract alternately");
@@ -956,6 +1085,9 @@ module pqs_tile_tb;
     set_memory(10, 30, 120, 0);
     drain(100);
     need(none_with_buckets > 0, "rsp_none while buckets held entries");
+
+    ordered_replacements(12, 0, 65535, 0, 65535);
+    ordered_replacements(13, 16'h4000, 16'hffff, 16'h4000, 16'h7fff);
   endtask
 
   task automatic test_mark();
@@ -1026,6 +1158,8 @@ module pqs_tile_tb;
     idle(20);
     need(none_with_buckets > 0, "rsp_none while buckets held entries");
     drain(100);
+
+    buffer_answer();
   endtask
 
   task automatic test_store();
@@ -1074,6 +1208,7 @@ module pqs_tile_tb;
   endtask
 
   task automatic test_starve();
+    tie_rules();
     set_memory(0, 2, 6, 0);
     apply_reset(4, 12, 96);
     idle(2);

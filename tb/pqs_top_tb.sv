@@ -41,6 +41,7 @@ module pqs_top_tb;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_CLOSED = 2;
   localparam int SINK_BURSTS = 3;
+  localparam int SINK_PACED = 4;
 
   // Insert sources
   localparam int SOURCE_QUEUE = 0;
@@ -192,6 +193,7 @@ module pqs_top_tb;
   // Extract sinks
   int sink_mode [4] = '{default: SINK_CLOSED};
   int sink_percent [4] = '{default: 50};
+  int sink_period = 4;
   int burst_left [4] = '{default: 0};
   bit burst_high [4] = '{default: 1'b0};
   longint last_delivery_cycle = 0;
@@ -276,6 +278,7 @@ module pqs_top_tb;
 
   // AHB master
   bit ahb_busy = 0;
+  bit scramble_on_abort = 0;
   int ahb_limit = 2000;
 
   // Reports and errors
@@ -664,6 +667,7 @@ module pqs_top_tb;
           burst_left[stream]--;
           next_ready = burst_high[stream];
         end
+        SINK_PACED: next_ready = (cycle % sink_period) == 0;
         default: next_ready = 1'b0;
       endcase
       if (scan_phase) next_ready = 1'b0;
@@ -977,6 +981,16 @@ module pqs_top_tb;
     ahb_hwrite = 1'b0;
   endtask
 
+  // A write cut off by a fabric reset no longer owns the bus data, so change it at once. The
+  // slave takes the data with its request, before its synchronized reset acts, and must not pick
+  // up the bus again while the core is still taking the write. Only the crossing sweep does this,
+  // because there no earlier acknowledge can hold the request back into the changed data.
+  task automatic scramble_write_data(input logic [31:0] write_data);
+    if (!scramble_on_abort) return;
+    #(fabric_hold_ns);
+    ahb_hwdata = write_data ^ 32'h00ff_ff00;
+  endtask
+
   // One transfer, started just after a rising edge of fabric_clk. done stays 0 when a fabric reset cuts it off
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               input logic [2:0] size, output logic [31:0] read_data, output bit done);
@@ -1013,7 +1027,10 @@ module pqs_top_tb;
     waited = 0;
     forever begin
       @(posedge fabric_clk);
-      if (fabric_rst_n !== 1'b1) return;
+      if (fabric_rst_n !== 1'b1) begin
+        scramble_write_data(write_data);
+        return;
+      end
       if (ahb_hreadyout === 1'b1) break;
       if (++waited > ahb_limit) begin
         fail($sformatf("AHB %s at %h hangs for %0d cycles", write ? "write" : "read", address, waited));
@@ -1325,6 +1342,135 @@ module pqs_top_tb;
     if (fence_required) fail("no fence read within 200 cycles of a core reset");
   endtask
 
+  // Directed phases
+
+  // Four streams press inserts on one tile at a time, which must take them in turn
+  task automatic arbiter_fairness(input int per_stream);
+    int longest [4];
+    longint start;
+    progress($sformatf("insert arbiters: %0d inserts from every stream to one tile at a time", per_stream));
+    set_sinks(SINK_CLOSED);
+    insert_gap_percent = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        queue_inserts(per_stream, tile, stream);
+        last_accept_cycle[stream] = cycle;
+        longest[stream] = 0;
+      end
+      start = cycle;
+      while (queued_inserts() != 0 && cycle - start < 40 * per_stream) begin
+        wait_cycles(1);
+        for (int stream = 0; stream < 4; stream++)
+          if (insert_queue[stream].size() != 0 && cycle - last_accept_cycle[stream] > longest[stream])
+            longest[stream] = int'(cycle - last_accept_cycle[stream]);
+      end
+      if (queued_inserts() != 0) fail($sformatf("tile %0d: %0d contending inserts never went in", tile, queued_inserts()));
+
+      // Round-robin among four streams gives each one a turn in every four cycles
+      for (int stream = 0; stream < 4; stream++)
+        if (longest[stream] > 12)
+          fail($sformatf("tile %0d: ins%0d waited %0d cycles between inserts against three other streams", tile, stream, longest[stream]));
+      progress($sformatf("tile %0d: longest waits between inserts %0d %0d %0d %0d cycles",
+                         tile, longest[0], longest[1], longest[2], longest[3]));
+    end
+  endtask
+
+  // A waiting insert on any one stream cancels a sleep in DRAIN and wakes the block from OFF
+  task automatic wake_by_stream();
+    longint start;
+    progress("a single insert on each stream in DRAIN and in OFF");
+    for (int stream = 0; stream < 4; stream++) begin
+      set_sinks(SINK_CLOSED);
+      if (held_count == 0) begin
+        queue_inserts(8);
+        wait_inserts_done(2000);
+      end
+      register_write(REG_CTRL, CTRL_ENABLE | CTRL_SLEEP);
+      wait_power_state(PWR_DRAIN, 500, "stalled drain");
+      queue_inserts(1, -1, stream);
+      wait_inserts_done(1000);
+      wait_power_state(PWR_ON, 500, $sformatf("insert on ins%0d in DRAIN", stream));
+    end
+    for (int stream = 0; stream < 4; stream++) begin
+      drain_all(4000, "before sleep");
+      register_write(REG_CTRL, CTRL_ENABLE | CTRL_SLEEP);
+      wait_power_state(PWR_OFF, 3000, "sleep");
+      start = cycle;
+      queue_inserts(1, -1, stream);
+      wait_inserts_done(4000);
+      wait_power_state(PWR_ON, 500, $sformatf("insert on ins%0d in OFF", stream));
+      progress($sformatf("ins%0d woke the block from OFF in %0d cycles", stream, cycle - start));
+    end
+  endtask
+
+  // DRAIN must hold while one tile keeps entries, here with enable at 0 so that none can leave
+  task automatic drain_holds(input int tile, input int count);
+    longint start;
+    int state;
+    progress($sformatf("sleep with enable at 0 and %0d entries left in tile %0d", count, tile));
+    drain_all(4000, "before the credit fill");
+    set_sinks(SINK_CLOSED);
+
+    // Every credit goes to entries of another tile, so the tile's own entries stay in it
+    queue_inserts(4 * EXTRACT_CREDITS, (tile + 1) % 8);
+    wait_inserts_done(2000);
+    wait_cycles(300);
+    queue_inserts(count, tile);
+    wait_inserts_done(2000);
+    wait_cycles(50);
+    register_write(REG_CTRL, 32'h0);
+    set_sinks(SINK_OPEN);
+    start = cycle;
+    while (held_count > count && cycle - start < 2000) wait_cycles(1);
+    wait_cycles(64);
+    need(held_count == count && held_per_tile[tile] == count, $sformatf("only the %0d entries of tile %0d held", count, tile));
+    expect_register(REG_TILE_STATUS + 12'(4 * tile), 32'h0000_0300 | 32'(count), "tile status before the sleep");
+
+    register_write(REG_CTRL, CTRL_SLEEP);
+    wait_power_state(PWR_DRAIN, 500, "drain with enable at 0");
+    for (int poll = 0; poll < 12; poll++) begin
+      read_power_state(state);
+      if (state != PWR_DRAIN) fail($sformatf("left DRAIN for state %0d with %0d entries in tile %0d", state, count, tile));
+    end
+    register_write(REG_CTRL, CTRL_ENABLE | CTRL_WAKE);
+    wait_power_state(PWR_ON, 500, "wake from a held drain");
+    drain_all(4000, "held drain");
+  endtask
+
+  // Every bucket of one tile fills past 256 entries, and each must then refill through 256
+  task automatic deep_buckets(input int tile);
+    int latency;
+    progress($sformatf("more than 256 spills into every bucket of tile %0d", tile));
+    configure(12, 96, random_spill_base());
+    register_write(REG_CTRL, CTRL_ENABLE);
+    set_sinks(SINK_CLOSED);
+    queue_inserts(126 + 4 * EXTRACT_CREDITS, tile);
+    wait_inserts_done(4000);
+    for (int bucket = 0; bucket < 16; bucket++) begin
+      key_low = bucket << 12;
+      key_high = key_low + 4095;
+      queue_inserts(272, tile);
+    end
+    key_low = 0;
+    key_high = 65535;
+    wait_inserts_done(20000);
+    wait_memory_quiet(64, 20000);
+    for (int bucket = 0; bucket < 16; bucket++)
+      need(bucket_depth[tile][bucket] > 256, $sformatf("more than 256 entries in bucket %0d of tile %0d", bucket, tile));
+    progress($sformatf("deep buckets: %0d in the buckets of tile %0d", tile_depth(tile), tile));
+
+    // One tile refills four entries at a time, so a short memory latency keeps the drain brief
+    latency = memory_latency;
+    memory_latency = 1;
+    drain_all(30000, "deep buckets");
+    memory_latency = latency;
+    final_checks("deep buckets");
+  endtask
+
+  function automatic void need(input bit condition, input string what);
+    if (!condition) fail({"not reached: ", what});
+  endfunction
+
   // Tests
 
   task automatic test_workload();
@@ -1438,6 +1584,8 @@ module pqs_top_tb;
     enable_block();
     register_checks();
     configure(12, 96, random_spill_base());
+    arbiter_fairness(24);
+    final_checks("arbiters");
 
     for (int epoch = 0; epoch < epochs; epoch++) begin
       int shift;
@@ -1473,7 +1621,6 @@ module pqs_top_tb;
 
   // Keys from each tile on one stream form at most two rising runs, one for each bank
   task automatic order_phase(input int per_tile);
-    longint start;
     progress($sformatf("ordering: %0d entries a tile, extracted on ext0 only", per_tile));
     configure(12, 96, shadow_spill_base);
     register_write(REG_CTRL, CTRL_ENABLE);
@@ -1487,6 +1634,18 @@ module pqs_top_tb;
     wait_inserts_done(20000);
     wait_cycles(200);
     if (total_depth() != 0) fail("ordering set spilled");
+    ordered_extraction(8 * per_tile - 4 * EXTRACT_CREDITS - 16);
+    final_checks("ordering");
+  endtask
+
+  // Extract on ext0 alone, the other sinks closed, and check each tile's keys
+  task automatic ordered_extraction(input int least);
+    longint start;
+    for (int stream = 0; stream < 4; stream++)
+      for (int tile = 0; tile < 8; tile++) begin
+        chain_low[stream][tile] = -1;
+        chain_high[stream][tile] = -1;
+      end
     order_checked = 0;
     order_skip[0] = EXTRACT_CREDITS;
     order_check = 1;
@@ -1496,8 +1655,80 @@ module pqs_top_tb;
     wait_cycles(100);
     order_check = 0;
     progress($sformatf("ordering: %0d keys checked", order_checked));
-    if (order_checked < 8 * per_tile - 4 * EXTRACT_CREDITS - 16) fail($sformatf("ordering checked only %0d keys", order_checked));
-    final_checks("ordering");
+    if (order_checked < least) fail($sformatf("ordering checked only %0d keys", order_checked));
+  endtask
+
+  // Two tiles at a time take extracts fast enough that their refills ride them as
+  // replacements. Once their buckets are empty, their heaps must still give their keys in order.
+  task automatic replacement_order(input int first, input int spilled, input int percent, input int spill_low, input int spill_high);
+    int tiles [2];
+    longint start;
+    int latency;
+    int least;
+    logic [31:0] word;
+    tiles = '{first, first + 4};
+    progress($sformatf("replacements in tiles %0d and %0d: %0d spills each of keys %04h..%04h, then extracts",
+                       tiles[0], tiles[1], spilled, spill_low, spill_high));
+    set_sinks(SINK_CLOSED);
+    key_low = 16'h8000;
+    key_high = 16'hffff;
+    foreach (tiles[index]) queue_inserts(126 + 2 * EXTRACT_CREDITS, tiles[index]);
+    wait_inserts_done(4000);
+    wait_cycles(100);
+
+    // Top the heaps up to 126, because the credits took their entries from either tile
+    foreach (tiles[index]) begin
+      register_read(REG_TILE_STATUS + 12'(4 * tiles[index]), word);
+      if (int'(word[7:0]) < 126) queue_inserts(126 - int'(word[7:0]), tiles[index]);
+    end
+    wait_inserts_done(4000);
+    wait_memory_quiet(64, 4000);
+    key_low = spill_low;
+    key_high = spill_high;
+    foreach (tiles[index]) queue_inserts(spilled, tiles[index]);
+    wait_inserts_done(4000);
+    wait_memory_quiet(64, 4000);
+    key_low = 0;
+    key_high = 65535;
+    foreach (tiles[index])
+      need(tile_depth(tiles[index]) >= spilled, $sformatf("%0d entries in the buckets of tile %0d", spilled, tiles[index]));
+
+    // Extract until the buckets are empty, with a fast memory so that the heaps stay well filled
+    latency = memory_latency;
+    memory_latency = 4;
+    for (int stream = 0; stream < 2; stream++) begin
+      sink_mode[stream] = SINK_RANDOM;
+      sink_percent[stream] = percent;
+    end
+    start = cycle;
+    while (tile_depth(tiles[0]) + tile_depth(tiles[1]) != 0 && cycle - start < 4000) wait_cycles(1);
+    set_sinks(SINK_CLOSED);
+    memory_latency = latency;
+    wait_memory_quiet(64, 4000);
+    wait_cycles(50);
+    need(total_depth() == 0, "every bucket empty");
+    least = held_count - 4 * EXTRACT_CREDITS - 16;
+    progress($sformatf("replacements: %0d refills so far, %0d entries left in the two tiles", refill_reads, held_count - 4 * EXTRACT_CREDITS));
+
+    // Only ext0 takes entries, one every four cycles, and the other sinks stay closed with full
+    // FIFOs. Each extract then finds both banks of its tile free and must return the smallest
+    // key that the tile holds.
+    for (int stream = 0; stream < 4; stream++)
+      for (int tile = 0; tile < 8; tile++) begin
+        chain_low[stream][tile] = 65536;
+        chain_high[stream][tile] = -1;
+      end
+    order_checked = 0;
+    order_skip[0] = EXTRACT_CREDITS;
+    order_check = 1;
+    sink_period = 4;
+    sink_mode[0] = SINK_PACED;
+    start = cycle;
+    while (order_checked < least && cycle - start < 8 * least + 400) wait_cycles(1);
+    order_check = 0;
+    progress($sformatf("replacements: %0d keys checked in order", order_checked));
+    need(order_checked >= least, $sformatf("%0d keys checked in order", least));
+    drain_all(4000, "replacements");
   endtask
 
   // The sleep write starts on a fixed fabric edge and the insert moves a core cycle at a time
@@ -1690,6 +1921,10 @@ module pqs_top_tb;
     wait_inserts_done(1000);
     wait_power_state(PWR_ON, 500, "insert in DRAIN");
 
+    wake_by_stream();
+    drain_holds(0, 4);
+    drain_holds(3, 1);
+    drain_holds(6, 2);
     final_checks("power");
   endtask
 
@@ -1842,6 +2077,13 @@ module pqs_top_tb;
     register_write(REG_CTRL, CTRL_ENABLE);
     prefill(156, "high mark prefill");
     check_tile_status("high mark");
+
+    // Take entries from the spilled tiles, so that refills have to come back with no extract to carry them
+    set_sinks(SINK_OPEN);
+    wait_cycles(30);
+    set_sinks(SINK_CLOSED);
+    wait_cycles(300);
+    check_tile_status("high mark, refilled at rest");
     for (int stream = 0; stream < 4; stream++) begin
       sink_mode[stream] = SINK_RANDOM;
       sink_percent[stream] = 30;
@@ -1853,6 +2095,13 @@ module pqs_top_tb;
     final_checks("high mark");
 
     order_phase(50);
+    configure(12, 127, shadow_spill_base);
+    register_write(REG_CTRL, CTRL_ENABLE);
+    for (int first = 0; first < 4; first++) replacement_order(first, 64, 42, 16'h4000, 16'h9fff);
+    for (int first = 0; first < 4; first++) replacement_order(first, 64, 42, 16'h8000, 16'hffff);
+    for (int first = 0; first < 4; first++) replacement_order(first, 64, 50, 16'h8000, 16'hffff);
+    for (int first = 0; first < 4; first++) replacement_order(first, 64, 50, 16'h4000, 16'h9fff);
+    final_checks("replacements");
   endtask
 
   task automatic test_mem_stall();
@@ -1872,6 +2121,8 @@ module pqs_top_tb;
     end
     wait_cycles(300);
     final_checks("memory stall");
+    // One tile stands for all eight, because every bucket of every tile would take too long
+    deep_buckets(3);
   endtask
 
   task automatic test_fabric_reset();
@@ -2003,25 +2254,36 @@ module pqs_top_tb;
     core_length = int'(cycle - start_core);
     progress($sformatf("one register write takes %0d fabric cycles, %0d core cycles", fabric_length, core_length));
 
-    // Fabric reset at each fabric cycle of the write
+    // Fabric reset at each fabric cycle of the write. The write before it ends on a fabric edge
+    // that the core's acknowledge sets, so repeat the first cycles with the write started one to
+    // seven fabric cycles later. Each fabric cycle moves the core clock's phase by 0.148 ns, and
+    // where the core takes a late request depends on that phase.
     ahb_limit = 200;
-    for (int offset = 0; offset <= fabric_length + 1; offset++) begin
+    scramble_on_abort = 1;
+    for (int phase = 0; phase < 8; phase++)
+    for (int offset = 0; offset <= ((phase == 0) ? fabric_length + 1 : 4); offset++) begin
       register_write(REG_SPILL_BASE, old_value);
       fork
-        ahb_write(REG_SPILL_BASE, new_value, done);
         begin
-          wait_fabric_cycles(offset);
+          wait_fabric_cycles(phase);
+          ahb_write(REG_SPILL_BASE, new_value, done);
+        end
+        begin
+          wait_fabric_cycles(phase + offset);
           pulse_fabric_reset(4);
         end
       join
       register_read(REG_SPILL_BASE, word);
       register_read(REG_SPILL_BASE, second);
-      if (word !== old_value && word !== new_value) fail($sformatf("fabric reset at %0d: SPILL_BASE reads %h, part of a write", offset, word));
-      if (second !== word) fail($sformatf("fabric reset at %0d: SPILL_BASE changed from %h to %h after the write", offset, word, second));
-      if (word === new_value && !done) progress($sformatf("fabric reset at %0d: write landed after the bus gave it up", offset));
-      else progress($sformatf("fabric reset at %0d: write %s", offset, word === new_value ? "completed" : "lost"));
+      if (word !== old_value && word !== new_value)
+        fail($sformatf("fabric reset at %0d after %0d: SPILL_BASE reads %h, part of a write", offset, phase, word));
+      if (second !== word)
+        fail($sformatf("fabric reset at %0d after %0d: SPILL_BASE changed from %h to %h after the write", offset, phase, word, second));
+      if (word === new_value && !done) progress($sformatf("fabric reset at %0d after %0d: write landed after the bus gave it up", offset, phase));
+      else progress($sformatf("fabric reset at %0d after %0d: write %s", offset, phase, word === new_value ? "completed" : "lost"));
       shadow_spill_base = word;
     end
+    scramble_on_abort = 0;
 
     // Core reset at each core cycle of the write
     fence_alternative_base = new_value;
