@@ -39,6 +39,23 @@ scheme = "synchroniser"
 from = ["pwr_ack"]
 reason = "the regulator's acknowledge is asynchronous to clk"
 
+# Register handshake between fabric_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_reg_block.acknowledge"]
+reason = "four-phase request and acknowledge of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_data", "u_ahb_slave.request_write", "u_ahb_slave.request_address"]
+reason = "the fabric holds address, data and direction from before it raises the request until the acknowledge returns, and the core reads them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.read_data"]
+to = ["u_ahb_slave.ahb_hrdata"]
+reason = "the core loads read_data before it raises the acknowledge and holds it until the request falls; the fabric samples it only on the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
