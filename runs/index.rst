@@ -51,6 +51,16 @@ taps or fill. A dash means the stage did not produce the figure.
      - \-
      - 17,499
      - 3,473
+   * - `Top first sign-off`_
+     - pqs_top
+     - GDS, whole sign-off run
+     - +73.1
+     - 0
+     - +4.6 (FF)
+     - 1
+     - 3,828 (sign-off's router check)
+     - 26,632
+     - 4,431
    * - `Tile first sign-off`_
      - pqs_tile
      - GDS, whole sign-off run
@@ -76,3 +86,4 @@ taps or fill. A dash means the stage did not produce the figure.
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
 .. include:: tile_first_signoff.rst
+.. include:: top_first_signoff.rst

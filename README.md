@@ -9,31 +9,36 @@ holds the AHB-Lite registers, power-state control and isolation clamps.
 
 ![Top placement](doc/images/pqs_top_placed.png)
 
-The design is **not signed off**. Both levels are placed on the designed floorplan, and the
-top has been globally routed. Clock trees, routing, GDS and the sign-off run are open work.
+The design is **not signed off**. Both levels run from the RTL to GDS. A whole sign-off run
+of the tile gave SIGNOFF PASS on the layout of commit f7a14c5. The top's whole sign-off run
+still fails: the placement and macro checks compare the tile's bounding box, inside which
+the top's cells sit in the notch by design; 32 clamped scan outputs form loops through port
+names left on inner nets; the router's checker finds spacing faults against the tiles' edges;
+and the netlist gate simulation of the test_mode run fails. Every miss stands in
+`signoff/pending` with its figure. The RTL is not frozen.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/index.rst`, on commit `HEAD` of this file's last
-change unless a row says otherwise.
+Each figure names its record in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1.176 ns) at SS | tile placed +37.9 ps, top placed -19.4 ps (ideal clocks) | tile placement, 5,938 flops; top first placement |
+| Core clock, setup at SS | 1.176 ns, slack at least 0 | tile +66.1 ps, top +73.1 ps (routed, extracted) | tile first sign-off; top first sign-off |
+| Hold at SS and FF | at least 0 | tile +8.7 ps (FF), top +4.6 ps (FF) | same |
 | Tile throughput | 850 Mops | 850.3 Mops | tile bench, run test=workload |
 | Block throughput | 6,800 Mops | 6,802.7 Mops | top bench, run test=workload |
-| Tile cells | planned 27,000, at most 54,000 | 16,628 synthesized, 17,499 placed | tile placement, 5,938 flops |
-| Top cells | planned 15,000, at most 30,000 | 18,584 synthesized | top first placement |
+| Tile cells | planned 27,000, at most 54,000 | 16,628 synthesized | tile first synthesis |
+| Top cells | planned 15,000, at most 30,000 | 18,812 synthesized | top first sign-off |
 | Tile utilization over the L | 58% | 57.3% at floorplan, 59.0% placed | tile placement, 5,938 flops |
 | Tile shape | L, 3:2 box, one quarter notched | 108.54 x 72.36 um, notch 54.27 x 36.18 um | tile placement |
 | Channels and spine | at most 12 um | 11.94 to 11.95 um, spine 11.88 um | top first placement |
-| Scan chains | at most 1,500 flops | tile 1,484 to 1,485; top 1,007 (clk), 94 (fabric_clk) | both placements |
-| SLVT share | at most 28% of cells | tile 0%, top 0% (placed) | both placements |
-| Spine routing | no overflow | 174 gcells overflow at the west hub's exit | top first placement |
-| Setup and hold, SS and FF, routed | met | not run | |
-| Static IR drop | 0.6% tile, 1.8% top | not run | |
-| Clock insertion (tile) | at most 250 ps at SS | not run | |
-| Clamp check, power-down simulation | pass | not written | |
+| Scan chains | at most 1,500 flops | tile 1,484 to 1,485; top 1,020 to 1,021 (clk) and 94 (fabric_clk) | scan shift simulation |
+| SLVT share | at most 28% of cells | tile 0%, top 0% | tile first sign-off, top placement |
+| Tile clock insertion at SS | at most 250 ps | 173.8 ps (167.6 to 181.4) | tile first sign-off |
+| Port registers from the mean arrival | within 30 ps | tile 7.4 ps, top 9.3 ps at SS | tile first sign-off; top flow report |
+| Static IR drop | 0.6% tile, 1.8% top | tile 0.164%; top passes its check (see pending for the rail shares) | tile first sign-off |
+| Every tile output clamped | all 936 | 936, one AND2 each, on the always-on rail | clamp check on the placed top |
+| Power-down and restart | no unknown, correct results | 3,404 inserts back, no unknown in 7,239 top flops | power-down simulation on the placed top |
 
 ## Using it
 
@@ -46,7 +51,9 @@ the project's sign-off and is not part of this repository.
 | `make ci` | the CI steps, also run by `.ci/run`: model tests, both benches and mutants, the tile flow through global placement with its equivalence and floorplan checks, early sign-off at both levels |
 | `make bench` | both benches on the RTL through the sign-off command |
 | `make model` | the Murphi models of the spill and refill protocol (not run in CI) |
-| `make tile-place`, `make top-place`, `make top-groute` | the layout flow of each level, stage by stage |
+| `make tile-final`, `make top-final` | the layout flow of each level to GDS, stage by stage |
+| `make signoff` | both levels from the sources through both sign-off runs, then every own check |
+| `make checks`, `make sim-scan sim-xcheck sim-powerdown`, `make flat-timing` | the project's own checks of what sign-off does not judge |
 
 Items that are not met yet stand in `signoff/pending` with their figures.
 
