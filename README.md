@@ -28,7 +28,7 @@ Each figure names its record in `runs/index.rst`.
 | Tile throughput | 850 Mops | 850.3 Mops | tile bench, run test=workload |
 | Block throughput | 6,800 Mops | 6,802.7 Mops | top bench, run test=workload |
 | Tile cells | planned 27,000, at most 54,000 | 16,628 synthesized | tile first synthesis |
-| Top cells | planned 15,000, at most 30,000 | 18,812 synthesized | top first sign-off |
+| Top cells | planned 15,000, at most 30,000 | 18,736 synthesized | top first sign-off |
 | Tile utilization over the L | 58% | 57.3% at floorplan, 59.0% placed | tile placement, 5,938 flops |
 | Tile shape | L, 3:2 box, one quarter notched | 108.54 x 72.36 um, notch 54.27 x 36.18 um | tile placement |
 | Channels and spine | at most 12 um | 11.94 to 11.95 um, spine 11.88 um | top first placement |
@@ -36,7 +36,7 @@ Each figure names its record in `runs/index.rst`.
 | SLVT share | at most 28% of cells | tile 0%, top 0% | tile first sign-off, top placement |
 | Tile clock insertion at SS | at most 250 ps | 173.8 ps (167.6 to 181.4) | tile first sign-off |
 | Port registers from the mean arrival | within 30 ps | tile 7.4 ps, top 9.3 ps at SS | tile first sign-off; top flow report |
-| Static IR drop | 0.6% tile, 1.8% top | tile 0.164%; top passes its check (see pending for the rail shares) | tile first sign-off |
+| Static IR drop | 0.6% tile, 1.8% top | tile 0.164%; the top passes sign-off's IR check from the bump sites, and the own per-rail shares are not run yet | tile and top first sign-off |
 | Every tile output clamped | all 936 | 936, one AND2 each, on the always-on rail | clamp check on the placed top |
 | Power-down and restart | no unknown, correct results | 3,404 inserts back, no unknown in 7,239 top flops | power-down simulation on the placed top |
 
