@@ -13,7 +13,7 @@ STEPS = [
     ("tile equivalence after global placement", "make tile-equiv"),
     ("floorplan check fails on a bad input", "make tile-check-floorplan-case"),
     ("tile early sign-off", "make tile-early"),
-    ("top early sign-off", "make top-early"),
+    ("top early sign-off", "make tile-views && make top-early"),
 ]
 
 
