@@ -4,36 +4,64 @@
 import subprocess
 import sys
 import time
+from pathlib import Path
 
-STEPS = [
-    ("reference model", "python3 -m pytest -q model/"),
-    ("tile bench and mutants", "signoff run signoff/pqs_tile.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_tile"),
-    ("top bench and mutants", "signoff run signoff/pqs_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top"),
-    ("tile flow through global placement", "make tile-ci-place"),
-    ("tile equivalence after global placement", "make tile-equiv"),
-    ("floorplan check fails on a bad input", "make tile-check-floorplan-case"),
-    ("tile early sign-off", "make tile-early"),
-    ("top early sign-off", "make tile-views && make top-early"),
+LOGS = Path("build/ci")
+
+# Each stage is a list of steps that run side by side
+STAGES = [
+    [
+        ("reference model", "python3 -m pytest -q model/"),
+        ("tile bench, coverage and mutants",
+         "signoff run signoff/pqs_tile.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_tile"),
+        ("top bench, coverage and mutants",
+         "signoff run signoff/pqs_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top"),
+    ],
+    [("tile flow through global placement", "make tile-ci-place")],
+    [("tile equivalence after global placement", "make tile-equiv")],
+    [("floorplan check fails on a bad input", "make tile-check-floorplan-case")],
+    [("tile early sign-off", "make tile-early")],
+    [("top early sign-off", "make tile-views && make top-early")],
 ]
 
 
-def main():
-    passed = 0
-    failed = []
-    for name, command in STEPS:
-        start = time.time()
+def run_stage(stage):
+    """Start every step of a stage, wait for all, and return the names that failed."""
+    running = []
+    for name, command in stage:
         print(f"=== {name}: {command}", flush=True)
-        result = subprocess.run(command, shell=True)
+        if len(stage) == 1:
+            log = None
+        else:
+            log = open(LOGS / (name.replace(" ", "_").replace(",", "") + ".log"), "w")
+        process = subprocess.Popen(command, shell=True, stdout=log, stderr=subprocess.STDOUT if log else None)
+        running.append((name, process, log, time.time()))
+    failed = []
+    for name, process, log, start in running:
+        status = process.wait()
         seconds = time.time() - start
-        if result.returncode == 0:
-            passed += 1
+        if log:
+            log.close()
+            lines = Path(log.name).read_text(errors="replace").splitlines()
+            print(f"--- last lines of {name} ({log.name})")
+            print("\n".join(lines[-15:]), flush=True)
+        if status == 0:
             print(f"=== PASS {name} ({seconds:.0f} s)", flush=True)
         else:
             failed.append(name)
-            print(f"=== FAIL {name} (exit {result.returncode}, {seconds:.0f} s)", flush=True)
+            print(f"=== FAIL {name} (exit {status}, {seconds:.0f} s)", flush=True)
+    return failed
+
+
+def main():
+    LOGS.mkdir(parents=True, exist_ok=True)
+    total = sum(len(stage) for stage in STAGES)
+    failed = []
+    for stage in STAGES:
+        failed += run_stage(stage)
     for name in failed:
         print(f"failed: {name}")
-    print(f"{passed} passed, {len(failed)} failed")
+    print(f"{total - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
 
