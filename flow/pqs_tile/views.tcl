@@ -50,6 +50,7 @@ set tech [[ord::get_db] getTech]
 lassign [tile_die] die_x1 die_y1 die_x2 die_y2
 lassign [tile_notch] notch_x1 notch_y1 notch_x2 notch_y2
 set pin_shapes [dict create]
+set signal_pins [dict create]
 set lef [open $views/pqs_tile.lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 puts $lef "MACRO pqs_tile\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;"
@@ -74,14 +75,40 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
       set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       puts $lef "      LAYER $layer ;\n        [rect_text $rect]"
       dict lappend pin_shapes $layer $rect
+      if {$kind ni {POWER GROUND}} {
+        dict lappend signal_pins $layer $rect
+      }
     }
   }
   puts $lef "    END\n  END [$bterm getName]"
 }
 
-# Block every routing layer of the tile over the L, leaving a spacing around each pin
+# Read the tile's own shapes, for the bands where the top's wires reach the pins
+set shapes_lef $views/pqs_tile_shapes.lef
+write_abstract_lef -bloat_factor 0 $shapes_lef
+set shapes [dict create]
+set file [open $shapes_lef]
+set in_obs 0
+set units [$block getDbUnitsPerMicron]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*OBS} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*LAYER (\S+)} $line -> layer]} {
+  } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+    dict lappend shapes $layer [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+  }
+}
+close $file
+file delete $shapes_lef
+
+# Block every routing layer of the tile over the L, except a band along each pin edge
+# A solid block there leaves strips between the pins, which the kit's wide-metal spacing
+# (72 nm from any shape 25 nm wide or more) puts out of reach of a wire on the pin's own track.
+# The band holds the tile's own shapes instead, and the block starts 0.3 um behind the pins.
 puts $lef "  OBS"
 set l_shape [list [list $die_x1 $die_y1 $die_x2 $notch_y1] [list $die_x1 $notch_y1 $notch_x1 $die_y2]]
+set depth [expr {round(0.3 * $units)}]
+set reach [expr {round(0.5 * $units)}]
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[$tech findLayer $::env(TILE_TOP_LAYER)] getRoutingLevel]} {
     continue
@@ -89,6 +116,46 @@ foreach layer [$tech getLayers] {
   set name [$layer getName]
   set spacing [$layer getSpacing]
   set rects $l_shape
+  if {[dict exists $signal_pins $name]} {
+
+    # Find the band: the pins' box, deeper by the depth and longer by the reach
+    set pins [dict get $signal_pins $name]
+    set band [lindex $pins 0]
+    foreach rect $pins {
+      lassign $rect x1 y1 x2 y2
+      set band [list [expr {min([lindex $band 0], $x1)}] [expr {min([lindex $band 1], $y1)}] \
+        [expr {max([lindex $band 2], $x2)}] [expr {max([lindex $band 3], $y2)}]]
+    }
+    lassign $band x1 y1 x2 y2
+    if {$x2 == $notch_x1 && $y1 >= $notch_y1} {
+      set band [list [expr {$x1 - $depth}] [expr {$y1 - $reach}] $x2 [expr {$y2 + $reach}]]
+    } elseif {$y2 == $notch_y1 && $x1 >= $notch_x1} {
+      set band [list [expr {$x1 - $reach}] [expr {$y1 - $depth}] [expr {$x2 + $reach}] $y2]
+    } else {
+      utl::error FLW 950 "Pins on $name do not lie along one notch edge: $band"
+    }
+    set rects [tile_subtract $rects $band]
+
+    # Keep the tile's own shapes inside the band
+    lassign $band bx1 by1 bx2 by2
+    set kept 0
+    if {[dict exists $shapes $name]} {
+      foreach rect [dict get $shapes $name] {
+        lassign $rect x1 y1 x2 y2
+        set x1 [expr {max($x1, $bx1)}]
+        set y1 [expr {max($y1, $by1)}]
+        set x2 [expr {min($x2, $bx2)}]
+        set y2 [expr {min($y2, $by2)}]
+        if {$x2 > $x1 && $y2 > $y1} {
+          lappend rects [list $x1 $y1 $x2 $y2]
+          incr kept
+        }
+      }
+    }
+    puts "$name: pin band [lmap value $band {tile_microns $value}] um holds $kept of the tile's shapes"
+  }
+
+  # Leave a spacing around each pin
   if {[dict exists $pin_shapes $name]} {
     foreach rect [dict get $pin_shapes $name] {
       lassign $rect x1 y1 x2 y2

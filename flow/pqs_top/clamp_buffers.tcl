@@ -82,18 +82,23 @@ foreach bterm [$block getBTerms] {
   if {!$clamped} {
     continue
   }
+  # Move the clamp onto a net of its own, so that the port's net keeps the port's name
+  # A port name left on the inner net makes the written netlist join clamp and buffer.
   set buffer [odb::dbInst_create $block $buffer_master clamped_output_$buffered]
-  set port_net [odb::dbNet_create $block clamped_output_net_$buffered]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set clamp_net [odb::dbNet_create $block clamped_output_net_$buffered]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      set clamp [$iterm getInst]
+      $clamp setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $clamp_net
+      $clamp setDoNotTouch 1
+      $buffer setLocation {*}[$clamp getLocation]
       $buffer setPlacementStatus PLACED
     }
   }
+  [$buffer findITerm A] connect $clamp_net
+  [$buffer findITerm Y] connect $net
   incr buffered
 }
 puts "Buffered $buffered clamped outputs"

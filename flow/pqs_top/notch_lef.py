@@ -55,34 +55,6 @@ def clip(rect, pieces):
             yield cx1, cy1, cx2, cy2
 
 
-def subtract(rect, hole):
-    """The parts of rect outside hole, as up to four rects."""
-    x1, y1, x2, y2 = rect
-    hx1, hy1, hx2, hy2 = max(x1, hole[0]), max(y1, hole[1]), min(x2, hole[2]), min(y2, hole[3])
-    if hx2 <= hx1 or hy2 <= hy1:
-        return [rect]
-    parts = [(x1, y1, x2, hy1), (x1, hy2, x2, y2), (x1, hy1, hx1, hy2), (hx2, hy1, x2, hy2)]
-    return [part for part in parts if part[2] > part[0] and part[3] > part[1]]
-
-
-def pin_bands(macro, supplies, margin=0.2):
-    """The box of each layer's signal pins, which lie along one notch edge, run on past the end pins."""
-    bands = {}
-    for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", macro, re.S | re.M):
-        if name in supplies:
-            continue
-        for layer, shapes in re.findall(r"LAYER\s+(\S+)\s*;\s*((?:RECT[^;]*;\s*)+)", body):
-            for x1, y1, x2, y2 in rects(shapes):
-                box = bands.get(layer, (x1, y1, x2, y2))
-                bands[layer] = (min(box[0], x1), min(box[1], y1), max(box[2], x2), max(box[3], y2))
-    for layer, (x1, y1, x2, y2) in bands.items():
-        if x2 - x1 > y2 - y1:
-            bands[layer] = (x1 - margin, y1, x2 + margin, y2)
-        else:
-            bands[layer] = (x1, y1 - margin, x2, y2 + margin)
-    return bands
-
-
 def fmt(value):
     return f"{value:.4f}".rstrip("0").rstrip(".")
 
@@ -101,10 +73,7 @@ def l_shape(text, macro_name, supplies):
     print(f"{macro_name}: {width} x {height} um, notch {fmt(width - corner_x)} x {fmt(height - corner_y)} um "
           f"from the inner corner at {fmt(corner_x)} {fmt(corner_y)}")
 
-    # Clip every obstruction to the L and open it over the pins, then add the L on OVERLAP
-    # An obstruction over the pins leaves the router's cells at the notch edge with no room, so each
-    # pin would count as overflow in global routing.
-    bands = pin_bands(macro, supplies)
+    # Clip every obstruction to the L, then add the L on OVERLAP
     obstruction = re.search(r"^(\s*)OBS\n(.*?)^\s*END\n", macro, re.S | re.M)
     layers = []
     if obstruction is not None:
@@ -112,8 +81,6 @@ def l_shape(text, macro_name, supplies):
             if layer == "OVERLAP":
                 continue
             kept = [piece for rect in rects(body) for piece in clip(rect, pieces)]
-            if layer in bands:
-                kept = [part for rect in kept for part in subtract(rect, bands[layer])]
             if kept:
                 layers.append((layer, kept))
     layers.append(("OVERLAP", pieces))
