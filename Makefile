@@ -13,6 +13,7 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include tests/sim/sim.mk
 -include scripts/flat.mk
@@ -35,7 +36,7 @@ pictures:
 	convert $(BUILD)/pqs_top/pqs_top_placed.png -resize 900x doc/images/pqs_top_placed.png
 	convert $(BUILD)/pqs_tile/pqs_tile_placed.png -resize 450x doc/images/pqs_tile_placed.png
 
-# Whole sign-off of both levels from the sources, then the project's own checks
+# Whole sign-off of both levels from the sources, then the hand-off views and the project's own checks
 # Every step runs even after a failure, so that one run shows every miss.
 .PHONY: signoff
 signoff:
@@ -44,7 +45,7 @@ signoff:
 	signoff run signoff/pqs_tile.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	signoff run signoff/pqs_top.toml -j 8 || status=1; \
-	for check in checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case; do \
+	for check in handoff-files checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
