@@ -170,6 +170,15 @@ Hold scan_en and test_mode high for shift at 100 MHz on both clocks. test_mode
 holds the clamps open, the tile clocks on, the tile resets released and pwr_req
 high. Tie scan_en and test_mode low in functional use.
 
+A core reset given while test_mode is high does not reset the tiles, and after
+scan shift every flop of the block holds shifted data. To leave scan, assert
+rst_n and fabric_rst_n while test_mode is still high, lower scan_en and
+test_mode while both resets are held, and then release them. The core reset
+puts the power-state control in UP, which keeps pwr_req high and, once test_mode
+is low, holds the tile resets, so the tiles come out of scan empty. If test_mode
+falls before the core reset, pwr_req and the clamps follow the shifted state of
+the power-state control until the reset, and pwr_req can fall.
+
 Pins and edges
 ==============
 

@@ -166,7 +166,8 @@ rsp_tag equal to its op_tag. Inserts get no response, so at most one response
 appears in a cycle. The response carries rsp_none = 1 in these cases and no
 others:
 
-* the tile holds no heap entry and no buffered refill when the extract issues,
+* the tile holds no heap entry and no buffered refill when the extract is
+  answered,
 * the extract reaches its one-cycle wait limit while the heaps hold entries but
   no free bank holds any.
 
@@ -583,10 +584,12 @@ returns them to their reset values.
 
 Unlisted bits read 0. CTRL.sleep and CTRL.wake are commands. Writing 1 requests
 the action, and both read 0. A write with both set counts as a wake only. A sleep
-request acts only in ON and is ignored in any other state. A wake request acts in
-DRAIN, is held from CLAMP, STOP and OFF until OFF can be left, and is ignored in
-ON, UP, RESET and RELEASE. TILE_STATUS shows the tile's status as the centre hub
-sees it, so it reads 0 while the tile is clamped.
+request acts in ON, is held from UP, RESET and RELEASE until the state reaches
+ON, and is ignored in DRAIN, CLAMP, STOP and OFF. A wake request acts in DRAIN,
+is held from CLAMP, STOP and OFF until OFF can be left, and in ON, UP, RESET and
+RELEASE only clears a held sleep. A core reset clears a held request.
+TILE_STATUS shows the tile's status as the centre hub sees it, so it reads 0
+while the tile is clamped.
 
 Write BUCKET_SHIFT and REFILL_LOW only while enable is 0 and every TILE_STATUS
 shows sts_idle. Write SPILL_BASE only while the tiles hold no spilled entry, that
@@ -738,6 +741,9 @@ Where requests meet
      - The read returns the whole word as it was in one core cycle.
    * - CTRL written with sleep and wake both set
      - It counts as a wake only.
+   * - A sleep request while the tiles power up
+     - It is held, and the control enters DRAIN after one cycle in ON. A wake
+       request written before then cancels it.
    * - A sleep request with an insert waiting at a port
      - The control enters DRAIN and returns to ON, so the sleep does not
        happen while inserts are presented.

@@ -65,14 +65,16 @@ Extract
    The root's entry is the result. At stage L the hole is at node p. The smaller
    valid child moves up into p, and the hole moves to that child. With no valid
    child, p becomes empty and the token ends. Counts on the path fall by one. On
-   equal keys the left child moves up.
+   equal keys the right child moves up.
 
 Extract with replacement
    A refill entry R rides the extract. If R's key is smaller than the root's, R
-   is the result and the bank is left as it was. Otherwise the root is the
-   result and R is carried down. At stage L, R fills the hole and the token ends
-   unless a valid child has a smaller key than R. In that case the smaller child
-   moves up and the hole moves to it. Counts on the path do not change.
+   is the result, and the bank takes no token and is left as it was. Otherwise
+   the root is the result and R is carried down. At stage L, R fills the hole
+   and the token ends if R's key is smaller than the key of every valid child.
+   Otherwise the smaller child moves up, the right one on equal keys, and the
+   hole moves to it. A child whose key equals R's therefore moves up past R.
+   Counts on the path do not change.
 
 Stage L writes level L+1 and stage L+1 reads it, so a bank takes a new token at
 most every second cycle. A bank is free in a cycle if it took no token in the
@@ -95,7 +97,7 @@ issued its oldest operation would send every insert of the pattern insert,
 extract, insert, extract to one bank. The intake therefore chooses by type. An
 insert may wait up to two cycles in the window, and an extract at most one, so
 an extract can pass an insert. Each cycle the intake picks at most one
-operation by these rules, in order:
+operation for the banks by these rules, in order:
 
 #. An operation that has reached its wait limit is taken.
 #. With both banks free, the oldest operation is taken.
@@ -125,6 +127,19 @@ that the tile did not serve the extract at that moment, not that it is empty,
 and the top dispatches the stream again. Every
 extract is answered at the tile's ports at a fixed latency, padded where it
 issued early.
+
+An extract answered without a bank, from the refill buffer or with rsp_none,
+does not use the cycle's pick, and the other operation in the window is settled
+in the same cycle:
+
+* When an extract at its wait limit is answered without a bank, the insert
+  behind it can enter a bank by the rules above.
+* When neither bank holds an entry at the start of a cycle, an extract in its
+  first cycle in the window is answered at once, from the refill buffer's
+  oldest entry or with rsp_none if the buffer is empty. The older operation is
+  picked by the rules above, so an older insert can enter a bank in the same
+  cycle, and the extract cannot return that insert. Only an older extract that
+  takes the buffer's oldest entry in that cycle makes the new extract wait.
 
 In a cycle when the window is empty, the refill buffer's oldest entry enters as
 an insert to a free bank with room (the emptier one when both are free, bank 0
@@ -283,7 +298,7 @@ one pqs_clock_gate, with test_en = scan_en | test_mode.
      - on
      - released
      - 1
-     - a sleep request arrives (to DRAIN)
+     - a sleep request arrives or is held (to DRAIN)
    * - DRAIN
      - 1
      - on
@@ -340,6 +355,11 @@ A wake request or an insert waiting at an insert port in DRAIN cancels the sleep
 Without this, a consumer that stops taking extracts while its own inserts are
 refused would keep the tiles from draining for good. A wake request that arrives
 in CLAMP, STOP or OFF is held and acted on in OFF once pwr_ack is low.
+
+A sleep request that arrives in UP, RESET or RELEASE is held and acted on when
+the state reaches ON, which then lasts one cycle before DRAIN. A wake request
+that arrives while a sleep is held clears it, and a core reset clears any held
+request. A sleep request that arrives in DRAIN, CLAMP, STOP or OFF is ignored.
 
 After a core reset the controller starts in UP with pwr_req high and ignores
 pwr_ack for 1,024 cycles before it waits for pwr_ack high. A reset can arrive
@@ -654,6 +674,13 @@ The tile chains are stitched inside the tile by the layout flow, and each tile
 chain has its own top scan port, 32 ports in all. The eight top chains take the
 remaining ports.
 
+Because test_mode holds the tile resets released and the tile clocks running, a
+core reset given while test_mode is high does not reset the tiles. After scan
+shift every flop, in the tiles and in the top, holds shifted data. Before
+functional use you must assert rst_n and fabric_rst_n, lower test_mode and
+scan_en while both are held, and then release them (see Integration notes,
+Scan). The power-state control then starts in UP and resets the tiles.
+
 Main sizes and margins
 ======================
 
@@ -729,7 +756,8 @@ rules, the spill unit and the status outputs of this document. It also holds the
 top's steering hash and address calculation, and it is written to be used as a
 library, although neither bench calls it. Its own checks cover the hash round
 trip for every vertex, bucket choice, nearest-bucket spill, the spill margin, a
-refill mark of 0 and conservation of entries under random traffic.
+refill mark of 0, the heap's tie rules, the extracts that the intake answers
+without a bank and conservation of entries under random traffic.
 
 The model was written before the RTL and differs from it, and from this
 document, in these points:
@@ -743,7 +771,9 @@ document, in these points:
 * with BANKS = 1 it holds op_ready low after each accepted operation, where the
   RTL spills an insert that would hold up an extract,
 * it discards a refill that arrives with no read in flight, and it shows
-  sts_idle high in reset.
+  sts_idle high in reset,
+* its sts_count and sts_idle change one cycle earlier than the RTL's, which
+  registers them from the state at the start of the cycle.
 
 The tile and the top each have a self-checking testbench written from this
 specification and the Sapele-PQS Interface. Each workload run prints the

@@ -198,7 +198,7 @@ class HeapBank:
             return left
         if left_entry is None:
             return right
-        return left if left_entry.key <= right_entry.key else right
+        return left if left_entry.key < right_entry.key else right
 
     def insert(self, entry: Entry) -> int:
         if self.size == BANK_ENTRIES:
@@ -249,7 +249,7 @@ class HeapBank:
         level = 0
         while True:
             child = self._smaller_child(node)
-            if child is None or not self.nodes[child].key < replacement.key:
+            if child is None or replacement.key < self.nodes[child].key:
                 self.nodes[node] = replacement
                 return result, level
             self.nodes[node] = self.nodes[child]
@@ -410,17 +410,36 @@ class TileModel:
                 raise ModelError("op waited past its limit")
 
         free = [bank for bank in range(self.banks) if self._last_token[bank] != cycle - 1]
+        tile_empty = self.heap_entries == 0
+        buffered = bool(self.refill_buffer)
         chosen = self._choose(cycle, free)
         if chosen is None:
             if not self.window:
                 self._refill_insert(cycle, free)
-            return
-
-        self.window.remove(chosen)
-        if chosen.op.extract:
-            self._serve_extract(cycle, chosen, free)
         else:
-            self._place_insert(cycle, chosen, free)
+            self.window.remove(chosen)
+            if not chosen.op.extract:
+                self._place_insert(cycle, chosen, free)
+            elif not self._serve_extract(cycle, chosen, free):
+                # An extract answered without a bank leaves the slot to an insert
+                following = self._choose(cycle, free)
+                if following is not None and not following.op.extract:
+                    self.window.remove(following)
+                    self._place_insert(cycle, following, free)
+
+        # Answer a new extract in an empty tile at once
+        if tile_empty and not (chosen is not None and chosen.op.extract and buffered):
+            self._answer_new_extract(cycle)
+
+    def _answer_new_extract(self, cycle: int) -> None:
+        for pending in self.window:
+            if pending.op.extract and self._waited(pending, cycle) == 0:
+                self.window.remove(pending)
+                if self.refill_buffer:
+                    self._respond(pending, self.refill_buffer.popleft())
+                else:
+                    self._respond(pending, None, "none_empty")
+                return
 
     def _choose(self, cycle: int, free: list[int]) -> Optional[_Pending]:
         # Take an op at its limit first
@@ -464,34 +483,37 @@ class TileModel:
         self._last_token[bank] = cycle
         self._token_end[bank] = max(self._token_end[bank], cycle + level)
 
-    def _serve_extract(self, cycle: int, pending: _Pending, free: list[int]) -> None:
+    def _serve_extract(self, cycle: int, pending: _Pending, free: list[int]) -> bool:
         # Serve an empty heap from the refill buffer
         if self.heap_entries == 0:
             if self.refill_buffer:
                 self._respond(pending, self.refill_buffer.popleft())
             else:
                 self._respond(pending, None, "none_empty")
-            return
+            return False
 
         candidates = [bank for bank in free if self.heap[bank].size > 0]
         if not candidates:
             self._respond(pending, None, "none_busy")
-            return
+            return False
 
         # Pick the smaller root
         bank = min(candidates, key=lambda index: (self.heap[index].root.key, index))
         heap = self.heap[bank]
-        level = 0
-        if self.refill_buffer:
-            replacement = self.refill_buffer.popleft()
-            if replacement.key < heap.root.key:
-                result = replacement
-            else:
-                result, level = heap.extract_replace(replacement)
-        else:
+        replacement = self.refill_buffer.popleft() if self.refill_buffer else None
+
+        # Return a smaller refill entry and leave the bank free
+        if replacement is not None and replacement.key < heap.root.key:
+            self._respond(pending, replacement)
+            return True
+
+        if replacement is None:
             result, level = heap.extract()
+        else:
+            result, level = heap.extract_replace(replacement)
         self._take_token(bank, cycle, level)
         self._respond(pending, result)
+        return True
 
     def _place_insert(self, cycle: int, pending: _Pending, free: list[int]) -> None:
         if not free:

@@ -159,13 +159,96 @@ def test_extract_with_one_bank_empty():
             responses[tile.cycle - start] = rsp
         tile.clock(op=ops[step] if step < len(ops) else None)
 
-    # Check the second extract finds the busy bank and gets rsp_none
+    # Check the second extract finds both banks empty and gets rsp_none
     assert responses == {
         5: Response(False, 100, 1, 1),
         7: Response(True, 0, 0, 3),
     }
+    assert tile.stats["none_empty"] == 1
+    assert tile.stats["none_busy"] == 0
+    assert tile.outputs().sts_count == 1
+
+
+def run_ops(tile, ops, refills=None, steps=16):
+    refills = refills or {}
+    start = tile.cycle
+    responses = {}
+    for step in range(steps):
+        rsp = tile.outputs().rsp
+        if rsp is not None:
+            responses[tile.cycle - start] = rsp
+        op = ops[step] if step < len(ops) else None
+        tile.clock(op=op, spl_ready=True, refill=refills.get(step))
+    return responses
+
+
+def test_new_extract_takes_refill_while_older_insert_issues():
+    tile = TileModel(refill_low=96)
+    reset(tile)
+    tile.bucket_counts[0] = 1
+    ops = [Op(False, 100, 1), Op(True, tag=1), Op(False, 200, 2), Op(True, tag=3)]
+    responses = run_ops(tile, ops, refills={3: Entry(50, 9)})
+    assert responses == {
+        5: Response(False, 100, 1, 1),
+        7: Response(False, 50, 9, 3),
+    }
+    assert [bank.entries() for bank in tile.heap] == [[], [Entry(200, 2)]]
+    assert tile.stats["none_empty"] == 0 and tile.stats["none_busy"] == 0
+    print(f"responses {responses}")
+
+
+def test_insert_issues_beside_extract_answered_with_none():
+    tile = TileModel(refill_low=1)
+    reset(tile)
+    ops = [Op(False, 100, 1), Op(True, tag=1), Op(True, tag=2), Op(False, 200, 2), Op(True, tag=0)]
+    responses = run_ops(tile, ops)
+    assert responses == {
+        5: Response(False, 100, 1, 1),
+        6: Response(True, 0, 0, 2),
+        8: Response(False, 200, 2, 0),
+    }
+    assert tile.stats["none_empty"] == 1
+    print(f"responses {responses}")
+
+
+def test_extract_at_limit_with_busy_bank_gets_none():
+    tile = TileModel(refill_low=1)
+    reset(tile)
+    ops = [
+        Op(False, 100, 1),
+        Op(False, 200, 2),
+        Op(False, 300, 3),
+        Op(True, tag=3),
+        Op(False, 400, 4),
+        Op(True, tag=1),
+        Op(True, tag=2),
+        Op(True, tag=3),
+    ]
+    responses = run_ops(tile, ops)
+    assert responses == {
+        7: Response(False, 100, 1, 3),
+        9: Response(False, 300, 3, 1),
+        10: Response(False, 200, 2, 2),
+        11: Response(True, 0, 0, 3),
+    }
     assert tile.stats["none_busy"] == 1
     assert tile.outputs().sts_count == 1
+    print(f"responses {responses}")
+
+
+def test_smaller_refill_leaves_bank_free():
+    tile = TileModel(refill_low=96)
+    reset(tile)
+    tile.bucket_counts[0] = 1
+    ops = [Op(False, 100, 1), Op(True, tag=1), Op(True, tag=2)]
+    responses = run_ops(tile, ops, refills={1: Entry(5, 77)})
+
+    # Check the second extract finds bank 0 free again
+    assert responses == {
+        5: Response(False, 5, 77, 1),
+        6: Response(False, 100, 1, 2),
+    }
+    assert tile.stats["none_busy"] == 0
 
 
 def test_reset_drops_work_and_holds_ready():
@@ -394,3 +477,37 @@ def test_bank_rejects_overfill():
     bank.check()
     with pytest.raises(ModelError):
         bank.insert(Entry(1, 1))
+
+
+def tie_bank():
+    tile = TileModel()
+    bank = tile.heap[0]
+    for entry in (Entry(1, 0), Entry(5, 1), Entry(5, 2)):
+        bank.insert(entry)
+    return bank
+
+
+def test_insert_keeps_stored_entry_and_goes_left_on_ties():
+    bank = tie_bank()
+    assert bank.insert(Entry(1, 3)) == 2
+    assert bank.insert(Entry(5, 4)) == 2
+    assert bank.nodes[:7] == [Entry(1, 0), Entry(1, 3), Entry(5, 2), Entry(5, 1), None, Entry(5, 4), None]
+    bank.check()
+
+
+def test_extract_moves_right_child_up_on_equal_keys():
+    bank = tie_bank()
+    result, _ = bank.extract()
+    assert result == Entry(1, 0)
+    assert bank.nodes[:3] == [Entry(5, 2), Entry(5, 1), None]
+    assert [bank.extract()[0] for _ in range(2)] == [Entry(5, 2), Entry(5, 1)]
+    bank.check()
+
+
+def test_replacement_moves_equal_child_up():
+    bank = tie_bank()
+    result, level = bank.extract_replace(Entry(5, 3))
+    assert result == Entry(1, 0)
+    assert level == 1
+    assert bank.nodes[:3] == [Entry(5, 2), Entry(5, 1), Entry(5, 3)]
+    bank.check()
