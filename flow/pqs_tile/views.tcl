@@ -104,7 +104,8 @@ file delete $shapes_lef
 # Block every routing layer of the tile over the L, except a band along each pin edge
 # A solid block there leaves strips between the pins, which the kit's wide-metal spacing
 # (72 nm from any shape 25 nm wide or more) puts out of reach of a wire on the pin's own track.
-# The band holds the tile's own shapes instead, and the block starts 0.3 um behind the pins.
+# The band holds the tile's own shapes of other nets instead, and the block starts 0.3 um behind
+# the pins.
 puts $lef "  OBS"
 set l_shape [list [list $die_x1 $die_y1 $die_x2 $notch_y1] [list $die_x1 $notch_y1 $notch_x1 $die_y2]]
 set depth [expr {round(0.3 * $units)}]
@@ -136,9 +137,9 @@ foreach layer [$tech getLayers] {
     }
     set rects [tile_subtract $rects $band]
 
-    # Keep the tile's own shapes inside the band
+    # Clip the tile's own shapes to the band
     lassign $band bx1 by1 bx2 by2
-    set kept 0
+    set inside {}
     if {[dict exists $shapes $name]} {
       foreach rect [dict get $shapes $name] {
         lassign $rect x1 y1 x2 y2
@@ -147,12 +148,42 @@ foreach layer [$tech getLayers] {
         set x2 [expr {min($x2, $bx2)}]
         set y2 [expr {min($y2, $by2)}]
         if {$x2 > $x1 && $y2 > $y1} {
-          lappend rects [list $x1 $y1 $x2 $y2]
-          incr kept
+          lappend inside [list $x1 $y1 $x2 $y2]
         }
       }
     }
-    puts "$name: pin band [lmap value $band {tile_microns $value}] um holds $kept of the tile's shapes"
+
+    # Leave out the shapes that touch a pin, directly or through each other
+    # They carry the pin's own net on into the tile. Kept, they would end a pin's wire 24 nm
+    # short of an obstruction on its own track, which the end-of-line keep-out refuses.
+    set joined $pins
+    set others $inside
+    set grown 1
+    while {$grown} {
+      set grown 0
+      set rest {}
+      foreach rect $others {
+        lassign $rect x1 y1 x2 y2
+        set touching 0
+        foreach piece $joined {
+          lassign $piece px1 py1 px2 py2
+          if {$x1 <= $px2 && $x2 >= $px1 && $y1 <= $py2 && $y2 >= $py1} {
+            set touching 1
+            break
+          }
+        }
+        if {$touching} {
+          lappend joined $rect
+          set grown 1
+        } else {
+          lappend rest $rect
+        }
+      }
+      set others $rest
+    }
+    lappend rects {*}$others
+    puts "$name: pin band [lmap value $band {tile_microns $value}] um holds [llength $others] of the tile's shapes,\
+      and [expr {[llength $inside] - [llength $others]}] more carry the pins' nets"
   }
 
   # Leave a spacing around each pin
