@@ -199,11 +199,12 @@ top-route: $(TOP_REPORTS)/route_summary.txt
 
 # Setup and hold repair on the routed database, on its extracted wires, at both corners
 TOP_FILL_CELLS := $(foreach threshold,R L,$(addsuffix _ASAP7_75t_$(threshold),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-TOP_ECO_HOLD_MARGIN ?= 3
+TOP_ECO_HOLD_MARGIN ?= 8
+TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_SPLIT = TOP_ECO_SPLIT_FANOUT=64 TOP_ECO_SPLIT_GROUP=24 TOP_ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_R \
 	TOP_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_R
 $(TOP_KEYS)/eco: $(TOP_REPORTS)/route_summary.txt FORCE
-	$(call top_stage_key,$(TOP_KEYS)/route flow/pqs_top/eco.tcl flow/pqs_top/eco_extract.tcl flow/pqs_top/libraries.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SPLIT))
+	$(call top_stage_key,$(TOP_KEYS)/route flow/pqs_top/eco.tcl flow/pqs_top/eco_extract.tcl flow/pqs_top/libraries.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_BUFFER) $(TOP_ECO_SPLIT))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/eco
 	set -o pipefail; cd $(ROOT) && TOP_ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco_routed.spef \
@@ -212,8 +213,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/eco
 	set -o pipefail; cd $(ROOT) && TOP_ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco_routed.spef \
 		TOP_ECO_OUT=$@ TOP_REPORTS=$(TOP_REPORTS) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_SDC=$(TOP_SDC) \
 		TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_ROOT=$(ROOT) TOP_DONT_USE='$(TOP_DONT_USE)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
-		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SPLIT) $(TOP_PIN) $(PNR) flow/pqs_top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco.log \
-		| grep -E "^(Routed|Pins over|Inputs with|Buffered|Splitting|Routing again|No miss)|RSZ-00(32|38|40)|DRT-0199"
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) $(TOP_ECO_SPLIT) $(TOP_PIN) $(PNR) flow/pqs_top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco.log \
+		| grep -E "^(Routed|Padded|Hold pad|Pins over|Inputs with|Buffered|Splitting|Routing again|No miss)|RSZ-00(32|38|40)|DRT-0199"
 	test -s $@
 
 top-eco: $(TOP_RESULTS)/5_route.odb

@@ -82,13 +82,13 @@ proc unbuffered_inputs {} {
   return $found
 }
 
-# Repair only where the extracted wires miss
+# Repair only where the extracted wires miss, or leave hold under the margin
 set block [ord::get_db_block]
 set missed [expr {[slew_misses] > 0 || [llength [unbuffered_inputs]] > 0}]
 puts "Pins over their slew limit: [slew_misses]"
 puts "Inputs with no buffer: [lmap net [unbuffered_inputs] {$net getName}]"
 foreach corner {slow fast} {
-  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} {
+  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $::env(TOP_ECO_HOLD_MARGIN)} {
     set missed 1
   }
 }
@@ -143,6 +143,26 @@ if {$missed} {
   repair_design
   puts "Pins over their slew limit after repair: [slew_misses]"
   repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+
+  # Pad the hold endpoints that repair leaves under the margin, one buffer at a time
+  # Repair can give up on an endpoint (RSZ-0064) whose setup slack is ample, such as a skid
+  # register behind an input port and a full adder.
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 \
+      -slack_max $::env(TOP_ECO_HOLD_MARGIN)] {
+      lappend pins [get_full_name [get_property $path endpoint]]
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin [lsort -unique $pins] {
+      puts "Hold pad $round before $pin"
+      insert_buffer -buffer_cell $::env(TOP_ECO_HOLD_BUFFER) -load_pins [get_pins $pin] \
+        -buffer_name hold_pad -net_name hold_pad
+    }
+  }
+  report_slack "Padded"
   if {[llength [unbuffered_inputs]]} {
     utl::error FLW 996 "Inputs with no buffer after repair: [lmap net [unbuffered_inputs] {$net getName}]"
   }

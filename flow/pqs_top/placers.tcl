@@ -19,6 +19,54 @@ proc top_close_tiles {masters} {
   }
 }
 
+# Return the placed core cells that belong to no fence
+proc top_loose_cells {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] eq "NULL" && [[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+      lappend loose $inst
+    }
+  }
+  return $loose
+}
+
+# Mark the cells of a list that have since joined a fence
+proc top_mark_joined {cells} {
+  foreach inst $cells {
+    if {[$inst getGroup] ne "NULL"} {
+      odb::dbBoolProperty_create $inst top_joined 1
+    }
+  }
+}
+
+# Release the joined cells that repair has moved out of their fence
+# A cell joins the fence it stands in before each legalization. Repair can later move it to the
+# logic it serves outside, and the legalizer would then pull it back, 119 um for one inverter on
+# the spine.
+proc top_release_strays {} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [odb::dbBoolProperty_find $inst top_joined] eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside 0
+    foreach boundary [[$group getRegion] getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      $group removeInst $inst
+      incr released
+    }
+  }
+  puts "Released $released joined cells that stand outside their fence"
+}
+
 # Let the placers use the notches
 # The global and detailed placers and the filler placer here take a block's whole box as taken,
 # whatever its OVERLAP outline, so no cell would stand in a tile's notch. While they run, the tile masters are marked
@@ -30,7 +78,10 @@ if {[info commands ::top_full_global_placement] eq ""} {
     rename ::$command ::top_full_$command
     proc ::$command {args} [string map [list COMMAND $command] {
       if {"COMMAND" eq "detailed_placement"} {
+        top_release_strays
+        set loose [top_loose_cells]
         source $::env(TOP_ROOT)/flow/common/region_join.tcl
+        top_mark_joined $loose
       }
       set masters [top_open_tiles]
       set failed [catch {::top_full_COMMAND {*}$args} result options]
