@@ -2037,12 +2037,19 @@ module pqs_top_tb;
     join_any
     scan_en = 1'b0;
     wait_cycles(2);
-    scan_phase = 0;
 
     // Both resets with test_mode still high
+    // Judge the ports and open the sinks and memory only after rst_n has ended, because every flop
+    // of a netlist holds scan data until the core reset acts.
     fork
       pulse_core_reset(4);
       pulse_fabric_reset(4);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        @(posedge clk);
+        scan_phase = 0;
+      end
     join
     wait_cycles(8);
     register_read(REG_PWR, word);
@@ -2051,8 +2058,27 @@ module pqs_top_tb;
     progress("test_mode off");
     test_mode = 1'b0;
     wait_cycles(2);
+
+    // Reset again with test_mode low
+    // test_mode holds the tile resets released, and the reset above leaves scan data in the tiles.
+    // Leave scan as a system must, with test_mode low and then both resets.
+    progress("both resets after test_mode");
+    fork
+      pulse_core_reset(4);
+      pulse_fabric_reset(4);
+    join
+    wait_cycles(8);
+    check_reset_values("reset after test_mode");
     configure(12, 96, random_spill_base());
     enable_block();
+
+    // Check every tile and extract stream is empty before new traffic
+    set_sinks(SINK_OPEN);
+    wait_cycles(64);
+    for (int tile = 0; tile < 8; tile++)
+      expect_register(REG_TILE_STATUS + 12'(4 * tile), 32'h0000_0300, "empty tile after reset");
+    expect_register(REG_OP_COUNT, 32'h0, "nothing delivered after reset");
+    progress("every tile empty after reset");
     queue_inserts(300);
     set_sinks(SINK_BURSTS);
     wait_cycles(600);
