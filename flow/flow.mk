@@ -184,7 +184,11 @@ $(TILE_FINAL)/pqs_tile.gds: $(TILE_FINAL)/pqs_tile.def
 	cp $(TILE_RESULTS)/6_final.gds $@
 
 tile-gds: $(TILE_FINAL)/pqs_tile.gds
-tile-final: $(TILE_FINAL)/pqs_tile.def $(TILE_FINAL)/pqs_tile.gds
+# Final netlist, for the project's own netlist checks and simulations
+$(TILE_FINAL)/pqs_tile.v: $(TILE_FINAL)/pqs_tile.def
+	cp $(TILE_RESULTS)/6_final.v $@
+
+tile-final: $(TILE_FINAL)/pqs_tile.def $(TILE_FINAL)/pqs_tile.gds $(TILE_FINAL)/pqs_tile.v
 
 # Sign-off of the tile, one whole run at a time
 tile-signoff: tile-final

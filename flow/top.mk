@@ -243,7 +243,11 @@ $(TOP_FINAL)/pqs_top.gds: $(TOP_FINAL)/pqs_top.def
 	$(TOP_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-top-final: $(TOP_FINAL)/pqs_top.def $(TOP_FINAL)/pqs_top.gds
+# Final netlist, for the project's own netlist checks and simulations
+$(TOP_FINAL)/pqs_top.v: $(TOP_FINAL)/pqs_top.def
+	cp $(TOP_RESULTS)/6_final.v $@
+
+top-final: $(TOP_FINAL)/pqs_top.def $(TOP_FINAL)/pqs_top.gds $(TOP_FINAL)/pqs_top.v
 
 # Supply feed points under the bumps, for sign-off's power sources
 # The target fails while the sources in signoff/pqs_top.toml differ from the final layout's.
