@@ -589,6 +589,50 @@ stream pins are on M7 on the bottom die edge, in line with the centre hub. The
 memory link, AHB-Lite, power handshake, test pins, clocks and resets are on M7 on
 the top die edge.
 
+RTL freeze
+----------
+
+The RTL is frozen. From here on an RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and its commit gives that reason.
+The last changes before the freeze each had one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The spill queue's bucket is computed from its key, and a refill mark of
+       0 is taken as 1
+     - the flop count of run Tile first synthesis, and the protocol model's
+       deadlock with a mark of 0
+   * - The configuration and the clamp enable are registered in each notch,
+       and ext_ready is taken out of the extract FIFO's count adder
+     - the placed setup slack of run Top first placement and global route
+       (-650 ps on the clamp enable, -70 to -180 ps on the configuration,
+       -19.4 ps on ext_ready)
+   * - Register requests are held off for 16 core cycles after a core reset
+     - an unknown register write in the four-state simulation of the top with
+       both resets at their minimum length
+
+The sign-off runs and the benches of the freeze called for no further change.
+The outlines are those that 58% utilization of the tile's L gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+     - Area
+   * - pqs_tile, bounding box
+     - 108.540 um
+     - 72.360 um
+     - 7,854.0 um\ :sup:`2`, of which the L is 5,890.5 um\ :sup:`2`
+   * - pqs_top, die
+     - 470.016 um
+     - 156.600 um
+     - 73,604.5 um\ :sup:`2`
+
 Power
 =====
 
