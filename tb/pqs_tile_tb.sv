@@ -145,6 +145,9 @@ module pqs_tile_tb;
   bit forbid_spill = 1'b0;
   bit check_spill_room = 1'b0;
   bit check_queue_rule = 1'b0;
+  bit check_single_refill = 1'b0;
+  bit log_returns = 1'b0;
+  int returned_keys [$];
   int service_floor = SERVICE_OFF;
   int refill_mark = 96;
 
@@ -223,6 +226,12 @@ module pqs_tile_tb;
 
   function automatic bit chance(int percent);
     return ($urandom % 100) < percent;
+  endfunction
+
+  // A mark of 0 is taken as 1, and marks above the heap size as the heap size
+  function automatic int mark_of(int low);
+    if (low == 0) return 1;
+    return low < HEAP_ENTRIES ? low : HEAP_ENTRIES;
   endfunction
 
   function automatic int total_entries();
@@ -324,6 +333,7 @@ module pqs_tile_tb;
     held_count--;
     handle_used[handle] = 1'b0;
     entries_returned++;
+    if (log_returns) returned_keys.push_back(key);
     if (accepted >= window_start && accepted < window_end) window_served++;
   endtask
 
@@ -426,6 +436,11 @@ module pqs_tile_tb;
         return;
       end
       if (read_word.size() >= READ_LIMIT) fail("more than four refill reads in flight");
+      // Each extract still due may take one of the entries that the tile held
+      if (check_single_refill && held_count + read_word.size() > response_due.size()) begin
+        fail($sformatf("refill read with %0d entries held, %0d reads in flight and %0d extracts due, mark %0d",
+                       held_count, read_word.size(), response_due.size(), refill_mark));
+      end
       stack_used[bucket][slot] = 1'b0;
       bucket_fill[bucket]--;
       stored_count--;
@@ -807,7 +822,7 @@ module pqs_tile_tb;
     rst_n = 1'b0;
     cfg_bucket_shift = shift[3:0];
     cfg_refill_low = mark[6:0];
-    refill_mark = mark < HEAP_ENTRIES ? mark : HEAP_ENTRIES;
+    refill_mark = mark_of(mark);
     offer_none();
     repeat (cycles) step();
     rst_n = 1'b1;
@@ -955,6 +970,79 @@ module pqs_tile_tb;
     check_order = 1'b0;
     refill_mode = 0;
     need(refill_reads - reads >= 300, "refill reads for every spilled entry");
+    drain(100);
+  endtask
+
+  // A mark of 0 works as a mark of 1, so a refill read issues only once the heaps,
+  // the refill buffer and the reads in flight are all empty. High keys are spilled
+  // one at a time in falling order, so that the spill queue keeps their order and
+  // the smallest key of each bucket is on top. The whole drain must then return
+  // every key in rising order.
+  task automatic mark_zero(int spilled);
+    int keys [$];
+    int limit;
+    longint reads = refill_reads;
+    longint start;
+    set_memory(0, 2, 6, 0);
+    apply_reset(4, 12, 0);
+    idle(2);
+
+    say($sformatf("cfg_refill_low 0: full heaps of low keys, then %0d high keys spilled", spilled));
+    forbid_spill = 1'b1;
+    set_traffic(100, 100, 0, 0, 16'h0fff);
+    repeat (HEAP_ENTRIES) begin
+      send_insert(next_key());
+      idle(1);
+    end
+    idle(20);
+    forbid_spill = 1'b0;
+    repeat (spilled) keys.push_back($urandom_range(65535, 16'h1000));
+    keys.rsort();
+    foreach (keys[index]) begin
+      send_insert(keys[index]);
+      idle(1);
+    end
+    idle(40);
+    need(stored_count == spilled && sts_count == HEAP_ENTRIES, "full heaps and every high key in the buckets");
+
+    say("spaced extracts until the heaps are empty");
+    check_single_refill = 1'b1;
+    log_returns = 1'b1;
+    returned_keys.delete();
+    repeat (HEAP_ENTRIES) begin
+      send_extract();
+      idle(1);
+    end
+    idle(60);
+    say($sformatf("heaps empty: sts_count %0d, %0d held, %0d in buckets", sts_count, held_count, stored_count));
+    if (sts_count != 1 || held_count != 1 || stored_count != spilled - 1) begin
+      fail($sformatf("refill with mark 0 brought in %0d entries, expected 1", held_count));
+    end
+
+    say("spaced extracts until the buckets are empty");
+    start = edge_count;
+    limit = 40 * spilled + 400;
+    while ((total_entries() > 0 || response_due.size() > 0) && !finished) begin
+      send_extract();
+      idle(6);
+      if (edge_count - start > limit) begin
+        fail($sformatf("mark 0 drain stalled with %0d held and %0d in buckets", held_count, stored_count));
+        break;
+      end
+    end
+    check_single_refill = 1'b0;
+    log_returns = 1'b0;
+
+    if (refill_reads - reads != spilled) fail($sformatf("%0d refill reads for %0d spilled entries", refill_reads - reads, spilled));
+    if (returned_keys.size() != HEAP_ENTRIES + spilled) begin
+      fail($sformatf("%0d entries returned, %0d were inserted", returned_keys.size(), HEAP_ENTRIES + spilled));
+    end
+    for (int index = 1; index < returned_keys.size(); index++) begin
+      if (returned_keys[index] < returned_keys[index - 1]) begin
+        fail($sformatf("entry %0d returned key %04h after key %04h", index, returned_keys[index], returned_keys[index - 1]));
+      end
+    end
+    say($sformatf("%0d entries returned in rising key order, %0d rsp_none so far", returned_keys.size(), none_returned));
     drain(100);
   endtask
 
@@ -1160,6 +1248,7 @@ module pqs_tile_tb;
     drain(100);
 
     buffer_answer();
+    mark_zero(40);
   endtask
 
   task automatic test_store();
@@ -1329,7 +1418,7 @@ module pqs_tile_tb;
       rst_n = 1'b0;
       cfg_bucket_shift = $urandom_range(15, 6);
       cfg_refill_low = (round % 3 == 1) ? 7'd127 : 7'($urandom_range(127, 1));
-      refill_mark = cfg_refill_low < HEAP_ENTRIES ? cfg_refill_low : HEAP_ENTRIES;
+      refill_mark = mark_of(cfg_refill_low);
       repeat (length) begin
         op_valid = $urandom;
         op_extract = $urandom;

@@ -336,6 +336,7 @@ module pqs_top_tb;
   endfunction
 
   function automatic int refill_mark();
+    if (shadow_refill_low == 0) return 1;
     return (shadow_refill_low > 126) ? 126 : int'(shadow_refill_low);
   endfunction
 
@@ -1056,6 +1057,59 @@ module pqs_top_tb;
     ahb_release();
   endtask
 
+  // Transfers with no idle cycle between them. Each address phase is driven in the data
+  // phase before it and is taken at that phase's last edge. The bench samples
+  // ahb_hreadyout and ahb_hrdata at the falling edge, so each edge's outcome is known
+  // before it. length gives the cycles from the edge that took each address phase to
+  // the edge that completed its data phase.
+  task automatic ahb_pipeline(input int count, input bit write [4], input logic [11:0] address [4],
+                              input logic [31:0] write_data [4], output logic [31:0] read_data [4],
+                              output int length [4]);
+    int waited;
+    logic ready;
+    logic [31:0] data;
+    ahb_acquire();
+    for (int index = 0; index <= count; index++) begin
+      // Drive the next address phase beside the current data phase
+      #(fabric_hold_ns);
+      if (index < count) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = address[index];
+        ahb_hwrite = write[index];
+        ahb_hsize = 3'b010;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      if (index > 0) ahb_hwdata = write[index - 1] ? write_data[index - 1] : $urandom;
+
+      waited = 0;
+      forever begin
+        @(negedge fabric_clk);
+        ready = ahb_hreadyout;
+        data = ahb_hrdata;
+        @(posedge fabric_clk);
+        if (ready === 1'b1) break;
+        if (++waited > ahb_limit) begin
+          fail($sformatf("AHB pipeline step %0d at %h hangs for %0d cycles", index, address[index > 0 ? index - 1 : 0], waited));
+          ahb_idle();
+          ahb_release();
+          return;
+        end
+      end
+      if (index > 0) begin
+        read_data[index - 1] = data;
+        length[index - 1] = waited + 1;
+        if (ahb_hresp !== 1'b0) fail($sformatf("AHB error response at %h", address[index - 1]));
+      end else if (waited > 0) begin
+        fail($sformatf("idle bus held the first address phase off for %0d cycles", waited));
+      end
+    end
+    ahb_release();
+  endtask
+
   // Register access with shadows
 
   function automatic void update_shadow(input logic [11:0] address, input logic [31:0] data);
@@ -1577,6 +1631,63 @@ module pqs_top_tb;
     expect_register(REG_BUCKET_SHIFT, 32'h0000_0009, "idle and deselected cycles");
   endtask
 
+  // Back-to-back transfers, so that each one reaches its data phase while the
+  // previous acknowledge is still high. A write, a read of the same register, and
+  // then writes of two registers followed by reads of both.
+  task automatic back_to_back_registers();
+    bit write [4];
+    logic [11:0] address [4];
+    logic [31:0] write_data [4];
+    logic [31:0] read_data [4];
+    logic [31:0] expected [4];
+    int length [4];
+    int single;
+    longint start;
+    logic [31:0] base;
+    progress("registers: back-to-back transfers");
+
+    // Undisturbed length of one write
+    start = fabric_cycle;
+    register_write(REG_BUCKET_SHIFT, 32'h0000_000c);
+    single = int'(fabric_cycle - start);
+
+    base = random_spill_base();
+    write = '{1'b1, 1'b0, 1'b0, 1'b0};
+    address = '{REG_SPILL_BASE, REG_SPILL_BASE, REG_CTRL, REG_CTRL};
+    write_data = '{base | 32'h7, 32'h0, 32'h0, 32'h0};
+    ahb_pipeline(2, write, address, write_data, read_data, length);
+    update_shadow(REG_SPILL_BASE, base);
+    if (read_data[1] !== base) fail($sformatf("back-to-back read of SPILL_BASE gives %h after a write of %h", read_data[1], base));
+    check_pipeline_lengths(2, length, "write, read");
+
+    write = '{1'b1, 1'b1, 1'b0, 1'b0};
+    address = '{REG_BUCKET_SHIFT, REG_REFILL_LOW, REG_BUCKET_SHIFT, REG_REFILL_LOW};
+    write_data = '{32'h0000_000b, 32'hffff_ff80, 32'h0, 32'h0};
+    expected = '{32'h0, 32'h0, 32'h0000_000b, 32'h0000_0000};
+    ahb_pipeline(4, write, address, write_data, read_data, length);
+    update_shadow(REG_BUCKET_SHIFT, 32'h0000_000b);
+    update_shadow(REG_REFILL_LOW, 32'h0000_0000);
+    for (int index = 2; index < 4; index++) begin
+      if (read_data[index] !== expected[index])
+        fail($sformatf("back-to-back read of %h gives %h, expected %h", address[index], read_data[index], expected[index]));
+    end
+    check_pipeline_lengths(4, length, "write, write, read, read");
+    progress($sformatf("back-to-back: one write alone takes %0d fabric cycles, a pipelined sequence %0d %0d %0d %0d",
+                       single, length[0], length[1], length[2], length[3]));
+
+    expect_register(REG_SPILL_BASE, base, "back-to-back");
+    expect_register(REG_BUCKET_SHIFT, 32'h0000_000b, "back-to-back");
+    expect_register(REG_REFILL_LOW, 32'h0000_0000, "back-to-back");
+  endtask
+
+  // Every access inserts wait states, and completes within 16 fabric cycles of its address phase
+  function automatic void check_pipeline_lengths(input int count, input int length [4], input string label);
+    for (int index = 0; index < count; index++) begin
+      if (length[index] < 2 || length[index] > 16)
+        fail($sformatf("%s: transfer %0d took %0d fabric cycles from its address phase", label, index, length[index]));
+    end
+  endfunction
+
   task automatic test_random();
     int epochs;
     epochs = 5;
@@ -1617,6 +1728,13 @@ module pqs_top_tb;
     key_high = 65535;
     insert_gap_percent = 0;
     response_gap_percent = 0;
+
+    // The sequence leaves REFILL_LOW at 0, which the tiles take as a mark of 1
+    back_to_back_registers();
+    memory_latency = 20;
+    memory_ready_percent = 90;
+    prefill(140, "refill low 0");
+    final_checks("refill low 0");
   endtask
 
   // Keys from each tile on one stream form at most two rising runs, one for each bank
