@@ -81,9 +81,20 @@ taps or fill. A dash means the stage did not produce the figure.
      - \-
      - 24,348
      - 4,083
+   * - `Top second sign-off`_
+     - pqs_top
+     - GDS, whole sign-off run
+     - +77.4
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 27,843
+     - 4,506
 
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
 .. include:: tile_first_signoff.rst
 .. include:: top_first_signoff.rst
+.. include:: top_second_signoff.rst
