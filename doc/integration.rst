@@ -200,3 +200,33 @@ The block routes signals on M1 to M7, with M7 over the tiles, and uses M8 and M9
 for power. Its power is fed from bumps on a 50 um array, with VDD_PQ and VSS
 alternating over the two tile rows and VDD and VSS alternating over the spine
 between them.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels to ``build/handoff/pqs_tile`` and
+``build/handoff/pqs_top``, each with a manifest of sizes and checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - GDS, merged with the cells' layouts
+   * - Abstract
+     - LEF, with the real shapes of the block kept in a 0.3 um band behind the
+       signal pins, so that a wire on a pin's own track reaches it
+   * - Timing
+     - Liberty for SS, TT and FF, each written in a session of its own from the
+       functional constraints without a driving cell
+   * - Netlist and parasitics
+     - the final Verilog netlist and the layout flow's own SPEF
+   * - Constraints
+     - one SDC for each mode, resolved on the routed database at SS
+
+The timing models leave out the exceptions that name a -through or -to point,
+so the pwr_req bound and the bounds on the register handshake are not in them.
+Ports that only a test mode or a constant uses (scan_en, test_mode and the
+listed fixed bits) have no arcs. Time the block flat, with its netlist and
+SPEF, where these paths matter.
