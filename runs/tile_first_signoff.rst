@@ -62,3 +62,9 @@ The run was made with ``--record`` and wrote the tile's rows of runs/signoff.csv
 only failure was the pending row that the record replaces. The DRC deck judged 36 of the
 die's 88 windows. Hold at FF leaves 8.7 ps, and flat timing across both levels has not
 been run yet.
+
+The whole run was repeated on the same layout with the tile bench's added run of a refill
+mark of 0 (sign-off 1.6d, recorded with --record). It gave SIGNOFF PASS with 27 checks, the
+same slack, 100% of 322 lines and 127 branches covered, and 30 of 30 and 19 of 20 mutants
+caught. The survivor resets bit 3 of the spill queue's read pointer and is listed with the
+project's weak points.

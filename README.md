@@ -40,7 +40,7 @@ Each figure names its record in `runs/index.rst`.
 | Static IR drop | 0.6% tile, 1.8% top | tile 0.164%; top VDD 0.870%, VDD_PQ 1.783%, VSS 0.562% | tile first sign-off; top second sign-off |
 | Every tile output clamped | all 936 | 936, one AND2 each, on the always-on rail | clamp check on the final top |
 | Power-down and restart | no unknown, correct results | 3,404 inserts back, no unknown in 7,243 top flops | power-down simulation on the final top |
-| Line and branch coverage | 90% | 100% at both levels | tile first sign-off; top second sign-off |
+| Line and branch coverage | 90% | 100% at both levels | tile first sign-off (repeated run); top second sign-off |
 | Power, workload at TT | none stated | 43.97 mW for the block | top second sign-off |
 
 ## Using it
