@@ -24,6 +24,7 @@ set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
 set congestion_file $reports/groute_congestion.rpt
+file delete -force $congestion_file
 with_output_to_variable routing {global_route -verbose -allow_congestion -congestion_report_file $congestion_file}
 set table {}
 set keep 0
@@ -40,6 +41,16 @@ foreach line [split $routing \n] {
 }
 if {![llength $table]} {
   utl::error FLW 980 "No congestion table in the global route's report"
+}
+
+# Write an empty marker file where the router found no congestion to report
+# The router writes the file only when it has markers, so a missing file must go with an
+# overflow of 0 in the table.
+if {![file exists $congestion_file]} {
+  if {![regexp {^Total\s.*\s0$} [string trim [lindex $table end]]]} {
+    utl::error FLW 981 "No congestion markers, but the table ends with: [lindex $table end]"
+  }
+  close [open $congestion_file w]
 }
 
 # Sum the overflow of the congested cells by the part of the die they lie in
