@@ -85,3 +85,9 @@ tiles' bounding boxes, inside which the top's cells sit in the notches by design
 as tool rows. VDD_PQ's drop of 1.783% is within 0.017 points of the top's share and is the
 figure to watch. The run's bench had the coverage runs of the refill mark of 0 and of
 back-to-back register transfers. The next whole run records the top's figures.
+
+Both levels were then built again from a clean clone of the repository. The tile's DEF,
+netlist, LEF and Liberty views and the top's DEF and netlist came out byte for byte the same
+as those of this run. That clean build also showed that the global route report stopped
+when the router found no congestion to write, which a build folder had hidden with the
+markers of an earlier route, and the report now starts from no marker file.
