@@ -84,10 +84,17 @@ nothing left to fail, and that row is gone. The placement and macro checks compa
 tiles' bounding boxes, inside which the top's cells sit in the notches by design, and stay
 as tool rows. VDD_PQ's drop of 1.783% is within 0.017 points of the top's share and is the
 figure to watch. The run's bench had the coverage runs of the refill mark of 0 and of
-back-to-back register transfers. The next whole run records the top's figures.
+back-to-back register transfers.
 
 Both levels were then built again from a clean clone of the repository. The tile's DEF,
 netlist, LEF and Liberty views and the top's DEF and netlist came out byte for byte the same
 as those of this run. That clean build also showed that the global route report stopped
 when the router found no congestion to write, which a build folder had hidden with the
 markers of an earlier route, and the report now starts from no marker file.
+
+A last whole run on that rebuilt layout, with --record, passed 27 checks with the same
+figures (setup +77.4 ps, hold +8.9 ps, 43.97 mW) and wrote the top's row of the sign-off
+figures. Its record check failed only on the pending row that waited for that row, which is
+now gone, so every check left open is a tool row::
+
+   SIGNOFF FAIL pqs_top (not signed off): 27 passed; failed: record; open: placement, macros

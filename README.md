@@ -11,7 +11,7 @@ holds the AHB-Lite registers, power-state control and isolation clamps.
 
 The design is **not signed off**. Both levels run from the RTL to GDS, and the RTL is frozen
 (see the specification, section RTL freeze). A whole sign-off run of the tile gives SIGNOFF
-PASS. The top's last whole run passed 26 checks, among them slack in every mode and corner,
+PASS. The top's last whole run passed 27 checks, among them slack in every mode and corner,
 DRC, LVS, IR, routing, crossings and the gate simulation of every bench run, and is left with
 two checks that compare the tiles' bounding boxes, inside which the top's cells sit in the
 notches by design. Those stand in `signoff/pending` as rows of the sign-off command itself,
