@@ -8,6 +8,9 @@ parasitics (placement or global-route estimates, ideal clocks unless the stage h
 tree). Overflow is global-route overflow in gcells. Area is standard-cell area without
 taps or fill. A dash means the stage did not produce the figure.
 
+runs/signoff.csv holds the figures of the last recorded whole run of each level. It is
+written by the sign-off command (signoff run with --record), not by hand.
+
 .. list-table::
    :header-rows: 1
 
