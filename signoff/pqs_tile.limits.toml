@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_mops"
 min = 850
+
+# outline at RTL freeze: 108.540 x 72.360 um, from 58% utilization of the L
+[[goal]]
+figure = "die_area_um2"
+max = 7854.0

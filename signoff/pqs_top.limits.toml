@@ -81,3 +81,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_mops"
 min = 6800
+
+# outline at RTL freeze: 470.016 x 156.600 um, two rows of four tiles with channels and spine under 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 73604.6
