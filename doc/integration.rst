@@ -4,10 +4,16 @@ Sapele-PQS Integration Notes
 
 Sapele-PQS is the priority-queue scheduler of one compute quadrant, and the chip
 has four of them. Each is one hard block, pqs_top, of 470.016 x 156.600 um (run
-Top first placement and global route), with its eight heap tiles on the switched
-supply VDD_PQ and everything else on VDD. These notes give what you need to
-connect it. Every port, format and register is specified in the Sapele-PQS
-Interface.
+Top first placement and global route). Its eight heap tiles are on the switched
+supply VDD_PQ and everything else is on VDD. These notes give what you need to
+place and connect the block. Every port, format and register is specified in the
+Sapele-PQS Interface, and the Sapele-PQS Specification derives the sizes and
+margins behind them.
+
+The block is not signed off. The last whole sign-off run of the top (run Top
+second sign-off) passed 27 checks. Its record check failed only on a pending row
+that the run made obsolete, and the placement and macro checks stay open for the
+reason given in section Tile abstract.
 
 Clocks
 ======
@@ -28,72 +34,222 @@ Clocks
      - 2.5 ns (400 MHz), asynchronous to clk
      - 10 ns
 
-The block needs no phase relation between the two clocks. Port budgets are
-external delays, each way, counted from the mean clock arrival at the block's
-port registers.
+The block needs no phase relation between the two clocks.
+
+Insertion delay
+---------------
+
+Each clock enters at its pin on the top edge and is distributed from the centre
+hub. The insertion delay is measured from the clock pin to the mean clock
+arrival at the block's registers. The routed block gave these values in the
+functional mode (run Top second sign-off):
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - External delay, each way
-   * - insert streams
-     - 640 ps
-   * - extract streams
-     - 590 ps
-   * - memory link
-     - 530 ps
-   * - AHB-Lite
-     - 1.0 ns
-   * - scan ports in shift
-     - 40% of the shift period
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk
+     - 411.9 ps
+     - 291.6 ps
+     - 223.7 ps
+   * - fabric_clk
+     - 212.1 ps
+     - 146.2 ps
+     - 108.1 ps
 
-The block's clock insertion delay, from the clk pin to the mean arrival at its
-port registers, is still to be measured. It will be given here from the first
-routed top, together with the run that measured it. Until then, plan with the
-tile's limit of 250 ps at SS plus the top's own tree.
+Inside the block, each tile's clock pin leads the top's registers by the tile's
+own insertion delay, so the registers on both sides of the tile boundary see one
+arrival. Balance your clock tree so that each clock reaches the block's pin
+earlier, by the insertion delay of the corner, than it reaches the registers at
+the far ends of the block's port paths.
+
+Port budgets
+------------
+
+A port budget is an external delay, the same each way, counted from the mean
+clock arrival at the block's registers on the port's clock. On an input it is
+the time your logic may take after that arrival before the data is stable at
+the pin. On an output it is the time your logic needs after the pin before the
+next arrival. The minimum external delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay, each way
+   * - insert streams (ins*)
+     - clk
+     - 640 ps
+   * - extract streams (ext*)
+     - clk
+     - 590 ps
+   * - memory link (mem_*)
+     - clk
+     - 530 ps
+   * - AHB-Lite (ahb_*)
+     - fabric_clk
+     - 1.0 ns
+   * - scan_in, scan_out, scan_en and test_mode
+     - the chain's clock, clk for scan_en and test_mode
+     - 40% of the clock's period, 4 ns in shift
+   * - rst_n, fabric_rst_n, pwr_ack and pwr_req
+     - none
+     - none
+
+The block keeps every register on a port path within 30 ps of the mean
+arrival, and the routed block has them within 9.8 ps on clk and 0.8 ps on
+fabric_clk at SS (run Top second sign-off).
+
+The asynchronous ports have no budget. Inside the block, the wire from rst_n,
+fabric_rst_n or pwr_ack to its synchronizer, and from the pwr_req register to
+its pin, is bounded to one core period (1.176 ns), so you can treat these four
+ports as untimed levels.
 
 Resets
 ======
 
-rst_n and fabric_rst_n are asynchronous, active low and independent. Each is
-synchronized inside by two flops on its own clock, so each needs its clock
-running while it is asserted and for three edges after it ends.
+rst_n and fabric_rst_n are asynchronous, active low and independent. No flop in
+the block has an asynchronous reset, so each reset passes through a two-flop
+synchronizer and acts at the clock edges of its own domain. The logic enters
+reset at the third edge after the input falls and leaves it at the third edge
+after the input rises. Keep the domain's clock running while its reset is
+asserted and for three edges after it ends. The synchronizer flops have no reset
+of their own. At power-up of VDD, assert both resets with both clocks running.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
+     - Synchronized on
      - Minimum asserted length
-     - Effect
+     - Resets
    * - rst_n
+     - clk
      - 4 clk cycles
-     - Resets the core domain, including every register. The block then powers
-       the tiles up, resets them and issues a fence read to memory.
+     - every core-domain flop, including the registers and the power-state
+       control
    * - fabric_rst_n
+     - fabric_clk
      - 4 fabric_clk cycles
-     - Resets the AHB-Lite slave only. Core traffic goes on.
+     - the AHB-Lite slave and the fabric half of the register crossing
 
-Assert rst_n at power-up of VDD, with clk running. The synchronizer flops have no
-reset of their own. ahb_hreadyout is low during a fabric reset and up to the
-third fabric_clk edge after fabric_rst_n rises. A transfer presented in that
-time waits and is then taken. The Sapele-PQS Specification, section Clocks,
-modes and resets, gives what each reset does alone.
+A core reset alone returns every register to its reset value, so CTRL.enable is
+0 and the configuration is at its defaults. The power-state control starts in
+UP and powers the tiles up again, and the tiles lose their contents when it
+passes through RESET. Entries spilled to memory are abandoned, and the fence read
+keeps their late responses out. An AHB-Lite access in progress completes after
+the core reset, and a write is then applied to the reset registers. It can be
+applied twice if the core had already taken it before the reset. Register
+accesses wait in wait states until 16 clk cycles after the core reset ends.
+
+A fabric reset alone returns the slave to idle, and traffic on clk goes on.
+ahb_hreadyout is low during the fabric reset and up to the third fabric_clk edge
+after fabric_rst_n rises, and a transfer presented in that time waits and is
+then taken. A write that had already reached the core is applied once, and a
+read in progress is dropped. The Sapele-PQS Specification, section Clocks, modes
+and resets, gives both cases in full.
 
 Regulator handshake
 ===================
 
-pwr_req and pwr_ack are levels. When pwr_req rises, the regulator switches
-VDD_PQ on and raises pwr_ack once the supply is within its operating range. When
-pwr_req falls, the regulator may switch VDD_PQ off and lowers pwr_ack. pwr_ack
-must always follow pwr_req within 1 us, including an off-then-on sequence in
-which pwr_req rises again before pwr_ack has fallen. The block relies on this
-bound after a core reset, when it ignores pwr_ack for 1,024 clk cycles
-(1.204 us at 850 MHz). A slower clk only lengthens that window.
+pwr_req and pwr_ack are levels. pwr_req comes from a register on clk, and high
+asks for VDD_PQ. The regulator answers with pwr_ack, which follows pwr_req once
+VDD_PQ has reached the requested state. The block synchronizes pwr_ack with two
+flops on clk, so it can change at any time.
 
-pwr_ack is synchronized inside, so it can change at any time. pwr_req comes from
-a register on clk. In test mode the block holds pwr_req high, so the regulator
-must keep VDD_PQ on throughout scan test.
+The power-state control steps through these states, and PWR[2:0] reads the
+state. A sleep request starts at DRAIN and a wake at UP. Each tile control
+reaches the tile one clk cycle after the state changes, through the registers in
+the tile's notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PWR
+     - State
+     - Lasts
+     - pwr_req
+     - Tiles
+   * - 1
+     - DRAIN
+     - until the block has been empty for 8 cycles
+     - 1
+     - inserts refused, held entries delivered
+   * - 2
+     - CLAMP
+     - 1 cycle
+     - 1
+     - outputs clamped
+   * - 3
+     - STOP
+     - 1 cycle
+     - 1
+     - clocks stopped, resets asserted
+   * - 4
+     - OFF
+     - until a wake is pending and pwr_ack is low
+     - 0
+     - VDD_PQ may be switched off
+   * - 5
+     - UP
+     - until pwr_ack is high, and at least 1,024 cycles after a core reset
+     - 1
+     - clamped, clocks stopped, resets asserted
+   * - 6
+     - RESET
+     - 16 cycles
+     - 1
+     - clocks running, resets asserted
+   * - 7
+     - RELEASE
+     - 2 cycles
+     - 1
+     - resets released, still clamped
+   * - 0
+     - ON
+     - until a sleep request
+     - 1
+     - clamps open, in use
+
+pwr_req falls as the control enters OFF and rises as it leaves OFF for UP. The
+control leaves OFF only after it has seen pwr_ack low, so a wake written in OFF
+waits for the regulator to finish its off cycle.
+
+After a core reset the control starts in UP with pwr_req high and ignores
+pwr_ack for 1,024 clk cycles before it waits for pwr_ack high. A reset can arrive
+while the regulator is still acting on an earlier pwr_req low, and at power-up
+of VDD pwr_req is undefined until the core reset reaches the logic. An
+acknowledge seen at once could then be stale. At 850 MHz the window lasts
+1.204 us, and a slower clk only lengthens it.
+
+The regulator must:
+
+* switch VDD_PQ off only while pwr_req is low,
+* raise pwr_ack only once VDD_PQ is within its operating range,
+* lower pwr_ack after pwr_req falls, even if it keeps VDD_PQ on, because the
+  block leaves OFF only after it has seen pwr_ack low,
+* bring pwr_ack to the level of pwr_req within 1 us of every change of pwr_req,
+  including an off-then-on sequence in which pwr_req rises again before pwr_ack
+  has fallen,
+* drive pwr_ack as a clean level, with no pulse while the supply is out of
+  range.
+
+In test mode the block holds pwr_req high, so VDD_PQ stays on throughout scan
+test. VDD must be on whenever the block is in use.
+
+Power domains
+-------------
+
+The tiles are in the power domain PD_TILE on VDD_PQ, and the rest of the block is
+in PD_TOP on VDD. The block's UPF places an AND clamp on VDD at every tile output,
+in the parent, with clamp value 0. Each tile's clamps take their enable from a
+register in its notch, one cycle behind the power-state control, and test_mode
+holds them open. Both supplies are 0.7 V with a common VSS, so no level shifter
+is needed.
 
 Memory
 ======
@@ -107,19 +263,28 @@ must:
 * copy request bits [98:96] (tag) and [99] (fence marker) into response bits
   [66:64] and [67].
 
-Memory must also return every read response within 1,024 clk cycles of the
-request being presented on mem_req, or of the end of a core reset, whichever is
-later. The fence marker is a single bit, so a slower response to a fence sent
-before an earlier core reset could end the drop window too early. The tiles send
-no request until at least 1,042 cycles after a core reset, by which time the
-bound has cleared every older response. The Spill and refill protocol model,
-section Rules for the RTL, gives the failing case. Within the bound, long
-latency only lowers refill throughput.
+After each core reset the first request is the fence read. The block drops every
+response until one with the fence marker returns, and it sends no spill or
+refill before that. Because a core reset returns SPILL_BASE to 0, the fence read
+after a core reset goes to byte address 0. Memory must answer it like any read,
+and its data is ignored.
+
+Memory must present every read response on mem_rsp within 1,024 clk cycles,
+counted from when the request was presented on mem_req or from the end of a core
+reset, whichever is later, and hold it until mem_rsp_ready takes it. The fence
+marker is a single bit, so a late response to a fence sent before an earlier
+core reset could otherwise end the drop window too early. The tiles send no
+request until at least 1,042 cycles after a core reset, by which time the bound
+has cleared every older response. The Spill and refill protocol model, section
+Rules for the RTL, gives the failing case. Within the bound, long latency only
+lowers refill throughput.
 
 At a core reset mem_req_valid can fall without a transfer, and the memory side
-must then drop that request. mem_rsp_ready is low during the block's core reset,
-and responses that arrive after it are dropped until the fence read's response
-returns.
+must then drop that request. mem_rsp_ready is low during a core reset and in the
+cycle after it. Once the fence's response has been taken, mem_rsp_ready follows
+the tiles' refill links. It is therefore also low while the tiles are clamped,
+which includes the power-up after every core reset, until a few cycles after the
+power state reaches ON.
 
 Registers
 =========
@@ -135,98 +300,250 @@ Software brings the block up after a core reset as follows:
 #. Write BUCKET_SHIFT, REFILL_LOW and SPILL_BASE if the defaults do not suit.
 #. Write CTRL with enable set.
 
-Isolation and power-down
-========================
+To power the tiles down, stop presenting inserts, keep CTRL.enable set and the
+extract streams taking entries, and write CTRL with sleep set. Entries do not
+survive power-down, so in DRAIN the block delivers every entry it still holds,
+the spilled ones included. PWR reads 4 (OFF) once pwr_req has fallen. An insert
+presented or a wake written during DRAIN cancels the sleep, and PWR returns to 0.
+With enable at 0 no extract is dispatched, so DRAIN then completes only if the
+tiles are already empty.
 
-The tiles are in the power domain PD_TILE on VDD_PQ, and the rest of the block is
-in PD_TOP on VDD. The block's UPF places an AND clamp on VDD at every tile output
-in the parent, with clamp value 0 and enable iso_n from the always-on power-state
-control. Both supplies are 0.7 V, so no level shifter is needed. VDD must be on
-whenever the block is in use. VDD_PQ must be switched only through the regulator
-handshake.
-
-To power the tiles down, stop the insert producers and write CTRL with sleep set.
-The block drains, clamps the tiles, stops their clocks, asserts their resets and
-lowers pwr_req. PWR then reads 4 (OFF). If an insert is presented or a wake is
-written while the block drains, the sleep is cancelled and PWR returns to 0.
-
-To power the tiles up, write CTRL with wake set, or present an insert. The block
-raises pwr_req, waits for pwr_ack, runs the tile clocks with the resets held for
-16 cycles, releases the resets and two cycles later releases the clamps. PWR
-then reads 0. The tiles start empty, because entries do not survive power-down.
-
-Scan
-====
-
-The block has 40 scan inputs and 40 scan outputs with at most 1,500 flops a chain.
-scan_in[31:0] and scan_out[31:0] serve the 32 tile chains, scan_in[38:32] and
-scan_out[38:32] the top chains on clk, and scan_in[39] and scan_out[39] the top
-chain on fabric_clk. The Sapele-PQS Interface, section Scan ports, gives the
-full map. As stitched, a tile chain holds 1,484 or 1,485 flops (run Tile
-placement, 5,938 flops), each top chain on clk 1,007 and the fabric_clk chain 94
-(run Top first placement and global route).
-
-Hold scan_en and test_mode high for shift at 100 MHz on both clocks. test_mode
-holds the clamps open, the tile clocks on, the tile resets released and pwr_req
-high. Tie scan_en and test_mode low in functional use.
-
-A core reset given while test_mode is high does not reset the tiles, and after
-scan shift every flop of the block holds shifted data. To leave scan, assert
-rst_n and fabric_rst_n while test_mode is still high, lower scan_en and
-test_mode while both resets are held, and then release them. The core reset
-puts the power-state control in UP, which keeps pwr_req high and, once test_mode
-is low, holds the tile resets, so the tiles come out of scan empty. If test_mode
-falls before the core reset, pwr_req and the clamps follow the shifted state of
-the power-state control until the reset, and pwr_req can fall.
+To power the tiles up, write CTRL with wake set, or present an insert while
+enable is set. PWR reads 0 once the sequence has reached ON, and the tiles start
+empty.
 
 Pins and edges
 ==============
+
+Every signal pin is on M7, 0.3 um long, at the bottom or top die edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Layer
+     - x span
      - Pins
-   * - bottom, in line with the centre hub
-     - M7
+   * - bottom, under the centre hub
+     - 174.9 to 295.1 um
      - insert and extract streams
-   * - top
-     - M7
-     - memory link, AHB-Lite, pwr_req and pwr_ack, scan and test pins, clocks
-       and resets
+   * - top, over the die's centre
+     - 235.0 um
+     - clk, alone over the channel between u_tile_5 and u_tile_6
+   * - top, over the centre hub
+     - 174.9 to 295.1 um
+     - memory link, rst_n, fabric_clk, fabric_rst_n, AHB-Lite, pwr_req,
+       pwr_ack, scan_en, test_mode, scan ports 4 to 11, 20 to 27 and 32 to 39
+   * - top, over the west hub
+     - 56.3 to 107.3 um
+     - scan ports 0 to 3 and 16 to 19
+   * - top, over the east hub
+     - 363.5 to 414.5 um
+     - scan ports 12 to 15 and 28 to 31
 
-The block routes signals on M1 to M7, with M7 over the tiles, and uses M8 and M9
-for power. Its power is fed from bumps on a 50 um array, with VDD_PQ and VSS
-alternating over the two tile rows and VDD and VSS alternating over the spine
-between them.
+Coordinates are from the die's lower left corner, as placed in the final top of
+run Top second sign-off. The block routes signals on M1 to M7, with M7 over the
+tiles, and uses M8 and M9 for power.
 
-Hand-off views
-==============
+Bumps and rails
+===============
 
-``make handoff`` writes the views of both levels to ``build/handoff/pqs_tile`` and
-``build/handoff/pqs_top``, each with a manifest of sizes and checksums.
+The block's supply pins are its M9 straps, 1.6 um wide, which cycle through
+VDD_PQ, VSS, VDD and VSS every 12 um across the die. An M8 mesh lies under them.
+VDD_PQ drops through M7 straps over the tiles to the tiles' M6 pins, and VDD and
+VSS feed the top's own rows.
+
+The bumps stand on a 50 um array centred on the die, in three rows of ten. Each
+bump feeds the M9 straps of its net that lie under its 16 um pad, and these
+straps are the feed points of the sign-off IR analysis.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Files
-   * - Layout
-     - GDS, merged with the cells' layouts
-   * - Abstract
-     - LEF, with the real shapes of the block kept in a 0.3 um band behind the
-       signal pins, so that a wire on a pin's own track reaches it
-   * - Timing
-     - Liberty for SS, TT and FF, each written in a session of its own from the
-       functional constraints without a driving cell
-   * - Netlist and parasitics
-     - the final Verilog netlist and the layout flow's own SPEF
-   * - Constraints
-     - one SDC for each mode, resolved on the routed database at SS
+   * - Rail
+     - Bumps
+     - Columns, bump centre x
+     - Rows, bump centre y
+   * - VDD_PQ
+     - 10
+     - 10.0, 110.0, 210.0, 310.0 and 410.0 um
+     - 28.3 and 128.3 um, over the tile rows
+   * - VDD
+     - 5
+     - 10.0, 110.0, 210.0, 310.0 and 410.0 um
+     - 78.3 um, over the spine
+   * - VSS
+     - 15
+     - 60.0, 160.0, 260.0, 360.0 and 460.0 um
+     - all three rows
 
-The timing models leave out the exceptions that name a -through or -to point,
-so the pwr_req bound and the bounds on the register handshake are not in them.
-Ports that only a test mode or a constant uses (scan_en, test_mode and the
-listed fixed bits) have no arcs. Time the block flat, with its netlist and
-SPEF, where these paths matter.
+The limit is a static drop of 3% per rail at 1.25 times peak power, which is
+2.4% (16.8 mV) at the peak workload's power. The drops of the two levels add, so
+each level is held to a share of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - pqs_tile, within the tile
+     - 0.6% (4.2 mV)
+     - VDD 0.164%, VSS 0.150%
+     - Tile first sign-off
+   * - pqs_top, from the bumps to the tile pins and top cells
+     - 1.8% (12.6 mV)
+     - VDD 0.870%, VDD_PQ 1.783%, VSS 0.562%
+     - Top second sign-off
+
+VDD_PQ is within 0.017 points of its share. The analysis takes every bump as an
+ideal supply, so the drop in the bumps, the package and the chip's grid above
+them comes on top of these shares, and you must budget it at the chip level. The
+block drew 43.97 mW at TT over the peak workload (run Top second sign-off).
+
+Scan
+====
+
+Every flop is a scan flop, and every clock gate takes scan_en on its test enable.
+The scan flops have only an inverted output, so a chain with an odd number of
+flops inverts. The layout flow stitches 40 chains, each with its own scan input
+and output, and no chain holds more than 1,500 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+     - Flops each
+     - Polarity
+   * - scan_in[4i+j] and scan_out[4i+j], i = 0 to 7, j = 0 to 3
+     - chain j of u_tile_i, 32 in all
+     - clk
+     - 1,484 for j = 0 and 2, 1,485 for j = 1 and 3
+     - true for j = 0 and 2, inverting for j = 1 and 3
+   * - scan_in[38:32] and scan_out[38:32]
+     - the seven top chains on clk
+     - clk
+     - 1,022 on bits 35 and 38, 1,021 on the others
+     - true on bits 35 and 38, inverting on the others
+   * - scan_in[39] and scan_out[39]
+     - the top chain on fabric_clk
+     - fabric_clk
+     - 94
+     - true
+
+The tile chains are those stitched in run Tile first placement. The top chains
+are those of the final top of run Top second sign-off, as the scan shift
+simulation traced them on its netlist. Tile scan outputs pass through the
+tile's clamps like every tile output.
+
+Test controls
+-------------
+
+Tie scan_en and test_mode low in functional use. test_mode holds the clamps
+open, the tile clocks running, the tile resets released and pwr_req high,
+whatever the power state. scan_en selects the scan input of every flop and opens
+every clock gate.
+
+Shift with test_mode and scan_en high and both clocks at 10 ns (100 MHz). The
+scan shift simulation ran the two clocks in phase. If the block was in OFF when
+test_mode rose, VDD_PQ returns only after the regulator answers, so wait for
+pwr_ack high before the first shift.
+
+Change scan_en only while both clocks run at the shift period or are stopped,
+and with no rising edge of clk or fabric_clk within 5 core periods (5.88 ns)
+after the change. Sign-off holds scan_en constant in each mode, so none of its
+checks sees a change of scan_en. The layout flow times the top's scan-enable
+paths against the five core periods that this rule provides, and leaves the
+wires to the tiles' scan_en pins untimed. Change test_mode under the same rule,
+because no mode times a change of test_mode either.
+
+Leaving scan
+------------
+
+While scan_en is high no flop takes its reset, and a core reset given while
+test_mode is high does not reset the tiles. After a shift every flop of the
+block holds shifted data, the power-state control included. Leave scan in this
+order:
+
+#. Stop the shift and lower scan_en, with test_mode still high and the clocks at
+   the shift period.
+#. Assert rst_n and fabric_rst_n for at least 4 cycles of their clocks, and
+   release them. The power-state control is then in UP, so pwr_req stays high
+   when test_mode falls.
+#. Lower test_mode. The clamps close and the tile resets are asserted.
+#. Assert both resets again for at least 4 cycles and release them. This clears
+   whatever the unclamped tiles sent into the top between the first reset and
+   the fall of test_mode.
+
+The tiles are reset when the power-up that follows passes RESET, so they start
+empty. If test_mode falls before a core reset, pwr_req and the clamps follow the
+shifted state of the power-state control until the reset, and pwr_req can fall.
+
+Tile abstract
+=============
+
+You need the tile's abstract only to rebuild the top or to read the block with
+its hierarchy.
+
+The tile, pqs_tile, is an L. Its bounding box is 108.540 x 72.360 um, and in R0
+its top-right quarter, 54.270 x 36.180 um, is notched out (run Tile first
+placement). Its abstract gives the bounding box as the size, keeps the
+obstructions within the L, and has the signal pins on the notch's two inner
+edges, on M5 along the horizontal edge and on M4 along the vertical edge.
+The supply pins are on M6. Behind the signal pins the abstract keeps the tile's
+own shapes in a band 0.3 um deep, so that a top wire on a pin's own track
+reaches the pin (run Top second sign-off).
+
+The top's flow reads a run-time copy of the abstract that adds two OVERLAP
+rectangles tracing the L, from (0, 0) to (108.540, 36.180) and from (0, 36.180)
+to (54.270, 72.360) in the tile's own coordinates. The kit's technology LEF has
+the OVERLAP layer commented out, so the flow also reads a run-time copy of it
+with that layer enabled. The placers still take a block as its whole box, so
+while they run the flow hides the tiles from them and keeps cells off each L by
+cutting the rows around it. Each tile's notch holds its clamp bank, clock gate
+and notch registers, and the notches together form the three hubs.
+
+Sign-off's placement check (legal) and its macro overlap check take each tile as
+its bounding box. Every top cell, tap and fill cell in a notch therefore reads as
+a fault. Run Top second sign-off reported 264 overlap and padding faults in the
+first check and 76,282 overlaps in the second. Both checks stay open as rows of
+the sign-off command itself. In their place, two checks judge the notches against
+the L:
+
+* the flow's own placement check, which runs the full placement check and passes
+  over only padding faults whose sole source is a tile,
+* the notch check (scripts/check_notch.py), run by ``make signoff`` on the final
+  top DEF, which fails when any top cell, tap or fill cell overlaps a tile's L
+  or when a notch cell is off a row.
+
+The notch check is new, and no run has recorded its result on the final top
+yet.
+
+Hand-off views
+==============
+
+The views that go to the chip team, the command that writes them and what each
+view holds and leaves out are described in the Sapele-PQS Hand-off Views.
+
+Checks behind these notes
+=========================
+
+The top testbench's runs, which passed at RTL and as gate simulation of the
+final netlist in run Top second sign-off, cover the sequences above: sleep and
+wake (sleep, power), a core reset in OFF with a stale acknowledge (power), core
+resets with reads and the fence read outstanding (fence), both resets at their
+minimum length (min_reset), a fabric reset alone (fabric_reset) and the exit
+from scan (test_mode).
+
+The project's netlist simulations (scan shift, unknown state after reset, and
+power-down and restart) also passed on the final netlists of both levels, but no
+run record holds their results yet.
+
+These points are not checked by any testbench or sign-off mode:
+
+* the memory latency bound, which the testbench's memory model stays within but
+  does not assert,
+* the rule on changing scan_en and test_mode,
+* scan capture, which is neither simulated nor timed as a mode of its own.
