@@ -27,8 +27,12 @@ with 5% OCV and 35 ps uncertainty, placement parasitics and ideal clocks:
      - bank level-4 position to the level-4 entry write
      - deepest level's read mux and compares
 
-No RTL change was needed for the 5% target (worst slack at least -59 ps). After the flop
-reduction the same flow gave +37.9 ps, TNS 0 and hold +16.6 ps, with cell area 3,473 um2
+No RTL change was needed for the 5% target (worst slack at least -59 ps).
+
+Tile placement, 5,938 flops
+---------------------------
+
+After the flop reduction the same flow gave +37.9 ps, TNS 0 and hold +16.6 ps, with cell area 3,473 um2
 (59.0% of the L's 5,890.5 um2), RVT 97.4% and LVT 2.6% of cells, no SLVT, and four chains of
 1,484 and 1,485 flops. The floorplan check passes on that DEF. Not yet run: the clock tree,
 routing, the fast corner and the power grid's drop.

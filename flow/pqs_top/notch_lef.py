@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Run-time LEF copies that give the tile its L-shaped outline.
 
-The placers take an OVERLAP obstruction of a fixed macro as its true outline, so the
-top's cells can use the tile's notch. The kit's technology LEF has the OVERLAP layer
-commented out, and the tile's abstract may block every layer over its whole box.
+An OVERLAP obstruction gives the tile its L in the top's database, so that the notch's rows
+and routing are free for the top's cells. The placers still take the tile's whole box, which
+the placement hooks work round. The kit's technology LEF has the OVERLAP layer commented out,
+and the tile's abstract may block every layer over its whole box.
 """
 
 import argparse
