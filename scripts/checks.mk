@@ -1,6 +1,6 @@
 # Target checks beside sign-off
 
-.PHONY: checks check-clamps check-targets check-clock check-ir checks-bad-cases
+.PHONY: checks check-clamps check-targets check-clock check-ir check-notch checks-bad-cases
 
 BUILD ?= $(abspath build)
 CHECK_BUILD := $(BUILD)/checks
@@ -17,6 +17,11 @@ CHECK_TILE_DEF ?= $(BUILD)/pqs_tile/pqs_tile_placed.def
 CHECK_TILE_LEF ?= $(BUILD)/pqs_tile/views/pqs_tile.lef
 CHECK_UPF ?= upf/pqs_top.upf
 
+# Final top layout, with the tile's L from the top's run-time LEF and cell sizes from the kit
+CHECK_NOTCH_DEF ?= $(BUILD)/pqs_top/final/pqs_top.def
+CHECK_NOTCH_TILE_LEF ?= $(BUILD)/pqs_top/lef/pqs_tile.lef
+CHECK_CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 # Each level's netlist and slow parasitics as sign-off exported and extracted them
 CHECK_TILE_TIMED ?= $(BUILD)/signoff/pqs_tile/layout/final.v
 CHECK_TILE_SPEF ?= $(BUILD)/signoff/pqs_tile/parasitics/SS.spef
@@ -31,7 +36,7 @@ CHECK_TOP_REPORT ?= $(BUILD)/signoff/pqs_top/report.json
 
 checks:
 	status=0; \
-	for target in check-clamps check-targets check-clock check-ir; do \
+	for target in check-clamps check-targets check-clock check-ir check-notch; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -46,6 +51,11 @@ check-clamps:
 check-targets:
 	$(CHECK_PIN) python3 scripts/check_targets.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) \
 		--tile-lef $(CHECK_TILE_LEF)
+
+# Top cells clear of the tiles' L outlines and on rows
+check-notch:
+	$(CHECK_PIN) python3 scripts/check_notch.py --def $(CHECK_NOTCH_DEF) --tile-lef $(CHECK_NOTCH_TILE_LEF) \
+		--cell-lef $(CHECK_CELL_LEFS)
 
 # Insertion delay of the tile and port register arrival of the top, at SS
 check-clock:
@@ -94,3 +104,8 @@ checks-bad-cases:
 	! python3 scripts/check_ir.py --tile-report tests/cases/check_ir_bad_tile.json \
 		--top-report tests/cases/check_ir_absent.json --upf upf/pqs_top.upf >> $(CHECK_BAD)/check_ir_bad.log
 	$(call check_expected,check_ir_bad)
+	! python3 scripts/check_notch.py --def tests/cases/check_notch_bad.def --tile-lef tests/cases/check_notch_bad.lef \
+		--cell-lef $(CHECK_CELL_LEFS) > $(CHECK_BAD)/check_notch_bad.log
+	! python3 scripts/check_notch.py --def tests/cases/check_notch_absent.def --tile-lef tests/cases/check_notch_bad.lef \
+		--cell-lef $(CHECK_CELL_LEFS) >> $(CHECK_BAD)/check_notch_bad.log
+	$(call check_expected,check_notch_bad)
