@@ -29,11 +29,19 @@ bench:
 	signoff run signoff/pqs_tile.toml --only lock,design,bench --out build/signoff/bench_tile
 	signoff run signoff/pqs_top.toml --only lock,design,bench --out build/signoff/bench_top
 
-# Layout pictures for the documents, scaled from the flow's own
-.PHONY: pictures
-pictures:
+# Layout pictures for the documents
+.PHONY: pictures top-picture tile-picture
+pictures: top-picture tile-picture
+
+# Final top layout with the tiles' L outlines and the cells coloured by hub, notch and channel
+top-picture:
 	mkdir -p doc/images
-	convert $(BUILD)/pqs_top/pqs_top_placed.png -resize 900x doc/images/pqs_top_placed.png
+	python3 flow/pqs_top/picture.py --def $(TOP_FINAL)/pqs_top.def --tile-lef $(TOP_LEF) \
+		--cell-lef $(CHECK_CELL_LEFS) --width 900 --out doc/images/pqs_top_placed.png
+
+# Placed tile, scaled from the flow's own picture
+tile-picture:
+	mkdir -p doc/images
 	convert $(BUILD)/pqs_tile/pqs_tile_placed.png -resize 450x doc/images/pqs_tile_placed.png
 
 # Whole sign-off of both levels from the sources, then the hand-off views and the project's own checks
