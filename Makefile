@@ -53,7 +53,7 @@ signoff:
 	signoff run signoff/pqs_tile.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory top-final || status=1; \
 	signoff run signoff/pqs_top.toml -j 8 || status=1; \
-	for check in handoff-files checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case; do \
+	for check in checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case handoff-files; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -42,10 +42,12 @@ checks:
 	exit $$status
 
 # Isolation clamps on every tile output
+# The log is kept for the hand-off, which takes it only when it ends in a pass.
 check-clamps:
 	@echo "Clamps of $(CHECK_TOP_NETLIST)"
-	$(CHECK_PIN) python3 scripts/check_clamps.py --netlist $(CHECK_TOP_NETLIST) --def $(CHECK_TOP_DEF) \
-		--upf $(CHECK_UPF) --tile-lef $(CHECK_TILE_LEF)
+	mkdir -p $(CHECK_BUILD)
+	set -o pipefail; $(CHECK_PIN) python3 scripts/check_clamps.py --netlist $(CHECK_TOP_NETLIST) --def $(CHECK_TOP_DEF) \
+		--upf $(CHECK_UPF) --tile-lef $(CHECK_TILE_LEF) 2>&1 | tee $(CHECK_BUILD)/check-clamps.log
 
 # Cell flavour, tile outline, pins and top channels
 check-targets:

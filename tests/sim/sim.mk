@@ -56,10 +56,13 @@ sim-xcheck:
 		--tile-netlist $(SIM_TILE_LATEST) || status=1;) \
 	exit $$status
 
+# The check's own verdict goes beside the simulator's log, for the hand-off
 sim-powerdown:
 	$(SIM_ROUTED_NOTE)
-	$(SIM_CHECK) powerdown --name top --netlist $(if $(SIM_TOP_ROUTED),$(SIM_TOP_ROUTED),$(SIM_TOP_PLACED)) \
-		--tile-netlist $(SIM_TILE_LATEST)
+	mkdir -p $(SIM_BUILD)/powerdown
+	rm -f $(SIM_BUILD)/powerdown/verdict.log
+	set -o pipefail; $(SIM_CHECK) powerdown --name top --netlist $(if $(SIM_TOP_ROUTED),$(SIM_TOP_ROUTED),$(SIM_TOP_PLACED)) \
+		--tile-netlist $(SIM_TILE_LATEST) 2>&1 | tee $(SIM_BUILD)/powerdown/verdict.log
 
 # Bad cases, each of which its check must refuse with every line of its expectation
 # $(call SIM_CASE,case,arguments of the check)
