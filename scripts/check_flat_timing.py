@@ -7,6 +7,7 @@ import glob
 import json
 import math
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -90,7 +91,8 @@ def run_timer(arguments, corners, mode, corner, libraries):
                        FLAT_SPEF=corners["spef"][corner], FLAT_SDC=arguments.sdc,
                        FLAT_BLOCK=arguments.block if arguments.instances else "",
                        FLAT_BLOCK_SPEF=corners["block_spef"].get(corner, ""),
-                       FLAT_INSTANCES=" ".join(arguments.instances))
+                       FLAT_INSTANCES=" ".join(arguments.instances),
+                       FLAT_FROM=" ".join(arguments.from_ports))
     log = os.path.join(folder, "timer.log")
     print("Timing %s at %s, log in %s" % (mode, corner, log), flush=True)
     start = time.time()
@@ -128,7 +130,7 @@ def read_summary(report, label, folder, code, log):
         report.check(False, "%s: missing summary %s" % (label, path))
         return None
     summary = {"instances": {}, "worst": {}, "warnings": [], "unannotated": [], "edge_pins": {},
-               "spef_warnings": spef_warnings}
+               "spef_warnings": spef_warnings, "slacks": {}}
     warning = None
     ended = False
     for number, line in enumerate(open(path), 1):
@@ -157,6 +159,12 @@ def read_summary(report, label, folder, code, log):
             summary["unannotated"].append((words[1], int(words[2])))
         elif key == "edge_pins" and len(words) == 3:
             summary["edge_pins"][words[1]] = int(words[2])
+        elif key == "slack" and len(words) >= 5 and words[2] in ("max", "min"):
+            summary["slacks"].setdefault((words[1], words[2]), []).append(float(words[3]))
+        elif key in ("focus", "own_registers") and len(words) == 2:
+            summary[key] = int(words[1])
+        elif key == "registers" and len(words) == 3:
+            summary["registers"] = (int(words[1]), int(words[2]))
         elif key == "inside_registers" and len(words) == 3:
             summary["inside_registers"] = (int(words[1]), int(words[2]))
         elif key == "end" and len(words) == 1:
@@ -183,7 +191,8 @@ def read_paths(report, label, path):
         if start < 0 or ahead:
             raise ValueError("no path list%s" % ((", it begins with " + ahead[0]) if ahead else ""))
         checks = json.loads(text[start:])["checks"]
-        paths = [(check["slack"] * 1e12, check["path_group"], check["startpoint"], check["endpoint"])
+        paths = [(check["slack"] * 1e12, check["path_group"], check["startpoint"], check["endpoint"],
+                  check["data_arrival_time"] * 1e12, check["required_time"] * 1e12)
                  for check in checks]
     except (ValueError, KeyError, TypeError) as error:
         report.check(False, "%s: unreadable path report %s: %s" % (label, path, error))
@@ -249,6 +258,99 @@ def check_constraints(report, label, summary):
               " not counted: %s%s" % (label, len(held), len(stopped), ", ".join(held[:3]), ", ..." if len(held) > 3 else ""))
 
 
+def read_set(report, label, summary, folder, name, delay):
+    """Return the paths of one report, worst first, with the exact worst slack in place of the JSON's, or None."""
+    paths = read_paths(report, label, os.path.join(folder, "%s_%s.json" % (name, delay)))
+    if paths is None:
+        return None
+    slacks = summary["slacks"].get((name, delay), [])
+    if bool(paths) != bool(slacks):
+        report.check(False, "%s: %s %s lists %d paths and %d group slacks" % (label, name, delay, len(paths), len(slacks)))
+        return None
+    if not paths:
+        return paths
+    worst = min(slacks)
+    if abs(worst - paths[0][0]) > 0.001 * abs(worst) + 0.01:
+        report.check(False, "%s: %s %s reads %.3f ps in the path list and %.3f ps as the worst slack"
+                     % (label, name, delay, paths[0][0], worst))
+        return None
+    return [(worst,) + paths[0][1:]] + paths[1:]
+
+
+def read_references(report, label, path):
+    """Return the reference pin of each clock's port delays in a written SDC, as {clock: [pins]}, or None."""
+    if not os.path.exists(path):
+        report.check(False, "%s: missing constraints %s" % (label, path))
+        return None
+    references = {}
+    for number, line in enumerate(open(path), 1):
+        if "-reference_pin" not in line:
+            continue
+        clock = re.search(r"-clock \[get_clocks \{?([^\s{}\]]+)\}?\]", line)
+        pin = re.search(r"-reference_pin \[get_pins (?:\{([^}]+)\}|([^\s\]]+))\]", line)
+        if not clock or not pin:
+            report.check(False, "%s: unread line %d of %s: %s" % (label, number, path, line.strip()[:120]))
+            return None
+        pins = references.setdefault(clock.group(1), [])
+        # Some timers escape the divider inside a flat instance name
+        name = (pin.group(1) or pin.group(2)).replace("\\/", "/")
+        if name not in pins:
+            pins.append(name)
+    return references
+
+
+def check_focus(report, arguments, label, folder, summary):
+    """Judge the paths from the focus ports alone: all of them, those to the level's own registers and those into each copy."""
+    ports = " ".join(arguments.from_ports)
+    count = summary.get("focus", 0)
+    report.check(count == len(arguments.from_ports), "%s: %d ports found of %s" % (label, count, ports))
+    sets = [("", "worst", "from " + ports)]
+    if arguments.instances:
+        owned = summary.get("own_registers", 0)
+        report.check(owned > 0, "%s: %d data pins of the level's own registers" % (label, owned))
+        sets.append(("own ", "own", "to the level's own registers"))
+        sets += [(instance + " ", "copy_" + instance, "into " + instance) for instance in arguments.instances]
+    figures = {}
+    for prefix, name, where in sets:
+        for delay, side in (("max", "setup"), ("min", "hold")):
+            paths = read_set(report, label, summary, folder, name, delay)
+            if paths is None:
+                continue
+            if not paths:
+                report.check(False, "%s %s %s: no constrained path" % (label, side, where))
+                continue
+            slack, group, start, end, arrival, required = paths[0]
+            figures[prefix + side] = slack
+            report.check(slack >= 0, "%s %s %s: worst slack %+.1f ps, arrival %.1f ps, required %.1f ps, %s -> %s (%s)"
+                         % (label, side, where, slack, arrival, required, start, end, group))
+            if not prefix:
+                for slack, group, start, end, arrival, required in paths[1:LISTED_PATHS]:
+                    print("  %s %s next: %+.1f ps  %s -> %s (%s)" % (label, side, slack, start, end, group))
+    for side in ("setup", "hold"):
+        values = [figures.get(instance + " " + side) for instance in arguments.instances]
+        if values and None not in values:
+            figures["copies " + side] = min(values)
+    return figures
+
+
+def check_level(report, label, folder, summary, figures):
+    """Add the worst paths between registers and at the ports of a level without copies."""
+    clocks, data = summary.get("registers", (0, 0))
+    report.check(clocks > 0 and data > 0, "%s: %d register clock pins and %d data pins" % (label, clocks, data))
+    for name in ("registers", "inputs", "outputs"):
+        for delay, side in (("max", "setup"), ("min", "hold")):
+            paths = read_set(report, label, summary, folder, name, delay)
+            if paths is None:
+                continue
+            key = "%s %s" % (name, side)
+            figures[key] = paths[0][0] if paths else None
+            if paths:
+                print("  %s %-15s %+8.1f ps  %s -> %s (%s)" % (label, key, paths[0][0], paths[0][2], paths[0][3], paths[0][1]))
+            else:
+                print("  %s %s: no constrained path" % (label, key))
+    return figures
+
+
 def check_run(report, arguments, label, folder, summary):
     """Judge one mode and corner, and return its figures for the table."""
     report.check(summary.get("time_unit") == "1ps" and summary.get("design") == arguments.design,
@@ -260,8 +362,11 @@ def check_run(report, arguments, label, folder, summary):
                      "%s: %s copies of %s in the netlist, %d given with parasitics%s"
                      % (label, copies, arguments.block, len(arguments.instances),
                         (", not found as %s: %s" % (arguments.block, " ".join(wrong))) if wrong else ""))
-    figures = {"setup": check_slack(report, label, summary, folder, "max", "setup"),
-               "hold": check_slack(report, label, summary, folder, "min", "hold")}
+    if arguments.from_ports:
+        figures = check_focus(report, arguments, label, folder, summary)
+    else:
+        figures = {"setup": check_slack(report, label, summary, folder, "max", "setup"),
+                   "hold": check_slack(report, label, summary, folder, "min", "hold")}
     check_constraints(report, label, summary)
     spef_warnings = summary["spef_warnings"]
     report.check(not spef_warnings, "%s: %d warnings reading the parasitics%s"
@@ -270,43 +375,58 @@ def check_run(report, arguments, label, folder, summary):
     report.check(not loaded, "%s: %d drivers without parasitics, %d of them with loads%s"
                  % (label, len(summary["unannotated"]), len(loaded),
                     (": " + ", ".join(loaded[:5])) if loaded else ""))
-    if not arguments.instances:
+    references = read_references(report, label, os.path.join(folder, "constraints.sdc"))
+    if references is not None:
+        figures["references"] = references
+        for clock, pins in sorted(references.items()):
+            print("  %s: port delays on %s count from %s" % (label, clock, ", ".join(pins)))
+    if arguments.from_ports:
         return figures
+    if not arguments.instances:
+        return check_level(report, label, folder, summary, figures)
     clocks, data = summary.get("inside_registers", (0, 0))
     report.check(clocks > 0 and data > 0, "%s: %d register clock pins and %d data pins inside the copies"
                  % (label, clocks, data))
-    sets = [("inside", "inside_%s.json", "inside the copies")]
+    sets = [("inside", "inside", "inside the copies")]
     for direction in ("into", "out"):
         pins = summary["edge_pins"].get(direction, 0)
         report.check(pins > 0, "%s: %d block pins %s the copies" % (
             label, pins, "into" if direction == "into" else "out of"))
         if pins:
-            sets.append((direction, "edge_" + direction + "_%s.json", "across the edge"))
-    for name, pattern, where in sets:
+            sets.append((direction, "edge_" + direction, "across the edge"))
+    for name, report_name, where in sets:
         for delay, side in (("max", "setup"), ("min", "hold")):
-            paths = read_paths(report, label, os.path.join(folder, pattern % delay))
+            paths = read_set(report, label, summary, folder, report_name, delay)
             if paths is None:
                 continue
             key = "%s %s" % (name, side)
             figures[key] = paths[0][0] if paths else None
             if not paths:
                 print("  %s %s, %s: no constrained path" % (label, key, where))
-            for slack, group, start, end in paths[:LISTED_PATHS]:
+            for slack, group, start, end, arrival, required in paths[:LISTED_PATHS]:
                 print("  %s %-12s %+8.1f ps  %s -> %s (%s)" % (label, key, slack, start, end, group))
     return figures
 
 
-def print_table(results, instances):
+def print_table(results, arguments):
     columns = ["setup", "hold"]
-    if instances:
+    if arguments.from_ports:
+        columns += ["own setup", "own hold", "copies setup", "copies hold"] if arguments.instances else []
+        title = ", from %s: all paths, to the level's own registers and into the copies" % " ".join(arguments.from_ports)
+    elif arguments.instances:
         columns += ["inside setup", "inside hold", "into setup", "into hold", "out setup", "out hold"]
-    print("\nWorst slack in ps" + (", overall, inside the block copies and across their edge" if instances else ""))
-    print("%-10s %-6s " % ("mode", "corner") + " ".join("%12s" % column for column in columns))
+        title = ", overall, inside the block copies and across their edge"
+    else:
+        columns += ["registers setup", "registers hold", "inputs setup", "inputs hold", "outputs setup", "outputs hold"]
+        title = ", overall, between registers, from the inputs and to the outputs"
+    widths = [max(12, len(column)) for column in columns]
+    print("\nWorst slack in ps" + title)
+    print("%-10s %-6s " % ("mode", "corner") + " ".join("%*s" % (width, column) for width, column in zip(widths, columns)))
     for (mode, corner), figures in results:
         cells = []
-        for column in columns:
+        for width, column in zip(widths, columns):
             value = figures.get(column) if figures else None
-            cells.append("%+12.1f" % value if isinstance(value, float) else "%12s" % "-")
+            cells.append("%+*.1f" % (width, value) if isinstance(value, float) else "%*s" % (width, "-"))
         print("%-10s %-6s " % (mode, corner) + " ".join(cells))
 
 
@@ -325,9 +445,52 @@ def compare(report, results, path, tolerance):
             if not isinstance(theirs, (int, float)) or mine is None:
                 report.check(False, "comparison %s/%s %s: %s in %s, %s here" % (mode, corner, side, theirs, path, mine))
                 continue
-            difference = mine - theirs * 1000
-            report.check(abs(difference) <= tolerance, "comparison %s/%s %s: %+.1f ps here, %+.1f ps at sign-off (%+.1f, within %.0f)"
+            difference = round(mine - theirs * 1000, 3) + 0.0
+            report.check(abs(difference) <= tolerance, "comparison %s/%s %s: %+.2f ps here, %+.2f ps at sign-off (%+.2f, within %g)"
                          % (mode, corner, side, mine, theirs * 1000, difference, tolerance))
+        # Read sign-off's constraints as its timer held them, beside its report
+        label = "sign-off %s/%s" % (mode, corner)
+        theirs = read_references(report, label, os.path.join(os.path.dirname(path), "timing", mode, corner, "effective.sdc"))
+        mine = ours.get("references") if ours else None
+        if theirs is None or mine is None:
+            continue
+        for clock in sorted(set(theirs) | set(mine)):
+            report.check(mine.get(clock) == theirs.get(clock), "comparison %s/%s reference of %s: %s here, %s at sign-off"
+                         % (mode, corner, clock, ", ".join(mine.get(clock, ["none"])), ", ".join(theirs.get(clock, ["none"]))))
+
+
+def compare_run(report, results, folder, tolerance):
+    """Set the figures beside another reading of the same level, judging those between registers."""
+    path = os.path.join(folder, "figures.json")
+    try:
+        other = json.load(open(path))
+    except (OSError, ValueError) as error:
+        report.check(False, "comparison: unreadable figures %s: %s" % (path, error))
+        return
+    print("Paths at the ports are shown beside that reading but not judged: the timers count an output delay from"
+          " opposite ends of its reference register's clock arrival, and may pick different reference registers"
+          " among those at the mean arrival.")
+    for (mode, corner), ours in results:
+        label = "%s/%s" % (mode, corner)
+        theirs = other.get(label)
+        if not ours or not theirs:
+            report.check(False, "comparison %s: figures missing %s" % (label, "here" if not ours else "in " + path))
+            continue
+        for key in ("registers setup", "registers hold", "setup", "hold", "inputs setup", "inputs hold",
+                    "outputs setup", "outputs hold"):
+            mine, value = ours.get(key), theirs.get(key)
+            if not isinstance(mine, float) or not isinstance(value, (int, float)):
+                report.check(False, "comparison %s %s: %s here, %s in %s" % (label, key, mine, value, folder))
+                continue
+            difference = round(mine - value, 3) + 0.0
+            text = "comparison %s %s: %+.2f ps here, %+.2f ps in %s (%+.2f" % (label, key, mine, value, folder, difference)
+            if key.startswith("registers"):
+                report.check(abs(difference) <= tolerance, text + ", within %g)" % tolerance)
+            else:
+                print("  " + text + ", not judged)")
+        for clock, pins in sorted((ours.get("references") or {}).items()):
+            print("  comparison %s reference of %s: %s here, %s in %s" % (
+                label, clock, ", ".join(pins), ", ".join((theirs.get("references") or {}).get(clock, ["none"])), folder))
 
 
 def main():
@@ -347,7 +510,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--out", required=True)
     parser.add_argument("--compare", help="sign-off report.json of the same level, to set the figures beside")
-    parser.add_argument("--tolerance", type=float, default=5.0, help="ps allowed against --compare")
+    parser.add_argument("--compare-run", help="output folder of another reading of the same level, to set the figures beside")
+    parser.add_argument("--tolerance", type=float, default=5.0, help="ps allowed against --compare and --compare-run")
+    parser.add_argument("--from-ports", nargs="*", default=[], help="time only the paths from these ports")
     arguments = parser.parse_args()
     corners = {"spef": corner_files(parser, arguments.spef, "--spef"),
                "block_spef": corner_files(parser, arguments.block_spef, "--block-spef")}
@@ -371,9 +536,13 @@ def main():
         summary = read_summary(report, label, folder, code, log)
         figures = check_run(report, arguments, label, folder, summary) if summary else None
         results.append(((mode, corner), figures))
-    print_table(results, arguments.instances)
+    print_table(results, arguments)
+    with open(os.path.join(arguments.out, "figures.json"), "w") as output:
+        json.dump({"%s/%s" % run: figures for run, figures in results}, output, indent=1, sort_keys=True)
     if arguments.compare:
         compare(report, results, arguments.compare, arguments.tolerance)
+    if arguments.compare_run:
+        compare_run(report, results, arguments.compare_run, arguments.tolerance)
 
     if report.failures:
         print("Flat timing of %s failed: %d" % (arguments.design, report.failures))

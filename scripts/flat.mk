@@ -1,6 +1,6 @@
 # Flat timing across the tile edge
 
-.PHONY: flat-timing flat-timing-case flat-timing-tile flat-timing-dev
+.PHONY: flat-timing flat-timing-scan-en flat-timing-case flat-timing-tile flat-timing-dev
 
 FLAT_BUILD ?= $(BUILD)/flat
 FLAT_BAD := $(FLAT_BUILD)/bad
@@ -36,19 +36,52 @@ FLAT_TOP = --design pqs_top --netlist $(FLAT_TOP_NETLIST) \
 	--block pqs_tile --block-netlist $(FLAT_TILE_NETLIST) --instances $(FLAT_INSTANCES)
 FLAT_TILE_SPEFS = $(foreach corner,$(FLAT_CORNERS),--block-spef $(corner)=$(FLAT_TILE_SPEF_$(corner)))
 
+# Time the tile also with sign-off's timer
+# OpenSTA passes no clock edge through a clock gate whose test enable is held high, so sign-off
+# reads its own copies of the sequential Liberty, in which the clock gates' clock arcs carry no
+# condition. The tile's reading against sign-off runs OpenSTA on those copies and on sign-off's
+# other RVT and LVT files, and its port budget helper then picks sign-off's reference register.
+# The layout tool picks another among the registers within a few femtoseconds of the mean. It
+# also times an output delay against the other end of that register's clock arrival window, less
+# reconvergence pessimism, where OpenSTA takes the same end as the data (late for setup, early for
+# hold), so its paths to output ports read up to 29 ps worse.
+FLAT_STA ?= sta -no_init -no_splash -threads 1 -exit
+FLAT_SIGNOFF_LIB ?= $(BUILD)/signoff/pqs_tile/liberty$(abspath $(FLAT_KIT_LIB))
+FLAT_STA_LIBS := $(foreach vt,RVT LVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,--lib-glob \
+	'$(if $(filter SEQ,$(family)),$(FLAT_SIGNOFF_LIB),$(FLAT_KIT_LIB))/asap7sc7p5t_$(family)_$(vt)_{corner}_nldm_2*'))
+FLAT_CHECK_STA = $(FLAT_PIN) python3 scripts/check_flat_timing.py $(FLAT_STA_LIBS) \
+	--corners $(FLAT_CORNERS) --timer "$(FLAT_STA)" --jobs $(FLAT_JOBS)
+FLAT_TILE = --design pqs_tile --netlist $(FLAT_TILE_NETLIST) \
+	$(foreach corner,$(FLAT_CORNERS),--spef $(corner)=$(FLAT_TILE_SPEF_$(corner)))
+
+# Time scan_en's own paths in the layout flow's reading
+# The flow gives them five core periods, and a false path to the tile pins, which in the flat
+# netlist are module pins that end no path. The paths into every tile's flops and clock gates are
+# therefore timed against the same five periods, and the check fails where a tile has none.
+FLAT_SCAN_EN = $(FLAT_CHECK) $(FLAT_TOP) $(FLAT_TILE_SPEFS) --modes flow --from-ports scan_en
+
 # Time the top in every mode, each tile copy from the tile's own netlist and parasitics
-flat-timing:
+flat-timing: flat-timing-scan-en
 	mkdir -p $(FLAT_BUILD)
 	set -o pipefail; $(FLAT_CHECK) $(FLAT_TOP) $(FLAT_TILE_SPEFS) --sdc $(FLAT_TOP_SDC) --modes func func_off shift \
 		--out $(FLAT_BUILD)/top 2>&1 | tee $(FLAT_BUILD)/top.log
 
+# Time scan_en's paths on the top's final layout
+flat-timing-scan-en:
+	mkdir -p $(FLAT_BUILD)
+	set -o pipefail; $(FLAT_SCAN_EN) --sdc $(FLAT_TOP_SDC) --out $(FLAT_BUILD)/scan_en 2>&1 \
+		| tee $(FLAT_BUILD)/scan_en.log
+
 # Time the tile alone by its own constraints, beside sign-off's figures for it
+# Sign-off's timer must agree within 1 ps, and the layout tool's within 1 ps between registers.
 flat-timing-tile:
 	mkdir -p $(FLAT_BUILD)
-	set -o pipefail; $(FLAT_CHECK) --design pqs_tile --netlist $(FLAT_TILE_NETLIST) \
-		$(foreach corner,$(FLAT_CORNERS),--spef $(corner)=$(FLAT_TILE_SPEF_$(corner))) \
-		--sdc $(FLAT_TILE_SDC) --modes func shift --compare $(FLAT_TILE_REPORT) \
-		--out $(FLAT_BUILD)/tile 2>&1 | tee $(FLAT_BUILD)/tile.log
+	set -o pipefail; $(FLAT_CHECK_STA) $(FLAT_TILE) --sdc $(FLAT_TILE_SDC) --modes func shift \
+		--compare $(FLAT_TILE_REPORT) --tolerance 1 --out $(FLAT_BUILD)/tile_signoff_timer 2>&1 \
+		| tee $(FLAT_BUILD)/tile_signoff_timer.log
+	set -o pipefail; $(FLAT_CHECK) $(FLAT_TILE) --sdc $(FLAT_TILE_SDC) --modes func shift \
+		--compare-run $(FLAT_BUILD)/tile_signoff_timer --tolerance 1 --out $(FLAT_BUILD)/tile 2>&1 \
+		| tee $(FLAT_BUILD)/tile.log
 
 # Run the check on its bad inputs, which it must refuse with the listed failures
 flat-timing-case:
@@ -58,10 +91,18 @@ flat-timing-case:
 	! $(FLAT_CHECK) $(FLAT_TOP) --block-spef SS=tests/cases/flat_timing_bad_absent.spef \
 		--block-spef FF=tests/cases/flat_timing_bad_absent.spef --sdc $(FLAT_TOP_SDC) --modes func \
 		--out $(FLAT_BAD)/absent >> $(FLAT_BAD)/flat_timing_bad.log 2>&1
-	@while IFS= read -r line; do \
-		grep -qF -- "$$line" $(FLAT_BAD)/flat_timing_bad.log || { echo "Not reported: $$line"; exit 1; }; \
-	done < tests/cases/flat_timing_bad.expect
-	@echo "flat_timing_bad: refused as expected"
+	! $(FLAT_SCAN_EN) --sdc tests/cases/flat_timing_scan_en_bad.sdc --out $(FLAT_BAD)/scan_en \
+		> $(FLAT_BAD)/flat_timing_scan_en_bad.log 2>&1
+	! $(FLAT_CHECK_STA) $(FLAT_TILE) --sdc tests/cases/flat_timing_tile_bad.sdc --modes shift \
+		--compare $(FLAT_TILE_REPORT) --tolerance 1 --out $(FLAT_BAD)/tile > $(FLAT_BAD)/flat_timing_tile_bad.log 2>&1
+	! $(FLAT_CHECK) $(FLAT_TILE) --sdc $(FLAT_TILE_SDC) --modes shift --compare-run $(FLAT_BAD)/tile --tolerance 1 \
+		--out $(FLAT_BAD)/tile_layout >> $(FLAT_BAD)/flat_timing_tile_bad.log 2>&1
+	@for case in flat_timing_bad flat_timing_scan_en_bad flat_timing_tile_bad; do \
+		while IFS= read -r line; do \
+			grep -qF -- "$$line" $(FLAT_BAD)/$$case.log || { echo "$$case: not reported: $$line"; exit 1; }; \
+		done < tests/cases/$$case.expect; \
+		echo "$$case: refused as expected"; \
+	done
 
 # Time a development stand-in for the top's sign-off files
 # This extracts a copy of the top's final DEF with the kit's rules, for use before sign-off has

@@ -3,6 +3,7 @@
 set out $::env(FLAT_OUT)
 set design $::env(FLAT_DESIGN)
 set instances $::env(FLAT_INSTANCES)
+set focus $::env(FLAT_FROM)
 
 # Read the level's parasitics and the block's for each copy
 proc read_parasitics {instances} {
@@ -24,21 +25,35 @@ proc load_count {net} {
 
 # Read the value that case analysis gives a pin, X where it is free
 proc logic_value {object} {
-  if {[catch {with_output_to_variable text { report_constant $object }}] || [llength $text] < 2} {
+  if {[catch {with_output_to_variable text [list report_constant $object]}] || [llength $text] < 2} {
     return X
   }
   return [lindex $text 1]
 }
 
-# Keep the pins under one of the given top-level instances
-proc inside_pins {pins prefixes} {
+# Keep the pins under one of the given top-level instances, or with inside 0 those under none
+proc inside_pins {pins prefixes {inside 1}} {
   set kept {}
   foreach pin $pins {
-    if {[regexp {^[^/]*/} [get_full_name $pin] head] && $head in $prefixes} {
+    set under [expr {[regexp {^[^/]*/} [get_full_name $pin] head] && $head in $prefixes}]
+    if {$under == $inside} {
       lappend kept $pin
     }
   }
   return $kept
+}
+
+# Report the paths that the options select, as JSON and with each group's worst slack
+# The JSON gives four significant digits, so the slacks are also taken from a plain report. The
+# command goes to the capture as one list, because some timers run it outside this procedure.
+proc report_set {summary out name delay args} {
+  report_checks {*}$args -path_delay $delay -format json > $out/${name}_$delay.json
+  with_output_to_variable text [list report_checks {*}$args -path_delay $delay -format slack_only -digits 3]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S.*?\S)\s+(-?[0-9]+\.[0-9]+)(\s+\(\w+\))?\s*$} $line -> group slack]} {
+      puts $summary "slack $name $delay $slack $group"
+    }
+  }
 }
 
 if {[catch {
@@ -63,6 +78,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Enable the checks that sign-off times
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+
 # Read the parasitics again
 # The SDC sets port loads after the first reading, and those are timed only once the files
 # are read again.
@@ -84,13 +103,26 @@ foreach instance $instances {
   puts $summary "instance $instance [get_property [get_cells $instance] ref_name]"
 }
 
+# Write the constraints as the timer holds them, reference pins included
+write_sdc -no_timestamp -digits 6 $out/constraints.sdc
+
 # Report the worst slack of each side
 with_output_to_variable text { report_worst_slack -max -digits 3 }
 puts $summary "worst max [lindex $text end]"
 with_output_to_variable text { report_worst_slack -min -digits 3 }
 puts $summary "worst min [lindex $text end]"
-report_checks -path_delay max -format json > $out/worst_max.json
-report_checks -path_delay min -format json > $out/worst_min.json
+if {$focus eq ""} {
+  set from {}
+  report_checks -path_delay max -format json > $out/worst_max.json
+  report_checks -path_delay min -format json > $out/worst_min.json
+} else {
+  # Report only the paths from the focus ports
+  set from [list -from [get_ports $focus]]
+  puts $summary "focus [llength [get_ports $focus]]"
+  foreach delay {max min} {
+    report_set $summary $out worst $delay {*}$from -group_path_count 5 -endpoint_path_count 1
+  }
+}
 
 # List the gaps in the constraints, each pin with its kind, loads and logic value
 with_output_to_variable text { check_setup -verbose }
@@ -143,29 +175,56 @@ foreach line [split $text "\n"] {
 foreach {direction side} {into input out output} {
   set pins [get_pins -quiet -filter "direction == $side" [lmap instance $instances { string cat $instance /* }]]
   puts $summary "edge_pins $direction [llength $pins]"
-  if {![llength $pins]} {
+  if {![llength $pins] || $focus ne ""} {
     continue
   }
   foreach delay {max min} {
-    report_checks -through $pins -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
-      -format json > $out/edge_${direction}_$delay.json
+    report_set $summary $out edge_$direction $delay -through $pins -group_path_count 3 -endpoint_path_count 1
+  }
+}
+
+# Report the focus ports' paths into each copy and to the level's own registers
+if {$focus ne ""} {
+  foreach instance $instances {
+    set pins [get_pins -quiet -filter "direction == input" $instance/*]
+    foreach delay {max min} {
+      report_set $summary $out copy_$instance $delay {*}$from -through $pins -group_path_count 3 -endpoint_path_count 1
+    }
+  }
+  set prefixes [lmap instance $instances { string cat $instance / }]
+  set own_data [inside_pins [all_registers -data_pins] $prefixes 0]
+  puts $summary "own_registers [llength $own_data]"
+  foreach delay {max min} {
+    report_set $summary $out own $delay {*}$from -to $own_data -group_path_count 3 -endpoint_path_count 1
+  }
+}
+
+# Report the worst paths between registers, and from and to the ports, of a level without copies
+if {![llength $instances]} {
+  set clock_pins [all_registers -clock_pins]
+  set data_pins [all_registers -data_pins]
+  puts $summary "registers [llength $clock_pins] [llength $data_pins]"
+  foreach delay {max min} {
+    report_set $summary $out registers $delay -from $clock_pins -to $data_pins
+    report_set $summary $out inputs $delay -from [all_inputs -no_clocks]
+    report_set $summary $out outputs $delay -to [all_outputs]
   }
 }
 
 # Report the worst paths between registers inside the copies
-if {[llength $instances]} {
+if {[llength $instances] && $focus eq ""} {
   set prefixes [lmap instance $instances { string cat $instance / }]
   set inside_clocks [inside_pins [all_registers -clock_pins] $prefixes]
   set inside_data [inside_pins [all_registers -data_pins] $prefixes]
   puts $summary "inside_registers [llength $inside_clocks] [llength $inside_data]"
   foreach delay {max min} {
-    report_checks -from $inside_clocks -to $inside_data -path_delay $delay -group_path_count 3 \
-      -endpoint_path_count 1 -format json > $out/inside_$delay.json
+    report_set $summary $out inside $delay -from $inside_clocks -to $inside_data -group_path_count 3 \
+      -endpoint_path_count 1
   }
 }
 
 # Write the paths in full for the reader
-report_checks -path_delay min_max -format full_clock_expanded -fields {slew cap fanout} \
+report_checks {*}$from -path_delay min_max -format full_clock_expanded -fields {slew cap fanout} \
   -digits 2 > $out/paths.rpt
 
 puts $summary "end"
