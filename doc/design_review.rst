@@ -7,7 +7,7 @@ and were given only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported only faults that they could
 show. A second review of the revised plan added five cases. Each fix below is
 part of the Sapele-PQS Specification. A test is named by its bench (tile or top)
-and run.
+and run, and a layout or sign-off run by the title of its record in Runs.
 
 First review
 ============
@@ -44,7 +44,7 @@ First review
      - serious
      - No heap space is reserved. The mark is max(1, min(cfg_refill_low, 126))
        and counts buffered entries and reads in flight.
-     - tile mark (no run sets a mark of 0)
+     - tile mark, and for a mark of 0 tile drain and top random
    * - 4
      - The dispatcher's view of sts_count lags. Extracts sent to a tile with one
        heap entry and a full bucket wait more than eight cycles for memory and
@@ -104,7 +104,8 @@ First review
      - Each tile chain has its own port and the top has one chain set per
        clock, 40 ports in all.
      - the floorplan check in CI (tile chains), the top's scan stitch (top
-       chains)
+       chains), the scan shift simulation of the final top (Top second
+       sign-off)
    * - 12
      - About 439 nets per outer hub must cross the 12 um spine, against about
        330 usable tracks.
@@ -112,14 +113,15 @@ First review
      - Each outer hub merges its tiles' spill and refill links, which brings
        the count to about 310.
      - Top first placement and global route (174 gcells of overflow at the
-       west hub's exit, still open)
+       west hub's exit), Top first sign-off (1), Top second sign-off (none)
    * - 13
      - A top insertion of about 400 ps would break the 640 ps output budget of
        insN_ready if budgets counted from the clock port.
      - no fault
      - None needed. Budgets count from the mean clock arrival at the top's
        registers, and port registers stay within 30 ps of it.
-     - sign-off timing of the top, not yet run
+     - sign-off timing and clock checks of the top in Top second sign-off
+       (insertion 411.9 ps at SS, port registers within 9.8 ps of the mean)
    * - 14
      - A 110 x 73 um outline gives 62.8% utilization, over the 58% target.
      - minor

@@ -425,8 +425,11 @@ Memory link
 The block presents at most one request a cycle on mem_req. Only reads get a
 response, and memory must return responses in request order and must keep the
 order of requests to one address. mem_rsp_ready is low while the core is in
-reset and in the cycle after, and high otherwise, because every tile has reserved
-room for its reads. After each core reset the first request is the fence read.
+reset and in the cycle after. Until the fence read's response returns it is
+high. After that it is high only while every tile's refill link is ready as the
+centre hub sees it, so it is low while the tiles are clamped or in reset, which
+includes the power-up after every core reset. After each core reset the first
+request is the fence read.
 Every response is dropped until one with the fence marker set returns, and the
 block sends no spill or refill before that. A response with the marker set is
 always dropped. The spill area is 1 MiB (8 tiles, 16 buckets, 1,024 slots of

@@ -201,16 +201,21 @@ the RTL follows them all.
    the fence marker in every state. It never routes one to a tile and never
    counts one as a refill response. The first marker after a core reset ends
    the drop window.
-6. **Memory latency bound.** Memory must return every read response within
-   1,024 clk cycles, counted from when the request was presented on mem_req
-   or from the end of a core reset, whichever is later. Tile requests reach
-   the top no earlier than 1,042 cycles after a core reset (1,024 cycles in
-   UP, 16 in RESET and 2 in RELEASE before iso_n rises), so every request sent
-   before the reset and the fence itself have been answered by then. The one-bit marker cannot tell
-   the top's own fence from one sent before an earlier reset, so without the
-   bound an old marker ends the drop window early. A fence that carried an
-   identity surviving core reset would remove the bound. The bound belongs in
-   the integration notes.
+6. **Memory latency bound.** Memory must present every read response on
+   mem_rsp within 1,024 clk cycles, counted from when the request was
+   presented on mem_req or from the end of a core reset, whichever is later,
+   and hold it until mem_rsp_ready takes it. Tile requests reach the top no
+   earlier than 1,042 cycles after a core reset (1,024 cycles in UP, 16 in
+   RESET and 2 in RELEASE before iso_n rises), so every request sent before
+   the reset and the fence itself have been answered by then. The one-bit
+   marker cannot tell the top's own fence from one sent before an earlier
+   reset, so without the bound an old marker ends the drop window early. The
+   bound cannot ask for the transfer itself, because once a marker has ended
+   the drop window mem_rsp_ready follows the tiles' refill links, which stay
+   low until the tiles have powered up, up to about 1,050 cycles after the
+   core reset. A fence that carried an identity surviving core reset would
+   remove the bound. The Sapele-PQS Integration Notes, section Memory, state
+   the bound.
 7. **The fence read.** The fence reads spill_base with tag 0. It changes no
    bucket count and is not a read in flight of any tile.
 8. **Refill low mark of zero.** A ``REFILL_LOW`` of 0 is taken as 1. With 0 no
@@ -270,52 +275,79 @@ been waiting on a read, the fence data would have reached it as a refill.
 bucket 0, sleep is requested and the heap entry is extracted. No refill can
 issue, so the model deadlocks in DRAIN with the entry still in bucket 0.
 
-The tile cases run on the tile bench and the top cases on the top bench, each
-checked at the ports alone. Cases S1 to S3 use a spill link scoreboard that
-replays each bucket's stack from spl_data, where a write pushes and a read
+The tile cases belong on the tile bench and the top cases on the top bench,
+each checked at the ports alone. Cases S1 to S3 use a spill link scoreboard
+that replays each bucket's stack from spl_data, where a write pushes and a read
 pops. It requires every write to carry the bucket's depth as its slot and
 every read to carry the depth less one. Keys below 4,096 fall in bucket 0 at
-the reset value of ``cfg_bucket_shift``.
+the reset value of ``cfg_bucket_shift``. The column Run names the bench run
+that holds the case, and the paragraphs after the table say how far the
+benches go where none does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 6 44 44
+   :widths: 6 6 38 38 12
 
    * - case
      - bench
      - stimulus
      - expected outcome
+     - run
    * - S1
      - tile
      - Fill both banks (126 entries). Insert two entries whose keys fall in bucket 0 in consecutive cycles with ``spl_ready`` low for three cycles, then extract all.
      - The two writes carry bucket 0 with slots 0 and 1, and the later reads carry slot 1 and then slot 0. The scoreboard passes and every entry is returned exactly once.
+     - none
    * - S2
      - tile
      - Fill both banks and spill one entry to bucket 0. Insert a second bucket-0 entry and extract in the next cycle, so that a refill is selected as the spill is accepted. Repeat with ``spl_ready`` toggling every cycle.
      - The scoreboard passes whichever of the second write and the read goes first, so no read carries a slot at or above the bucket's depth. Both entries are returned once.
+     - none
    * - S3
      - tile
      - With the heaps empty and six entries in bucket 0, hold ``spl_ready`` low for four cycles, then high, and answer each read 20 cycles later.
      - Reads sent on the spill link less refills received never exceed 4, ``rfl_ready`` stays high and the scoreboard passes. No entry is lost.
+     - none
    * - S4
      - top
-     - Memory answers reads after 900 cycles. Apply a core reset, then a second one 100 cycles later with the first fence still in memory, then insert enough entries that tiles spill and refill.
+     - Memory answers reads after 64 cycles. Apply a core reset with reads outstanding and refill the tiles. With memory answering after 100 cycles, apply a core reset in traffic and another one 10 cycles after that reset's fence read was sent, while it is still in memory. Then, at 64 cycles again, insert enough entries that tiles spill and refill.
      - Every marker response is dropped. Each stream returns exactly the entries inserted after the last reset, once each, and no entry from before it.
+     - fence
    * - S5
      - top
      - Memory answers reads after 200 cycles. With entries in buckets, request sleep while the extract streams drain.
      - PWR stays at DRAIN until the last refill has returned and been extracted. ``pwr_req`` falls only after that, and every entry comes out once.
+     - none
    * - S6
      - top
      - Memory reorders requests to different addresses but keeps the order of requests to one address and returns responses in request order.
      - No entry is lost or repeated under the sustained workload with spill traffic.
+     - none
    * - S7
      - tile
      - Set ``cfg_refill_low`` to 0, spill entries to two buckets, then extract until the tile is empty.
      - Every spilled entry is returned once the heaps are empty.
+     - drain
 
-The memory model of the top bench must also assert the latency bound of
-rule 6, because the RTL cannot be correct beyond it.
+Cases S1 to S3 are not written into the tile bench as directed sequences. Its
+spill link scoreboard makes their checks on every request of every run: a
+write carries its bucket's depth as its slot and never overwrites a stored
+entry, a read takes the top slot of the lowest non-empty bucket, and at most
+four reads are in flight. The refill, mark, drain, starve, stall, reset and
+random runs stall spl_ready at random, and the stall run holds it low for 100
+cycles with full heaps. Case S7 is the last phase of the tile drain run, and
+the top random run also leaves REFILL_LOW at 0 while it refills.
+
+Cases S5 and S6 are not in the top bench. Its sleep and power runs request
+sleep with too few entries held for any tile to spill, and its memory model
+carries out requests in the order it takes them.
+
+Case S4 stays within the latency bound of rule 6. The 18-step trace needs a
+memory slower than the bound, so no bench run can show it, and the fence run
+shows instead a core reset that finds the previous reset's fence read still in
+memory. The top bench's memory model answers every read after a set latency of
+1 to 100 cycles, within the bound, but it does not assert the bound, although
+the RTL cannot be correct beyond it.
 
 Checks seen to fail
 -------------------

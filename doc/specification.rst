@@ -203,7 +203,8 @@ tile[1:0] ^ f[1:0]}.
 
 Each stream has a two-entry skid buffer. Each tile's op arbiter takes at most one
 insert a cycle from the streams whose head targets it, in round-robin order, and
-only while the tile's sts_ins_ok, as the centre hub sees it, is high. A stream
+only while the tile's sts_ins_ok and op_ready, as the centre hub sees them, are
+high. A stream
 whose head cannot go waits, and its ready falls when its skid buffer is full.
 
 Dispatcher and credits
@@ -213,10 +214,11 @@ Each extract stream has an output FIFO of 16 entries and 16 credits. A credit is
 taken when an extract is dispatched and returned when its entry leaves on the
 stream, or when its response is rsp_none. Each cycle the dispatcher gives every
 stream that holds a credit a different tile that takes no insert that cycle, in
-round-robin order. It gives a tile an extract only while the tile's sts_count
-exceeds the extracts already outstanding at that tile. The op carries the stream
-number in op_tag, and the response returns it in rsp_tag. A response with
-rsp_none frees its credit, sends nothing, and the stream is dispatched again.
+round-robin order. It gives a tile an extract only while the tile's op_ready is
+high and its sts_count exceeds the extracts already outstanding at that tile.
+The op carries the stream number in op_tag, and the response returns it in
+rsp_tag. A response with rsp_none frees its credit, sends nothing, and the
+stream is dispatched again.
 
 Hubs and relays
 ---------------
@@ -246,7 +248,7 @@ responses come back in dispatch order, at most one a cycle.
 The west hub serves u_tile_0 and u_tile_4, the east hub u_tile_3 and u_tile_7.
 Each outer hub merges its two tiles' spill links into one link in round-robin
 order, with the tile number attached, and splits one refill link back to them by
-tile number. This keeps the spine within its tracks.
+tile number. The merge saves 48 signals across the spine.
 
 Memory arbiter and fence
 ------------------------
@@ -280,9 +282,11 @@ so a fabric reset cannot change the data of a write that the core is taking.
 Power-state control
 -------------------
 
-The controller runs on clk and on VDD. It drives pwr_req, iso_n, one clock-gate
-enable per tile and one tile reset per tile, each from a register. Each tile has
-one pqs_clock_gate, with test_en = scan_en | test_mode.
+The controller runs on clk and on VDD. It drives pwr_req and iso_n, and one
+tile clock enable, one tile reset and one clamp enable for all tiles, each from
+a register. Each tile's notch registers these three again, so every tile gets
+its own copy one cycle after the state changes. Each tile has one
+pqs_clock_gate in its notch, with test_en = scan_en | test_mode.
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +506,8 @@ sites. The plan's estimate stands beside the measured values.
      - Tile first synthesis
    * - Cell area, flops at scan-flop area
      - 3,780 um\ :sup:`2`
-     - about 3,380 um\ :sup:`2` (57.3% of the L)
-     - Tile placement, 5,938 flops
+     - 3,377.0 um\ :sup:`2` (57.3% of the L)
+     - Tile first sign-off
    * - Area of the L
      - 6,517 um\ :sup:`2`
      - 5,890.5 um\ :sup:`2`
@@ -519,11 +523,17 @@ sites. The plan's estimate stands beside the measured values.
    * - Utilization of the L at floorplan
      - 58%
      - 57.3%
-     - Tile placement, 5,938 flops
+     - Tile first sign-off
+   * - Cell area of the routed tile
+     - \-
+     - 3,647.4 um\ :sup:`2` (61.9% of the L)
+     - Tile first sign-off
 
 The flop reduction took the bucket field out of the spill queue and derived its
 write pointer, because the RTL had grown past the 6,000 flops that four chains
-of 1,500 can hold (run Tile first synthesis).
+of 1,500 can hold (run Tile first synthesis). The 58% applies at the floorplan.
+The clock tree and the buffers added with it and after it bring the routed
+tile's cells to 61.9% of the L.
 
 The ports sit on the notch's two inner edges, with the clock near the inner
 corner. The intake, root selector and spill unit sit at the inner corner beside
@@ -540,14 +550,16 @@ each with its root near the corner and its deepest levels farthest out.
    * - horizontal (inner)
      - 54.27 um
      - M5
-     - clk and rst_n near the corner, op channel, response, status
+     - clk and rst_n near the corner, op channel, response, status,
+       configuration
    * - vertical (inner)
      - 36.18 um
      - M4
-     - spill link, refill link, configuration, scan
+     - spill link, refill link, scan
 
-The horizontal edge carries 85 pins against about 1,130 M5 tracks, and the
-vertical edge 152 pins against about 750 M4 tracks. The tile routes on M1 to M6.
+In the final abstract (run Tile first sign-off) the horizontal edge carries 96
+pins against about 1,130 M5 tracks, and the vertical edge 141 pins against about
+750 M4 tracks. The tile routes on M1 to M6.
 
 Top layout
 ----------
@@ -577,7 +589,8 @@ face each other across the spine as the west hub, and those of u_tile_3 and
 u_tile_7 as the east hub, each about 54 x 84 um. Channels between tiles and the
 spine are at most 12 um wide. The placed top has channels of 11.94 to 11.95 um
 and a spine of 11.88 um, which give a die of 470.016 x 156.600 um (run Top
-first placement and global route).
+first placement and global route). The final top of run Top second sign-off has
+the same channels, spine and die.
 
 Each tile's clamp bank, clock gate and notch registers sit in its own notch. The
 centre hub holds the steering, the dispatcher, the extract FIFOs, the memory
@@ -678,9 +691,9 @@ and it is published with the tile's timing model. The top's tree starts in the
 centre hub and reaches each tile's clock pin earlier than the top's own flops by
 that insertion delay, so that registers on both sides of the boundary see one
 arrival. Port budgets count from the mean clock arrival at the top's registers,
-and every register on a port path is within 30 ps of that mean. The block's
-insertion delay is still to be measured, and the Sapele-PQS Integration Notes
-will give it.
+and every register on a port path is within 30 ps of that mean. The Sapele-PQS
+Integration Notes, section Clocks, give the block's insertion delay as measured
+in run Top second sign-off.
 
 Test
 ====
@@ -706,13 +719,13 @@ Sapele-PQS Interface, section Scan ports, gives the port map.
    * - top chains
      - clk
      - 7
-     - 1,007
-     - Top first placement and global route
+     - 1,021 or 1,022
+     - Top second sign-off
    * - top chain
      - fabric_clk
      - 1
      - 94
-     - Top first placement and global route
+     - Top second sign-off
 
 The tile chains are stitched inside the tile by the layout flow, and each tile
 chain has its own top scan port, 32 ports in all. The eight top chains take the
@@ -721,9 +734,9 @@ remaining ports.
 Because test_mode holds the tile resets released and the tile clocks running, a
 core reset given while test_mode is high does not reset the tiles. After scan
 shift every flop, in the tiles and in the top, holds shifted data. Before
-functional use you must assert rst_n and fabric_rst_n, lower test_mode and
-scan_en while both are held, and then release them (see Integration notes,
-Scan). The power-state control then starts in UP and resets the tiles.
+functional use you must lower scan_en, apply both resets, lower test_mode and
+apply both resets again, as the Sapele-PQS Integration Notes, section Scan,
+describe. The power-state control then starts in UP and resets the tiles.
 
 Main sizes and margins
 ======================
@@ -735,15 +748,19 @@ Utilization
 
 Spine tracks
    An outer hub exchanges with the centre hub its two tiles' op paths (36 each),
-   response paths (36 each), status (10 each) and controls (clock enable, reset
-   and iso_n, 3 each), one merged spill link (67), one merged refill link (66)
-   and the configuration (11). That is 314 signals over the 66 um between the
-   hubs. The 11.88 um spine holds 247 M4 tracks at 48 nm and 185 M6 tracks at
-   64 nm, 432 in all, of which the signals take 73%. Without the merge the count
-   would be 447, more than the tracks. The first top global route (run Top first
-   placement and global route) still overflows by 174 gcells at the west hub's
-   exit into the spine, where both west tiles bring their spill and refill links
-   to the spine end of the notch's vertical edge. This is open.
+   response paths (36 each) and status (12 each), one merged spill link (50),
+   one refill link (34, whose 32 data bits every link shares), the configuration
+   (11), the tile clock enable, tile reset and clamp enable (3, shared by all
+   tiles) and the empty flags of the hub and its two notches (3). That is 269
+   signals, besides the clock, reset and test controls, over the 66 um between
+   the hubs. The 11.88 um spine holds 247 M4 tracks at 48 nm and 185 M6 tracks
+   at 64 nm, 432 in all, of which the signals take 62%. Two separate spill links
+   would add 48 signals. The first top global route (run Top first placement and
+   global route) overflowed by 174 gcells at the west hub's exit into the spine,
+   where both west tiles bring their spill and refill links to the spine end of
+   the notch's vertical edge. With the fences of the notches and hubs made
+   inclusive after global placement, one overflowing gcell was left (run Top
+   first sign-off), and the route of run Top second sign-off has no overflow.
 
 Credit loop
    A credit taken in cycle d loads the dispatch register. The op passes the

@@ -26,7 +26,10 @@ pin's outer end on the pin's layer, and the router reports none.
    * - Hold slack, FF
      - +8.7 ps, TNS 0
      - 0
-   * - Clock insertion from the clk pin, SS (mean, range)
+   * - Clock insertion from the clk pin, SS, sign-off's mean arrival at the registers
+     - 188.5 ps (port registers 195.8 ps at the latest)
+     - 250 ps
+   * - Clock insertion from the clk pin, SS, all registers in the timing views (mean, range)
      - 173.8 ps (167.6 to 181.4)
      - 250 ps
    * - Clock skew
@@ -47,6 +50,12 @@ pin's outer end on the pin's layer, and the router reports none.
    * - SLVT share of cells
      - 0% (RVT 94.1%, LVT 5.9%)
      - 28%
+   * - Cell area at floorplan, flops at scan-flop area
+     - 3,377.0 um2, 57.3% of the L
+     - 58% target
+   * - Cell area of the routed tile
+     - 3,647.4 um2, 61.9% of the L
+     -
 
 From the run's report::
 
@@ -60,11 +69,22 @@ From the run's report::
 
 The run was made with ``--record`` and wrote the tile's rows of runs/signoff.csv, so its
 only failure was the pending row that the record replaces. The DRC deck judged 36 of the
-die's 88 windows. Hold at FF leaves 8.7 ps, and flat timing across both levels has not
-been run yet.
+die's 88 windows, and the other 52 went unchecked. Hold at FF leaves 8.7 ps. Flat timing
+across both levels, with this tile's netlist and parasitics in all eight places, was run
+later and is recorded with Top second sign-off.
 
 The whole run was repeated on the same layout with the tile bench's added run of a refill
 mark of 0 (sign-off 1.6d, recorded with --record). It gave SIGNOFF PASS with 27 checks, the
 same slack, 100% of 322 lines and 127 branches covered, and 30 of 30 and 19 of 20 mutants
 caught. The survivor resets bit 3 of the spill queue's read pointer and is listed with the
 project's weak points.
+
+The repeated run's report (build/signoff/pqs_tile/report.json) gives the table's slack,
+clock, IR, power and router figures unchanged. The two insertion figures are measured
+apart. Sign-off takes the mean clock arrival at the registers with its own extraction and
+5% OCV (clock_arrival_clk_func_SS_ns in that report). The timing views
+(``make tile-views``, file pqs_tile_insertion.txt) take every register's arrival midway between
+early and late on the layout flow's extraction, with no derate, and the top's flow
+balances its tree with that figure. The floorplan area comes from the layout flow's
+floorplan log, the threshold shares from its final summary, and the routed cell area from
+sign-off.

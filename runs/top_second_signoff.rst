@@ -63,8 +63,8 @@ setup had 104 ps to spare, so the ECO stage now pads each endpoint left under it
      - \-
      - 27,843
 
-The whole run (build/signoff/pqs_top, sign-off 1.6d) passed 26 checks, among them slack in
-every mode and corner, clocks, electrical, IR, DRC, LVS, routing, crossings, equivalence,
+The first whole run (sign-off 1.6d) passed 26 checks, among them slack in every mode and
+corner, clocks, electrical, IR, DRC, LVS, routing, crossings, equivalence,
 gate simulation of every bench run on the final netlist, coverage and mutants::
 
    PASS  slack        54 of 54 items passed
@@ -98,3 +98,80 @@ figures. Its record check failed only on the pending row that waited for that ro
 now gone, so every check left open is a tool row::
 
    SIGNOFF FAIL pqs_top (not signed off): 27 passed; failed: record; open: placement, macros
+
+That last run's report (build/signoff/pqs_top/report.json) repeats the slack, routing, IR,
+clock, coverage, mutant, placement and macro lines quoted above for the first run, and the
+figures below are taken from it. Its DRC deck judged 154 of
+the die's 768 windows.
+
+The clock insertion delay is measured from each clock pin to the mean clock arrival at the
+registers, as the report's clock_arrival figures give it. In the functional mode it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk
+     - 411.9 ps
+     - 291.6 ps
+     - 223.7 ps
+   * - fabric_clk
+     - 212.1 ps
+     - 146.2 ps
+     - 108.1 ps
+
+The shift mode gives the same figures, and func_off gives clk at most 0.2 ps later
+(412.1 ps at SS).
+
+The scan shift simulation ran on the netlists of this layout (``make sim-scan``, run
+top_routed, log build/sim/scan/top_routed/scan_top_tb.log), whose files are byte for byte
+the final top and tile netlists. It traced each chain from its scan input to its scan output
+in the netlist and then shifted all 40 chains for 1,741 cycles of 10 ns with test_mode and
+scan_en high. Every chain delivered its bits in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chain
+     - Flops
+     - Polarity
+   * - scan_in[4i+j], scan_out[4i+j]
+     - chain j of u_tile_i
+     - 1,484 for j = 0 and 2, 1,485 for j = 1 and 3
+     - true for j = 0 and 2, inverting for j = 1 and 3
+   * - scan_in[35] and [38], scan_out[35] and [38]
+     - top chains on clk
+     - 1,022
+     - true
+   * - scan_in[32] to [34], [36] and [37], and the same scan_out bits
+     - top chains on clk
+     - 1,021
+     - inverting
+   * - scan_in[39], scan_out[39]
+     - top chain on fabric_clk
+     - 94
+     - true
+
+From the output of ``make sim-scan`` for that run::
+
+   pqs_top: 7243 of 7243 scan flops on 40 chains, synthesis has 7243 registers
+   PASS chain 32: 1021 flops, inverting, 720 bits arrived in order
+   PASS chain 35: 1022 flops, true, 719 bits arrived in order
+   PASS chain 39: 94 flops, true, 1647 bits arrived in order
+   PASS pwr_req held high: 0 faults
+   SCAN PASS
+
+Flat timing of the block (``make flat-timing``, log build/flat/top.log) read the top and tile
+netlists and parasitics that sign-off wrote for this layout and timed func, func_off and
+shift at SS and FF. It passed, with worst setup +63.8 ps (func_off at SS, from ins1_data[13]
+into its skid buffer) and worst hold +8.7 ps (FF, inside the tiles). Sign-off's own timing of
+the top gives that input path +77.4 ps in func and +77.6 ps in func_off at SS, and the
+difference of about 14 ps has not been traced.
+
+Not checked on this layout: the 614 DRC windows that the deck did not judge, scan capture,
+which no mode times and no simulation runs, the rule on changing scan_en and test_mode, and
+the memory latency bound, which the top bench stays within but does not assert.
