@@ -1,6 +1,6 @@
 # Top layout flow
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-bumps top-early top-lef
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-bumps top-ir-map top-early top-lef
 
 TOP_BUILD := $(BUILD)/pqs_top
 TOP_TILE_ONLY := rtl/pqs_tile.sv rtl/pqs_intake.sv rtl/pqs_spill_unit.sv rtl/pqs_heap_bank.sv
@@ -259,6 +259,27 @@ top-bumps: $(TOP_RESULTS)/6_final.odb
 	grep -E "feed points" $(TOP_REPORTS)/bump_sources.log
 	@grep '^sources\.' signoff/pqs_top.toml | diff - $(TOP_BUMPS) \
 		|| { echo "signoff/pqs_top.toml has other power sources than $(TOP_BUMPS)"; exit 1; }
+
+# Drop map of one supply on the final layout, solved with the layer resistances, supply and tile
+# powers of a sign-off IR analysis and the feed points of signoff/pqs_top.toml
+# The solver's own map needs its graphical session, which runs off screen.
+TOP_IR_NET ?= VDD_PQ
+TOP_IR_SIGNOFF ?= $(BUILD)/signoff/pqs_top/ir
+TOP_IR_SOURCES ?= signoff/pqs_top.toml
+TOP_IR_DEF ?= $(TOP_FINAL)/pqs_top.def
+TOP_IR_MAP ?= $(TOP_BUILD)/ir_map
+TOP_IR_PICTURE ?= doc/images/pqs_top_ir_vdd_pq.png
+top-ir-map:
+	rm -rf $(TOP_IR_MAP) && mkdir -p $(TOP_IR_MAP)
+	python3 flow/pqs_top/ir_map.py inputs --signoff-script $(TOP_IR_SIGNOFF)/$(TOP_IR_NET).tcl --sources $(TOP_IR_SOURCES) \
+		--net $(TOP_IR_NET) $(TOP_IR_MAP)/inputs.tcl
+	cd $(ROOT) && TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_LEF=$(TOP_LEF) \
+		IR_MAP_DEF=$(TOP_IR_DEF) IR_MAP_NET=$(TOP_IR_NET) IR_MAP_INPUTS=$(TOP_IR_MAP)/inputs.tcl IR_MAP_OUT=$(TOP_IR_MAP) \
+		IR_MAP_LAYERS="M6 M7 M8 M9" IR_MAP_BIN=1 QT_QPA_PLATFORM=offscreen \
+		$(TOP_PIN) openroad -gui -no_init -no_splash -exit flow/pqs_top/ir_map.tcl > $(TOP_IR_MAP)/solve.log 2>&1 \
+		|| { tail -n 20 $(TOP_IR_MAP)/solve.log; exit 1; }
+	@grep -E "^(Feeding|Worstcase IR drop|Percentage drop)" $(TOP_IR_MAP)/solve.log
+	python3 flow/pqs_top/ir_map.py picture --maps $(TOP_IR_MAP) --net $(TOP_IR_NET) $(TOP_IR_PICTURE)
 
 # Early sign-off on the placed DEF
 top-early: $(TOP_DEF)

@@ -94,6 +94,16 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 0
      - 27,843
      - 4,506
+   * - `Top VDD_PQ drop`_
+     - pqs_top
+     - GDS, sign-off power, IR, timing, grid and DRC
+     - +54.9
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 27,116
+     - 4,466
 
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
@@ -101,3 +111,4 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: tile_first_signoff.rst
 .. include:: top_first_signoff.rst
 .. include:: top_second_signoff.rst
+.. include:: top_ir_vdd_pq.rst
