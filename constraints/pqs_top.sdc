@@ -56,22 +56,22 @@ if {$top_mode in {flow func func_off}} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
-# Tile scan enables in the flow
+# Scan enable in the flow
 if {$top_mode eq "flow"} {
-  # Each tile spreads scan_en to its own flops, so its pin needs more than the 60% of the
-  # functional period that the scan port budget leaves. scan_en is held in func and switches only
-  # in shift, where sign-off times this path at the shift period, so the flow leaves it out rather
-  # than chain buffers after it.
-  set_false_path -to [get_pins u_tile_*/scan_en]
-  # For the same reason the flow gives scan_en's paths to the scan enables of the top's own flops
-  # and clock gates the time that shift leaves them, its period less the input budget, which is
-  # five core periods. Timed in one, they grew into chains of buffers along the spine.
+  # scan_en changes only while the clocks run at the shift period or are stopped, so after each
+  # change no rising edge of clk or fabric_clk comes within five core periods. The top bench
+  # asserts this at every change of scan_en, and sign-off holds scan_en by case analysis in every
+  # mode. The flow gives scan_en's paths those five periods rather than one, in which they grew
+  # into chains of buffers along the spine.
   set_multicycle_path -setup 5 -from [get_ports scan_en]
   set_multicycle_path -hold 4 -from [get_ports scan_en]
-  # scan_en also reaches the scan enables of the flops on fabric_clk, where the bound on the clock
-  # crossing below would leave it one core period less its input budget. The flow gives those
-  # paths the same five core periods.
+  # The same five periods bound scan_en's paths to the flops on fabric_clk, where the bound on
+  # the clock crossing below would otherwise apply.
   set_max_delay -from [get_ports scan_en] -to [get_clocks fabric_clk] [expr {5 * $clk_period}]
+  # The tiles' scan_en pins are left out, since the tiles as timing models see only the pin's
+  # own setup and hold. The flat timing's scan_en reading times the paths through those pins
+  # into every tile's flops on the final layout, under the five periods above.
+  set_false_path -to [get_pins u_tile_*/scan_en]
 }
 
 # Tiles off

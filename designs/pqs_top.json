@@ -59,6 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=random_vertices +seed=1",
       "+test=random +seed=2",
       "+test=sleep +seed=3",
       "+test=power +seed=4",

@@ -46,12 +46,14 @@ module pqs_top_tb;
   // Insert sources
   localparam int SOURCE_QUEUE = 0;
   localparam int SOURCE_SPREAD = 1;
+  localparam int SOURCE_RANDOM = 2;
 
   localparam int VERTICES = 1 << 18;
   localparam int BUCKET_SLOTS = 1024;
   localparam int EXTRACT_CREDITS = 16;
   localparam int PWR_ACK_HOLDOFF = 1024;
   localparam int ERROR_LIMIT = 20;
+  localparam int QUIET_PERIODS = 5;
 
   // Run settings
   real period_ns = 1.176;
@@ -160,6 +162,7 @@ module pqs_top_tb;
   int error_count = 0;
   longint watchdog_cycles = 60000;
   bit clocks_running = 0;
+  bit clocks_held = 0;
   real fabric_offset_ns = 0.0;
 
   // Scoreboard
@@ -176,7 +179,14 @@ module pqs_top_tb;
   longint refill_reads = 0;
   longint window_transfers = 0;
   longint window_insert_stalls = 0;
+  longint window_stalls_shared = 0;
+  longint window_shared_cycles = 0;
   longint window_extract_gaps = 0;
+  longint window_spill_cycles = 0;
+  longint window_refill_cycles = 0;
+  longint window_response_cycles = 0;
+  longint window_request_waits = 0;
+  int window_fewest [8];
   bit window_open = 0;
 
   // Insert sources
@@ -188,6 +198,7 @@ module pqs_top_tb;
   int key_high = 65535;
   logic [33:0] insert_queue [4][$];
   longint last_accept_cycle [4] = '{default: 0};
+  int accepted_tile [4][2] = '{default: '{default: -1}};
   bit offered_from_queue [4] = '{default: 1'b0};
 
   // Extract sinks
@@ -204,6 +215,33 @@ module pqs_top_tb;
   int chain_low [4][8];
   int chain_high [4][8];
   int order_checked = 0;
+
+  // Bank model of a tile whose heaps hold one high key and low keys come back by refill
+  // An extract accepted at a tile in cycle t is answered in t + 4 and passes the notch and relay
+  // registers, the stream's FIFO and its output register, so an open stream gives it at the edge
+  // that ends t + 8. A response taken on mem_rsp passes the centre hub, relay and notch registers
+  // and shows in the tile's refill buffer 4 cycles later. The model runs 10 cycles behind, so that
+  // the entry of every extract it issues has come out.
+  localparam logic [15:0] HIGH_KEY = 16'hffff;
+  localparam int RESPONSE_DELAY = 8;
+  localparam int REFILL_DELAY = 4;
+  localparam int MODEL_LAG = 10;
+  bit model_on [8] = '{default: 1'b0};
+  int model_high [8][2];
+  logic [31:0] model_low [8][2][$];
+  bit model_free [8][2];
+  bit model_older [8];
+  longint model_older_accept [8];
+  logic [31:0] model_buffer [8][$];
+  longint model_buffer_visible [8][$];
+  logic [31:0] model_result [8][longint];
+  longint model_cycle [8];
+  int model_checked [8];
+  int model_replaced [8];
+  int model_passed_up [8];
+  int model_refill_inserts [8];
+  int model_stale [4] = '{default: 0};
+  bit model_tiles [8] = '{default: 1'b0};
 
   // Memory model
   logic [63:0] memory_words [logic [31:0]];
@@ -252,6 +290,10 @@ module pqs_top_tb;
   logic [127:0] previous_req_data;
   longint test_mode_cycle = 0;
   bit scan_phase = 0;
+  logic scan_en_last = 1'b0;
+  logic test_mode_last = 1'b0;
+  real scan_en_change_ns = -1.0e6;
+  real test_mode_change_ns = -1.0e6;
 
   // Sleep sweep probe
   int watch_stream = -1;
@@ -533,6 +575,8 @@ module pqs_top_tb;
     inserts_accepted++;
     if (window_open) window_transfers++;
     last_accept_cycle[stream] = cycle;
+    accepted_tile[stream][1] = accepted_tile[stream][0];
+    accepted_tile[stream][0] = tile;
     if (trace > 1) progress($sformatf("ins%0d vertex %0d key %0d tile %0d", stream, vertex, ins_data[stream][33:18], tile));
   endfunction
 
@@ -550,6 +594,23 @@ module pqs_top_tb;
     used_tiles[tile] = 1'b1;
     item = new_item(tile);
     return 1'b1;
+  endfunction
+
+  // Draw a free vertex uniformly, so its tile follows the steering hash alone
+  function automatic logic [33:0] random_vertex_item();
+    logic [17:0] vertex;
+    logic [15:0] key;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      vertex = 18'($urandom);
+      if (vertex_state[vertex] != FREE) continue;
+      vertex_state[vertex] = QUEUED;
+      queued_per_tile[tile_of(vertex)]++;
+      key = random_key();
+      vertex_key[vertex] = key;
+      return {key, vertex};
+    end
+    fail("no free vertex left");
+    return '0;
   endfunction
 
   function automatic void drive_inserts();
@@ -591,6 +652,13 @@ module pqs_top_tb;
           spread_budget--;
         end
       end
+    end else if (source_mode == SOURCE_RANDOM) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        if (next_valid[stream] || spread_budget <= 0) continue;
+        next_valid[stream] = 1'b1;
+        next_data[stream] = random_vertex_item();
+        spread_budget--;
+      end
     end else begin
       for (int stream = 0; stream < 4; stream++) begin
         if (next_valid[stream] || insert_queue[stream].size() == 0) continue;
@@ -605,6 +673,199 @@ module pqs_top_tb;
       drive_ins_valid[stream] = next_valid[stream];
       drive_ins_data[stream] = next_data[stream];
     end
+  endfunction
+
+  // Bank model
+
+  // The intake rules of the Sapele-PQS Specification, section Intake and root selector, for a tile
+  // that takes extracts alone. Each bank is held as its count of high keys and its other entries in
+  // rising key order, so its root is the smallest of those or the high key.
+  function automatic void model_start(input int tile);
+    model_on[tile] = 1;
+    model_tiles[tile] = 1;
+    for (int bank = 0; bank < 2; bank++) begin
+      model_high[tile][bank] = 63;
+      model_low[tile][bank].delete();
+      model_free[tile][bank] = 1;
+    end
+    model_older[tile] = 0;
+    model_buffer[tile].delete();
+    model_buffer_visible[tile].delete();
+    model_result[tile].delete();
+    model_cycle[tile] = cycle + 1;
+    model_checked[tile] = 0;
+    model_replaced[tile] = 0;
+    model_passed_up[tile] = 0;
+    model_refill_inserts[tile] = 0;
+  endfunction
+
+  function automatic int model_count(input int tile, input int bank);
+    return model_high[tile][bank] + model_low[tile][bank].size();
+  endfunction
+
+  function automatic logic [15:0] model_root(input int tile, input int bank);
+    return (model_low[tile][bank].size() != 0) ? model_low[tile][bank][0][31:16] : HIGH_KEY;
+  endfunction
+
+  function automatic void model_add(input int tile, input int bank, input logic [31:0] entry);
+    int index;
+    if (entry[31:16] == HIGH_KEY) begin
+      model_high[tile][bank]++;
+      return;
+    end
+    index = 0;
+    while (index < model_low[tile][bank].size() && model_low[tile][bank][index][31:16] < entry[31:16]) index++;
+    model_low[tile][bank].insert(index, entry);
+  endfunction
+
+  function automatic logic [31:0] model_take_root(input int tile, input int bank);
+    if (model_low[tile][bank].size() != 0) return model_low[tile][bank].pop_front();
+    model_high[tile][bank]--;
+    return {HIGH_KEY, 16'h0};
+  endfunction
+
+  // Compare the entry that the tile gave for the extract accepted in a cycle with the model's
+  function automatic void model_compare(input int tile, input longint accept, input logic [31:0] expected, input string source,
+                                        input string state);
+    logic [31:0] given;
+    if (!model_result[tile].exists(accept)) begin
+      fail($sformatf("bank model of tile %0d: no entry came out for the extract accepted in cycle %0d", tile, accept));
+      model_on[tile] = 0;
+      return;
+    end
+    given = model_result[tile][accept];
+    model_result[tile].delete(accept);
+    model_checked[tile]++;
+    if (given[31:16] != expected[31:16] || (expected[31:16] != HIGH_KEY && given[15:0] != expected[15:0])) begin
+      fail($sformatf("bank model of tile %0d: the extract accepted in cycle %0d gave key %04h handle %04h, where %s gives key %04h handle %04h (%s)",
+                     tile, accept, given[31:16], given[15:0], source, expected[31:16], expected[15:0], state));
+      model_on[tile] = 0;
+    end
+  endfunction
+
+  // One cycle of the intake, from the extracts accepted and the refills that arrived before it
+  function automatic void model_step(input int tile, input longint now);
+    bit newer;
+    bit older;
+    bit buffer_valid;
+    logic [31:0] buffer_entry;
+    bit free [2];
+    bit can_extract [2];
+    bit can_insert [2];
+    int count [2];
+    bit any_extract;
+    bit any_insert;
+    bit extract_bank;
+    bit insert_bank;
+    bit lone_extract_ok;
+    bit older_issue;
+    bit newer_issue;
+    bit buffer_insert;
+    bit bank;
+    bit issued [2];
+    longint accept;
+    logic [31:0] root_entry;
+    string state;
+
+    newer = model_result[tile].exists(now - 1);
+    older = model_older[tile];
+    buffer_valid = model_buffer[tile].size() != 0 && model_buffer_visible[tile][0] <= now;
+    buffer_entry = buffer_valid ? model_buffer[tile][0] : '0;
+    for (int index = 0; index < 2; index++) begin
+      free[index] = model_free[tile][index];
+      count[index] = model_count(tile, index);
+      can_extract[index] = free[index] && count[index] != 0;
+      can_insert[index] = free[index] && count[index] != 63;
+      issued[index] = 0;
+    end
+
+    // A nearly empty bank can answer with rsp_none, which the ports never show
+    if (count[0] < 4 || count[1] < 4) begin
+      progress($sformatf("bank model of tile %0d stops with %0d and %0d entries in its banks", tile, count[0], count[1]));
+      model_on[tile] = 0;
+      return;
+    end
+
+    any_extract = can_extract[0] || can_extract[1];
+    any_insert = can_insert[0] || can_insert[1];
+
+    // Smaller root with both banks free, bank 0 on a tie, else the free bank
+    extract_bank = (can_extract[0] && can_extract[1]) ? (model_root(tile, 1) < model_root(tile, 0)) : !can_extract[0];
+    insert_bank = (can_insert[0] && can_insert[1]) ? (count[0] > count[1]) : !can_insert[0];
+
+    // A lone free bank that holds fewer entries leaves a new extract waiting a cycle
+    lone_extract_ok = (free[0] && free[1]) || (free[0] ? !(count[1] > count[0]) : !(count[0] > count[1]));
+
+    older_issue = older && any_extract;
+    newer_issue = newer && !older_issue && any_extract && lone_extract_ok;
+    buffer_insert = !older && !newer && buffer_valid && any_insert;
+    if (older && !older_issue) begin
+      fail($sformatf("bank model of tile %0d: the extract accepted in cycle %0d finds no free bank", tile, model_older_accept[tile]));
+      model_on[tile] = 0;
+      return;
+    end
+
+    if (older_issue || newer_issue) begin
+      accept = older_issue ? model_older_accept[tile] : now - 1;
+      bank = extract_bank;
+      state = $sformatf("banks %s and %s with %0d and %0d entries, roots %04h and %04h, refill buffer %s",
+                        free[0] ? "free" : "busy", free[1] ? "free" : "busy", count[0], count[1],
+                        model_root(tile, 0), model_root(tile, 1), buffer_valid ? $sformatf("%04h", buffer_entry[31:16]) : "empty");
+      if (buffer_valid && buffer_entry[31:16] < model_root(tile, bank)) begin
+        // Refill entry below the root is the result, and the bank is left alone
+        void'(model_buffer[tile].pop_front());
+        void'(model_buffer_visible[tile].pop_front());
+        model_passed_up[tile]++;
+        model_compare(tile, accept, buffer_entry, "the refill buffer", state);
+      end else begin
+        root_entry = model_take_root(tile, bank);
+        if (buffer_valid) begin
+          void'(model_buffer[tile].pop_front());
+          void'(model_buffer_visible[tile].pop_front());
+          model_add(tile, bank, buffer_entry);
+          model_replaced[tile]++;
+        end
+        issued[bank] = 1;
+        model_compare(tile, accept, root_entry, $sformatf("the root of bank %0d", bank), state);
+      end
+    end else if (buffer_insert) begin
+      // Refill entry into a free bank with room, the emptier one when both are free
+      void'(model_buffer[tile].pop_front());
+      void'(model_buffer_visible[tile].pop_front());
+      model_add(tile, insert_bank, buffer_entry);
+      issued[insert_bank] = 1;
+      model_refill_inserts[tile]++;
+    end
+
+    // Advance the window and the banks
+    model_older[tile] = newer && !newer_issue;
+    model_older_accept[tile] = now - 1;
+    for (int index = 0; index < 2; index++) model_free[tile][index] = !issued[index];
+  endfunction
+
+  function automatic void model_advance();
+    for (int tile = 0; tile < 8; tile++)
+      while (model_on[tile] && model_cycle[tile] + MODEL_LAG <= cycle) begin
+        model_step(tile, model_cycle[tile]);
+        model_cycle[tile]++;
+      end
+  endfunction
+
+  // Record each modelled entry by the cycle its extract reached the tile
+  function automatic void model_delivery(input int stream, input int tile, input logic [31:0] entry);
+    longint accept;
+    if (model_stale[stream] > 0) begin
+      model_stale[stream]--;
+      if (model_tiles[tile]) fail($sformatf("ext%0d gave an entry of tile %0d from the bank model phase, so the model missed an extract", stream, tile));
+    end
+    if (!model_on[tile]) return;
+    accept = cycle - RESPONSE_DELAY;
+    if (stream != 0 || accept + 1 < model_cycle[tile] || model_result[tile].exists(accept)) begin
+      fail($sformatf("bank model of tile %0d: ext%0d gave key %04h at a time the model cannot place", tile, stream, entry[31:16]));
+      model_on[tile] = 0;
+      return;
+    end
+    model_result[tile][accept] = entry;
   endfunction
 
   // Extract side
@@ -647,6 +908,7 @@ module pqs_top_tb;
       end
       default: fail($sformatf("ext%0d returned vertex %0d key %0d in state %0d", stream, vertex, key, vertex_state[vertex]));
     endcase
+    model_delivery(stream, tile, {key, vertex[17:2]});
     entries_delivered++;
     if (window_open) window_transfers++;
     last_delivery_cycle = cycle;
@@ -788,6 +1050,10 @@ module pqs_top_tb;
     response_taken = 0;
     if (mem_rsp_valid && mem_rsp_ready === 1'b1 && core_alive && !scan_phase) begin
       if (mem_rsp_data[67] && !fence_required && reset_low_edges == 0) fence_returned = 1;
+      if (!mem_rsp_data[67] && model_on[mem_rsp_data[66:64]]) begin
+        model_buffer[mem_rsp_data[66:64]].push_back(mem_rsp_data[31:0]);
+        model_buffer_visible[mem_rsp_data[66:64]].push_back(cycle + REFILL_DELAY);
+      end
       void'(response_data.pop_front());
       void'(response_due.pop_front());
       response_taken = 1;
@@ -814,6 +1080,58 @@ module pqs_top_tb;
     drive_mem_req_ready = next_ready;
   endfunction
 
+  // Lost slots in the steady window
+
+  function automatic int presented_tile(input int stream);
+    return ins_valid[stream] ? tile_of(ins_data[stream][17:0]) : -1;
+  endfunction
+
+  // A stalled stream's skid buffer is full, so it holds its last two accepted inserts and the
+  // older one waits. Another stream can share that tile if it presents an insert for it or holds
+  // one among its own last two.
+  function automatic bit stall_shared(input int stream);
+    int waiting;
+    waiting = accepted_tile[stream][1];
+    if (waiting < 0) return 0;
+    for (int other = 0; other < 4; other++) begin
+      if (other == stream) continue;
+      if (presented_tile(other) == waiting || accepted_tile[other][0] == waiting || accepted_tile[other][1] == waiting) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void count_window_slots();
+    int tile;
+    bit shared_cycle;
+
+    // Insert stalls, and cycles in which two streams present inserts for one tile
+    shared_cycle = 0;
+    for (int stream = 0; stream < 4; stream++) begin
+      tile = presented_tile(stream);
+      for (int other = stream + 1; other < 4; other++)
+        if (tile >= 0 && presented_tile(other) == tile) shared_cycle = 1;
+      if (ins_valid[stream] && ins_ready[stream] !== 1'b1) begin
+        window_insert_stalls++;
+        if (stall_shared(stream)) window_stalls_shared++;
+      end
+      if (ext_ready[stream] && ext_valid[stream] !== 1'b1) window_extract_gaps++;
+    end
+    if (shared_cycle) window_shared_cycles++;
+
+    // Memory link use
+    if (mem_req_valid === 1'b1 && mem_req_ready) begin
+      if (mem_req_data[100]) window_spill_cycles++;
+      else window_refill_cycles++;
+    end else if (mem_req_valid === 1'b1) begin
+      window_request_waits++;
+    end
+    if (mem_rsp_valid && mem_rsp_ready === 1'b1) window_response_cycles++;
+
+    // Entries each tile holds outside memory, inserts and extracts in flight included
+    for (int index = 0; index < 8; index++)
+      if (held_per_tile[index] - tile_depth(index) < window_fewest[index]) window_fewest[index] = held_per_tile[index] - tile_depth(index);
+  endfunction
+
   // Core-domain bench step
 
   always @(posedge clk) begin
@@ -837,16 +1155,12 @@ module pqs_top_tb;
 
     check_ports();
 
-    // Lost slots in the steady window
-    if (window_open)
-      for (int stream = 0; stream < 4; stream++) begin
-        if (ins_valid[stream] && ins_ready[stream] !== 1'b1) window_insert_stalls++;
-        if (ext_ready[stream] && ext_valid[stream] !== 1'b1) window_extract_gaps++;
-      end
+    if (window_open) count_window_slots();
 
     drive_inserts();
     drive_sinks();
     drive_memory();
+    model_advance();
 
     if (scan_phase) drive_scan_in = 40'({$urandom, $urandom});
 
@@ -915,11 +1229,12 @@ module pqs_top_tb;
   end
 
   // Clocks
+  // A held clock ends its high phase and then stays low
   initial begin
     wait (clocks_running);
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clk || !clocks_held) clk = ~clk;
     end
   end
 
@@ -928,9 +1243,48 @@ module pqs_top_tb;
     #(fabric_offset_ns);
     forever begin
       #(fabric_period_ns / 2.0);
-      fabric_clk = ~fabric_clk;
+      if (fabric_clk || !clocks_held) fabric_clk = ~fabric_clk;
     end
   end
+
+  // Scan enable and test mode
+  // The layout flow gives paths from scan_en five core periods, and no mode times a change of
+  // test_mode. Neither may change within five core periods before a rising edge of either clock.
+  always @(scan_en)
+    if (scan_en !== scan_en_last) begin
+      scan_en_last = scan_en;
+      scan_en_change_ns = $realtime;
+    end
+
+  always @(test_mode)
+    if (test_mode !== test_mode_last) begin
+      test_mode_last = test_mode;
+      test_mode_change_ns = $realtime;
+    end
+
+  function automatic void check_quiet_edge(input string clock_name);
+    real quiet_ns;
+    quiet_ns = QUIET_PERIODS * period_ns;
+    if ($realtime - scan_en_change_ns < quiet_ns)
+      fail($sformatf("rising edge of %s at %0.3f ns, %0.3f ns after scan_en changed at %0.3f ns, within the %0.3f ns of %0d core periods",
+                     clock_name, $realtime, $realtime - scan_en_change_ns, scan_en_change_ns, quiet_ns, QUIET_PERIODS));
+    if ($realtime - test_mode_change_ns < quiet_ns)
+      fail($sformatf("rising edge of %s at %0.3f ns, %0.3f ns after test_mode changed at %0.3f ns, within the %0.3f ns of %0d core periods",
+                     clock_name, $realtime, $realtime - test_mode_change_ns, test_mode_change_ns, quiet_ns, QUIET_PERIODS));
+  endfunction
+
+  always @(posedge clk) check_quiet_edge("clk");
+  always @(posedge fabric_clk) check_quiet_edge("fabric_clk");
+
+  // Change scan_en or test_mode with both clocks stopped for five core periods and one more
+  task automatic set_test_control(input bit scan, input logic value);
+    clocks_held = 1;
+    #(fabric_period_ns);
+    if (scan) scan_en = value;
+    else test_mode = value;
+    #((QUIET_PERIODS + 1) * period_ns);
+    clocks_held = 0;
+  endtask
 
   // Waits
 
@@ -1271,7 +1625,7 @@ module pqs_top_tb;
   task automatic wait_inserts_done(input int limit);
     longint start;
     start = cycle;
-    while (queued_inserts() != 0 || (source_mode == SOURCE_SPREAD && spread_budget > 0)) begin
+    while (queued_inserts() != 0 || (source_mode != SOURCE_QUEUE && spread_budget > 0)) begin
       wait_cycles(1);
       if (cycle - start > limit) begin
         fail($sformatf("%0d inserts still waiting after %0d cycles", queued_inserts(), limit));
@@ -1527,7 +1881,8 @@ module pqs_top_tb;
 
   // Tests
 
-  task automatic test_workload();
+  // Prefill, then offer 4 inserts and 4 extracts every cycle and count the transfers over a steady window
+  task automatic steady_workload(input int source, input string figure, input string label);
     longint window_start;
     longint window_cycles;
     real window_ns;
@@ -1540,27 +1895,53 @@ module pqs_top_tb;
     prefill(170, "prefill");
     check_tile_status("prefill");
 
-    progress("steady traffic: 4 inserts and 4 extracts offered every cycle");
+    progress($sformatf("steady traffic: 4 inserts and 4 extracts offered every cycle, %s", label));
     set_sinks(SINK_OPEN);
-    source_mode = SOURCE_SPREAD;
+    source_mode = source;
     spread_budget = 1 << 30;
     wait_cycles(500);
     window_transfers = 0;
     window_insert_stalls = 0;
+    window_stalls_shared = 0;
+    window_shared_cycles = 0;
     window_extract_gaps = 0;
+    window_spill_cycles = 0;
+    window_refill_cycles = 0;
+    window_response_cycles = 0;
+    window_request_waits = 0;
+    for (int tile = 0; tile < 8; tile++) window_fewest[tile] = 1 << 30;
     window_open = 1;
     window_start = cycle;
-    $display("FIGURE steady_start_ns %0.1f", $realtime);
+    if (source == SOURCE_SPREAD) $display("FIGURE steady_start_ns %0.1f", $realtime);
     wait_cycles(4000);
     window_open = 0;
     window_cycles = cycle - window_start;
     window_ns = window_cycles * period_ns;
-    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    if (source == SOURCE_SPREAD) $display("FIGURE steady_end_ns %0.1f", $realtime);
     mops = window_transfers * 1000.0 / window_ns;
-    progress($sformatf("steady window: %0d transfers in %0d cycles, %0d insert stalls, %0d extract gaps, %0d spills and %0d refills so far",
-                       window_transfers, window_cycles, window_insert_stalls, window_extract_gaps, spill_writes, refill_reads));
-    $display("FIGURE mops %0.1f", mops);
-    final_checks("workload");
+
+    // Report where slots were lost
+    progress($sformatf("steady window: %0d transfers in %0d cycles, %0d slots lost",
+                       window_transfers, window_cycles, 8 * window_cycles - window_transfers));
+    progress($sformatf("insert stalls: %0d that another stream can share the tile of, %0d that no other stream shares, %0d cycles with two streams presenting to one tile",
+                       window_stalls_shared, window_insert_stalls - window_stalls_shared, window_shared_cycles));
+    progress($sformatf("extract gaps: %0d cycles with a sink ready and no entry", window_extract_gaps));
+    progress($sformatf("memory link: %0d spill writes, %0d refill reads, %0d refill responses, %0d cycles with a request held off",
+                       window_spill_cycles, window_refill_cycles, window_response_cycles, window_request_waits));
+    progress($sformatf("fewest entries outside memory by tile: %0d %0d %0d %0d %0d %0d %0d %0d",
+                       window_fewest[0], window_fewest[1], window_fewest[2], window_fewest[3],
+                       window_fewest[4], window_fewest[5], window_fewest[6], window_fewest[7]));
+    $display("FIGURE %s %0.1f", figure, mops);
+    final_checks(label);
+  endtask
+
+  task automatic test_workload();
+    steady_workload(SOURCE_SPREAD, "mops", "workload");
+  endtask
+
+  // Vertices drawn uniformly, as a traffic engine gives them, so streams can meet at one tile
+  task automatic test_random_vertices();
+    steady_workload(SOURCE_RANDOM, "mops_random", "random vertices");
   endtask
 
   task automatic register_checks();
@@ -1849,6 +2230,91 @@ module pqs_top_tb;
     drain_all(4000, "replacements");
   endtask
 
+  // Two tiles hold full heaps of the high key and take low keys back from their buckets, while ext0
+  // alone extracts and every other stream holds its 16 credits' worth of entries from other tiles.
+  // The bank model then gives the entry of each extract in turn.
+  task automatic bank_order(input int first, input int spilled);
+    int tiles [2];
+    int others [$];
+    int keys [$];
+    int key;
+    int latency;
+    longint start;
+    tiles = '{first, first + 4};
+    progress($sformatf("bank model: tiles %0d and %0d with full heaps of %04h and %0d low keys each in their buckets",
+                       tiles[0], tiles[1], HIGH_KEY, spilled));
+    configure(12, 127, shadow_spill_base);
+    register_write(REG_CTRL, CTRL_ENABLE);
+
+    // Fill every stream from the other tiles
+    set_sinks(SINK_CLOSED);
+    for (int tile = 0; tile < 8; tile++)
+      if (tile != tiles[0] && tile != tiles[1]) others.push_back(tile);
+    for (int index = 0; index < 4 * EXTRACT_CREDITS; index++) queue_inserts(1, others[index % others.size()]);
+    wait_inserts_done(2000);
+    wait_cycles(200);
+    foreach (others[index]) expect_register(REG_TILE_STATUS + 12'(4 * others[index]), 32'h0000_0300, "streams filled from other tiles");
+
+    // Fill the heaps with the high key
+    key_low = HIGH_KEY;
+    key_high = HIGH_KEY;
+    foreach (tiles[index]) queue_inserts(126, tiles[index]);
+    wait_inserts_done(4000);
+    wait_memory_quiet(64, 4000);
+    foreach (tiles[index]) expect_register(REG_TILE_STATUS + 12'(4 * tiles[index]), 32'h0000_007e | (tile_depth(tiles[index]) == 0 ? 32'h300 : 32'h100), "full heaps");
+
+    // Spill distinct low keys, highest first, so that each bucket gives its lowest key first
+    foreach (tiles[index]) begin
+      keys.delete();
+      while (keys.size() < spilled) begin
+        key = $urandom_range(16'hfeff, 16'h0100);
+        if (!(key inside {keys})) keys.push_back(key);
+      end
+      keys.rsort();
+      foreach (keys[order]) begin
+        key_low = keys[order];
+        key_high = keys[order];
+        queue_inserts(1, tiles[index], 0);
+      end
+    end
+    key_low = 0;
+    key_high = 65535;
+    wait_inserts_done(4000);
+    wait_memory_quiet(64, 4000);
+    foreach (tiles[index]) need(tile_depth(tiles[index]) >= spilled, $sformatf("%0d low keys in the buckets of tile %0d", spilled, tiles[index]));
+
+    // Empty ext0 with dispatch stopped, so that from here each entry leaves exactly 8 cycles after its extract reaches the tile
+    register_write(REG_CTRL, 32'h0);
+    sink_mode[0] = SINK_OPEN;
+    wait_cycles(64);
+    for (int stream = 1; stream < 4; stream++) model_stale[stream] = EXTRACT_CREDITS;
+    foreach (model_tiles[tile]) model_tiles[tile] = 0;
+    foreach (tiles[index]) model_start(tiles[index]);
+
+    // Extract with a short, uneven memory latency, so that refills meet extracts and idle cycles alike
+    latency = memory_latency;
+    memory_latency = 3;
+    response_gap_percent = 30;
+    register_write(REG_CTRL, CTRL_ENABLE);
+    start = cycle;
+    while ((model_on[tiles[0]] || model_on[tiles[1]]) && cycle - start < 6000) wait_cycles(1);
+    foreach (tiles[index]) begin
+      if (model_on[tiles[index]]) fail($sformatf("bank model of tile %0d still running after %0d cycles", tiles[index], cycle - start));
+      model_on[tiles[index]] = 0;
+      need(tile_depth(tiles[index]) == 0, $sformatf("every low key of tile %0d refilled", tiles[index]));
+      progress($sformatf("bank model of tile %0d: %0d entries checked, %0d replacements carried down, %0d refills returned at once, %0d refills inserted",
+                         tiles[index], model_checked[tiles[index]], model_replaced[tiles[index]], model_passed_up[tiles[index]],
+                         model_refill_inserts[tiles[index]]));
+      need(model_checked[tiles[index]] >= 126 + spilled / 2, $sformatf("%0d entries of tile %0d checked against the bank model", 126 + spilled / 2, tiles[index]));
+      need(model_replaced[tiles[index]] > 0 && model_refill_inserts[tiles[index]] > 0, $sformatf("replacements and refill inserts in tile %0d", tiles[index]));
+    end
+    memory_latency = latency;
+    response_gap_percent = 0;
+    drain_all(4000, "bank model");
+    for (int stream = 1; stream < 4; stream++)
+      if (model_stale[stream] != 0) fail($sformatf("ext%0d gave %0d fewer entries of other tiles than its credits", stream, model_stale[stream]));
+  endtask
+
   // The sleep write starts on a fixed fabric edge and the insert moves a core cycle at a time
   task automatic sleep_sweep_step(input int offset, input bit sink_open);
     int stream;
@@ -2134,7 +2600,7 @@ module pqs_top_tb;
     // test_mode over a sleeping block
     progress("test_mode from OFF");
     test_mode_cycle = cycle;
-    test_mode = 1'b1;
+    set_test_control(0, 1'b1);
     wait_cycles(4);
     register_read(REG_PWR, word);
     if (int'(word[2:0]) != PWR_OFF) fail($sformatf("test_mode moved the power state to %0d", word[2:0]));
@@ -2143,9 +2609,8 @@ module pqs_top_tb;
 
     // Shift with random scan data
     progress("scan shift with random data");
-    @(negedge clk);
     scan_phase = 1;
-    scan_en = 1'b1;
+    set_test_control(1, 1'b1);
     fork
       begin
         @(negedge pwr_req);
@@ -2153,7 +2618,7 @@ module pqs_top_tb;
       end
       wait_cycles(3000);
     join_any
-    scan_en = 1'b0;
+    set_test_control(1, 1'b0);
     wait_cycles(2);
 
     // Both resets with test_mode still high
@@ -2174,7 +2639,7 @@ module pqs_top_tb;
     progress($sformatf("PWR after reset in test_mode: %h", word));
 
     progress("test_mode off");
-    test_mode = 1'b0;
+    set_test_control(0, 1'b0);
     wait_cycles(2);
 
     // Reset again with test_mode low
@@ -2246,6 +2711,8 @@ module pqs_top_tb;
     for (int first = 0; first < 4; first++) replacement_order(first, 64, 50, 16'h8000, 16'hffff);
     for (int first = 0; first < 4; first++) replacement_order(first, 64, 50, 16'h4000, 16'h9fff);
     final_checks("replacements");
+    for (int first = 0; first < 4; first++) bank_order(first, 96);
+    final_checks("bank model");
   endtask
 
   task automatic test_mem_stall();
@@ -2481,6 +2948,7 @@ module pqs_top_tb;
 
     case (test_name)
       "workload": test_workload();
+      "random_vertices": test_random_vertices();
       "random": test_random();
       "sleep": test_sleep();
       "power": test_power();
