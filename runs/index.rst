@@ -112,3 +112,5 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: top_first_signoff.rst
 .. include:: top_second_signoff.rst
 .. include:: top_ir_vdd_pq.rst
+.. include:: top_scan_enable.rst
+.. include:: top_workload_seeds.rst

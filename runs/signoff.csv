@@ -13,18 +13,19 @@ pqs_tile,synth_cells,16628
 pqs_tile,timed_endpoints,24224
 pqs_tile,wire_length_um,100173
 pqs_top,bench_mops,6802.7
+pqs_top,bench_mops_random,5729.4
 pqs_top,bench_steady_end_ns,7484.1
 pqs_top,bench_steady_start_ns,2780.1
-pqs_top,cell_area_um2,4505.77
+pqs_top,cell_area_um2,4465.99
 pqs_top,core_area_um2,56598.7
 pqs_top,die_area_um2,73604.5
 pqs_top,excepted_endpoints,676
 pqs_top,exceptions,13
-pqs_top,hold_slack_ns,0.008904
+pqs_top,hold_slack_ns,0.006355
 pqs_top,max_delays_ns,1.176
 pqs_top,period_ns,1.176
-pqs_top,power_mw,43.968
-pqs_top,setup_slack_ns,0.07742
+pqs_top,power_mw,43.6897
+pqs_top,setup_slack_ns,0.054949
 pqs_top,synth_cells,18736
-pqs_top,timed_endpoints,45423
-pqs_top,wire_length_um,418692
+pqs_top,timed_endpoints,45414
+pqs_top,wire_length_um,414938
