@@ -1892,7 +1892,10 @@ module pqs_top_tb;
     memory_latency = 24;
     memory_ready_percent = 95;
 
-    prefill(170, "prefill");
+    // Fill each tile well past its 126 heap entries
+    // A tile's content drifts with the steering, and from 170 entries one tile fell to 6 with empty
+    // buckets at some seeds, which leaves the window without full heaps and spill traffic.
+    prefill(260, "prefill");
     check_tile_status("prefill");
 
     progress($sformatf("steady traffic: 4 inserts and 4 extracts offered every cycle, %s", label));
