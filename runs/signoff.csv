@@ -13,9 +13,9 @@ pqs_tile,synth_cells,16628
 pqs_tile,timed_endpoints,24224
 pqs_tile,wire_length_um,100173
 pqs_top,bench_mops,6802.7
-pqs_top,bench_mops_random,5729.4
-pqs_top,bench_steady_end_ns,7484.1
-pqs_top,bench_steady_start_ns,2780.1
+pqs_top,bench_mops_random,5912.6
+pqs_top,bench_steady_end_ns,8364.9
+pqs_top,bench_steady_start_ns,3660.9
 pqs_top,cell_area_um2,4465.99
 pqs_top,core_area_um2,56598.7
 pqs_top,die_area_um2,73604.5
