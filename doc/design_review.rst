@@ -196,3 +196,31 @@ Found while writing the specification
      - The top must stop within 5 cycles, which its register depths give with
        no extra status register. The bound is 13 entries.
      - tile stall, the reference model's margin test (queue alone, bound 15)
+
+Found by the random-vertex run
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 21
+     - With vertices drawn uniformly, two or more of the four insert streams
+       present to one tile in about 59% of cycles. A tile takes one insert a
+       cycle, so about 2,900 inserts stall in 4,000 cycles, inserts arrive at
+       about 3.3 a cycle against 4 extracts, and the tiles drain. The block gives
+       5,912.6 Mops against the 6,800 that the workload run reaches with inserts
+       steered to four different tiles each cycle.
+     - serious
+     - Open, not fixed in this release. Per-tile insert queues in the top, with
+       a joint choice of insert tiles and extract tiles each cycle, would take
+       the stalled inserts while the extracts use the other tiles. That changes
+       the plan's steering and dispatcher, and needs this review of the revised
+       plan and a new layout of the top. The throughput goal is stated for
+       inserts that reach four different tiles in each cycle.
+     - top random_vertices; run Top workload over seeds

@@ -16,18 +16,33 @@ hardened levels with no macros.
      - Contents
      - Instances
      - Planned cells
+     - Placed cells
    * - pqs_tile
      - two heap banks, intake and root selector, bucket spill unit
      - 8 (u_tile_0 to u_tile_7)
      - 27,000 each
+     - 19,096 each
    * - pqs_top
      - insert steering, extract merge and dispatcher, hubs and relays, memory
        arbiter, AHB-Lite registers, power-state control, isolation clamps
      - 1
      - 15,000
+     - 27,447
+   * - block
+     -
+     -
+     - 231,000
+     - 180,215
 
-The plan puts the block at about 231,000 cells as placed, and the tiles came out
-smaller at the first synthesis (section Tile). Order is exact within a heap
+The plan put the block at about 231,000 cells as placed. The final layouts hold
+180,215 (runs Tile first sign-off and Top third sign-off), counted without taps
+and fill, of which 151,512 are logic and the rest clock tree, buffers and hold
+padding. The tiles are smaller than planned because ASAP7's flops and muxes map
+to fewer cells than the plan assumed (16,628 synthesized, section Tile), and
+BANKS is already at its largest value of 2. The top is larger than its
+15,000: it synthesizes to 18,736 cells, and the layout adds 8,711 more, among them
+2,286 hold buffers, 659 clock buffers and the repeaters along the spine and
+channels. Nothing was added or taken away to reach a size. Order is exact within a heap
 bank and relaxed across banks and tiles. Every port and register, with the
 outcome wherever requests meet, is given in the Sapele-PQS Interface. This
 document gives the structure behind them and derives the main sizes and margins.
@@ -840,8 +855,20 @@ The tile and the top each have a self-checking testbench written from this
 specification and the Sapele-PQS Interface. Each workload run prints the
 operations accepted at the level's ports per microsecond over a steady window,
 with 850 as the goal for the tile and 6,800 for the block. The steady window has
-4 inserts and 4 extracts offered every cycle, inserts hashed to four different
-tiles each cycle in random order, full heaps and spill traffic.
+4 inserts and 4 extracts offered every cycle, full heaps and spill traffic. In
+the top's workload run the insert source picks, in each cycle, vertices whose
+hash sends the four streams to four different tiles, in random order. A traversal
+engine does not shape its vertices that way, so the block's 6,802.7 Mops (seeds 1
+to 5, run Top workload over seeds) holds for that traffic alone.
+
+The top bench's random_vertices run offers the same load with vertices drawn
+uniformly and gives 5,912.6 Mops (same run), which no goal judges. Two or more
+streams then present inserts for one tile in about 59% of cycles. A tile takes
+one insert a cycle, so about 2,900 inserts stall in the 4,000-cycle window,
+inserts arrive at about 3.3 a cycle against 4 extracts, and the tiles drain to a
+few entries, which costs about 1,300 extract slots more. Per-tile insert queues
+in the top would recover most of this, and are listed as open in the Sapele-PQS
+Design Review (item 21). The design is not changed in this release.
 
 The spill and refill protocol between the spill units, the memory arbiter and
 memory is model-checked in two Murphi models at two tiles, two buckets and

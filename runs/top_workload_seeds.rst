@@ -1,7 +1,8 @@
 Top workload over seeds
 =======================
 
-The top bench's workload run fills every tile with 170 entries, then offers 4 inserts and 4
+The top bench's workload run filled every tile with 170 entries (260 since the change in
+section Deeper prefill), then offers 4 inserts and 4
 extracts in every cycle and counts the transfers at the ports over a steady window of 4,000
 cycles at 1.176 ns. Eight transfers a cycle give 32,000 transfers and 6,802.7 Mops, so the goal
 of 6,800 Mops allows 12 lost slots in the window. The run steers the four inserts of each cycle
@@ -200,10 +201,64 @@ entries, and a window of 16,000 cycles (seed 1, the team's simulator, a one-off 
 window length) gave 5,589.6 Mops, near twice the insert rate. The goal of 6,800 Mops therefore
 holds only for inserts that reach four different tiles in each cycle.
 
-Open
-----
+Deeper prefill
+--------------
 
-The workload figure depends on the seed, and seed 5 is under the goal in both simulators.
-A stimulus that keeps every tile near its prefilled content, or a longer prefill, would
-remove the dependence. Neither was made here. Sign-off still runs seed 1, and the open item
-top-workload-seed stays. The rsp_none count is not available at the ports.
+Following this diagnosis the workload run now prefills 260 entries a tile, 134 past the 126
+that its two heaps hold. Run again in the team's simulator at seeds 1 to 5 (SIMULATE of
+tools/tools.mk, +test=NAME +seed=N), and once at seed 1 by the sign-off command
+(signoff run signoff/pqs_top.toml --only lock,design,bench --record, which runs Verilator):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - workload, the simulator
+     - Lost slots
+     - Fewest entries
+     - random_vertices, the simulator
+     - Insert stalls
+     - Extract gaps
+   * - 1
+     - 6,802.7
+     - 0
+     - 84
+     - 5,885.8
+     - 2,950
+     - 1,363
+   * - 2
+     - 6,802.7
+     - 0
+     - 88
+     - 5,890.3
+     - 2,927
+     - 1,365
+   * - 3
+     - 6,802.7
+     - 0
+     - 82
+     - 5,901.1
+     - 2,910
+     - 1,331
+   * - 4
+     - 6,802.7
+     - 0
+     - 82
+     - 5,863.1
+     - 2,986
+     - 1,434
+   * - 5
+     - 6,802.7
+     - 0
+     - 80
+     - 5,894.3
+     - 2,903
+     - 1,370
+
+The sign-off command's run at seed 1 gave 6,802.7 Mops with no slot lost (fewest entries 85
+to 100 a tile, 453 spill writes and 446 refill reads in the window) and 5,912.6 Mops for random
+vertices (2,882 insert stalls, 1,305 extract gaps, no spill write, every tile down to 2 or 3
+entries). The workload figure no longer depends on the seed, and the open item
+top-workload-seed was closed. The random-vertex figure still drains the block, since inserts
+arrive at about 3.3 a cycle against 4 extracts, and it is given beside the goal with that
+cause. rsp_none is not available at the ports.
