@@ -217,10 +217,14 @@ Found by the random-vertex run
        5,912.6 Mops against the 6,800 that the workload run reaches with inserts
        steered to four different tiles each cycle.
      - serious
-     - Open, not fixed in this release. Per-tile insert queues in the top, with
-       a joint choice of insert tiles and extract tiles each cycle, would take
-       the stalled inserts while the extracts use the other tiles. That changes
-       the plan's steering and dispatcher, and needs this review of the revised
-       plan and a new layout of the top. The throughput goal is stated for
-       inserts that reach four different tiles in each cycle.
-     - top random_vertices; run Top workload over seeds
+     - Open, not fixed in this release. A revised plan, the Sapele-PQS Insert
+       Queues, gives each tile an insert queue in the top and chooses the insert
+       tiles and the extract tiles jointly each cycle. A reader with no part in
+       the design reviewed it and found eight minor faults and no serious one,
+       and the fix of each is part of that plan. The RTL change is not made yet,
+       and it needs a new synthesis, layout and sign-off of the top. The
+       throughput goal is stated for inserts that reach four different tiles in
+       each cycle.
+     - The failing case by top random_vertices and run Top workload over seeds.
+       The plan only by its model runs (Sapele-PQS Insert Queues, section
+       Expected throughput) until the RTL change and its bench runs exist.

@@ -40,4 +40,27 @@ $(MURPHI_RUNS): $(MURPHI_BUILD)/%.log: model/murphi/%.m model/model.mk
 	echo "model: $* passed in $$((end - start)) s"
 	@mv $@.part $@
 
+# Insert steering throughput model, outside CI. Each run's arguments are those
+# that the Sapele-PQS Insert Queues cites for its figures.
+STEERING_BUILD ?= build/steering_model
+STEERING_PIN ?= taskset -c 0
+STEERING_RUNS := main window calibration hot hot_four offer
+STEERING_ARGS_main :=
+STEERING_ARGS_window := --cycles 4000 --prefill 260
+STEERING_ARGS_calibration := --cycles 16000 --prefill 170 --traffic random --only present
+STEERING_ARGS_hot := --traffic hot --seeds 1
+STEERING_ARGS_hot_four := --traffic hot --seeds 1 --filled 4 --prefill unlimited
+STEERING_ARGS_offer := --traffic random --prefill 260 --offer 0.95 0.85 0.75 --seeds 1 2 3
+
+STEERING_LOGS := $(STEERING_RUNS:%=$(STEERING_BUILD)/%.log)
+
+.PHONY: steering-model
+steering-model: $(STEERING_LOGS)
+
+$(STEERING_LOGS): $(STEERING_BUILD)/%.log: model/steering_model.py model/model.mk
+	@mkdir -p $(STEERING_BUILD)
+	@echo "steering-model: run $* ($(or $(STEERING_ARGS_$*),defaults))"
+	@set -o pipefail; $(STEERING_PIN) python3 model/steering_model.py $(STEERING_ARGS_$*) | tee $@.part
+	@mv $@.part $@
+
 .DEFAULT_GOAL := $(MURPHI_GOAL)
