@@ -45,13 +45,15 @@ tile-picture:
 	convert $(BUILD)/pqs_tile/pqs_tile_placed.png -resize 450x doc/images/pqs_tile_placed.png
 
 # Whole sign-off of both levels from the sources, then the hand-off views and the project's own checks
+# The placed DEFs and netlists are built too, since the target check and the scan and X runs of
+# the placed netlists read them.
 # Every step runs even after a failure, so that one run shows every miss.
 .PHONY: signoff
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory tile-final tile-views || status=1; \
+	$(MAKE) --no-print-directory tile-final tile-views tile-place || status=1; \
 	signoff run signoff/pqs_tile.toml -j 8 || status=1; \
-	$(MAKE) --no-print-directory top-final || status=1; \
+	$(MAKE) --no-print-directory top-final top-place || status=1; \
 	signoff run signoff/pqs_top.toml -j 8 || status=1; \
 	for check in checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case handoff-files; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
