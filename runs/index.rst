@@ -104,6 +104,26 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 0
      - 27,116
      - 4,466
+   * - `Top third sign-off`_
+     - pqs_top
+     - GDS, whole sign-off run
+     - +54.9
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 27,447
+     - 4,466
+   * - `Release run`_
+     - both levels
+     - GDS, whole sign-off runs, project checks, hand-off
+     - tile +66.1, top +54.9
+     - 0
+     - tile +8.7, top +6.4 (FF)
+     - 0
+     - 0
+     - 19,096 and 27,447
+     - 3,647 and 4,466
 
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
@@ -114,3 +134,5 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: top_ir_vdd_pq.rst
 .. include:: top_scan_enable.rst
 .. include:: top_workload_seeds.rst
+.. include:: top_third_signoff.rst
+.. include:: release_run.rst
