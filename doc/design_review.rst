@@ -113,15 +113,17 @@ First review
      - Each outer hub merges its tiles' spill and refill links, which brings
        the count to about 310.
      - Top first placement and global route (174 gcells of overflow at the
-       west hub's exit), Top first sign-off (1), Top second sign-off (none)
+       west hub's exit), Top first sign-off (1), Top second sign-off and Release
+       run (none)
    * - 13
      - A top insertion of about 400 ps would break the 640 ps output budget of
        insN_ready if budgets counted from the clock port.
      - no fault
      - None needed. Budgets count from the mean clock arrival at the top's
        registers, and port registers stay within 30 ps of it.
-     - sign-off timing and clock checks of the top in Top second sign-off
-       (insertion 411.9 ps at SS, port registers within 9.8 ps of the mean)
+     - sign-off timing and clock checks of the top in Release run
+       (insertion 420.0 ps at SS, port registers within 12.8 ps of the mean
+       over every mode and corner)
    * - 14
      - A 110 x 73 um outline gives 62.8% utilization, over the 58% target.
      - minor

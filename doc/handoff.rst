@@ -80,43 +80,43 @@ again, the new record takes its place.
    * - Layout
      - ``pqs_tile.gds``
      - ``make tile-final``
-     - Tile first sign-off
+     - Release run
    * - Abstract
      - ``pqs_tile.lef``
      - ``make tile-views``
-     - Tile first sign-off
+     - Release run
    * - Timing models
      - ``pqs_tile_SS.lib``, ``pqs_tile_TT.lib``, ``pqs_tile_FF.lib``
      - ``make tile-views``
-     - Tile first sign-off
+     - Release run
    * - Clock insertion delay per corner
      - ``pqs_tile_insertion.txt``
      - ``make tile-views``
-     - Tile first sign-off
+     - Release run
    * - Netlist
      - ``pqs_tile.v``
      - ``make tile-final``
-     - Tile first sign-off
+     - Release run
    * - Parasitics per corner
      - ``pqs_tile_SS.spef``, ``pqs_tile_TT.spef``, ``pqs_tile_FF.spef``
      - ``signoff run signoff/pqs_tile.toml``
-     - Tile first sign-off
+     - Release run
    * - Parasitics of the layout flow
      - ``pqs_tile.spef``
      - ``make tile-final``
-     - Tile first sign-off
+     - Release run
    * - Constraints, one file per mode
      - ``pqs_tile_func.sdc``, ``pqs_tile_shift.sdc``
      - ``make handoff-files``
-     - Tile first sign-off
+     - Release run
    * - IR drop per rail
      - ``pqs_tile_ir.csv``, ``pqs_tile_ir.txt``
      - ``make handoff-files``, from the sign-off run
-     - Tile first sign-off
+     - Release run
    * - Drop maps
      - ``pqs_tile_ir_VDD.svg``, ``pqs_tile_ir_VSS.svg``
      - ``make handoff-files``, from the sign-off run
-     - Tile first sign-off
+     - Release run
 
 Top views
 =========
@@ -131,31 +131,31 @@ Top views
    * - Layout
      - ``pqs_top.gds``
      - ``make top-final``
-     - Top second sign-off
+     - Release run
    * - Abstract
      - ``pqs_top.lef``
      - ``make handoff-files``
-     - Top second sign-off
+     - Release run
    * - Timing models
      - ``pqs_top_SS.lib``, ``pqs_top_TT.lib``, ``pqs_top_FF.lib``
      - ``make handoff-files``
-     - Top second sign-off
+     - Release run
    * - Netlist
      - ``pqs_top.v``
      - ``make top-final``
-     - Top second sign-off
+     - Release run
    * - Parasitics per corner
      - ``pqs_top_SS.spef``, ``pqs_top_TT.spef``, ``pqs_top_FF.spef``
      - ``signoff run signoff/pqs_top.toml``
-     - Top second sign-off
+     - Release run
    * - Parasitics of the layout flow
      - ``pqs_top.spef``
      - ``make top-final``
-     - Top second sign-off
+     - Release run
    * - Constraints, one file per mode
      - ``pqs_top_func.sdc``, ``pqs_top_func_off.sdc``, ``pqs_top_shift.sdc``
      - ``make handoff-files``
-     - Top second sign-off
+     - Release run
    * - Power intent
      - ``pqs_top.upf``
      - ``make handoff-files``, a copy of ``upf/pqs_top.upf``
@@ -163,21 +163,20 @@ Top views
    * - IR drop per rail
      - ``pqs_top_ir.csv``, ``pqs_top_ir.txt``
      - ``make handoff-files``, from the sign-off run
-     - Top second sign-off
+     - Release run
    * - Drop maps
      - ``pqs_top_ir_VDD.svg``, ``pqs_top_ir_VDD_PQ.svg``,
        ``pqs_top_ir_VSS.svg``
      - ``make handoff-files``, from the sign-off run
-     - Top second sign-off
+     - Release run
    * - Clamp check
      - ``pqs_top_clamps.log``
      - ``make check-clamps``
-     - netlist of Top second sign-off, with no record of its own
+     - Release run
    * - Power-down and restart simulation
      - ``pqs_top_powerdown.log``
      - ``make sim-powerdown``
-     - netlists of Top second sign-off and Tile first sign-off, with no
-       record of their own
+     - Release run
 
 Timing views
 ============

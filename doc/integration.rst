@@ -10,10 +10,10 @@ place and connect the block. Every port, format and register is specified in the
 Sapele-PQS Interface, and the Sapele-PQS Specification derives the sizes and
 margins behind them.
 
-The block is not signed off. The last whole sign-off run of the top (run Top
-second sign-off) passed 27 checks. Its record check failed only on a pending row
-that the run made obsolete, and the placement and macro checks stay open for the
-reason given in section Tile abstract.
+The block is not signed off. In run Release run the tile gave SIGNOFF PASS and
+the top SIGNOFF OPEN. The top passed 27 checks, and only its placement and macro
+checks stay open, because both take each tile as its bounding box. The notch
+check stands in for them, as section Tile abstract describes.
 
 Clocks
 ======
@@ -42,7 +42,7 @@ Insertion delay
 Each clock enters at its pin on the top edge and is distributed from the centre
 hub. The insertion delay is measured from the clock pin to the mean clock
 arrival at the block's registers. The routed block gave these values in the
-functional mode (run Top second sign-off):
+functional mode (run Release run):
 
 .. list-table::
    :header-rows: 1
@@ -52,13 +52,13 @@ functional mode (run Top second sign-off):
      - TT
      - FF
    * - clk
-     - 411.9 ps
-     - 291.6 ps
-     - 223.7 ps
+     - 420.0 ps
+     - 301.3 ps
+     - 233.8 ps
    * - fabric_clk
-     - 212.1 ps
-     - 146.2 ps
-     - 108.1 ps
+     - 210.5 ps
+     - 144.5 ps
+     - 106.5 ps
 
 Inside the block, each tile's clock pin leads the top's registers by the tile's
 own insertion delay, so the registers on both sides of the tile boundary see one
@@ -101,8 +101,8 @@ next arrival. The minimum external delay is 0 on every port.
      - none
 
 The block keeps every register on a port path within 30 ps of the mean
-arrival, and the routed block has them within 9.8 ps on clk and 0.8 ps on
-fabric_clk at SS (run Top second sign-off).
+arrival, and the routed block has them within 9.6 ps on clk and 1.0 ps on
+fabric_clk at SS (run Release run).
 
 The asynchronous ports have no budget. Inside the block, the wire from rst_n,
 fabric_rst_n or pwr_ack to its synchronizer, and from the pwr_req register to
@@ -341,8 +341,8 @@ Every signal pin is on M7, 0.3 um long, at the bottom or top die edge.
      - scan ports 12 to 15 and 28 to 31
 
 Coordinates are from the die's lower left corner, as placed in the final top of
-run Top second sign-off. The block routes signals on M1 to M7, with M7 over the
-tiles, and uses M8 and M9 for power.
+run Release run. The block routes signals on M1 to M7, with M7 over the tiles,
+and uses M8 and M9 for power.
 
 Bumps and rails
 ===============
@@ -390,16 +390,17 @@ each level is held to a share of it.
    * - pqs_tile, within the tile
      - 0.6% (4.2 mV)
      - VDD 0.164%, VSS 0.150%
-     - Tile first sign-off
+     - Release run
    * - pqs_top, from the bumps to the tile pins and top cells
      - 1.8% (12.6 mV)
-     - VDD 0.870%, VDD_PQ 1.783%, VSS 0.562%
-     - Top second sign-off
+     - VDD 0.804%, VDD_PQ 0.866%, VSS 0.660%
+     - Release run
 
-VDD_PQ is within 0.017 points of its share. The analysis takes every bump as an
+VDD_PQ fell to less than half of the top's share when the top's M8 mesh was
+laid under the bumps (run Top VDD_PQ drop). The analysis takes every bump as an
 ideal supply, so the drop in the bumps, the package and the chip's grid above
 them comes on top of these shares, and you must budget it at the chip level. The
-block drew 43.97 mW at TT over the peak workload (run Top second sign-off).
+block drew 43.60 mW at TT over the peak workload (run Release run).
 
 Scan
 ====
@@ -434,9 +435,9 @@ and output, and no chain holds more than 1,500 flops.
      - true
 
 The tile chains are those stitched in run Tile first placement. The top chains
-are those of the final top of run Top second sign-off, as the scan shift
-simulation traced them on its netlist. Tile scan outputs pass through the
-tile's clamps like every tile output.
+are those of the final top of run Release run, as the scan shift simulation
+traced them on its netlist. Tile scan outputs pass through the tile's clamps
+like every tile output.
 
 Test controls
 -------------
@@ -457,7 +458,9 @@ after the change. Sign-off holds scan_en constant in each mode, so none of its
 checks sees a change of scan_en. The layout flow times the top's scan-enable
 paths against the five core periods that this rule provides, and leaves the
 wires to the tiles' scan_en pins untimed. Change test_mode under the same rule,
-because no mode times a change of test_mode either.
+because no mode times a change of test_mode either. The top testbench asserts
+the rule in every run and fails on any rising edge of clk or fabric_clk that
+comes within 5 core periods after a change of scan_en or test_mode.
 
 Leaving scan
 ------------
@@ -507,8 +510,8 @@ and notch registers, and the notches together form the three hubs.
 
 Sign-off's placement check (legal) and its macro overlap check take each tile as
 its bounding box. Every top cell, tap and fill cell in a notch therefore reads as
-a fault. Run Top second sign-off reported 264 overlap and padding faults in the
-first check and 76,282 overlaps in the second. Both checks stay open as rows of
+a fault. Run Release run reported 267 overlap and padding faults in the first
+check and 76,444 overlaps in the second. Both checks stay open as rows of
 the sign-off command itself. In their place, two checks judge the notches against
 the L:
 
@@ -518,8 +521,8 @@ the L:
   top DEF, which fails when any top cell, tap or fill cell overlaps a tile's L
   or when a notch cell is off a row.
 
-The notch check is new, and no run has recorded its result on the final top
-yet.
+On the final top of run Release run the notch check found none of the 124,469
+cells on a tile's L and none off a row.
 
 Hand-off views
 ==============
@@ -531,19 +534,20 @@ Checks behind these notes
 =========================
 
 The top testbench's runs, which passed at RTL and as gate simulation of the
-final netlist in run Top second sign-off, cover the sequences above: sleep and
+final netlist in run Release run, cover the sequences above: sleep and
 wake (sleep, power), a core reset in OFF with a stale acknowledge (power), core
 resets with reads and the fence read outstanding (fence), both resets at their
 minimum length (min_reset), a fabric reset alone (fabric_reset) and the exit
 from scan (test_mode).
 
 The project's netlist simulations (scan shift, unknown state after reset, and
-power-down and restart) also passed on the final netlists of both levels, but no
-run record holds their results yet.
+power-down and restart) also passed on the final netlists of both levels in run
+Release run.
 
 These points are not checked by any testbench or sign-off mode:
 
 * the memory latency bound, which the testbench's memory model stays within but
   does not assert,
-* the rule on changing scan_en and test_mode,
+* the paths from test_mode under the rule on changing it, although the
+  testbench asserts the rule itself,
 * scan capture, which is neither simulated nor timed as a mode of its own.

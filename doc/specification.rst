@@ -604,8 +604,8 @@ face each other across the spine as the west hub, and those of u_tile_3 and
 u_tile_7 as the east hub, each about 54 x 84 um. Channels between tiles and the
 spine are at most 12 um wide. The placed top has channels of 11.94 to 11.95 um
 and a spine of 11.88 um, which give a die of 470.016 x 156.600 um (run Top
-first placement and global route). The final top of run Top second sign-off has
-the same channels, spine and die.
+first placement and global route). The final top of run Release run has the
+same channels, spine and die.
 
 Each tile's clamp bank, clock gate and notch registers sit in its own notch. The
 centre hub holds the steering, the dispatcher, the extract FIFOs, the memory
@@ -708,7 +708,7 @@ that insertion delay, so that registers on both sides of the boundary see one
 arrival. Port budgets count from the mean clock arrival at the top's registers,
 and every register on a port path is within 30 ps of that mean. The Sapele-PQS
 Integration Notes, section Clocks, give the block's insertion delay as measured
-in run Top second sign-off.
+in run Release run.
 
 Test
 ====
@@ -735,12 +735,12 @@ Sapele-PQS Interface, section Scan ports, gives the port map.
      - clk
      - 7
      - 1,021 or 1,022
-     - Top second sign-off
+     - Release run
    * - top chain
      - fabric_clk
      - 1
      - 94
-     - Top second sign-off
+     - Release run
 
 The tile chains are stitched inside the tile by the layout flow, and each tile
 chain has its own top scan port, 32 ports in all. The eight top chains take the
@@ -775,7 +775,8 @@ Spine tracks
    where both west tiles bring their spill and refill links to the spine end of
    the notch's vertical edge. With the fences of the notches and hubs made
    inclusive after global placement, one overflowing gcell was left (run Top
-   first sign-off), and the route of run Top second sign-off has no overflow.
+   first sign-off), and the route of the final top (run Release run) has no
+   overflow.
 
 Credit loop
    A credit taken in cycle d loads the dispatch register. The op passes the

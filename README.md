@@ -59,7 +59,7 @@ Each figure names its record in `runs/index.rst`.
 | Scan chains | at most 1,500 flops | tile 1,484 to 1,485; top 1,021 to 1,022 (clk) and 94 (fabric_clk) | Release run (scan shift simulation) |
 | SLVT share | at most 28% of cells | tile 0%, top 0% | Release run |
 | Tile clock insertion at SS | at most 250 ps | 188.5 ps (sign-off's mean arrival) | Release run |
-| Port registers from the mean arrival | within 30 ps | tile 7.4 ps, top 12.8 ps at SS | Release run |
+| Port registers from the mean arrival | within 30 ps | tile 7.4 ps, top 12.8 ps (worst over modes and corners) | Release run |
 | Static IR drop | 0.6% tile, 1.8% top | tile 0.164%; top VDD 0.804%, VDD_PQ 0.866%, VSS 0.660% | Release run; Top VDD_PQ drop |
 | Every tile output clamped | all 936 | 936, one AND2 each, on the always-on rail | Release run (clamp check) |
 | Power-down and restart | no unknown, correct results | 3,404 inserts back, no unknown in 7,243 top flops | Release run (power-down simulation) |
