@@ -35,7 +35,7 @@ hardened levels with no macros.
      - 180,215
 
 The plan put the block at about 231,000 cells as placed. The final layouts hold
-180,215 (runs Tile first sign-off and Top third sign-off), counted without taps
+180,215 (run Release run), counted without taps
 and fill, of which 151,512 are logic and the rest clock tree, buffers and hold
 padding. The tiles are smaller than planned because ASAP7's flops and muxes map
 to fewer cells than the plan assumed (16,628 synthesized, section Tile), and
