@@ -31,8 +31,9 @@ recorded as Release run in `runs/index.rst`.
 - Every project check passes: clamps against the UPF, targets, clock, IR shares, notch, scan
   shift through all 40 chains, four-state and power-down simulations of the routed top, and
   flat timing in every mode with its scan_en reading.
-- Still open in `signoff/pending`: the two rows above and three mutants that the benches cannot
-  catch at their level's ports in correct use (each with its reason).
+- Still open in `signoff/pending`: the two rows above and three rows for four drawn mutants that
+  the benches cannot catch at their level's ports in correct use, each with its reason. The
+  mutant scores stay above their bars (tile 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20).
 - Known weak points:
   - The block's 6,800 Mops holds only for inserts steered to four different tiles in each cycle.
     With uniformly random vertices it gives 5,912.6 Mops, because two streams meet at one tile
