@@ -403,3 +403,332 @@ table above. At the tile's values the same margins hold. When free slots
 fall to 16, the spill queue holds at most 7 entries and at most 8 inserts
 follow, 15 in all. When the queue reaches 8, at least 17 slots are free and
 at most 16 entries follow.
+
+Top steering model
+------------------
+
+The reference model also holds the top's insert and extract steering as the
+Sapele-PQS Insert Queues plans it, so that the plan's rules, bounds and figures
+can be checked with real tiles, refills and the status path in the loop. The
+class ``TopSteering`` in ``model/pqs_model.py`` clocks eight copies of the tile
+model and everything between the insert ports and the tile ports, cycle by
+cycle. An option gives the present design instead, with a round-robin insert
+arbiter per tile on the skid heads and extracts for the tiles that take no
+insert, which is used to compare the model with the top bench.
+
+=========================== =====================================================================
+part                        model
+=========================== =====================================================================
+insert ports                two-entry skid buffer per stream, ready from a flop that is high while
+                            the buffer will hold at most one entry
+insert queues               8 entries per tile, room counted from the occupancy at the start of the
+                            cycle, up to four writes a cycle in round-robin order after the stream
+                            written last
+dispatcher                  rules 1 to 5 of the plan's section Dispatcher and credits, the mark at 4,
+                            the deferral flags, and room flags decided a cycle ahead from sts_count
+                            and the extracts outstanding, tile and stream orders rotating each cycle
+op path                     dispatch, relay and notch registers
+response and status paths   notch and relay registers, with the number of status registers a parameter
+extract streams             16 credits, a 16-entry ring and an output register per stream, a
+                            response with rsp_none returning its credit
+spill links                 notch and relay skid buffers per tile, the outer hubs' merges, the
+                            arbiter serving six links in turn into its choice and request stages
+memory                      one request a cycle while mem_req_ready is high, a fixed read latency
+                            (24 cycles) and the three refill registers
+tiles                       eight tile models, with sts_ins_ok counted as the RTL counts it
+=========================== =====================================================================
+
+A workload fills each tile through the back door, the heaps first and then the
+buckets, and then offers an insert on every stream in every cycle with the sinks
+open. Vertices are drawn uniformly (random), drawn so that the four streams go
+to four different tiles (shaped, as in the top bench's workload run), or all
+sent to u_tile_0 (hot). The figures count, over a window after a warm-up, the
+inserts accepted at the insert ports and the entries leaving on the extract
+streams, in Mops at 1.176 ns, as the top bench does. mem_req_ready is high in
+95% of cycles at random, as in the bench's steady runs.
+
+In every cycle the model fails with ``ModelError`` if an op reaches a tile whose
+op_ready is low, a queue is written beyond 8 entries, an entry is taken from an
+empty queue, a stream's insert reaches its tile ahead of an earlier insert of
+that stream for that tile, a stream gets two responses in one cycle, or a
+stream's credits do not cover its FIFO and its extracts in flight. It also
+records the longest wait from a write into a queue to the choice of that entry,
+the longest run of insN_ready low, and the most inserts waiting at a tile (spill
+queue and window together, as sts_ins_ok counts them).
+
+Running the steering model
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks run with ``python3 -m pytest -q -s model/test_steering.py`` (run
+steering checks), which takes about 8 s on one CPU, and CI runs them with the
+other model tests. The figures below come from ``make steering-reference``,
+which writes each run's log to ``build/steering_reference/<run>.log`` and takes
+about 2.5 minutes on one CPU. It is not part of CI. Set ``REFERENCE_PIN`` to the
+command that pins the runs to your CPUs (``taskset -c 0`` by default). Each run
+is ``python3 model/pqs_model.py`` with these arguments, and every run uses seeds
+1 to 5 and the plan unless its arguments say otherwise:
+
+================== ==================================================================== ================
+run                arguments                                                            window (cycles)
+================== ==================================================================== ================
+window             none (random and shaped vertices, plan and present design, 260       500 to 4,500
+                   entries a tile)
+long               ``--cycles 20000``                                                   500 to 20,500
+calibration        ``--cycles 16000 --prefill 170 --traffic random --design present``   500 to 16,500
+hot                ``--traffic hot --design plan --warmup 30 --cycles 100               30 to 130
+                   --hot-prefill 0``
+hot_full           ``--traffic hot --design plan --warmup 30 --cycles 100``             30 to 130
+hot_late           ``--traffic hot --design plan --warmup 130 --cycles 100              130 to 230
+                   --hot-prefill 0``
+hot_four           ``--traffic hot --design plan --warmup 30 --cycles 100 --filled 4``  30 to 130
+hot_four_late      ``--traffic hot --design plan --warmup 130 --cycles 100 --filled 4`` 130 to 230
+no_mark            ``--traffic random --design plan --mark 1``                          500 to 4,500
+================== ==================================================================== ================
+
+Steering checks
+~~~~~~~~~~~~~~~
+
+Each check of the Sapele-PQS Insert Queues, section Verification, is a test in
+``model/test_steering.py``, and each was seen to fail on the bad case in the last
+column, which is also a test. The results are those of run steering checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - Check
+     - Case
+     - Result
+     - Bad case and its outcome
+   * - Each stream's order into each tile
+     - Random vertices with 160 entries a tile, the memory link held for 150 of
+       every 500 cycles and each sink ready in 90% of cycles, 3,000 cycles, then
+       a drain. The hot case is checked as well.
+     - In order throughout. Every stream reached every tile, sts_ins_ok was
+       seen low in 548 tile cycles, and all 11,597 entries came out once.
+     - With a queue that gives its newest entry first, the order check
+       fails.
+   * - Wait from write to choice at most 16 cycles, insN_ready low at most 7
+       cycles in a row
+     - Random vertices (1,500 cycles), hot and hot_four
+     - Waits of 9, 7 and 15 cycles, ready low for 0, 3 and 7 cycles
+     - Without the deferral flag, hot_four takes no insert and ready stays low
+       for the whole window of 100 cycles, so both bounds fail.
+   * - Spill margin of 8 + 5 = 13 entries
+     - u_tile_0 with full heaps, every stream sending to it, extracts closed and
+       the memory link held, 80 cycles. Random vertices with the link held for
+       200 of every 400 cycles, 2,000 cycles.
+     - 13 entries with the queues and 13 with the present design. 10 with
+       random vertices.
+     - With a third status register, 14 entries wait and the check fails.
+   * - Throughput with refills
+     - Random and shaped vertices, 260 entries a tile, seeds 1 to 3, 2,000
+       cycles after 500, against 6,801.4 and 6,802.7 Mops within 0.5%
+     - 6,800.5 and 6,802.7 Mops, with spill and refill traffic in every run
+     - The present design gives 6,156.3 Mops with random vertices, and the
+       check fails.
+   * - Hot phases
+     - hot and hot_four
+     - 1.000 inserts and 4.000 extracts a cycle, and 0.500 and 3.500, each
+       stream taken at least once in every 4 and every 8 cycles
+     - Without the deferral flag, hot_four takes no insert, and the check
+       fails.
+
+Other tests check the round-robin writes, that an entry taken in a cycle frees
+its place for a write only in the next cycle, the three groups of the ranking
+with the forced insert of rule 2, and the room rule. The run also reaches every
+case that the plan asks the queue's unit testbench to cover:
+
+========================================== =====
+case                                       hits
+========================================== =====
+four writes to one queue in a cycle        7
+full queue                                 119
+queue at the mark                          618
+deferred insert                            1,337
+insert forced by the deferral flag         1,335
+yield at the mark                          67
+fewer open tiles than streams with credit  67
+queued insert held by sts_ins_ok low       56
+========================================== =====
+
+How the bounds are judged
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's bounds hold while sts_ins_ok and op_ready stay high, so the model
+counts a wait against 16 only if the dispatcher saw the tile able to take
+inserts in every cycle after the write. It counts a run of insN_ready low
+against 7 only if the dispatcher saw the head's tile able to take inserts in
+every cycle of the run and in the two cycles before it. The two cycles before
+the run are needed. A cycle in which the dispatcher sees sts_ins_ok low leaves
+the deferral flag clear, so the tile may yield to an extract in the next cycle,
+and it then goes two cycles without an insert. Judged on its own cycles alone, a
+run reached 9 cycles in the hot case over 400 cycles, against 7 with the two
+cycles included (run steering checks). The random_vertices check of 7 cycles
+that the plan gives the top bench takes no account of sts_ins_ok. In run window
+the dispatcher saw
+sts_ins_ok low in 10 tile cycles per seed, and the longest run of ready low was 6
+cycles there and in run long.
+
+Steering figures
+~~~~~~~~~~~~~~~~
+
+The reference model agrees with the abstract model of the Sapele-PQS Insert
+Queues (section Expected throughput) within 0.06% in every condition that both
+cover, and with the top bench for the present design. In the column Runs, the
+first name is a run of ``make steering-reference`` and the second the abstract
+model's run in that document.
+
+.. list-table:: Mops, means of seeds 1 to 5, 260 entries a tile at the start
+   :header-rows: 1
+
+   * - Vertices
+     - Window (cycles)
+     - Design
+     - Reference model
+     - Abstract model
+     - Runs
+   * - random
+     - 4,000
+     - plan
+     - 6,800.9 (6,799.7 to 6,802.5)
+     - 6,801.4
+     - window, abstract window
+   * - random
+     - 4,000
+     - present
+     - 5,900.7 (5,882.9 to 5,921.6)
+     - 5,881.5
+     - window, abstract window
+   * - shaped
+     - 4,000
+     - plan and present
+     - 6,802.7
+     - 6,802.7
+     - window, abstract window
+   * - random
+     - 20,000
+     - plan
+     - 6,797.8 (6,794.5 to 6,801.2)
+     - 6,794.0
+     - long, abstract main
+   * - random
+     - 20,000
+     - present
+     - 5,621.1 (5,610.1 to 5,639.2)
+     - 5,617.9
+     - long, abstract main
+   * - shaped
+     - 20,000
+     - plan
+     - 6,801.5
+     - 6,802.0
+     - long, abstract main
+   * - shaped
+     - 20,000
+     - present
+     - 6,801.2
+     - 6,801.8
+     - long, abstract main
+   * - random, 170 entries a tile
+     - 16,000
+     - present
+     - 5,597.6 (5,582.3 to 5,612.2)
+     - 5,598.1
+     - calibration, abstract calibration
+
+For the present design in the bench's window, the model gives 2,954 insert
+stalls and 1,289 extract gaps a seed (run window), against 2,903 to 2,986 stalls,
+1,331 to 1,434 gaps and 5,863.1 to 5,901.1 Mops from the simulator (Sapele-PQS
+Insert Queues, section Expected throughput). Its 5,597.6 Mops with 170 entries
+compares with the bench's 5,589.6 (run Top workload over seeds).
+
+The plan loses a little more in the reference model with 20,000 cycles and a
+little less with 4,000, for two causes that the abstract model leaves out.
+First, the plan keeps the tiles full, so about 750 spill writes and 730 refill
+reads a seed share the memory link in the window. A tile's spill queue and
+window then reach 8 now and then, sts_ins_ok falls, and its queued inserts wait,
+which gives 8 stalled stream cycles a seed in the window and 76 in the long run.
+Second, the room rule reads sts_count, which holds only the heaps and the refill
+buffer, so a tile whose heaps run low waits for its refills while its buckets
+still hold entries. The abstract model counts every entry of a tile as ready,
+and the long run shows 40 extract gaps a seed that it does not.
+
+.. list-table:: Every stream sending to u_tile_0, seeds 1 to 5
+   :header-rows: 1
+   :widths: 46 14 14 14 12
+
+   * - Case
+     - Inserts a cycle
+     - Extracts a cycle
+     - Longest ready low
+     - Run
+   * - u_tile_0 empty at the start, the others with 260 entries, cycles 30 to 130
+     - 1.000
+     - 4.000
+     - 3
+     - hot
+   * - as above, cycles 130 to 230
+     - 0.514
+     - 4.000
+     - 51
+     - hot_late
+   * - every tile with 260 entries, cycles 30 to 130
+     - 0.472
+     - 4.000
+     - 62
+     - hot_full
+   * - only u_tile_0 to u_tile_3 with 260 entries, cycles 30 to 130
+     - 0.500
+     - 3.500
+     - 7
+     - hot_four
+   * - as above, cycles 130 to 230
+     - 0.500
+     - 1.338
+     - 7
+     - hot_four_late
+
+The runs of 51 and 62 cycles are runs with sts_ins_ok low. The hot phases give
+the plan's figures only in short windows and with u_tile_0 nearly empty. A tile
+that takes one insert a cycle with full heaps spills one entry a cycle, which the
+memory link cannot carry beside the other tiles' refills, so its spill queue
+reaches the sts_ins_ok threshold and the inserts stop. In hot_tile, u_tile_0 must
+therefore start with fewer than 126 entries less the inserts of the phase. A tile
+that gives one extract a cycle empties its heaps in about 126 cycles, and its
+refills return at most four entries per round trip of about 31 cycles, so
+hot_tile_four must end within about 130 cycles of the first extract.
+
+With a mark of 1, which leaves the tiles with queued inserts in one group, the
+model gives 6,793.8 Mops (6,790.2 to 6,797.2) and 42 stalls a seed with random
+vertices, against 6,800.9 Mops and 8 stalls with the mark at 4 (runs no_mark and
+window, same seeds). A mutant of the mark compare therefore shows at the ports
+only as about 7 Mops in the random_vertices figure.
+
+Differences from the plan, the RTL and the tile model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steering model follows the plan's rules as written. It differs from the
+plan, from the RTL and from the tile model alone in these points:
+
+* Its tiles count sts_ins_ok as the RTL does, from the spill queue and the
+  window's inserts, less a spill write already in the link register. The tile
+  model alone counts the spill queue and keeps that write in it. The other
+  differences of the tile model, given in the Sapele-PQS Specification, section
+  Verification, remain, among them sts_count one cycle early and a spill write
+  presented ahead of a refill read.
+* The tiles are filled through the back door, with random keys, instead of by
+  inserts through the ports with the sinks closed.
+* The power-state control, CTRL.enable, DRAIN, core reset, the fence read and the
+  registers are left out. Extracts stay open unless a test closes them.
+* Memory answers every read after a fixed latency, and mem_rsp_ready is always
+  high. Requests to different addresses are carried out in order.
+* The queue entries also carry the stream and its sequence number for the order
+  check, where the RTL holds the key and handle alone.
+* The present design's arbiter starts after the stream granted last.
+* The choice uses the relay register's present outputs, so the fallback of the
+  plan's section Timing at 850 MHz, and its cost, is not modelled.
+
+The steering model does not check the interface's bound of 10 cycles after
+sts_ins_ok rises, the share of tile cycles not taken by inserts, inserts offered
+in part of the cycles, or sleep, drain and core reset with queued inserts.

@@ -63,4 +63,29 @@ $(STEERING_LOGS): $(STEERING_BUILD)/%.log: model/steering_model.py model/model.m
 	@set -o pipefail; $(STEERING_PIN) python3 model/steering_model.py $(STEERING_ARGS_$*) | tee $@.part
 	@mv $@.part $@
 
+# Top steering figures of the reference model, outside CI
+REFERENCE_BUILD ?= build/steering_reference
+REFERENCE_PIN ?= taskset -c 0
+REFERENCE_RUNS := window long calibration hot hot_full hot_late hot_four hot_four_late no_mark
+REFERENCE_ARGS_window :=
+REFERENCE_ARGS_long := --cycles 20000
+REFERENCE_ARGS_calibration := --cycles 16000 --prefill 170 --traffic random --design present
+REFERENCE_ARGS_hot := --traffic hot --design plan --warmup 30 --cycles 100 --hot-prefill 0
+REFERENCE_ARGS_hot_full := --traffic hot --design plan --warmup 30 --cycles 100
+REFERENCE_ARGS_hot_four := --traffic hot --design plan --warmup 30 --cycles 100 --filled 4
+REFERENCE_ARGS_hot_late := --traffic hot --design plan --warmup 130 --cycles 100 --hot-prefill 0
+REFERENCE_ARGS_hot_four_late := --traffic hot --design plan --warmup 130 --cycles 100 --filled 4
+REFERENCE_ARGS_no_mark := --traffic random --design plan --mark 1
+
+REFERENCE_LOGS := $(REFERENCE_RUNS:%=$(REFERENCE_BUILD)/%.log)
+
+.PHONY: steering-reference
+steering-reference: $(REFERENCE_LOGS)
+
+$(REFERENCE_LOGS): $(REFERENCE_BUILD)/%.log: model/pqs_model.py model/model.mk
+	@mkdir -p $(REFERENCE_BUILD)
+	@echo "steering-reference: run $* ($(or $(REFERENCE_ARGS_$*),defaults))"
+	@set -o pipefail; $(REFERENCE_PIN) python3 model/pqs_model.py $(REFERENCE_ARGS_$*) | tee $@.part
+	@mv $@.part $@
+
 .DEFAULT_GOAL := $(MURPHI_GOAL)

@@ -2,7 +2,12 @@
 
 from __future__ import annotations
 
-from collections import deque
+import argparse
+import random
+import statistics
+import sys
+import time
+from collections import Counter, deque
 from dataclasses import dataclass, field
 from typing import NamedTuple, Optional
 
@@ -25,6 +30,18 @@ REFILL_BUFFER_DEPTH = 4
 REFILL_MARK_CEILING = 126
 
 TILES = 8
+
+STREAMS = 4
+SKID_DEPTH = 2
+QUEUE_DEPTH = 8
+QUEUE_MARK = 4
+EXTRACT_CREDITS = 16
+OP_REGISTERS = 3
+RESPONSE_REGISTERS = 2
+STATUS_REGISTERS = 2
+REFILL_REGISTERS = 3
+SPILL_LINKS = [(0, 4), (1,), (2,), (3, 7), (5,), (6,)]
+PERIOD_NS = 1.176
 
 
 class ModelError(Exception):
@@ -277,12 +294,15 @@ class HeapBank:
 # Tile
 
 class TileModel:
-    def __init__(self, banks: int = 2, bucket_shift: int = 12, refill_low: int = 96) -> None:
+    def __init__(
+        self, banks: int = 2, bucket_shift: int = 12, refill_low: int = 96, rtl_status: bool = False
+    ) -> None:
         if banks not in (1, 2):
             raise ValueError("banks must be 1 or 2")
         self.banks = banks
         self.bucket_shift = bucket_shift
         self.refill_low = refill_low
+        self.rtl_status = rtl_status
         self.cycle = 0
         self._clear()
 
@@ -327,6 +347,13 @@ class TileModel:
     @property
     def free_slots(self) -> int:
         return BUCKETS * BUCKET_SLOTS - sum(self.bucket_counts)
+
+    def waiting_inserts(self) -> int:
+        # Leave out the write in the link register, which the RTL has already taken from the queue
+        waiting = len(self.spill_queue) + sum(1 for item in self.window if not item.op.extract)
+        if self._spl is not None and not self._spl.read:
+            waiting -= 1
+        return waiting
 
     def held_entries(self) -> list[Entry]:
         held = [entry for bank in self.heap for entry in bank.entries()]
@@ -580,7 +607,13 @@ class TileModel:
         self._rfl_ready = True
         self._rsp = self._responses.pop(self.cycle + 1, None)
         self._sts_count = self.heap_entries + len(self.refill_buffer)
+
         self._sts_ins_ok = self.free_slots > INS_OK_FREE_SLOTS and len(self.spill_queue) < INS_OK_QUEUE_MARK
+
+        # Count as the RTL does where asked
+        if self.rtl_status:
+            held = self.waiting_inserts()
+            self._sts_ins_ok = self.free_slots - held > INS_OK_FREE_SLOTS and held < INS_OK_QUEUE_MARK
         self._sts_idle = (
             all(end < self.cycle + 1 for end in self._token_end)
             and not self.window
@@ -619,3 +652,684 @@ class SpillMemory:
 
     def retire(self) -> None:
         self.reads.popleft()
+
+
+# Top steering
+
+class QueuedInsert(NamedTuple):
+    key: int
+    handle: int
+    tile: int
+    stream: int
+    sequence: int
+    written: int = -1
+
+
+@dataclass
+class SteeringStats:
+    cycles: int = 0
+    inserts: int = 0
+    delivered: int = 0
+    extracts: int = 0
+    none_responses: int = 0
+    insert_stalls: int = 0
+    extract_gaps: int = 0
+    status_low: int = 0
+    spill_writes: int = 0
+    refill_reads: int = 0
+    longest_wait: int = 0
+    waits_excused: int = 0
+    longest_ready_low: int = 0
+    longest_ready_low_any: int = 0
+    ready_runs_excused: int = 0
+    worst_waiting: int = 0
+    fewest_count: int = 1 << 30
+    stream_inserts: list[int] = field(default_factory=lambda: [0] * STREAMS)
+    longest_stall: list[int] = field(default_factory=lambda: [0] * STREAMS)
+
+    @property
+    def mops(self) -> float:
+        return (self.inserts + self.delivered) / self.cycles * 1000.0 / PERIOD_NS
+
+
+class SkidStage:
+    def __init__(self) -> None:
+        self.entries: deque = deque()
+        self.ready = True
+
+    @property
+    def head(self):
+        return self.entries[0] if self.entries else None
+
+    def step(self, push, pop: bool) -> None:
+        if pop:
+            self.entries.popleft()
+        if push is not None:
+            if not self.ready:
+                raise ModelError("push into a full skid buffer")
+            self.entries.append(push)
+        self.ready = len(self.entries) < SKID_DEPTH
+
+
+def vertex_for_tile(tile: int, rng: random.Random) -> int:
+    while True:
+        handle = rng.randrange(1 << 16)
+        folded = fold_handle(handle)
+        if folded >> 2 == tile >> 2:
+            return (handle << 2) | ((tile ^ folded) & 0x3)
+
+
+class TopSteering:
+    def __init__(
+        self,
+        queued: bool = True,
+        status_registers: int = STATUS_REGISTERS,
+        memory_latency: int = 24,
+        link_ready: float = 1.0,
+        bucket_shift: int = 12,
+        refill_low: int = 96,
+        mark: int = QUEUE_MARK,
+        seed: int = 0,
+    ) -> None:
+        self.queued = queued
+        self.mark = mark
+        self.link_ready = link_ready
+        self.link_held = False
+        self.extract_open = True
+        self.rng = random.Random(seed)
+        self.cycle = 0
+
+        # Tiles and their memory, each tile just out of reset
+        self.tiles = []
+        for _ in range(TILES):
+            tile = TileModel(bucket_shift=bucket_shift, refill_low=refill_low, rtl_status=True)
+            tile.clock(rst_n=False)
+            tile.clock()
+            self.tiles.append(tile)
+        self.memories = [SpillMemory(tile=index, latency=memory_latency + REFILL_REGISTERS) for index in range(TILES)]
+
+        # Spill links with their notch, relay and arbiter stages
+        self.notch_spill = [SkidStage() for _ in range(TILES)]
+        self.relay_spill = [SkidStage() for _ in range(TILES)]
+        self.merge_last = [len(link) - 1 for link in SPILL_LINKS]
+        self.link_last = len(SPILL_LINKS) - 1
+        self.choice = SkidStage()
+        self.request = SkidStage()
+
+        # Insert ports
+        self.skid: list[deque[QueuedInsert]] = [deque() for _ in range(STREAMS)]
+        self.ready = [True] * STREAMS
+        self.sequence = [0] * STREAMS
+
+        # Queues and dispatcher
+        self.queue: list[deque[QueuedInsert]] = [deque() for _ in range(TILES)]
+        self.write_last = [STREAMS - 1] * TILES
+        self.take_last = [STREAMS - 1] * TILES
+        self.deferred = [False] * TILES
+        self.room = [False] * TILES
+        self.outstanding = [0] * TILES
+        self.tile_pointer = 0
+        self.stream_pointer = 0
+
+        # Tile paths, oldest register first
+        self.op_path = [deque([None] * OP_REGISTERS) for _ in range(TILES)]
+        self.response_path = [deque([None] * RESPONSE_REGISTERS) for _ in range(TILES)]
+        self.status_path = [deque([tile.outputs()] * status_registers) for tile in self.tiles]
+
+        # Extract streams
+        self.ring: list[deque[tuple[int, int]]] = [deque() for _ in range(STREAMS)]
+        self.out: list[Optional[tuple[int, int]]] = [None] * STREAMS
+        self.credit = [EXTRACT_CREDITS] * STREAMS
+        self.in_flight = [0] * STREAMS
+
+        # Checks and figures
+        self.inserted: Counter = Counter()
+        self.delivered: Counter = Counter()
+        self.arrived = [[-1] * TILES for _ in range(STREAMS)]
+        self.last_low = [-1] * TILES
+        self.ready_lookback = 2
+        self.ready_run = [0] * STREAMS
+        self.run_excused = [False] * STREAMS
+        self.stall_run = [0] * STREAMS
+        self.stats = SteeringStats()
+        self.covers: Counter = Counter()
+
+    # Prefill
+
+    def prefill(self, per_tile: int, rng: random.Random, tiles: Optional[list[int]] = None) -> None:
+        # Fill the heaps first and then the buckets, through the back door
+        for index in range(TILES) if tiles is None else tiles:
+            tile = self.tiles[index]
+            memory = self.memories[index]
+            for count in range(per_tile):
+                key = rng.randrange(1 << 16)
+                vertex = vertex_for_tile(index, rng)
+                entry = Entry(key, vertex >> 2 & 0xFFFF)
+                bank = tile.heap[count % tile.banks]
+                if bank.size < BANK_ENTRIES:
+                    bank.insert(entry)
+                else:
+                    bucket = tile.spill_bucket(key)
+                    slot = tile.bucket_counts[bucket]
+                    tile.bucket_counts[bucket] += 1
+                    memory.words[spill_address(memory.spill_base, index, bucket, slot)] = entry_word(entry)
+                self.inserted[(key, vertex)] += 1
+
+            # Let the status settle
+            tile.clock()
+            self.status_path[index] = deque([tile.outputs()] * len(self.status_path[index]))
+
+    # Views
+
+    def empty(self) -> bool:
+        paths = self.op_path + self.response_path
+        return (
+            not any(self.skid)
+            and not any(self.queue)
+            and all(item is None for path in paths for item in path)
+            and not any(self.ring)
+            and all(entry is None for entry in self.out)
+            and all(credit == EXTRACT_CREDITS for credit in self.credit)
+            and all(tile.outputs().sts_idle and tile.outputs().sts_count == 0 for tile in self.tiles)
+            and not any(memory.reads for memory in self.memories)
+            and not any(stage.entries for stage in self.notch_spill + self.relay_spill + [self.choice, self.request])
+        )
+
+    def start_window(self) -> None:
+        self.stats = SteeringStats()
+        self.ready_run = [0] * STREAMS
+        self.run_excused = [False] * STREAMS
+        self.stall_run = [0] * STREAMS
+
+    def finish_window(self) -> SteeringStats:
+        for stream in range(STREAMS):
+            self._close_ready_run(stream)
+        return self.stats
+
+    # Dispatcher
+
+    def tile_order(self) -> list[int]:
+        return sorted(range(TILES), key=lambda tile: (tile - self.tile_pointer) % TILES)
+
+    def stream_order(self) -> list[int]:
+        return sorted(range(STREAMS), key=lambda stream: (stream - self.stream_pointer) % STREAMS)
+
+    def is_open(self, tile: int, status: TileOutputs, can_insert: bool) -> bool:
+        forced = self.deferred[tile] and can_insert
+        return self.extract_open and status.op_ready and self.room[tile] and not forced
+
+    def rank(self, open_tiles: list[bool], can_insert: list[bool]) -> list[int]:
+        order = [tile for tile in self.tile_order() if open_tiles[tile]]
+        first = [tile for tile in order if not can_insert[tile]]
+        below = [tile for tile in order if can_insert[tile] and len(self.queue[tile]) < self.mark]
+        at_mark = [tile for tile in order if can_insert[tile] and len(self.queue[tile]) >= self.mark]
+        return first + below + at_mark
+
+    def choose(self, view: list[TileOutputs]) -> tuple[list[bool], list[Optional[int]]]:
+        can_insert = [bool(self.queue[tile]) and view[tile].sts_ins_ok and view[tile].op_ready for tile in range(TILES)]
+        open_tiles = [self.is_open(tile, view[tile], can_insert[tile]) for tile in range(TILES)]
+        ranked = self.rank(open_tiles, can_insert)
+        streams = [stream for stream in self.stream_order() if self.extract_open and self.credit[stream] > 0]
+
+        # Pair the n-th ranked tile with the n-th stream that holds a credit
+        extract_stream: list[Optional[int]] = [None] * TILES
+        for tile, stream in zip(ranked, streams):
+            extract_stream[tile] = stream
+
+        # Insert wherever no extract was given
+        insert_take = [can_insert[tile] and extract_stream[tile] is None for tile in range(TILES)]
+        deferred = [can_insert[tile] and extract_stream[tile] is not None for tile in range(TILES)]
+
+        # Count the cases that the checks must reach
+        for tile in range(TILES):
+            at_mark = can_insert[tile] and len(self.queue[tile]) >= self.mark
+            self.covers["full queue"] += len(self.queue[tile]) == QUEUE_DEPTH
+            self.covers["queue at the mark"] += at_mark
+            self.covers["yield at the mark"] += at_mark and deferred[tile]
+            self.covers["deferred insert"] += deferred[tile]
+            self.covers["insert forced by the deferral flag"] += self.deferred[tile] and insert_take[tile]
+            self.covers["queued insert held by sts_ins_ok low"] += bool(self.queue[tile]) and not view[tile].sts_ins_ok
+        self.covers["fewer open tiles than streams with credit"] += len(ranked) < len(streams)
+        self.deferred = deferred
+        return insert_take, extract_stream
+
+    def choose_present(
+        self, view: list[TileOutputs], heads: list[Optional[QueuedInsert]]
+    ) -> tuple[list[Optional[int]], list[Optional[int]]]:
+        granted: list[Optional[int]] = [None] * TILES
+
+        # Arbitrate each tile's inserts on the skid heads
+        for tile in range(TILES):
+            if not (view[tile].sts_ins_ok and view[tile].op_ready):
+                continue
+            for step in range(1, STREAMS + 1):
+                stream = (self.take_last[tile] + step) % STREAMS
+                if heads[stream] is not None and heads[stream].tile == tile:
+                    granted[tile] = stream
+                    self.take_last[tile] = stream
+                    break
+
+        # Give extracts to the other tiles in rotating order
+        eligible = [
+            self.extract_open and granted[tile] is None and view[tile].op_ready and self.room[tile]
+            for tile in range(TILES)
+        ]
+        ranked = [tile for tile in self.tile_order() if eligible[tile]]
+        streams = [stream for stream in self.stream_order() if self.extract_open and self.credit[stream] > 0]
+        extract_stream: list[Optional[int]] = [None] * TILES
+        for tile, stream in zip(ranked, streams):
+            extract_stream[tile] = stream
+        return granted, extract_stream
+
+    def take_entry(self, tile: int) -> QueuedInsert:
+        if not self.queue[tile]:
+            raise ModelError(f"entry taken from the empty queue of u_tile_{tile}")
+        return self.queue[tile].popleft()
+
+    def write_queues(self, heads: list[Optional[QueuedInsert]], counts: list[int]) -> list[tuple[int, int]]:
+        writes = []
+        for tile in range(TILES):
+            order = [(self.write_last[tile] + step) % STREAMS for step in range(1, STREAMS + 1)]
+            requests = [stream for stream in order if heads[stream] is not None and heads[stream].tile == tile]
+            winners = requests[: QUEUE_DEPTH - counts[tile]]
+            if winners:
+                self.write_last[tile] = winners[-1]
+            writes += [(tile, stream) for stream in winners]
+            self.covers["four writes to one queue"] += len(winners) == STREAMS
+        return writes
+
+    # Spill links and memory
+
+    def move_spills(self, cycle: int) -> list[bool]:
+        stats = self.stats
+
+        # Send the oldest request to memory
+        request = self.request.head
+        sent = request is not None and not self.link_held and self.rng.random() < self.link_ready
+        if sent:
+            index, spill = request
+            self.memories[index].accept(cycle, spill)
+            if spill.read:
+                stats.refill_reads += 1
+            else:
+                stats.spill_writes += 1
+
+        # Serve the links in turn, each outer hub alternating between its two tiles
+        chosen = None
+        if self.choice.ready:
+            for step in range(1, len(SPILL_LINKS) + 1):
+                link = (self.link_last + step) % len(SPILL_LINKS)
+                tiles = SPILL_LINKS[link]
+                for turn in range(1, len(tiles) + 1):
+                    position = (self.merge_last[link] + turn) % len(tiles)
+                    if self.relay_spill[tiles[position]].head is not None:
+                        chosen = tiles[position]
+                        self.merge_last[link] = position
+                        break
+                if chosen is not None:
+                    self.link_last = link
+                    break
+
+        # Move every stage from the state at the start of the cycle
+        moved_choice = self.choice.head is not None and self.request.ready
+        self.request.step(self.choice.head if moved_choice else None, sent)
+        self.choice.step(None if chosen is None else self.relay_spill[chosen].head, moved_choice)
+        spl_ready = []
+        for index in range(TILES):
+            notch = self.notch_spill[index]
+            relay = self.relay_spill[index]
+            moved_relay = notch.head is not None and relay.ready
+            relay.step(notch.head if moved_relay else None, chosen == index)
+            spl_ready.append(notch.ready)
+            notch_push = self.tiles[index].outputs().spl
+            notch.step((index, notch_push) if notch_push is not None and notch.ready else None, moved_relay)
+        return spl_ready
+
+    # Clock edge
+
+    def clock(self, offers: list[Optional[tuple[int, int]]], sinks: list[bool]) -> list[bool]:
+        cycle = self.cycle
+        stats = self.stats
+        view = [path[0] for path in self.status_path]
+        seen = [path[0] for path in self.response_path]
+        heads = [skid[0] if skid else None for skid in self.skid]
+        counts = [len(queue) for queue in self.queue]
+
+        # Note the tiles that the dispatcher sees unable to take an insert
+        for tile in range(TILES):
+            if not (view[tile].sts_ins_ok and view[tile].op_ready):
+                self.last_low[tile] = cycle
+                stats.status_low += 1
+            stats.fewest_count = min(stats.fewest_count, view[tile].sts_count)
+
+        # Follow ready and stall runs at the ports
+        accepted = [offers[stream] is not None and self.ready[stream] for stream in range(STREAMS)]
+        for stream in range(STREAMS):
+            if self.ready[stream]:
+                self._close_ready_run(stream)
+            else:
+                # Excuse a run in which the dispatcher saw the head's tile unable to take inserts, or in the
+                # two cycles before it, because one such cycle just before the run can hold back a free entry
+                self.ready_run[stream] += 1
+                if self.last_low[heads[stream].tile] > cycle - self.ready_run[stream] - self.ready_lookback:
+                    self.run_excused[stream] = True
+            if offers[stream] is not None and not accepted[stream]:
+                stats.insert_stalls += 1
+                self.stall_run[stream] += 1
+                stats.longest_stall[stream] = max(stats.longest_stall[stream], self.stall_run[stream])
+            else:
+                self.stall_run[stream] = 0
+
+        # Choose this cycle's ops
+        popped = [False] * STREAMS
+        ops: list[Optional[tuple[Op, Optional[QueuedInsert]]]] = [None] * TILES
+        if self.queued:
+            insert_take, extract_stream = self.choose(view)
+            for tile in range(TILES):
+                if insert_take[tile]:
+                    entry = self.take_entry(tile)
+                    wait = cycle - entry.written
+                    if self.last_low[tile] > entry.written:
+                        stats.waits_excused += 1
+                    else:
+                        stats.longest_wait = max(stats.longest_wait, wait)
+                    ops[tile] = (Op(False, entry.key, entry.handle), entry)
+
+            # Write the skid heads that fit the room at the start of the cycle
+            for tile, stream in self.write_queues(heads, counts):
+                self.queue[tile].append(heads[stream]._replace(written=cycle))
+                popped[stream] = True
+                if len(self.queue[tile]) > QUEUE_DEPTH:
+                    raise ModelError(f"queue of u_tile_{tile} written beyond {QUEUE_DEPTH} entries")
+        else:
+            granted, extract_stream = self.choose_present(view, heads)
+            for tile in range(TILES):
+                if granted[tile] is not None:
+                    entry = heads[granted[tile]]
+                    popped[granted[tile]] = True
+                    ops[tile] = (Op(False, entry.key, entry.handle), entry)
+
+        # Take credits for the extracts
+        dispatched = [0] * STREAMS
+        for tile in range(TILES):
+            stream = extract_stream[tile]
+            if stream is not None:
+                ops[tile] = (Op(True, tag=stream), None)
+                dispatched[stream] = 1
+                self.in_flight[stream] += 1
+                stats.extracts += 1
+
+        # Sort the responses seen at the relay registers by stream
+        written: list[Optional[tuple[int, int]]] = [None] * STREAMS
+        returned = [0] * STREAMS
+        hit = [False] * STREAMS
+        for tile in range(TILES):
+            response = seen[tile]
+            if response is None:
+                continue
+            stream = response.tag
+            if hit[stream]:
+                raise ModelError(f"two responses for ext{stream} in one cycle")
+            hit[stream] = True
+            self.in_flight[stream] -= 1
+            if response.none:
+                returned[stream] = 1
+                stats.none_responses += 1
+            else:
+                written[stream] = (response.key, rebuild_vertex(tile, response.handle))
+
+        # Move the extract FIFOs and return credits
+        for stream in range(STREAMS):
+            valid = self.out[stream] is not None
+            taken = valid and sinks[stream]
+            if taken:
+                self.delivered[self.out[stream]] += 1
+                stats.delivered += 1
+            elif sinks[stream]:
+                stats.extract_gaps += 1
+            if self.ring[stream] and (sinks[stream] or not valid):
+                self.out[stream] = self.ring[stream].popleft()
+            elif taken:
+                self.out[stream] = None
+            if written[stream] is not None:
+                self.ring[stream].append(written[stream])
+            self.credit[stream] += returned[stream] + int(taken) - dispatched[stream]
+            held = len(self.ring[stream]) + int(self.out[stream] is not None) + self.in_flight[stream]
+            if self.credit[stream] < 0 or self.credit[stream] + held != EXTRACT_CREDITS:
+                raise ModelError(f"ext{stream} credits {self.credit[stream]} do not cover {held} entries")
+
+        # Clock the tiles and their memory
+        spl_ready = self.move_spills(cycle)
+        for index, tile in enumerate(self.tiles):
+            memory = self.memories[index]
+            arriving = self.op_path[index][0]
+            op = arriving[0] if arriving is not None else None
+            refill = memory.response(cycle)
+            driven = tile.outputs()
+            events = tile.clock(op=op, spl_ready=spl_ready[index], refill=refill)
+            if op is not None and not events.accepted:
+                raise ModelError(f"op reached u_tile_{index} with op_ready low")
+
+            # Check each stream's order into the tile
+            if op is not None and not op.extract:
+                entry = arriving[1]
+                if entry.sequence <= self.arrived[entry.stream][index]:
+                    raise ModelError(f"ins{entry.stream} insert {entry.sequence} reached u_tile_{index} out of order")
+                self.arrived[entry.stream][index] = entry.sequence
+
+            if refill is not None and events.refill_taken:
+                memory.retire()
+
+            stats.worst_waiting = max(stats.worst_waiting, tile.waiting_inserts())
+
+            self.status_path[index].popleft()
+            self.status_path[index].append(driven)
+            self.response_path[index].popleft()
+            self.response_path[index].append(driven.rsp)
+
+        # Load the dispatch registers and shift the op paths
+        for tile in range(TILES):
+            self.op_path[tile].popleft()
+            self.op_path[tile].append(ops[tile])
+
+        # Decide room a cycle ahead, for either outcome of this cycle's dispatch
+        for tile in range(TILES):
+            owed = self.outstanding[tile] - int(seen[tile] is not None)
+            given = int(extract_stream[tile] is not None)
+            self.outstanding[tile] = owed + given
+            self.room[tile] = view[tile].sts_count > owed + given
+            if not 0 <= self.outstanding[tile] < 16:
+                raise ModelError(f"u_tile_{tile} has {self.outstanding[tile]} extracts outstanding")
+
+        # Move the skid buffers and register ready
+        for stream in range(STREAMS):
+            if popped[stream]:
+                self.skid[stream].popleft()
+            if accepted[stream]:
+                vertex, key = offers[stream]
+                tile, handle = steer(vertex)
+                self.skid[stream].append(QueuedInsert(key, handle, tile, stream, self.sequence[stream]))
+                self.sequence[stream] += 1
+                self.inserted[(key, vertex)] += 1
+                stats.inserts += 1
+                stats.stream_inserts[stream] += 1
+            self.ready[stream] = len(self.skid[stream]) < SKID_DEPTH
+
+        self.tile_pointer = (self.tile_pointer + 1) % TILES
+        self.stream_pointer = (self.stream_pointer + 1) % STREAMS
+        stats.cycles += 1
+        self.cycle += 1
+        return accepted
+
+    def _close_ready_run(self, stream: int) -> None:
+        if self.ready_run[stream] == 0:
+            return
+        self.stats.longest_ready_low_any = max(self.stats.longest_ready_low_any, self.ready_run[stream])
+        if self.run_excused[stream]:
+            self.stats.ready_runs_excused += 1
+        else:
+            self.stats.longest_ready_low = max(self.stats.longest_ready_low, self.ready_run[stream])
+        self.ready_run[stream] = 0
+        self.run_excused[stream] = False
+
+
+# Steering workloads
+
+class VertexSource:
+    def __init__(self, traffic: str, rng: random.Random, hot_tile: int = 0, offer_share: float = 1.0) -> None:
+        if traffic not in ("random", "shaped", "hot"):
+            raise ValueError(f"unknown traffic {traffic}")
+        self.traffic = traffic
+        self.rng = rng
+        self.hot_tile = hot_tile
+        self.offer_share = offer_share
+        self.offers: list[Optional[tuple[int, int]]] = [None] * STREAMS
+
+    def present(self) -> list[Optional[tuple[int, int]]]:
+        order = list(range(STREAMS))
+        if self.traffic == "shaped":
+            self.rng.shuffle(order)
+        used = {steer(offer[0])[0] for offer in self.offers if offer is not None}
+        for stream in order:
+            if self.offers[stream] is not None or self.rng.random() >= self.offer_share:
+                continue
+            if self.traffic == "random":
+                vertex = self.rng.randrange(1 << VERTEX_BITS)
+            elif self.traffic == "hot":
+                vertex = vertex_for_tile(self.hot_tile, self.rng)
+            else:
+                # Send the four streams to four different tiles, as the workload run does
+                tile = self.rng.choice([tile for tile in range(TILES) if tile not in used])
+                used.add(tile)
+                vertex = vertex_for_tile(tile, self.rng)
+            self.offers[stream] = (vertex, self.rng.randrange(1 << 16))
+        return list(self.offers)
+
+    def taken(self, accepted: list[bool]) -> None:
+        for stream in range(STREAMS):
+            if accepted[stream]:
+                self.offers[stream] = None
+
+
+def run_steering(
+    traffic: str = "random",
+    queued: bool = True,
+    seed: int = 1,
+    warmup: int = 500,
+    cycles: int = 4000,
+    prefill: int = 260,
+    filled: Optional[list[int]] = None,
+    hot_prefill: Optional[int] = None,
+    status_registers: int = STATUS_REGISTERS,
+    memory_latency: int = 24,
+    link_ready: float = 0.95,
+    mark: int = QUEUE_MARK,
+    model_class: type = TopSteering,
+) -> TopSteering:
+    rng = random.Random(seed)
+    model = model_class(
+        queued=queued,
+        status_registers=status_registers,
+        memory_latency=memory_latency,
+        link_ready=link_ready,
+        mark=mark,
+        seed=seed,
+    )
+    tiles = list(range(TILES)) if filled is None else filled
+    if hot_prefill is not None:
+        tiles = [tile for tile in tiles if tile != 0]
+        model.prefill(hot_prefill, rng, [0])
+    model.prefill(prefill, rng, tiles)
+    source = VertexSource(traffic, rng)
+    sinks = [True] * STREAMS
+    for cycle in range(warmup + cycles):
+        if cycle == warmup:
+            model.start_window()
+        source.taken(model.clock(source.present(), sinks))
+    model.finish_window()
+    return model
+
+
+def drain_steering(model: TopSteering, limit: int = 20000) -> int:
+    sinks = [True] * STREAMS
+    for cycle in range(limit):
+        if model.empty():
+            return cycle
+        model.clock([None] * STREAMS, sinks)
+    raise ModelError(f"block not empty after {limit} cycles of drain")
+
+
+# Steering figures
+
+def steering_main(argv: Optional[list[str]] = None) -> int:
+    parser = argparse.ArgumentParser(description="Top steering figures from the reference model")
+    parser.add_argument("--traffic", nargs="+", choices=["random", "shaped", "hot"], default=["random", "shaped"])
+    parser.add_argument("--design", nargs="+", choices=["plan", "present"], default=["plan", "present"])
+    parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4, 5])
+    parser.add_argument("--warmup", type=int, default=500)
+    parser.add_argument("--cycles", type=int, default=4000)
+    parser.add_argument("--prefill", type=int, default=260)
+    parser.add_argument("--filled", type=int, default=TILES, help="tiles, from u_tile_0, that hold the prefill")
+    parser.add_argument("--hot-prefill", type=int, default=None, help="entries in u_tile_0 at the start")
+    parser.add_argument("--latency", type=int, default=24, help="memory read latency in cycles")
+    parser.add_argument("--link-ready", type=float, default=0.95, help="share of cycles with mem_req_ready high")
+    parser.add_argument("--status-registers", type=int, default=STATUS_REGISTERS)
+    parser.add_argument("--mark", type=int, default=QUEUE_MARK, help="queued inserts that rank a tile last")
+    arguments = parser.parse_args(argv)
+
+    print(f"steering: {arguments.cycles} cycles after {arguments.warmup} of warm-up, seeds "
+          f"{' '.join(map(str, arguments.seeds))}, {arguments.prefill} entries in u_tile_0 to "
+          f"u_tile_{arguments.filled - 1}, memory latency {arguments.latency}, link ready "
+          f"{100 * arguments.link_ready:.0f}%, {arguments.status_registers} status registers, mark "
+          f"{arguments.mark}", flush=True)
+    if arguments.hot_prefill is not None:
+        print(f"steering: {arguments.hot_prefill} entries in u_tile_0", flush=True)
+    start = time.time()
+    for traffic in arguments.traffic:
+        print(f"\n{traffic} vertices")
+        print(f"{'design':8s} {'Mops':>7s} {'min':>7s} {'max':>7s} {'ins/cy':>6s} {'ext/cy':>6s} {'least':>6s} "
+              f"{'stalls':>6s} {'gaps':>6s} {'none':>5s} {'wait':>4s} {'low':>4s} {'any':>4s} {'tile':>4s} {'ok low':>6s} "
+              f"{'spills':>6s} {'reads':>6s} {'fewest':>6s}")
+        for design in arguments.design:
+            results = []
+            for seed in arguments.seeds:
+                model = run_steering(
+                    traffic=traffic,
+                    queued=design == "plan",
+                    seed=seed,
+                    warmup=arguments.warmup,
+                    cycles=arguments.cycles,
+                    prefill=arguments.prefill,
+                    filled=list(range(arguments.filled)),
+                    hot_prefill=arguments.hot_prefill,
+                    status_registers=arguments.status_registers,
+                    memory_latency=arguments.latency,
+                    link_ready=arguments.link_ready,
+                    mark=arguments.mark,
+                )
+                results.append(model.stats)
+
+            # Print one row of means over the seeds
+            mops = [result.mops for result in results]
+            cycles = sum(result.cycles for result in results)
+            least = min(min(result.stream_inserts) / result.cycles for result in results)
+            print(f"{design:8s} {statistics.mean(mops):7.1f} {min(mops):7.1f} {max(mops):7.1f} "
+                  f"{sum(result.inserts for result in results) / cycles:6.3f} "
+                  f"{sum(result.delivered for result in results) / cycles:6.3f} {least:6.3f} "
+                  f"{statistics.mean(result.insert_stalls for result in results):6.0f} "
+                  f"{statistics.mean(result.extract_gaps for result in results):6.0f} "
+                  f"{statistics.mean(result.none_responses for result in results):5.0f} "
+                  f"{max(result.longest_wait for result in results):4d} "
+                  f"{max(result.longest_ready_low for result in results):4d} "
+                  f"{max(result.longest_ready_low_any for result in results):4d} "
+                  f"{max(result.worst_waiting for result in results):4d} "
+                  f"{statistics.mean(result.status_low for result in results):6.0f} "
+                  f"{statistics.mean(result.spill_writes for result in results):6.0f} "
+                  f"{statistics.mean(result.refill_reads for result in results):6.0f} "
+                  f"{min(result.fewest_count for result in results):6d}", flush=True)
+    print(f"\nsteering: done in {time.time() - start:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(steering_main())
