@@ -58,3 +58,7 @@ PNR_VERSION = $(shell $(PNR_EXE) -version)
 SIM_THREADS ?= 3
 SIMULATE = $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top {top}
 SIMULATE_RANDOM = $(SIMULATE) -initreg random:{seed}
+
+# RTL testbench run from its sources, with modules not given found in the library folders
+# $(call SIM_BENCH,top,sources,library folders,plusargs)
+SIM_BENCH = $(SIM_EXE) sim --threads 1 --top $(1) $(addprefix -y ,$(3)) +libext+.sv $(2) $(4)
