@@ -16,6 +16,7 @@ include flow/top.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tests/sim/sim.mk
+include tests/sim/unit.mk
 -include scripts/flat.mk
 -include model/model.mk
 

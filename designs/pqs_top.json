@@ -11,7 +11,7 @@
     "rtl/pqs_fold.sv",
     "rtl/pqs_skid.sv",
     "rtl/pqs_insert_port.sv",
-    "rtl/pqs_insert_arbiter.sv",
+    "rtl/pqs_insert_queues.sv",
     "rtl/pqs_dispatcher.sv",
     "rtl/pqs_extract_merge.sv",
     "rtl/pqs_extract_fifo.sv",

@@ -4,11 +4,10 @@ module pqs_dispatcher (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             extract_open,
-  input  logic [3:0]       head_valid,
-  input  logic [3:0][2:0]  head_tile,
-  input  logic [3:0][15:0] head_key,
-  input  logic [3:0][15:0] head_handle,
-  output logic [3:0]       pop,
+  input  logic [7:0]       holding,
+  input  logic [7:0]       at_mark,
+  input  logic [7:0][31:0] oldest,
+  output logic [7:0]       take,
   input  logic [3:0]       has_credit,
   output logic [3:0]       dispatch,
   input  logic [7:0][11:0] status,
@@ -18,13 +17,14 @@ module pqs_dispatcher (
   output logic             idle
 );
 
-  logic [7:0][3:0]  insert_request;
-  logic [7:0][3:0]  insert_grant;
-  logic [7:0]       insert_take;
+  logic [7:0]       can_insert;
+  logic [7:0]       queued;
+  logic [7:0]       deferred;
   logic [7:0][3:0]  outstanding;
   logic [7:0][3:0]  owed;
   logic [7:0]       room;
-  logic [7:0]       eligible;
+  logic [7:0]       tile_open;
+  logic [7:0][7:0]  ranked_before;
   logic [3:0]       stream_request;
   logic [2:0]       tile_pointer;
   logic [1:0]       stream_pointer;
@@ -40,37 +40,18 @@ module pqs_dispatcher (
   logic [7:0]       extract_take;
   logic [7:0][34:0] op_next;
 
-  // Collect insert requests per tile
+  // Find the tiles that can take an insert
   always_comb begin
     for (int tile = 0; tile < 8; tile++) begin
-      for (int stream = 0; stream < 4; stream++) begin
-        insert_request[tile][stream] = head_valid[stream] && head_tile[stream] == 3'(tile) && status[tile][8] && status[tile][10];
-      end
+      queued[tile] = holding[tile] && status[tile][8];
+      can_insert[tile] = queued[tile] && status[tile][10];
     end
   end
 
-  // Arbitrate inserts per tile
-  for (genvar tile = 0; tile < 8; tile++) begin : g_arbiter
-    pqs_insert_arbiter u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (insert_request[tile]),
-      .grant   (insert_grant[tile])
-    );
-  end
-
-  always_comb begin
-    pop = '0;
-    for (int tile = 0; tile < 8; tile++) begin
-      insert_take[tile] = |insert_request[tile];
-      pop = pop | insert_grant[tile];
-    end
-  end
-
-  // Offer extracts to tiles that hold more entries than they owe and take no insert
+  // Open tiles to extracts, except a tile that deferred its insert last cycle
   always_comb begin
     for (int tile = 0; tile < 8; tile++) begin
-      eligible[tile] = extract_open && !insert_take[tile] && status[tile][10] && room[tile];
+      tile_open[tile] = extract_open && status[tile][10] && room[tile] && !(deferred[tile] && queued[tile]);
     end
     for (int stream = 0; stream < 4; stream++) begin
       stream_request[stream] = extract_open && has_credit[stream];
@@ -116,12 +97,29 @@ module pqs_dispatcher (
     end
   end
 
+  // Group the open tiles: no queued insert, below the mark, at the mark
+  // Every tile in the ranking is open and so has op_ready high, which leaves it out of the
+  // groups' terms.
+  always_comb begin
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int other = 0; other < 8; other++) begin
+        if (queued[tile] != queued[other]) begin
+          ranked_before[tile][other] = queued[tile];
+        end else if (queued[tile] && at_mark[tile] != at_mark[other]) begin
+          ranked_before[tile][other] = at_mark[tile];
+        end else begin
+          ranked_before[tile][other] = tile_ahead[tile][other];
+        end
+      end
+    end
+  end
+
   // Rank the candidates on each side
   always_comb begin
     for (int tile = 0; tile < 8; tile++) begin
       tile_rank[tile] = '0;
       for (int other = 0; other < 8; other++) begin
-        tile_rank[tile] = tile_rank[tile] + 3'(tile_ahead[tile][other] & eligible[other]);
+        tile_rank[tile] = tile_rank[tile] + 3'(ranked_before[tile][other] & tile_open[other]);
       end
     end
     for (int stream = 0; stream < 4; stream++) begin
@@ -132,15 +130,26 @@ module pqs_dispatcher (
     end
   end
 
-  // Pair the n-th eligible tile with the n-th requesting stream
+  // Pair the n-th ranked tile with the n-th requesting stream
   always_comb begin
     dispatch = '0;
     for (int tile = 0; tile < 8; tile++) begin
       for (int stream = 0; stream < 4; stream++) begin
-        assigned[tile][stream] = eligible[tile] && stream_request[stream] && tile_rank[tile] == {1'b0, stream_rank[stream]};
+        assigned[tile][stream] = tile_open[tile] && stream_request[stream] && tile_rank[tile] == {1'b0, stream_rank[stream]};
       end
       extract_take[tile] = |assigned[tile];
       dispatch = dispatch | assigned[tile];
+    end
+  end
+
+  // Insert wherever no extract was given
+  assign take = can_insert & ~extract_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred <= '0;
+    end else begin
+      deferred <= can_insert & extract_take;
     end
   end
 
@@ -150,12 +159,12 @@ module pqs_dispatcher (
       op_next[tile] = '0;
       op_next[tile][34] = extract_take[tile];
       for (int stream = 0; stream < 4; stream++) begin
-        if (insert_grant[tile][stream]) begin
-          op_next[tile][31:0] = op_next[tile][31:0] | {head_key[stream], head_handle[stream]};
-        end
         if (assigned[tile][stream]) begin
           op_next[tile][33:32] = op_next[tile][33:32] | 2'(stream);
         end
+      end
+      if (take[tile]) begin
+        op_next[tile][31:0] = oldest[tile];
       end
     end
   end
@@ -175,7 +184,7 @@ module pqs_dispatcher (
         outstanding[tile] <= '0;
       end
     end else begin
-      op_valid <= insert_take | extract_take;
+      op_valid <= take | extract_take;
       for (int tile = 0; tile < 8; tile++) begin
         outstanding[tile] <= owed[tile] + 4'(extract_take[tile]);
         if (extract_take[tile]) begin

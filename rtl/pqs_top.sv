@@ -73,9 +73,8 @@ module pqs_top (
   logic [3:0]        ext_ready;
   logic [3:0]        head_valid;
   logic [3:0][2:0]   head_tile;
-  logic [3:0][15:0]  head_key;
-  logic [3:0][15:0]  head_handle;
-  logic [3:0]        insert_pop;
+  logic [3:0][31:0]  head_entry;
+  logic [3:0]        head_write;
   logic [3:0]        insert_empty;
   logic [3:0]        insert_fire;
   logic [3:0]        insert_waiting;
@@ -86,6 +85,11 @@ module pqs_top (
   logic [3:0]        none_return;
   logic [3:0]        fifo_idle;
   logic [3:0]        extract_fire;
+  logic [7:0]        queue_take;
+  logic [7:0][31:0]  queue_oldest;
+  logic [7:0]        queue_holding;
+  logic [7:0]        queue_at_mark;
+  logic              queues_empty;
   logic              dispatcher_idle;
   logic [7:0]        centre_op_valid;
   logic [7:0][34:0]  centre_op;
@@ -198,25 +202,42 @@ module pqs_top (
       .ins_ready   (ins_ready[stream]),
       .head_valid  (head_valid[stream]),
       .head_tile   (head_tile[stream]),
-      .head_key    (head_key[stream]),
-      .head_handle (head_handle[stream]),
-      .pop         (insert_pop[stream]),
+      .head_key    (head_entry[stream][31:16]),
+      .head_handle (head_entry[stream][15:0]),
+      .pop         (head_write[stream]),
       .empty       (insert_empty[stream]),
       .fire        (insert_fire[stream]),
       .waiting     (insert_waiting[stream])
     );
   end
 
+  // Insert queues
+  // Neither the queue writes nor the inserts that leave the queues depend on the enable or the
+  // power state, so queued inserts still reach their tiles in DRAIN and with enable at 0.
+  pqs_insert_queues u_insert_queues (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .head_valid (head_valid),
+    .head_tile  (head_tile),
+    .head_entry (head_entry),
+    .head_write (head_write),
+    .take       (queue_take),
+    .oldest     (queue_oldest),
+    .holding    (queue_holding),
+    .at_mark    (queue_at_mark),
+    .empty      (queues_empty)
+  );
+
   // Dispatch
   pqs_dispatcher u_dispatcher (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .extract_open  (enable & extract_open),
-    .head_valid    (head_valid),
-    .head_tile     (head_tile),
-    .head_key      (head_key),
-    .head_handle   (head_handle),
-    .pop           (insert_pop),
+    .holding       (queue_holding),
+    .at_mark       (queue_at_mark),
+    .oldest        (queue_oldest),
+    .take          (queue_take),
     .has_credit    (has_credit),
     .dispatch      (dispatch),
     .status        (view_status),
@@ -225,6 +246,12 @@ module pqs_top (
     .op            (centre_op),
     .idle          (dispatcher_idle)
   );
+
+  // Check the queue pops and the ops at the tile ports
+  for (genvar tile = 0; tile < 8; tile++) begin : g_queue_check
+    assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) !(queue_take[tile] && !queue_holding[tile]));
+    assert property (@(posedge clk) disable iff (!rst_n || !core_rst_n) !(port_op_valid[tile] && !tile_op_ready[tile]));
+  end
 
   // Extract streams
   pqs_extract_merge u_extract_merge (
@@ -1177,7 +1204,7 @@ module pqs_top (
 
   // Power-state control
   always_comb begin
-    block_idle = &insert_empty & dispatcher_idle & &fifo_idle & &notch_empty & &centre_relay_empty & west_empty & east_empty & memory_idle;
+    block_idle = &insert_empty & queues_empty & dispatcher_idle & &fifo_idle & &notch_empty & &centre_relay_empty & west_empty & east_empty & memory_idle;
     for (int tile = 0; tile < 8; tile++) begin
       tile_done[tile] = view_status[tile][9] && view_status[tile][7:0] == 8'd0;
       block_idle = block_idle & tile_done[tile];

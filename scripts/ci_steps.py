@@ -12,6 +12,7 @@ LOGS = Path("build/ci")
 STAGES = [
     [
         ("reference model", "python3 -m pytest -q model/"),
+        ("unit testbenches", "make unit-bench UNIT_CPUS=0-1"),
         ("tile bench, coverage and mutants",
          "signoff run signoff/pqs_tile.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_tile"),
         ("top bench, coverage and mutants",

@@ -47,6 +47,7 @@ module pqs_top_tb;
   localparam int SOURCE_QUEUE = 0;
   localparam int SOURCE_SPREAD = 1;
   localparam int SOURCE_RANDOM = 2;
+  localparam int SOURCE_HOT = 3;
 
   localparam int VERTICES = 1 << 18;
   localparam int BUCKET_SLOTS = 1024;
@@ -54,6 +55,12 @@ module pqs_top_tb;
   localparam int PWR_ACK_HOLDOFF = 1024;
   localparam int ERROR_LIMIT = 20;
   localparam int QUIET_PERIODS = 5;
+
+  // Goal for uniform vertices in the steady window, in Mops
+  // The first measurement with the insert queues gave 6,801.7 Mops at seed 1, about 5 of the
+  // window's 32,000 slots lost. The goal allows 36 lost slots, so a steering change that
+  // holds back queued inserts or idles tiles fails, while a few slots more or less pass.
+  localparam real RANDOM_GOAL_MOPS = 6795.0;
 
   // Run settings
   real period_ns = 1.176;
@@ -189,10 +196,21 @@ module pqs_top_tb;
   int window_fewest [8];
   bit window_open = 0;
 
+  // Stream watch: ready runs, gaps between inserts and transfers while it is on
+  bit watch_on = 0;
+  longint watch_start = 0;
+  int ready_low_run [4] = '{default: 0};
+  int longest_ready_low [4] = '{default: 0};
+  longint watch_accept [4] = '{default: 0};
+  int longest_accept_gap [4] = '{default: 0};
+  longint watch_inserts = 0;
+  longint watch_extracts = 0;
+
   // Insert sources
   int source_mode = SOURCE_QUEUE;
   int spread_budget = 0;
   int fill_target [8] = '{default: 0};
+  int hot_tile = 0;
   int insert_gap_percent = 0;
   int key_low = 0;
   int key_high = 65535;
@@ -574,6 +592,11 @@ module pqs_top_tb;
     end
     inserts_accepted++;
     if (window_open) window_transfers++;
+    if (watch_on) begin
+      watch_inserts++;
+      if (cycle - watch_accept[stream] > longest_accept_gap[stream]) longest_accept_gap[stream] = int'(cycle - watch_accept[stream]);
+      watch_accept[stream] = cycle;
+    end
     last_accept_cycle[stream] = cycle;
     accepted_tile[stream][1] = accepted_tile[stream][0];
     accepted_tile[stream][0] = tile;
@@ -585,7 +608,7 @@ module pqs_top_tb;
     int tile;
     item = '0;
     for (int candidate = 0; candidate < 8; candidate++) begin
-      if (used_tiles[candidate]) continue;
+      if (used_tiles[candidate] || fill_target[candidate] < 0) continue;
       if (fill_target[candidate] > 0 && held_per_tile[candidate] + queued_per_tile[candidate] >= fill_target[candidate]) continue;
       candidates.push_back(candidate);
     end
@@ -657,6 +680,13 @@ module pqs_top_tb;
         if (next_valid[stream] || spread_budget <= 0) continue;
         next_valid[stream] = 1'b1;
         next_data[stream] = random_vertex_item();
+        spread_budget--;
+      end
+    end else if (source_mode == SOURCE_HOT) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        if (next_valid[stream] || spread_budget <= 0) continue;
+        next_valid[stream] = 1'b1;
+        next_data[stream] = new_item(hot_tile);
         spread_budget--;
       end
     end else begin
@@ -911,6 +941,7 @@ module pqs_top_tb;
     model_delivery(stream, tile, {key, vertex[17:2]});
     entries_delivered++;
     if (window_open) window_transfers++;
+    if (watch_on) watch_extracts++;
     last_delivery_cycle = cycle;
     if (trace > 1) progress($sformatf("ext%0d vertex %0d key %0d tile %0d", stream, vertex, key, tile));
   endfunction
@@ -1132,6 +1163,45 @@ module pqs_top_tb;
       if (held_per_tile[index] - tile_depth(index) < window_fewest[index]) window_fewest[index] = held_per_tile[index] - tile_depth(index);
   endfunction
 
+  // Runs of ready low and the watch around them
+
+  function automatic void count_ready_runs();
+    for (int stream = 0; stream < 4; stream++) begin
+      if (ins_ready[stream] !== 1'b1) begin
+        ready_low_run[stream]++;
+        if (ready_low_run[stream] > longest_ready_low[stream]) longest_ready_low[stream] = ready_low_run[stream];
+      end else begin
+        ready_low_run[stream] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void start_watch();
+    watch_on = 1;
+    watch_start = cycle;
+    watch_inserts = 0;
+    watch_extracts = 0;
+    for (int stream = 0; stream < 4; stream++) begin
+      ready_low_run[stream] = 0;
+      longest_ready_low[stream] = 0;
+      watch_accept[stream] = cycle;
+      longest_accept_gap[stream] = 0;
+    end
+  endfunction
+
+  // A stream still presenting an insert counts its wait up to the end of the watch
+  function automatic longint stop_watch();
+    watch_on = 0;
+    for (int stream = 0; stream < 4; stream++)
+      if (ins_valid[stream] && cycle - watch_accept[stream] > longest_accept_gap[stream])
+        longest_accept_gap[stream] = int'(cycle - watch_accept[stream]);
+    return cycle - watch_start;
+  endfunction
+
+  function automatic string four(input int values [4]);
+    return $sformatf("%0d %0d %0d %0d", values[0], values[1], values[2], values[3]);
+  endfunction
+
   // Core-domain bench step
 
   always @(posedge clk) begin
@@ -1156,6 +1226,7 @@ module pqs_top_tb;
     check_ports();
 
     if (window_open) count_window_slots();
+    if (watch_on) count_ready_runs();
 
     drive_inserts();
     drive_sinks();
@@ -1722,9 +1793,19 @@ module pqs_top_tb;
 
   // Fill every tile to the given count with the sinks closed
   task automatic prefill(input int per_tile, input string label);
+    int targets [8];
+    for (int tile = 0; tile < 8; tile++) targets[tile] = per_tile;
+    prefill_each(targets, label);
+  endtask
+
+  // Fill each tile to its own count, where -1 leaves a tile out
+  task automatic prefill_each(input int targets [8], input string label);
     set_sinks(SINK_CLOSED);
-    for (int tile = 0; tile < 8; tile++) fill_target[tile] = per_tile;
-    spread_budget = 8 * per_tile;
+    spread_budget = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      fill_target[tile] = targets[tile];
+      if (targets[tile] > 0) spread_budget += targets[tile];
+    end
     source_mode = SOURCE_SPREAD;
     while (1) begin
       int missing;
@@ -1752,34 +1833,37 @@ module pqs_top_tb;
 
   // Directed phases
 
-  // Four streams press inserts on one tile at a time, which must take them in turn
-  task automatic arbiter_fairness(input int per_stream);
-    int longest [4];
-    longint start;
-    progress($sformatf("insert arbiters: %0d inserts from every stream to one tile at a time", per_stream));
+  // Take every extract credit with entries of count tiles from first on, so that no extract is
+  // dispatched while the sinks stay closed
+  task automatic use_credits(input int first, input int count);
     set_sinks(SINK_CLOSED);
-    insert_gap_percent = 0;
-    for (int tile = 0; tile < 8; tile++) begin
-      for (int stream = 0; stream < 4; stream++) begin
-        queue_inserts(per_stream, tile, stream);
-        last_accept_cycle[stream] = cycle;
-        longest[stream] = 0;
-      end
-      start = cycle;
-      while (queued_inserts() != 0 && cycle - start < 40 * per_stream) begin
-        wait_cycles(1);
-        for (int stream = 0; stream < 4; stream++)
-          if (insert_queue[stream].size() != 0 && cycle - last_accept_cycle[stream] > longest[stream])
-            longest[stream] = int'(cycle - last_accept_cycle[stream]);
-      end
-      if (queued_inserts() != 0) fail($sformatf("tile %0d: %0d contending inserts never went in", tile, queued_inserts()));
+    for (int index = 0; index < 4 * EXTRACT_CREDITS + 8; index++) queue_inserts(1, (first + index % count) % 8);
+    wait_inserts_done(2000);
+    wait_cycles(300);
+  endtask
 
-      // Round-robin among four streams gives each one a turn in every four cycles
-      for (int stream = 0; stream < 4; stream++)
-        if (longest[stream] > 12)
-          fail($sformatf("tile %0d: ins%0d waited %0d cycles between inserts against three other streams", tile, stream, longest[stream]));
-      progress($sformatf("tile %0d: longest waits between inserts %0d %0d %0d %0d cycles",
-                         tile, longest[0], longest[1], longest[2], longest[3]));
+  // Four streams press inserts on one tile at a time with every credit taken. The tile then
+  // takes an insert every cycle, and round-robin writes give each stream one in every 4 cycles.
+  task automatic arbiter_fairness(input int per_stream);
+    longint start;
+    progress($sformatf("insert fairness: %0d inserts from every stream to one tile at a time, sinks closed", per_stream));
+    insert_gap_percent = 0;
+    use_credits(0, 8);
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int stream = 0; stream < 4; stream++) queue_inserts(per_stream, tile, stream);
+      start_watch();
+      start = cycle;
+      while (queued_inserts() != 0 && cycle - start < 40 * per_stream) wait_cycles(1);
+      void'(stop_watch());
+      if (queued_inserts() != 0) fail($sformatf("tile %0d: %0d contending inserts never went in", tile, queued_inserts()));
+      for (int stream = 0; stream < 4; stream++) begin
+        if (longest_accept_gap[stream] > 4)
+          fail($sformatf("tile %0d: ins%0d waited %0d cycles between inserts against three other streams", tile, stream, longest_accept_gap[stream]));
+        if (longest_ready_low[stream] > 3)
+          fail($sformatf("tile %0d: ins%0d_ready low for %0d cycles in a row", tile, stream, longest_ready_low[stream]));
+      end
+      progress($sformatf("tile %0d: longest gaps between inserts %s cycles, longest runs of ready low %s cycles",
+                         tile, four(longest_accept_gap), four(longest_ready_low)));
     end
   endtask
 
@@ -1809,6 +1893,30 @@ module pqs_top_tb;
       wait_power_state(PWR_ON, 500, $sformatf("insert on ins%0d in OFF", stream));
       progress($sformatf("ins%0d woke the block from OFF in %0d cycles", stream, cycle - start));
     end
+  endtask
+
+  // Every stream presses inserts on one tile, and enable falls while its queue is full. Every
+  // insert taken before that must still reach the tile, where the tile's status shows it.
+  task automatic queued_with_enable_off(input int tile);
+    int pending;
+    progress($sformatf("enable falls with inserts queued for tile %0d", tile));
+    drain_all(4000, "before queued inserts");
+    use_credits((tile + 1) % 8, 7);
+    hot_tile = tile;
+    source_mode = SOURCE_HOT;
+    spread_budget = 100;
+    wait_cycles(16);
+    register_write(REG_CTRL, 32'h0);
+    source_mode = SOURCE_QUEUE;
+    spread_budget = 0;
+    pending = 0;
+    for (int stream = 0; stream < 4; stream++) pending += int'(ins_valid[stream]);
+    need(pending > 0, "inserts still presented when enable fell");
+    wait_cycles(100);
+    expect_register(REG_TILE_STATUS + 12'(4 * tile), 32'h0000_0300 | 32'(held_per_tile[tile]), "queued inserts with enable at 0");
+    progress($sformatf("enable at 0: tile %0d holds the %0d inserts taken, %0d wait at the ports", tile, held_per_tile[tile], pending));
+    register_write(REG_CTRL, CTRL_ENABLE);
+    drain_all(4000, "queued inserts with enable at 0");
   endtask
 
   // DRAIN must hold while one tile keeps entries, here with enable at 0 so that none can leave
@@ -1902,6 +2010,7 @@ module pqs_top_tb;
     set_sinks(SINK_OPEN);
     source_mode = source;
     spread_budget = 1 << 30;
+    start_watch();
     wait_cycles(500);
     window_transfers = 0;
     window_insert_stalls = 0;
@@ -1918,6 +2027,7 @@ module pqs_top_tb;
     if (source == SOURCE_SPREAD) $display("FIGURE steady_start_ns %0.1f", $realtime);
     wait_cycles(4000);
     window_open = 0;
+    void'(stop_watch());
     window_cycles = cycle - window_start;
     window_ns = window_cycles * period_ns;
     if (source == SOURCE_SPREAD) $display("FIGURE steady_end_ns %0.1f", $realtime);
@@ -1934,7 +2044,15 @@ module pqs_top_tb;
     progress($sformatf("fewest entries outside memory by tile: %0d %0d %0d %0d %0d %0d %0d %0d",
                        window_fewest[0], window_fewest[1], window_fewest[2], window_fewest[3],
                        window_fewest[4], window_fewest[5], window_fewest[6], window_fewest[7]));
+    progress($sformatf("longest runs of ready low by stream from the start of steady traffic: %s cycles", four(longest_ready_low)));
     $display("FIGURE %s %0.1f", figure, mops);
+
+    // Queued inserts hold every stream's ready low for at most 7 cycles in a row
+    for (int stream = 0; stream < 4; stream++)
+      if (longest_ready_low[stream] > 7)
+        fail($sformatf("%s: ins%0d_ready low for %0d cycles in a row", label, stream, longest_ready_low[stream]));
+    if (source == SOURCE_RANDOM && mops < RANDOM_GOAL_MOPS)
+      fail($sformatf("%s: %0.1f Mops, under the goal of %0.1f", label, mops, RANDOM_GOAL_MOPS));
     final_checks(label);
   endtask
 
@@ -1945,6 +2063,93 @@ module pqs_top_tb;
   // Vertices drawn uniformly, as a traffic engine gives them, so streams can meet at one tile
   task automatic test_random_vertices();
     steady_workload(SOURCE_RANDOM, "mops_random", "random vertices");
+    hot_tile_phase($urandom_range(7), 32, 80);
+    hot_tile_four_phase(24, 112);
+  endtask
+
+  // Every stream sends to one tile with the sinks open while the other tiles hold full heaps.
+  // Those tiles rank ahead of the hot tile and serve every extract stream, so the hot tile
+  // never yields. The window ends before the hot tile's heaps fill, because spills would then
+  // share the memory link.
+  task automatic hot_tile_phase(input int tile, input int warm_up, input int window);
+    int targets [8];
+    longint cycles;
+    progress($sformatf("hot tile: every stream sends to tile %0d, the other tiles hold full heaps", tile));
+    configure(12, 96, random_spill_base());
+    register_write(REG_CTRL, CTRL_ENABLE);
+    memory_latency = 20;
+    memory_ready_percent = 95;
+    for (int index = 0; index < 8; index++) targets[index] = (index == tile) ? 20 : 126;
+    prefill_each(targets, "hot tile prefill");
+
+    hot_tile = tile;
+    source_mode = SOURCE_HOT;
+    spread_budget = 1 << 30;
+    set_sinks(SINK_OPEN);
+    wait_cycles(warm_up);
+    start_watch();
+    wait_cycles(window);
+    cycles = stop_watch();
+    source_mode = SOURCE_QUEUE;
+    spread_budget = 0;
+    progress($sformatf("hot tile: %0d inserts and %0d extracts in %0d cycles (%0.3f and %0.3f a cycle)",
+                       watch_inserts, watch_extracts, cycles, real'(watch_inserts) / cycles, real'(watch_extracts) / cycles));
+    progress($sformatf("hot tile: longest gaps between inserts %s cycles, longest runs of ready low %s cycles",
+                       four(longest_accept_gap), four(longest_ready_low)));
+
+    // One insert and four extracts a cycle, and each stream one insert in every 4 cycles
+    if (watch_inserts < cycles - 2) fail($sformatf("hot tile: %0d inserts in %0d cycles, expected one a cycle", watch_inserts, cycles));
+    if (watch_extracts < 4 * cycles - 4) fail($sformatf("hot tile: %0d extracts in %0d cycles, expected four a cycle", watch_extracts, cycles));
+    for (int stream = 0; stream < 4; stream++)
+      if (longest_accept_gap[stream] > 4)
+        fail($sformatf("hot tile: ins%0d waited %0d cycles between inserts", stream, longest_accept_gap[stream]));
+    final_checks("hot tile");
+  endtask
+
+  // Every stream sends to tile 0 with the sinks open, and only tiles 0 to 3 hold entries. Tiles
+  // 1 to 3 serve three extract streams, and tile 0 at the mark yields to the fourth in every
+  // second cycle. Refills from a fast memory keep tiles 1 to 3 above a few tens of entries to
+  // the end of the window.
+  task automatic hot_tile_four_phase(input int warm_up, input int window);
+    int targets [8];
+    longint cycles;
+    progress("hot tile of four: every stream sends to tile 0, only tiles 0 to 3 hold entries");
+    configure(12, 127, random_spill_base());
+    register_write(REG_CTRL, CTRL_ENABLE);
+    memory_latency = 2;
+    memory_ready_percent = 100;
+    targets = '{40, 200, 200, 200, -1, -1, -1, -1};
+    prefill_each(targets, "hot tile of four prefill");
+
+    hot_tile = 0;
+    source_mode = SOURCE_HOT;
+    spread_budget = 1 << 30;
+    set_sinks(SINK_OPEN);
+    wait_cycles(warm_up);
+    start_watch();
+    wait_cycles(window);
+    cycles = stop_watch();
+    source_mode = SOURCE_QUEUE;
+    spread_budget = 0;
+    progress($sformatf("hot tile of four: %0d inserts and %0d extracts in %0d cycles (%0.3f and %0.3f a cycle)",
+                       watch_inserts, watch_extracts, cycles, real'(watch_inserts) / cycles, real'(watch_extracts) / cycles));
+    progress($sformatf("hot tile of four: longest gaps between inserts %s cycles, longest runs of ready low %s cycles",
+                       four(longest_accept_gap), four(longest_ready_low)));
+
+    // Half an insert and three and a half extracts a cycle
+    if (watch_inserts < cycles / 2 - 2 || watch_inserts > cycles / 2 + 2)
+      fail($sformatf("hot tile of four: %0d inserts in %0d cycles, expected one in every two cycles", watch_inserts, cycles));
+    if (watch_extracts < 7 * cycles / 2 - 4 || watch_extracts > 7 * cycles / 2 + 4)
+      fail($sformatf("hot tile of four: %0d extracts in %0d cycles, expected seven in every two cycles", watch_extracts, cycles));
+    for (int stream = 0; stream < 4; stream++) begin
+      if (longest_accept_gap[stream] > 8)
+        fail($sformatf("hot tile of four: ins%0d waited %0d cycles between inserts", stream, longest_accept_gap[stream]));
+      if (longest_ready_low[stream] > 7)
+        fail($sformatf("hot tile of four: ins%0d_ready low for %0d cycles in a row", stream, longest_ready_low[stream]));
+    end
+    memory_latency = 24;
+    memory_ready_percent = 95;
+    final_checks("hot tile of four");
   endtask
 
   task automatic register_checks();
@@ -2433,6 +2638,49 @@ module pqs_top_tb;
       if (states_seen[state_index] == 0 && state_index inside {PWR_ON, PWR_DRAIN, PWR_OFF, PWR_UP})
         fail($sformatf("power state %0d never read back", state_index));
     final_checks("sleep");
+    sleep_with_queued_inserts($urandom_range(7));
+  endtask
+
+  // A tile with full heaps and a stalled memory link holds inserts in its queue while a sleep is
+  // requested. The sleep must wait in DRAIN until they have entered the tile and come out.
+  task automatic sleep_with_queued_inserts(input int tile);
+    int state;
+    longint start;
+    progress($sformatf("sleep with inserts queued for tile %0d, whose spills wait for the memory link", tile));
+    configure(12, 96, random_spill_base());
+    register_write(REG_CTRL, CTRL_ENABLE);
+    memory_latency = 16;
+    use_credits((tile + 1) % 8, 7);
+    queue_inserts(150, tile);
+    wait_inserts_done(4000);
+    wait_cycles(64);
+    wait_memory_quiet(64, 4000);
+    need(tile_depth(tile) == 150 - 126, $sformatf("%0d entries of tile %0d spilled", 150 - 126, tile));
+
+    // Twenty inserts fit the spill queue, the tile's queue and the skid buffers
+    memory_stall_left = 3000;
+    for (int stream = 0; stream < 4; stream++) queue_inserts(5, tile, stream);
+    wait_inserts_done(500);
+    wait_cycles(20);
+    need(held_per_tile[tile] - tile_depth(tile) > 126 + 8, $sformatf("inserts waiting for tile %0d", tile));
+    register_write(REG_CTRL, CTRL_ENABLE | CTRL_SLEEP);
+    wait_power_state(PWR_DRAIN, 500, "drain with queued inserts");
+    for (int poll = 0; poll < 6; poll++) begin
+      read_power_state(state);
+      if (state != PWR_DRAIN) fail($sformatf("left DRAIN for state %0d with inserts queued for tile %0d", state, tile));
+    end
+
+    progress($sformatf("sleep with queued inserts: DRAIN holds with %0d entries of tile %0d outside memory", held_per_tile[tile] - tile_depth(tile), tile));
+
+    // Release the link, and the queued inserts go on to the tile in DRAIN
+    memory_stall_left = 0;
+    set_sinks(SINK_OPEN);
+    start = cycle;
+    wait_power_state(PWR_OFF, 6000, "sleep after queued inserts");
+    progress($sformatf("sleep with queued inserts: OFF %0d cycles after the link was released", cycle - start));
+    register_write(REG_CTRL, CTRL_ENABLE | CTRL_WAKE);
+    wait_power_state(PWR_ON, 3000, "wake after queued inserts");
+    final_checks("sleep with queued inserts");
   endtask
 
   // Core reset in OFF with pwr_ack still high
@@ -2509,6 +2757,7 @@ module pqs_top_tb;
     wait_power_state(PWR_ON, 500, "insert in DRAIN");
 
     wake_by_stream();
+    queued_with_enable_off($urandom_range(7));
     drain_holds(0, 4);
     drain_holds(3, 1);
     drain_holds(6, 2);
@@ -2585,6 +2834,53 @@ module pqs_top_tb;
     spread_budget = 3000;
     wait_inserts_done(8000);
     final_checks("fence");
+    reset_with_full_queues($urandom_range(7));
+  endtask
+
+  // Every stream presses inserts on one tile, so its queue and the skid buffers are full when
+  // rst_n falls. The queued inserts are lost with the reset, and the inserts still presented
+  // afterwards, which target the same tile, must be taken and come out.
+  task automatic reset_with_full_queues(input int tile);
+    logic [17:0] presented [4];
+    bit presenting [4];
+    longint start;
+    bit waiting;
+    progress($sformatf("core reset with every stream pressing inserts on tile %0d", tile));
+    set_sinks(SINK_RANDOM);
+    hot_tile = tile;
+    source_mode = SOURCE_HOT;
+    spread_budget = 1 << 30;
+    wait_cycles(40);
+    fork
+      pulse_core_reset($urandom_range(8, 4));
+      begin
+        wait (rst_n === 1'b0);
+        source_mode = SOURCE_QUEUE;
+        spread_budget = 0;
+      end
+    join
+    check_reset_values("after reset with full queues");
+    configure(12, 96, random_spill_base());
+    for (int stream = 0; stream < 4; stream++) begin
+      presenting[stream] = ins_valid[stream];
+      presented[stream] = ins_data[stream][17:0];
+    end
+    need(presenting[0] || presenting[1] || presenting[2] || presenting[3], "an insert presented across the reset");
+    enable_block();
+
+    // The first insert of each stream after the reset is taken
+    start = cycle;
+    do begin
+      wait_cycles(1);
+      waiting = 0;
+      for (int stream = 0; stream < 4; stream++) waiting |= presenting[stream] && vertex_state[presented[stream]] == QUEUED;
+    end while (waiting && cycle - start < 100);
+    for (int stream = 0; stream < 4; stream++)
+      if (presenting[stream] && vertex_state[presented[stream]] == QUEUED)
+        fail($sformatf("ins%0d: vertex %0d for tile %0d not taken after the reset", stream, presented[stream], tile));
+    progress($sformatf("reset with full queues: the inserts presented across the reset on %0d streams were taken",
+                       int'(presenting[0]) + int'(presenting[1]) + int'(presenting[2]) + int'(presenting[3])));
+    final_checks("reset with full queues");
   endtask
 
   task automatic test_mode_run();
@@ -2735,8 +3031,134 @@ module pqs_top_tb;
     end
     wait_cycles(300);
     final_checks("memory stall");
+    stalled_tile($urandom_range(7));
+    queue_behind_held_tile($urandom_range(7));
     // One tile stands for all eight, because every bucket of every tile would take too long
     deep_buckets(3);
+  endtask
+
+  // One tile's heaps are full and the memory link stalls, so its spills hold its sts_ins_ok low.
+  // Uniform vertices then fill its queue, and only a stream whose oldest insert targets it may
+  // wait for longer than 7 cycles. Once every stream waits, each skid buffer holds its stream's
+  // last two inserts, and the inserts for the tile beyond them must fill the tile's spill queue
+  // to 8 and its insert queue to 8.
+  task automatic stalled_tile(input int tile);
+    int tile_inserts;
+    int past_skids;
+    int held_off [4];
+    int passed_in_run [4];
+    int passed;
+    int accepted;
+    bit all_held;
+    progress($sformatf("stalled tile: tile %0d with full heaps, memory link stalled, uniform vertices", tile));
+    configure(12, 96, random_spill_base());
+    register_write(REG_CTRL, CTRL_ENABLE);
+    memory_latency = 20;
+    memory_ready_percent = 95;
+    use_credits((tile + 1) % 8, 7);
+    queue_inserts(150, tile);
+    wait_inserts_done(4000);
+    wait_cycles(64);
+    wait_memory_quiet(64, 4000);
+    need(tile_depth(tile) == 150 - 126, $sformatf("%0d entries of tile %0d spilled", 150 - 126, tile));
+
+    memory_stall_left = 500;
+    tile_inserts = 0;
+    past_skids = -1;
+    passed = 0;
+    for (int stream = 0; stream < 4; stream++) begin
+      held_off[stream] = 0;
+      passed_in_run[stream] = 0;
+    end
+    start_watch();
+    source_mode = SOURCE_RANDOM;
+    spread_budget = 400;
+    while (memory_stall_left > 50) begin
+      wait_cycles(1);
+      accepted = 0;
+      all_held = 1;
+      for (int stream = 0; stream < 4; stream++) begin
+        accepted += int'(last_accept_cycle[stream] == cycle);
+        if (last_accept_cycle[stream] == cycle && accepted_tile[stream][0] == tile) tile_inserts++;
+      end
+
+      // A stream that waits holds its last two inserts, and the older one is its oldest. Count
+      // the inserts that other streams take during each wait.
+      for (int stream = 0; stream < 4; stream++) begin
+        all_held &= ready_low_run[stream] > 7;
+        if (ready_low_run[stream] == 1) passed_in_run[stream] = 0;
+        passed_in_run[stream] += accepted;
+        if (ready_low_run[stream] <= 7) continue;
+        if (accepted_tile[stream][1] != tile) begin
+          fail($sformatf("stalled tile: ins%0d held off %0d cycles with its oldest insert for tile %0d", stream,
+                         ready_low_run[stream], accepted_tile[stream][1]));
+          ready_low_run[stream] = 0;
+        end else if (ready_low_run[stream] == 8) begin
+          held_off[stream]++;
+          passed += passed_in_run[stream];
+        end else begin
+          passed += accepted;
+        end
+      end
+
+      // Count once every stream waits
+      if (all_held && past_skids < 0) begin
+        past_skids = tile_inserts;
+        for (int stream = 0; stream < 4; stream++)
+          past_skids -= int'(accepted_tile[stream][0] == tile) + int'(accepted_tile[stream][1] == tile);
+        if (past_skids < 16)
+          fail($sformatf("stalled tile: every stream waits with only %0d inserts for tile %0d beyond the skid buffers", past_skids, tile));
+      end
+    end
+    void'(stop_watch());
+    progress($sformatf("stalled tile: streams held off %s times, %0d inserts for tile %0d beyond the skid buffers once all waited, %0d taken on other streams during waits",
+                       four(held_off), past_skids, tile, passed));
+    need(past_skids >= 0, $sformatf("every stream held off by tile %0d", tile));
+    need(passed > 0, "inserts taken on other streams while one waits for the stalled tile");
+    memory_stall_left = 0;
+    wait_inserts_done(8000);
+    final_checks("stalled tile");
+  endtask
+
+  // With a stalled memory link, single inserts fill a full tile's spill queue until TILE_STATUS
+  // shows its sts_ins_ok low. From then on the tile takes no insert, and one stream pressing
+  // more inserts for it has exactly 10 taken, 8 into the tile's queue and 2 into its skid buffer.
+  task automatic queue_behind_held_tile(input int tile);
+    logic [31:0] word;
+    int singles;
+    int earlier;
+    int taken;
+    progress($sformatf("queue behind a held tile: tile %0d with full heaps and a stalled memory link", tile));
+    configure(12, 96, random_spill_base());
+    register_write(REG_CTRL, CTRL_ENABLE);
+    use_credits((tile + 1) % 8, 7);
+    queue_inserts(140, tile);
+    wait_inserts_done(4000);
+    wait_cycles(64);
+    wait_memory_quiet(64, 4000);
+    need(tile_depth(tile) == 140 - 126, $sformatf("%0d entries of tile %0d spilled", 140 - 126, tile));
+
+    memory_stall_left = 3000;
+    word = 32'h100;
+    for (singles = 0; singles < 40 && word[8]; singles++) begin
+      queue_inserts(1, tile, 0);
+      wait_inserts_done(200);
+      wait_cycles(12);
+      register_read(REG_TILE_STATUS + 12'(4 * tile), word);
+    end
+    need(!word[8], $sformatf("sts_ins_ok of tile %0d low with the memory link stalled", tile));
+
+    earlier = int'(inserts_accepted);
+    queue_inserts(16, tile, 0);
+    wait_cycles(60);
+    taken = int'(inserts_accepted) - earlier;
+    progress($sformatf("queue behind a held tile: sts_ins_ok low after %0d single inserts, then %0d of 16 inserts taken", singles, taken));
+    if (taken != 10) fail($sformatf("queue behind a held tile: %0d inserts taken with sts_ins_ok low at tile %0d, expected 8 queued and 2 in the skid buffer", taken, tile));
+    if (ins_ready[0] !== 1'b0) fail("queue behind a held tile: ins0_ready high with the queue full");
+
+    memory_stall_left = 0;
+    wait_inserts_done(4000);
+    final_checks("queue behind a held tile");
   endtask
 
   task automatic test_fabric_reset();
