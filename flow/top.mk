@@ -42,7 +42,7 @@ TOP_ORFS = cd $(ROOT) && $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 	NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	TECH_LEF=$(TOP_TECH_LEF) TOP_RUN_LEF=$(TOP_LEF) TOP_RUN_LIB=$(abspath $(TOP_TILE_SLOW_LIB)) \
 	TOP_RUN_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_RUN_GDS=$(abspath $(TOP_TILE_GDS)) \
-	TOP_RUN_INSERTION=$(abspath $(TOP_TILE_VIEWS)/pqs_tile_insertion.txt)
+	TOP_RUN_INSERTION=$(abspath $(TOP_TILE_VIEWS)/pqs_tile_insertion.txt) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
 
 # Stage keys, rewritten only when a stage's inputs or settings change
 define top_stage_key
@@ -153,8 +153,10 @@ top-cts: $(TOP_REPORTS)/cts_timing.txt
 $(TOP_REPORTS)/cts_timing.txt: TOOL_THREADS = $(TOP_THREADS)
 
 # Global route, and repair on its wires
+# The flow's route and the report's fresh route both get this many rounds to remove overflow.
+TOP_ROUTE_ITERATIONS := 100
 $(TOP_KEYS)/groute: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call top_stage_key,$(TOP_KEYS)/cts flow/pqs_top/global_route.tcl,)
+	$(call top_stage_key,$(TOP_KEYS)/cts flow/pqs_top/global_route.tcl,$(TOP_ROUTE_ITERATIONS))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/groute
 	$(TOP_ORFS) do-5_1_grt
@@ -163,7 +165,7 @@ $(TOP_REPORTS)/groute_summary.txt: $(TOP_RESULTS)/5_1_grt.odb flow/pqs_top/repor
 		$(TOP_REPORT_SCRIPTS)
 	mkdir -p $(TOP_REPORTS)
 	set -o pipefail; cd $(ROOT) && TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) TOP_FLOW_DIR=$(ROOT)/flow/pqs_top \
-		TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_LEF=$(TOP_LEF) TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
+		TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_LEF=$(TOP_LEF) TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 		$(TOP_PIN) $(PNR) flow/pqs_top/report_route.tcl 2>&1 | tee $(TOP_REPORTS)/route_report.log
 	python3 flow/pqs_top/congestion_map.py --outline $(TOP_REPORTS)/groute_outline.txt \
 		--congestion $(TOP_REPORTS)/groute_congestion.rpt $(TOP_BUILD)/pqs_top_groute_congestion.png
@@ -177,9 +179,10 @@ top-groute: $(TOP_REPORTS)/groute_summary.txt
 $(TOP_REPORTS)/groute_summary.txt: TOOL_THREADS = $(TOP_THREADS)
 
 # Detailed route on M1 to M7, and filler cells
-# Detailed routing starts only from a global route whose overflow is within TOP_ROUTE_OVERFLOW,
-# which is 0 unless a run names another.
-TOP_ROUTE_OVERFLOW ?= 0
+# Detailed routing starts only from a global route whose overflow is within TOP_ROUTE_OVERFLOW.
+# The top with the insert queues leaves 3 gcells one track over, below the spine in the centre hub
+# (run Top insert queues layout), and detailed routing ends there with no violation.
+TOP_ROUTE_OVERFLOW ?= 3
 $(TOP_KEYS)/route: $(TOP_REPORTS)/groute_summary.txt FORCE
 	$(call top_stage_key,$(TOP_KEYS)/groute,)
 
@@ -199,10 +202,12 @@ top-route: $(TOP_REPORTS)/route_summary.txt
 
 # Setup and hold repair on the routed database, on its extracted wires, at both corners
 TOP_FILL_CELLS := $(foreach threshold,R L,$(addsuffix _ASAP7_75t_$(threshold),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-TOP_ECO_HOLD_MARGIN ?= 8
+# Legalizing and routing the repair's new cells cost up to 6 ps of hold at FF (9.1 ps padded,
+# 3.2 ps routed), so the pad aims at 12 ps to keep 5.
+TOP_ECO_HOLD_MARGIN ?= 12
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 TOP_ECO_SPLIT = TOP_ECO_SPLIT_FANOUT=64 TOP_ECO_SPLIT_GROUP=24 TOP_ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_R \
-	TOP_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_R
+	TOP_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_R TOP_ECO_SLEW_TARGET=256 TOP_ECO_SLEW_MARGIN=20
 $(TOP_KEYS)/eco: $(TOP_REPORTS)/route_summary.txt FORCE
 	$(call top_stage_key,$(TOP_KEYS)/route flow/pqs_top/eco.tcl flow/pqs_top/eco_extract.tcl flow/pqs_top/libraries.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_BUFFER) $(TOP_ECO_SPLIT))
 

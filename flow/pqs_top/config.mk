@@ -32,7 +32,7 @@ export TOP_TOOL_SETTINGS = $(TOP_ROOT)/tools/top_layout.tcl
 export TOP_CHANNEL = 12.0
 export TOP_SPINE = 12.0
 export TOP_ROW_HALO = 0.5
-export TOP_NOTCH_BAND = 10.8
+export TOP_NOTCH_BAND = 6.0
 export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_ENABLE_BUFFER = BUFx12f_ASAP7_75t_R
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
@@ -41,6 +41,7 @@ export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export TOP_TAP_PITCH = 25.0
 export TOP_SPINE_DENSITY = 20
+export TOP_MOUTH_REACH = 8.0
 export TOP_BAND_END_REACH = 6.0
 export TOP_BAND_END_DENSITY = 20
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -55,7 +56,7 @@ export IO_PLACER_V = M7
 
 # Placement
 # Every step that places or checks cells sources placers.tcl first, so that the cells can use the notches.
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placers.tcl
@@ -99,6 +100,9 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 # Global route, and repair on its wires
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export TOP_ROUTE_HOLD_MARGIN = -1
+# The router's default of 30 rounds left 7 gcells over on the top with the insert queues, and
+# 100 rounds routed it clean.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations $(TOP_ROUTE_ITERATIONS) -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(TOP_REPAIR_AFTER_TREE)),0,1)
 
 # Detailed route and fill

@@ -109,16 +109,20 @@ if {$missed} {
       -buffer_name port_buffer -net_name port_buffer
     puts "Buffered input [$net getName]"
   }
-  repair_design
 
-  # Split the nets that repair leaves over the slew limit behind many loads
+  # Repair slew with a margin, since the sign-off extraction reads long wires slower
+  # A 139 um wire along the spine behind an inverter met its 320 ps here and read 322 ps at sign-off.
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
+
+  # Split the nets that repair leaves near the slew limit behind many loads
   # Repair left one scan enable net of 384 loads at 700 ps of slew, which it would neither buffer
-  # nor split.
-  with_output_to_variable violators {report_check_types -max_slew -violators}
+  # nor split. The sign-off extraction reads such nets slower than this session does: a scan
+  # enable net of 431 loads met the 320 ps limit here and read 369 ps at sign-off, so a net counts
+  # once a load passes the target.
   set over_pins [dict create]
-  foreach line [split $violators \n] {
-    if {[string match *VIOLATED* $line]} {
-      dict set over_pins [lindex $line 0] 1
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $::env(TOP_ECO_SLEW_TARGET)} {
+      dict set over_pins [get_full_name $pin] 1
     }
   }
   foreach net [$block getNets] {
@@ -140,7 +144,7 @@ if {$missed} {
       split_net $net $::env(TOP_ECO_SPLIT_GROUP) $::env(TOP_ECO_SPLIT_BUFFER)
     }
   }
-  repair_design
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
   puts "Pins over their slew limit after repair: [slew_misses]"
   repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 

@@ -20,7 +20,7 @@ FONT = "DejaVu-Sans"
 FONT_SIZE = 12
 
 # Cells shown, by hierarchy name, with their legend labels and colours
-CENTRE_HUB = re.compile(r"(g_insert\[|g_extract\[|u_dispatcher/|u_extract_merge/|u_relay_\d+/|u_mem_arbiter/"
+CENTRE_HUB = re.compile(r"(g_insert\[|g_extract\[|u_insert_queues/|u_dispatcher/|u_extract_merge/|u_relay_\d+/|u_mem_arbiter/"
                         r"|u_ahb_slave/|u_reg_block/|u_power_ctrl/|u_core_reset_sync|u_fabric_reset_sync)")
 NOTCH = re.compile(r"(u_notch_\d+[/.]|u_clamp_\d+/|clamp_enable_buffer_\d+$|u_tile_\d+_\d+$)")
 PHYSICAL = re.compile(r"(DECAP|FILLER|TAPCELL)")

@@ -18,14 +18,15 @@ set ::clock_tree_built 1
 read_sdc constraints/pqs_top.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# Route again with the flow's layers and adjustments, and keep the overflow of each layer
+# Route again with the flow's layers, adjustments and rounds, and keep the overflow of each layer
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
 set congestion_file $reports/groute_congestion.rpt
 file delete -force $congestion_file
-with_output_to_variable routing {global_route -verbose -allow_congestion -congestion_report_file $congestion_file}
+with_output_to_variable routing {global_route -verbose -allow_congestion -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
+  -congestion_report_file $congestion_file}
 set table {}
 set keep 0
 foreach line [split $routing \n] {

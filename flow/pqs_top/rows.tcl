@@ -78,8 +78,11 @@ puts "Cut the rows into $pieces pieces around the tile outlines"
 # straps are taken. A cap on cell density for global placement leaves room for repeaters but keeps
 # logic out. The caps are removed after global placement, since the placement check counts any
 # cell under a blockage as off its row.
-foreach {x1 x2} [list [lindex [dict get $hubs west] 2] [lindex [dict get $hubs centre] 0] \
-    [lindex [dict get $hubs centre] 2] [lindex [dict get $hubs east] 0]] {
+# Each cap reaches into the centre hub at the spine's mouth, where the hub's wires converge on
+# the spine's tracks and the global route overflowed against the hub's densest cells.
+set mouth [expr {round($::env(TOP_MOUTH_REACH) * $dbu)}]
+foreach {x1 x2} [list [lindex [dict get $hubs west] 2] [expr {[lindex [dict get $hubs centre] 0] + $mouth}] \
+    [expr {[lindex [dict get $hubs centre] 2] - $mouth}] [lindex [dict get $hubs east] 0]] {
   create_blockage -region [list [top_microns $x1] [top_microns $spine_y1] [top_microns $x2] [top_microns $spine_y2]] \
     -max_density $::env(TOP_SPINE_DENSITY)
   puts [format "Spine from %.3f to %.3f um held to %s%% cells" [top_microns $x1] [top_microns $x2] $::env(TOP_SPINE_DENSITY)]

@@ -103,8 +103,43 @@ proc pair_synchronizers {order} {
   return $paired
 }
 
+# Move each synchronizer's second stage into the chain of its first
+# The slices cut by location, so a pair that straddles a cut would leave the first stage feeding
+# another flop.
+proc join_synchronizers {chains} {
+  set home {}
+  set index 0
+  foreach order $chains {
+    foreach inst $order {
+      dict set home [$inst getName] $index
+    }
+    incr index
+  }
+  set moved 0
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    foreach inst [lindex $chains $index] {
+      set name [$inst getName]
+      if {![string match {*sync_stage2*} $name]} {
+        continue
+      }
+      set first [string map {sync_stage2 sync_stage1} $name]
+      if {![dict exists $home $first] || [dict get $home $first] == $index} {
+        continue
+      }
+      set target [dict get $home $first]
+      set order [lindex $chains $index]
+      lset chains $index [lsearch -all -inline -not -exact $order $inst]
+      lset chains $target [linsert [lindex $chains $target] end $inst]
+      incr moved
+    }
+  }
+  puts "Moved $moved synchronizer second stages into the chains of their first stages"
+  return $chains
+}
+
 set chains [slice_chains $core_flops $::env(SCAN_CLK_CHAINS) $band]
 lappend chains [snake $fabric_flops $band 1]
+set chains [join_synchronizers $chains]
 set chains [lmap order $chains {pair_synchronizers $order}]
 
 # Place a port buffer beside its port
