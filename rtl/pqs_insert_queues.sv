@@ -166,8 +166,9 @@ module pqs_insert_queues (
     end
   end
 
+  // Check only once the core reset has been seen, since the queues start unknown
   for (genvar tile = 0; tile < 8; tile++) begin : g_space_check
-    assert property (@(posedge clk) disable iff (!rst_n) loads[tile] <= space[tile]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) loads[tile] <= space[tile]);
   end
 
 endmodule
