@@ -102,7 +102,7 @@ module pqs_insert_queue_tb;
   bit bounds_on = 0;
   int held_tile = -1;
 
-  // Sources and skid buffers, one entry per item: {tile, key, handle}
+  // Sources and skid buffers
   bit offer_valid [STREAMS];
   logic [2:0] offer_tile [STREAMS];
   logic [31:0] offer_entry [STREAMS];
