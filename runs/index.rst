@@ -114,6 +114,16 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 0
      - 27,447
      - 4,466
+   * - `Top insert queues`_
+     - pqs_top
+     - GDS, whole sign-off run
+     - +37.0
+     - 0
+     - +8.2 (FF)
+     - 3
+     - 0
+     - 40,850
+     - 6,350
    * - `Release run`_
      - both levels
      - GDS, whole sign-off runs, project checks, hand-off
@@ -135,4 +145,5 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: top_scan_enable.rst
 .. include:: top_workload_seeds.rst
 .. include:: top_third_signoff.rst
+.. include:: top_insert_queues.rst
 .. include:: release_run.rst
