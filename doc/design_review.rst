@@ -219,14 +219,15 @@ Found by the random-vertex run
        5,912.6 Mops against the 6,800 that the workload run reaches with inserts
        steered to four different tiles each cycle.
      - serious
-     - Open, not fixed in this release. A revised plan, the Sapele-PQS Insert
-       Queues, gives each tile an insert queue in the top and chooses the insert
-       tiles and the extract tiles jointly each cycle. A reader with no part in
-       the design reviewed it and found eight minor faults and no serious one,
-       and the fix of each is part of that plan. The RTL change is not made yet,
-       and it needs a new synthesis, layout and sign-off of the top. The
-       throughput goal is stated for inserts that reach four different tiles in
-       each cycle.
-     - The failing case by top random_vertices and run Top workload over seeds.
-       The plan only by its model runs (Sapele-PQS Insert Queues, section
-       Expected throughput) until the RTL change and its bench runs exist.
+     - Fixed. Each tile has an 8-entry insert queue in the centre hub, and the
+       dispatcher chooses the insert tiles and the extract tiles jointly each
+       cycle (Sapele-PQS Specification, sections Insert steering and Dispatcher
+       and credits). A reader with no part in the design reviewed the plan,
+       the Sapele-PQS Insert Queues, before the RTL changed and found eight
+       minor faults and no serious one, and the fix of each is part of it. The
+       block gives 6,801.7 Mops for random vertices and 6,802.7 for the shaped
+       workload (run Top insert queues).
+     - top random_vertices (goal and ready bound), the hot_tile and
+       hot_tile_four phases, the unit testbench of the queues and the choice,
+       and the reference model's steering checks (Spill and refill protocol
+       model, section Top steering model)

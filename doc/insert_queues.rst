@@ -2,16 +2,17 @@
 Sapele-PQS Insert Queues
 =========================
 
-This is a revised plan for the top's insert steering and dispatcher. It has been
-reviewed but not built. The RTL, the layouts and every sign-off figure in the
-other documents are those of the design without it. It is proposed because of
-the Sapele-PQS Design Review, item 21. With vertices drawn uniformly the block
-gives 5,912.6 Mops, against 6,802.7 Mops with the inserts of each cycle steered
-to four different tiles (run Top workload over seeds). The plan gives each tile
-an insert queue in the centre hub and lets the dispatcher choose, in one step
-each cycle, which tiles take an insert and which take an extract, so that an
-insert that meets another stream's insert at its tile waits in the queue while
-the extracts use the other tiles.
+This is the revised plan for the top's insert steering and dispatcher, as it was
+reviewed before the RTL changed. It has since been built. The Sapele-PQS
+Specification and the Sapele-PQS Interface carry its sections, and section
+Outcome below gives what the RTL, the benches and the layout made of it. It was
+proposed because of the Sapele-PQS Design Review, item 21. With vertices drawn
+uniformly the block gave 5,912.6 Mops, against 6,802.7 Mops with the inserts of
+each cycle steered to four different tiles (run Top workload over seeds). The
+plan gives each tile an insert queue in the centre hub and lets the dispatcher
+choose, in one step each cycle, which tiles take an insert and which take an
+extract, so that an insert that meets another stream's insert at its tile waits
+in the queue while the extracts use the other tiles.
 
 The block's ports and their protocols stay as they are, and so does pqs_tile with
 its abstract and sign-off. Only the logic between the skid buffers and the
@@ -609,3 +610,38 @@ Open questions
   and its sign-off are not affected.
 - The steering model. If the plan is taken up, the reference model should
   reproduce its figures with refills and the status path, and be cited instead.
+
+Outcome
+=======
+
+The RTL follows the plan's rules. It departs from the plan's text in these
+points:
+
+- Each queue writes its entries through four banks of two entries (entry s in
+  bank s mod 4). The up to four entries written in a cycle are consecutive and so
+  lie in four different banks, and each bank's select serves both of its
+  entries. A head then reaches 32 entry inputs instead of 64, and the top
+  synthesizes to 25,416 cells instead of 27,330 (about 270 um2 less).
+- The assertion that no queue is written beyond 8 entries sits in the queue
+  module, which holds the occupancy, and compares the entries loaded in a cycle
+  with the room at its start. The two others sit in pqs_top.
+
+The answers to the open questions:
+
+- Goal. The top bench's random_vertices run gave 6,801.7 Mops at its pinned
+  seed, and its goal is 6,795.0 (run Top insert queues). The reference model with
+  refills gives 6,800.9 (Spill and refill protocol model, section Top steering
+  model).
+- Timing. The choice closed without the fallback. The routed top has setup
+  slack of +37.0 ps at SS and hold slack of +8.2 ps at FF in the sign-off
+  command's slack check (run Top insert queues).
+- Mark. The reference model shows the mark at the ports: with the mark at 1,
+  random vertices give 6,793.8 Mops against 6,800.9, which the bench's goal of
+  6,795.0 would catch at its seed.
+- Bench time. All twelve top bench runs take about 20.4 s together.
+- Layout. The centre hub's logic spilled into the spine at the old placement
+  settings and the global route overflowed. The layout settings that cure it
+  are in run Top insert queues.
+- The reference model now holds the steering, and its figures are those of the
+  Spill and refill protocol model, section Top steering model. The abstract
+  model of section Expected throughput stays as it was.

@@ -426,8 +426,8 @@ and output, and no chain holds more than 1,500 flops.
    * - scan_in[38:32] and scan_out[38:32]
      - the seven top chains on clk
      - clk
-     - 1,022 on bits 35 and 38, 1,021 on the others
-     - true on bits 35 and 38, inverting on the others
+     - 1,328 on bits 32 and 35, 1,329 on the others
+     - true on bits 32 and 35, inverting on the others
    * - scan_in[39] and scan_out[39]
      - the top chain on fabric_clk
      - fabric_clk

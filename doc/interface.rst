@@ -403,8 +403,16 @@ Insert streams
 
 insN_ready is high only while the core is out of reset, CTRL.enable is 1, the
 power state is ON and the stream's two-entry skid buffer has room. The stream
-waits, with its ready low once the skid buffer is full, while the tile that its
-oldest insert targets has sts_ins_ok low. Each vertex always goes to the same
+waits, with its ready low once the skid buffer is full, while its oldest insert
+cannot be written to its tile's insert queue. That is the case while the queue
+is full, and also while the queue has fewer free entries than there are streams
+whose oldest inserts target it. While the tile's sts_ins_ok and op_ready stay
+high, from two cycles before, ready is low for at most 7 cycles in a row, and a stream that keeps
+presenting inserts for one tile has one taken in every 8 cycles at least. While
+the tile's sts_ins_ok is low, ready can stay low throughout, and it can stay low
+until the 10th cycle after the one in which sts_ins_ok rises at the tile's port.
+The dispatcher sees the rise two cycles later, and the queue may then free one
+entry every second cycle for the four waiting heads. Each vertex always goes to the same
 tile, and the four vertices that share vertex[17:2] go to four different tiles.
 An insert presented while the power state is DRAIN cancels the sleep, and one
 presented in OFF starts a wake (see Power states).
@@ -694,14 +702,24 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Two streams present inserts for one tile in one cycle
-     - The tile takes one, chosen round-robin among the streams. The other
-       waits in its skid buffer. The order between them is free.
+   * - Two or more streams present inserts for one tile in one cycle
+     - Each insert is written to the tile's insert queue once it heads its
+       stream's skid buffer and the queue has room, in round-robin order among
+       the heads that target the tile in that cycle. Inserts presented in one
+       cycle can therefore enter the queue in different cycles. The tile takes
+       them in the order written, at least one in every two cycles while its
+       sts_ins_ok and op_ready stay high. The order between streams is free.
+   * - One stream presents two inserts for one tile
+     - The tile takes them in the order presented.
    * - The same vertex is inserted twice
      - Both entries are kept and both come out. Nothing is merged.
    * - An insert and an extract for one tile in one cycle
-     - The insert goes first. The dispatcher gives that cycle's extract to a
-       tile taking no insert.
+     - The tile takes one of them by the rules of the Sapele-PQS
+       Specification, section Dispatcher and credits. A tile gives up a queued
+       insert for an extract only when the tiles ranked ahead of it cannot
+       serve every stream that holds a credit, and never in two cycles running.
+       An insert waits at most 16 cycles in the queue while the tile's
+       sts_ins_ok and op_ready stay high.
    * - An insert and an extract wait in one tile's window
      - The extract can pass the insert. Whether it can return the new entry
        depends on which issues first, so the outcome is free within the intake

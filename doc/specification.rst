@@ -23,26 +23,28 @@ hardened levels with no macros.
      - 27,000 each
      - 19,096 each
    * - pqs_top
-     - insert steering, extract merge and dispatcher, hubs and relays, memory
-       arbiter, AHB-Lite registers, power-state control, isolation clamps
+     - insert steering and queues, extract merge and dispatcher, hubs and
+       relays, memory arbiter, AHB-Lite registers, power-state control,
+       isolation clamps
      - 1
      - 15,000
-     - 27,447
+     - 40,850
    * - block
      -
      -
      - 231,000
-     - 180,215
+     - 193,618
 
 The plan put the block at about 231,000 cells as placed. The final layouts hold
-180,215 (run Release run), counted without taps
-and fill, of which 151,512 are logic and the rest clock tree, buffers and hold
+193,618 (run Top insert queues), counted without taps, fill and decap cells, of
+which 158,440 come from synthesis and the rest are clock tree, buffers and hold
 padding. The tiles are smaller than planned because ASAP7's flops and muxes map
 to fewer cells than the plan assumed (16,628 synthesized, section Tile), and
-BANKS is already at its largest value of 2. The top is larger than its
-15,000: it synthesizes to 18,736 cells, and the layout adds 8,711 more, among them
-2,286 hold buffers, 659 clock buffers and the repeaters along the spine and
-channels. Nothing was added or taken away to reach a size. Order is exact within a heap
+BANKS is already at its largest value of 2. The top is larger than its 15,000:
+it synthesizes to 25,416 cells (18,744 before the insert queues), and the
+layout adds 15,434 more, among them 5,425 hold buffers, 1,368 clock buffers
+and the repeaters along the spine and channels. Nothing was added or taken away
+to reach a size. Order is exact within a heap
 bank and relaxed across banks and tiles. Every port and register, with the
 outcome wherever requests meet, is given in the Sapele-PQS Interface. This
 document gives the structure behind them and derives the main sizes and margins.
@@ -216,24 +218,112 @@ that share a handle go to four different tiles, and so a tile never holds two
 vertices with the same handle. The vertex is rebuilt on extract as {handle,
 tile[1:0] ^ f[1:0]}.
 
-Each stream has a two-entry skid buffer. Each tile's op arbiter takes at most one
-insert a cycle from the streams whose head targets it, in round-robin order, and
-only while the tile's sts_ins_ok and op_ready, as the centre hub sees them, are
-high. A stream
-whose head cannot go waits, and its ready falls when its skid buffer is full.
+Each stream has a two-entry skid buffer, whose ready comes from a flop. Behind
+the skid buffers each tile has an insert queue of 8 entries, each holding a key
+and a handle. The queue implies the tile, so an insert needs no stream number.
+
+In every cycle the head of each skid buffer is written to its tile's queue if
+that queue has room. Room is counted from the queue's occupancy at the start of
+the cycle, so an entry that leaves in a cycle is free for a write only in the
+next one, and the writes never wait for the dispatcher's choice. A queue takes
+up to four writes in a cycle. When more heads target a queue than it has free
+entries, they are written in round-robin order, starting after the stream that
+wrote to it last. A head that is not written waits, and the stream's ready
+falls when its skid buffer is full.
+
+A stream's inserts for one tile reach the tile in the order in which the stream
+presented them, because the skid buffer and the queue are both first in, first
+out and a stream writes at most one entry a cycle. Two inserts of one vertex go
+to one tile and therefore keep their order. The order between streams is that of
+the writes and is free. Queued inserts go on to their tiles while enable is 0
+and in DRAIN.
 
 Dispatcher and credits
 ----------------------
 
 Each extract stream has an output FIFO of 16 entries and 16 credits. A credit is
 taken when an extract is dispatched and returned when its entry leaves on the
-stream, or when its response is rsp_none. Each cycle the dispatcher gives every
-stream that holds a credit a different tile that takes no insert that cycle, in
-round-robin order. It gives a tile an extract only while the tile's op_ready is
-high and its sts_count exceeds the extracts already outstanding at that tile.
-The op carries the stream number in op_tag, and the response returns it in
-rsp_tag. A response with rsp_none frees its credit, sends nothing, and the
-stream is dispatched again.
+stream, or when its response is rsp_none. The op carries the stream number in
+op_tag, and the response returns it in rsp_tag. A response with rsp_none frees
+its credit, sends nothing, and the stream is dispatched again.
+
+Each cycle the dispatcher chooses in one step which tiles take an insert and
+which take an extract. It reads the queue occupancies, its deferral flags and
+its room flags from flops, and each tile's sts_ins_ok and op_ready straight from
+the relay register with no further register. sts_count reaches the choice only
+through the room flag, which is set while sts_count exceeds the extracts
+outstanding at the tile. The room flag is decided a cycle ahead for either
+outcome of that cycle's dispatch. A tile takes at most one op a cycle, by these
+rules:
+
+1. A tile can take an insert while its queue holds one and its sts_ins_ok and
+   op_ready are high.
+2. A tile that can take an insert must take it in the cycle after it was given
+   an extract while it could take an insert. The tile's deferral flag records
+   that case.
+3. A tile is open to an extract while extracts are open (CTRL.enable is 1 and
+   the power state is ON or DRAIN), its op_ready is high, its room flag is set
+   and rule 2 does not hold for it.
+4. The open tiles are ranked in three groups, each in the rotating tile order.
+   First come the tiles that cannot take an insert, then those that can and
+   hold fewer than 4 queued inserts (the mark), then those that can and hold 4
+   or more. The n-th ranked tile is given to the n-th stream that holds a
+   credit, in the rotating stream order.
+5. Every tile that can take an insert and is given no extract takes the oldest
+   entry of its queue.
+
+A tile with queued inserts therefore gives up an insert only when the tiles
+ranked ahead of it cannot serve every stream that holds a credit, and never in
+two cycles running. The tiles with the fullest queues give up their inserts
+last. A tile whose sts_ins_ok is low keeps its queued inserts and ranks in the
+first group. Once its queue is full, a stream whose head targets it waits for as
+long as sts_ins_ok stays low, while the other streams' heads go on to their own
+tiles.
+
+The third group lets a tile at the mark yield to an extract, and rule 2 keeps
+it from yielding in two cycles running. When every stream sends to one tile and
+the other tiles run dry, that tile alternates an insert and an extract, so the
+extract streams are not starved while the block still holds entries. A tile at
+the mark that always took its insert would leave them with no entry for as long
+as the streams kept sending to it.
+
+While sts_ins_ok and op_ready stay high at the tiles concerned, these bounds
+hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Bound
+     - Value
+     - Reason
+   * - Cycles from a write into a queue to the choice of that entry
+     - at most 16
+     - At most 7 entries are ahead of it, and by rule 2 each entry is chosen
+       within two cycles of the one before.
+   * - Consecutive cycles with insN_ready low
+     - at most 7
+     - A full queue frees an entry at least every second cycle, and
+       round-robin writes a waiting head with the fourth free entry at the
+       latest. The skid buffer is full for at most the last seven of those
+       eight cycles.
+   * - Inserts of each stream when every stream targets one tile
+     - at least one in every 8 cycles, and one in every 4 while the tiles
+       ranked ahead serve every stream that holds a credit
+     - Round-robin writes, and the tile takes an insert in at least every
+       second cycle (every cycle when it never yields).
+   * - Tile cycles not taken by inserts in any T cycles
+     - at least 4T - 64
+     - At most 4T inserts are written in T cycles and at most 64 were queued
+       before, so at most 4T + 64 of the 8T tile cycles take an insert.
+
+The bounds need sts_ins_ok and op_ready high from two cycles before the first
+cycle counted. A low cycle just before clears the deferral flag, and the
+reference model then shows runs of 8 and 9 cycles with ready low (Spill and
+refill protocol model, section Top steering model). The top bench's
+random_vertices run holds ready low to 7 cycles without that condition, and
+sts_ins_ok falls there only in a few cycles of spill traffic, so a longer run
+could appear at another seed.
 
 Hubs and relays
 ---------------
@@ -248,7 +338,7 @@ hub.
    * - Path
      - Registers, in order
    * - op (centre hub to tile)
-     - dispatch or arbiter output register, relay register, notch register
+     - dispatch register, relay register, notch register
    * - response, status, spill (tile to centre hub)
      - notch register, relay register
    * - refill (centre hub to tile)
@@ -256,9 +346,12 @@ hub.
 
 The relay register of u_tile_0, u_tile_3, u_tile_4 and u_tile_7 sits in the
 outer hub, and that of u_tile_1, u_tile_2, u_tile_5 and u_tile_6 in the centre
-hub. The dispatcher and the op arbiters read the relay register's status output
-directly, with no further register. With the tile's fixed latency, each stream's
-responses come back in dispatch order, at most one a cycle.
+hub. The dispatcher reads the relay register's status output directly, with no
+further register. The insert queues and the dispatcher sit ahead of the dispatch
+registers, so an insert passes its skid buffer and its queue before the choice
+and reaches the tile at the earliest in the fifth cycle after the cycle in which
+its port accepted it. With the tile's fixed latency, each stream's responses
+come back in dispatch order, at most one a cycle.
 
 The west hub serves u_tile_0 and u_tile_4, the east hub u_tile_3 and u_tile_7.
 Each outer hub merges its two tiles' spill links into one link in round-robin
@@ -362,10 +455,14 @@ pqs_clock_gate in its notch, with test_en = scan_en | test_mode.
      - 1
      - after two cycles (to ON)
 
-In DRAIN the insert streams' ready is low and extracts are still dispatched. The
-block is empty when every tile reports sts_idle with sts_count at 0, no memory
-read is in flight, and every skid buffer, arbiter and dispatch register, relay,
-notch register and extract FIFO of the top is empty with every credit returned.
+In DRAIN the insert streams' ready is low and extracts are still dispatched.
+The inserts already in the skid buffers and the queues keep entering their
+tiles. The block is empty when every tile reports sts_idle with sts_count at 0,
+no memory read is in flight, and every skid buffer, insert queue, dispatch
+register, relay, notch register and extract FIFO of the top is empty with every
+credit returned. A tile whose sts_ins_ok stays low therefore holds the block in
+DRAIN until its queue has emptied. A core reset drops the queued inserts with
+the skid buffers.
 This condition must hold for the settle count of 8 consecutive cycles. Note that
 with enable at 0 no extract is dispatched, so DRAIN then completes only if the
 tiles are already empty.
@@ -604,12 +701,14 @@ face each other across the spine as the west hub, and those of u_tile_3 and
 u_tile_7 as the east hub, each about 54 x 84 um. Channels between tiles and the
 spine are at most 12 um wide. The placed top has channels of 11.94 to 11.95 um
 and a spine of 11.88 um, which give a die of 470.016 x 156.600 um (run Top
-first placement and global route). The final top of run Release run has the
-same channels, spine and die.
+first placement and global route). The final top of run Top insert queues has
+the same channels, spine and die.
 
 Each tile's clamp bank, clock gate and notch registers sit in its own notch. The
-centre hub holds the steering, the dispatcher, the extract FIFOs, the memory
-arbiter, the registers and the power-state control. The outer hubs hold the
+centre hub holds the steering, the insert queues, the dispatcher, the extract
+FIFOs, the memory arbiter, the registers and the power-state control. The
+queues stay in the centre hub because the dispatcher reads every queue's
+occupancy and takes the chosen entries in the same cycle. The outer hubs hold the
 relay registers of their two tiles and merge their spill and refill links.
 
 The top routes on M1 to M7, with M7 over the tiles, and power uses M8 and M9. The
@@ -641,8 +740,13 @@ The last changes before the freeze each had one:
    * - Register requests are held off for 16 core cycles after a core reset
      - an unknown register write in the four-state simulation of the top with
        both resets at their minimum length
+   * - Each tile has an 8-entry insert queue in the top, and the dispatcher
+       chooses insert and extract tiles jointly (after the freeze)
+     - the random-vertex run's 5,912.6 Mops (Sapele-PQS Design Review, item
+       21), with the plan reviewed by a fresh reader first
 
-The sign-off runs and the benches of the freeze called for no further change.
+The sign-off runs and the benches of the freeze called for no further change
+until the random-vertex run, whose change is the last row.
 The outlines are those that 58% utilization of the tile's L gives:
 
 .. list-table::
@@ -734,13 +838,13 @@ Sapele-PQS Interface, section Scan ports, gives the port map.
    * - top chains
      - clk
      - 7
-     - 1,021 or 1,022
-     - Release run
+     - 1,328 or 1,329
+     - Top insert queues
    * - top chain
      - fabric_clk
      - 1
      - 94
-     - Release run
+     - Top insert queues
 
 The tile chains are stitched inside the tile by the layout flow, and each tile
 chain has its own top scan port, 32 ports in all. The eight top chains take the
@@ -775,8 +879,11 @@ Spine tracks
    where both west tiles bring their spill and refill links to the spine end of
    the notch's vertical edge. With the fences of the notches and hubs made
    inclusive after global placement, one overflowing gcell was left (run Top
-   first sign-off), and the route of the final top (run Release run) has no
-   overflow.
+   first sign-off), and the route of the top before the insert queues had no
+   overflow. The insert queues add no signal to the spine, but the fuller centre
+   hub pushed its logic into the spine, and the spine's mouths at the centre hub
+   now end the global route with 3 gcells one track over, which detailed routing
+   clears (run Top insert queues).
 
 Credit loop
    A credit taken in cycle d loads the dispatch register. The op passes the
@@ -796,14 +903,17 @@ Settle count
    seen at once. A settle count of 8 cycles covers this with margin.
 
 Spill margin
-   sts_ins_ok falls in the first cycle in which the spill queue and the inserts
-   waiting in the window together hold 8 entries. The tile's status register
-   drives the tile port in that cycle, and the top's arbiters see it two cycles
-   later through the notch and relay registers. An insert decided in the cycle
-   before they see it still reaches the tile three cycles after its decision.
-   The top therefore sends at most 5 inserts that reach the tile from the first
-   cycle in which sts_ins_ok is low, and it must not add a register to either
-   path. That makes 8 + 5 = 13 entries at most, under the queue's depth of 16.
+   sts_ins_ok falls in the first cycle c in which the spill queue and the
+   inserts waiting in the window together hold 8 entries. The tile's status
+   register drives the tile port in cycle c, and the dispatcher sees it in cycle
+   c+2 through the notch and relay registers. An insert leaves its insert queue
+   when the dispatcher chooses it, and an insert chosen in cycle d passes the
+   dispatch, relay and notch registers and is accepted in cycle d+3. Choices in
+   cycles c-3 to c+1 therefore reach the tile from cycle c on, which makes at
+   most 5 inserts. Entries still in an insert queue are not committed to the
+   tile and wait for sts_ins_ok. The top must not add a register to either path,
+   since one more would make 6. That makes 8 + 5 = 13 entries at most, under the
+   spill queue's depth of 16.
    op_ready falls only above 16, so it never falls in correct use, even with
    the memory link stalled.
 
@@ -863,13 +973,24 @@ engine does not shape its vertices that way, so the block's 6,802.7 Mops (seeds 
 to 5, run Top workload over seeds) holds for that traffic alone.
 
 The top bench's random_vertices run offers the same load with vertices drawn
-uniformly and gives 5,912.6 Mops (same run), which no goal judges. Two or more
-streams then present inserts for one tile in about 59% of cycles. A tile takes
-one insert a cycle, so about 2,900 inserts stall in the 4,000-cycle window,
-inserts arrive at about 3.3 a cycle against 4 extracts, and the tiles drain to a
-few entries, which costs about 1,300 extract slots more. Per-tile insert queues
-in the top would recover most of this, and are listed as open in the Sapele-PQS
-Design Review (item 21). The design is not changed in this release.
+uniformly, and gives 6,801.7 Mops against a goal of 6,795.0 (run Top insert
+queues). Two or more streams then present inserts for one tile in about 59% of
+cycles, and the insert queues hold the inserts that meet at a tile while the
+extracts use the other tiles. Before the queues the block gave 5,912.6 Mops in
+the same run (run Top workload over seeds), because a tile took one insert a
+cycle and the streams stalled. The run also checks that no insN_ready is low
+for more than 7 cycles in a row. Its hot_tile and hot_tile_four phases send
+every stream to one tile and check the bounds of section Dispatcher and credits
+at the ports. A unit testbench of the queues and the dispatcher (make
+unit-bench) checks each stream's order into each tile, the round-robin writes,
+room counted at the start of the cycle, the mark, the deferral flag and the
+bounds of 16 and 7 cycles against its own model. It does not count toward the
+sign-off command's mutant check, which takes the top bench alone.
+
+The reference model also holds the top's steering, with the queues, the
+dispatcher, the register paths and eight tile models (Spill and refill protocol
+model, section Top steering model). Its checks cover each stream's order, both
+bounds, the spill margin of 13 entries and the throughput with refills.
 
 The spill and refill protocol between the spill units, the memory arbiter and
 memory is model-checked in two Murphi models at two tiles, two buckets and
