@@ -52,13 +52,13 @@ functional mode (run Release run):
      - TT
      - FF
    * - clk
-     - 420.0 ps
-     - 301.3 ps
-     - 233.8 ps
+     - 419.2 ps
+     - 296.0 ps
+     - 226.0 ps
    * - fabric_clk
-     - 210.5 ps
-     - 144.5 ps
-     - 106.5 ps
+     - 313.8 ps
+     - 220.1 ps
+     - 166.5 ps
 
 Inside the block, each tile's clock pin leads the top's registers by the tile's
 own insertion delay, so the registers on both sides of the tile boundary see one
@@ -101,7 +101,7 @@ next arrival. The minimum external delay is 0 on every port.
      - none
 
 The block keeps every register on a port path within 30 ps of the mean
-arrival, and the routed block has them within 9.6 ps on clk and 1.0 ps on
+arrival, and the routed block has them within 9.0 ps on clk and 1.9 ps on
 fabric_clk at SS (run Release run).
 
 The asynchronous ports have no budget. Inside the block, the wire from rst_n,
@@ -393,14 +393,14 @@ each level is held to a share of it.
      - Release run
    * - pqs_top, from the bumps to the tile pins and top cells
      - 1.8% (12.6 mV)
-     - VDD 0.804%, VDD_PQ 0.866%, VSS 0.660%
+     - VDD 0.995%, VDD_PQ 0.866%, VSS 0.656%
      - Release run
 
 VDD_PQ fell to less than half of the top's share when the top's M8 mesh was
 laid under the bumps (run Top VDD_PQ drop). The analysis takes every bump as an
 ideal supply, so the drop in the bumps, the package and the chip's grid above
 them comes on top of these shares, and you must budget it at the chip level. The
-block drew 43.60 mW at TT over the peak workload (run Release run).
+block drew 45.68 mW at TT over the peak workload (run Release run).
 
 Scan
 ====
@@ -510,8 +510,8 @@ and notch registers, and the notches together form the three hubs.
 
 Sign-off's placement check (legal) and its macro overlap check take each tile as
 its bounding box. Every top cell, tap and fill cell in a notch therefore reads as
-a fault. Run Release run reported 267 overlap and padding faults in the first
-check and 76,444 overlaps in the second. Both checks stay open as rows of
+a fault. Run Release run reported 265 overlap and padding faults in the first
+check and 84,417 overlaps in the second. Both checks stay open as rows of
 the sign-off command itself. In their place, two checks judge the notches against
 the L:
 
@@ -521,7 +521,7 @@ the L:
   top DEF, which fails when any top cell, tap or fill cell overlaps a tile's L
   or when a notch cell is off a row.
 
-On the final top of run Release run the notch check found none of the 124,469
+On the final top of run Release run the notch check found none of the 134,746
 cells on a tile's L and none off a row.
 
 Hand-off views

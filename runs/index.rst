@@ -127,13 +127,13 @@ written by the sign-off command (signoff run with --record), not by hand.
    * - `Release run`_
      - both levels
      - GDS, whole sign-off runs, project checks, hand-off
-     - tile +66.1, top +54.9
+     - tile +66.1, top +37.0
      - 0
-     - tile +8.7, top +6.4 (FF)
+     - tile +8.7, top +8.2 (FF)
+     - tile 0, top 3
      - 0
-     - 0
-     - 19,096 and 27,447
-     - 3,647 and 4,466
+     - 19,096 and 40,850
+     - 3,647 and 6,350
 
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
