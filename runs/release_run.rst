@@ -82,8 +82,9 @@ tests/cases:
    * - Flat timing, scan_en reading
      - SS setup +3,241.0 ps, hold +83.0 ps; FF hold +55.0 ps
 
-The unit testbenches (make unit-bench) are not part of ``make signoff``. They passed in CI on
-the same commit.
+The unit testbenches (make unit-bench) are not part of ``make signoff``. They passed in the CI
+run (.ci/run on a clean clone with an empty HOME, 9 steps passed in 16 minutes) of commit
+a05325e, which changes only documents and run records from f2e1bbb.
 
 Hand-off
 --------
