@@ -1,6 +1,7 @@
 # Top layout flow
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-bumps top-ir-map top-early top-lef
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-bumps top-ir-map top-early top-lef \
+	top-buffer-report
 
 TOP_BUILD := $(BUILD)/pqs_top
 TOP_TILE_ONLY := rtl/pqs_tile.sv rtl/pqs_intake.sv rtl/pqs_spill_unit.sv rtl/pqs_heap_bank.sv
@@ -37,9 +38,12 @@ KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 # Flops only as DFFHQN, whose scan twin is SDFH; clock gates only from the RTL
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
+# Delay cells, which only hold repair may use
+TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 TOP_ORFS = cd $(ROOT) && $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/pqs_top/config.mk WORK_HOME=$(TOP_WORK) \
-	NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
 	TECH_LEF=$(TOP_TECH_LEF) TOP_RUN_LEF=$(TOP_LEF) TOP_RUN_LIB=$(abspath $(TOP_TILE_SLOW_LIB)) \
 	TOP_RUN_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_RUN_GDS=$(abspath $(TOP_TILE_GDS)) \
 	TOP_RUN_INSERTION=$(abspath $(TOP_TILE_VIEWS)/pqs_tile_insertion.txt) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
@@ -92,7 +96,8 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement: pins, global placement, scan stitch, repair and legalization
 $(TOP_KEYS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call top_stage_key,$(TOP_KEYS)/floorplan flow/pqs_top/global_place.tcl flow/pqs_top/clamp_buffers.tcl flow/pqs_top/scan_stitch.tcl \
+	$(call top_stage_key,$(TOP_KEYS)/floorplan flow/pqs_top/pre_global_place.tcl flow/pqs_top/global_place.tcl flow/pqs_top/clamp_buffers.tcl flow/pqs_top/scan_stitch.tcl \
+		flow/pqs_top/scan_enable_tree.tcl \
 		flow/pqs_top/placers.tcl flow/pqs_top/detail_place.tcl flow/common/region_join.tcl,)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_KEYS)/place
@@ -138,8 +143,8 @@ endef
 
 # Clock tree, and repair behind it at both corners
 $(TOP_KEYS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call top_stage_key,$(TOP_KEYS)/place flow/pqs_top/clock_trunk.tcl flow/pqs_top/cts.tcl flow/pqs_top/clock_balance.tcl \
-		$(TOP_TILE_VIEWS)/pqs_tile_insertion.txt,)
+	$(call top_stage_key,$(TOP_KEYS)/place flow/pqs_top/clock_trunk.tcl flow/pqs_top/cts.tcl flow/pqs_top/scan_reorder.tcl flow/pqs_top/clock_balance.tcl \
+		$(TOP_TILE_VIEWS)/pqs_tile_insertion.txt,$(TOP_HOLD_CELLS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts
 	$(TOP_ORFS) do-cts
@@ -180,8 +185,9 @@ $(TOP_REPORTS)/groute_summary.txt: TOOL_THREADS = $(TOP_THREADS)
 
 # Detailed route on M1 to M7, and filler cells
 # Detailed routing starts only from a global route whose overflow is within TOP_ROUTE_OVERFLOW.
-# The top with the insert queues leaves 3 gcells one track over, below the spine in the centre hub
-# (run Top insert queues layout), and detailed routing ends there with no violation.
+# A fresh route of the top leaves 1 to 3 gcells one to three tracks over, each on a column of the
+# M5 straps' via stacks in the spine or at its mouths (run Top buffer overhead), and detailed
+# routing ends there with no violation.
 TOP_ROUTE_OVERFLOW ?= 3
 $(TOP_KEYS)/route: $(TOP_REPORTS)/groute_summary.txt FORCE
 	$(call top_stage_key,$(TOP_KEYS)/groute,)
@@ -205,11 +211,11 @@ TOP_FILL_CELLS := $(foreach threshold,R L,$(addsuffix _ASAP7_75t_$(threshold),FI
 # Legalizing and routing the repair's new cells cost up to 6 ps of hold at FF (9.1 ps padded,
 # 3.2 ps routed), so the pad aims at 12 ps to keep 5.
 TOP_ECO_HOLD_MARGIN ?= 12
-TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
+TOP_ECO_HOLD_BUFFER ?= HB1xp67_ASAP7_75t_R
 TOP_ECO_SPLIT = TOP_ECO_SPLIT_FANOUT=64 TOP_ECO_SPLIT_GROUP=24 TOP_ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_R \
 	TOP_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_R TOP_ECO_SLEW_TARGET=256 TOP_ECO_SLEW_MARGIN=20
 $(TOP_KEYS)/eco: $(TOP_REPORTS)/route_summary.txt FORCE
-	$(call top_stage_key,$(TOP_KEYS)/route flow/pqs_top/eco.tcl flow/pqs_top/eco_extract.tcl flow/pqs_top/libraries.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_BUFFER) $(TOP_ECO_SPLIT))
+	$(call top_stage_key,$(TOP_KEYS)/route flow/pqs_top/eco.tcl flow/pqs_top/eco_extract.tcl flow/pqs_top/libraries.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_BUFFER) $(TOP_HOLD_CELLS) $(TOP_ECO_SPLIT))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/eco
 	set -o pipefail; cd $(ROOT) && TOP_ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco_routed.spef \
@@ -218,7 +224,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/eco
 	set -o pipefail; cd $(ROOT) && TOP_ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco_routed.spef \
 		TOP_ECO_OUT=$@ TOP_REPORTS=$(TOP_REPORTS) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_SDC=$(TOP_SDC) \
 		TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_ROOT=$(ROOT) TOP_DONT_USE='$(TOP_DONT_USE)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
-		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) $(TOP_ECO_SPLIT) $(TOP_PIN) $(PNR) flow/pqs_top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco.log \
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' $(TOP_ECO_SPLIT) $(TOP_PIN) $(PNR) flow/pqs_top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco.log \
 		| grep -E "^(Routed|Padded|Hold pad|Pins over|Inputs with|Buffered|Splitting|Routing again|No miss)|RSZ-00(32|38|40)|DRT-0199"
 	test -s $@
 
@@ -253,6 +259,27 @@ $(TOP_FINAL)/pqs_top.v: $(TOP_FINAL)/pqs_top.def
 	cp $(TOP_RESULTS)/6_final.v $@
 
 top-final: $(TOP_FINAL)/pqs_top.def $(TOP_FINAL)/pqs_top.gds $(TOP_FINAL)/pqs_top.v
+
+# Cells that the layout adds to the synthesized netlist, by the stage that added them and by the
+# paths and nets that needed them
+TOP_CELL_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_3_fillcell 5_route 6_final
+TOP_CLASSES := $(TOP_REPORTS)/buffer_classes
+top-buffer-report: $(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_CLASSES) && mkdir -p $(TOP_CLASSES)
+	for stage in $(TOP_CELL_STAGES); do \
+		cd $(ROOT) && TOP_CELLS_DB=$(TOP_RESULTS)/$$stage.odb TOP_CELLS_OUT=$(TOP_CLASSES)/$$stage.txt \
+			$(TOP_PIN) $(PNR) flow/pqs_top/report_cells.tcl > $(TOP_CLASSES)/$$stage.log 2>&1 \
+			|| { tail -n 20 $(TOP_CLASSES)/$$stage.log; exit 1; }; \
+	done
+	cd $(ROOT) && TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_SDC=$(TOP_SDC) \
+		TOP_BUFFERS_DB=$(TOP_RESULTS)/6_final.odb TOP_BUFFERS_SPEF=$(TOP_RESULTS)/6_final.spef \
+		TOP_BUFFERS_OUT=$(TOP_CLASSES)/hold_chains.tsv TOP_REPAIR_OUT=$(TOP_CLASSES)/repair_buffers.tsv \
+		$(TOP_PIN) $(PNR) flow/pqs_top/report_buffers.tcl > $(TOP_CLASSES)/report_buffers.log 2>&1 \
+		|| { tail -n 20 $(TOP_CLASSES)/report_buffers.log; exit 1; }
+	python3 flow/pqs_top/buffer_classes.py --cells $(foreach stage,$(TOP_CELL_STAGES),$(TOP_CLASSES)/$(stage).txt) \
+		--holds $(TOP_CLASSES)/hold_chains.tsv --repairs $(TOP_CLASSES)/repair_buffers.tsv $(TOP_CLASSES)/summary.rst
+	cat $(TOP_CLASSES)/summary.rst
+top-buffer-report: TOOL_THREADS = $(TOP_THREADS)
 
 # Supply feed points under the bumps, for sign-off's power sources
 # The target fails while the sources in signoff/pqs_top.toml differ from the final layout's.

@@ -42,6 +42,8 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export TOP_TAP_PITCH = 25.0
 export TOP_SPINE_DENSITY = 20
 export TOP_MOUTH_REACH = 8.0
+export TOP_MOUTH_GRADE_REACH = 8.0
+export TOP_MOUTH_GRADE_DENSITY = 50
 export TOP_BAND_END_REACH = 6.0
 export TOP_BAND_END_DENSITY = 20
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -59,7 +61,7 @@ export IO_PLACER_V = M7
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/placers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/placers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
@@ -71,6 +73,13 @@ export SCAN_FIRST_PORT = 32
 export SCAN_CHAIN_LIMIT = 1500
 export SCAN_BAND = 6.0
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Scan enable tree, built after global placement: groups of flops behind leaf buffers, and groups
+# of leaf buffers behind branch buffers
+export TOP_SCAN_ENABLE_LEAF_BUFFER = BUFx4f_ASAP7_75t_R
+export TOP_SCAN_ENABLE_LEAF_LOADS = 24
+export TOP_SCAN_ENABLE_BRANCH_BUFFER = BUFx8_ASAP7_75t_R
+export TOP_SCAN_ENABLE_BRANCH_LOADS = 12
 
 # Clock tree
 # A trunk of its own runs from the root in the spine below the clock pin, through a repeater and a

@@ -62,7 +62,7 @@ proc split_net {net size buffer_cell} {
   }
 }
 
-# Find the inputs that meet logic with no buffer or inverter between, a tile's pin aside
+# Find the inputs that meet logic with no buffer, delay cell or inverter between, a tile's pin aside
 # Repair on global route wires can take out a port's buffer where it pads hold at the port.
 proc unbuffered_inputs {} {
   set found {}
@@ -73,7 +73,7 @@ proc unbuffered_inputs {} {
     }
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![regexp {^(BUF|INV)} [$master getName]] && [$master getType] ne "BLOCK"} {
+      if {![regexp {^(BUF|INV|HB)} [$master getName]] && [$master getType] ne "BLOCK"} {
         lappend found $net
         break
       }
@@ -146,7 +146,11 @@ if {$missed} {
   }
   repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
   puts "Pins over their slew limit after repair: [slew_misses]"
-  repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+  repair_timing -setup -setup_margin 0 -verbose
+
+  # Pad hold with delay cells, which the other repairs may not use
+  unset_dont_use $::env(TOP_HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 
   # Pad the hold endpoints that repair leaves under the margin, one buffer at a time
   # Repair can give up on an endpoint (RSZ-0064) whose setup slack is ample, such as a skid
@@ -166,6 +170,7 @@ if {$missed} {
         -buffer_name hold_pad -net_name hold_pad
     }
   }
+  set_dont_use $::env(TOP_HOLD_CELLS)
   report_slack "Padded"
   if {[llength [unbuffered_inputs]]} {
     utl::error FLW 996 "Inputs with no buffer after repair: [lmap net [unbuffered_inputs] {$net getName}]"

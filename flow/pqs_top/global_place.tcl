@@ -3,6 +3,7 @@
 source $::env(TOP_FLOW_DIR)/outline.tcl
 source $::env(TOP_FLOW_DIR)/clamp_buffers.tcl
 source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
+source $::env(TOP_FLOW_DIR)/scan_enable_tree.tcl
 
 # Remove the density caps on the spine and the band ends, which only steered global placement
 set removed 0

@@ -88,6 +88,17 @@ foreach {x1 x2} [list [lindex [dict get $hubs west] 2] [expr {[lindex [dict get 
   puts [format "Spine from %.3f to %.3f um held to %s%% cells" [top_microns $x1] [top_microns $x2] $::env(TOP_SPINE_DENSITY)]
 }
 
+# Grade the density past each mouth cap, so that the hub's cells do not pack against its edge
+# With the smaller top of the scan enable tree and the delay cells, the global route overflowed
+# in a column of gcells along the cap's inner edge.
+set grade [expr {round($::env(TOP_MOUTH_GRADE_REACH) * $dbu)}]
+set centre_x1 [expr {[lindex [dict get $hubs centre] 0] + $mouth}]
+set centre_x2 [expr {[lindex [dict get $hubs centre] 2] - $mouth}]
+foreach {x1 x2} [list $centre_x1 [expr {$centre_x1 + $grade}] [expr {$centre_x2 - $grade}] $centre_x2] {
+  create_blockage -region [list [top_microns $x1] [top_microns $spine_y1] [top_microns $x2] [top_microns $spine_y2]] \
+    -max_density $::env(TOP_MOUTH_GRADE_DENSITY)
+}
+
 # Keep the corner where each notch's horizontal port band meets the channel mostly for wires
 # The hub's cells that serve the band's far end gathered against the band's edge there during
 # global placement, and the global route overflowed beside them.
