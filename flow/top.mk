@@ -38,12 +38,12 @@ KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 # Flops only as DFFHQN, whose scan twin is SDFH; clock gates only from the RTL
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
-# Delay cells, which only hold repair may use
+# Delay cells, which only the hold repair of the routed database may use
 TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 TOP_ORFS = cd $(ROOT) && $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/pqs_top/config.mk WORK_HOME=$(TOP_WORK) \
-	NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' \
+	NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	TECH_LEF=$(TOP_TECH_LEF) TOP_RUN_LEF=$(TOP_LEF) TOP_RUN_LIB=$(abspath $(TOP_TILE_SLOW_LIB)) \
 	TOP_RUN_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_RUN_GDS=$(abspath $(TOP_TILE_GDS)) \
 	TOP_RUN_INSERTION=$(abspath $(TOP_TILE_VIEWS)/pqs_tile_insertion.txt) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS)
@@ -144,7 +144,7 @@ endef
 # Clock tree, and repair behind it at both corners
 $(TOP_KEYS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call top_stage_key,$(TOP_KEYS)/place flow/pqs_top/clock_trunk.tcl flow/pqs_top/cts.tcl flow/pqs_top/scan_reorder.tcl flow/pqs_top/clock_balance.tcl \
-		$(TOP_TILE_VIEWS)/pqs_tile_insertion.txt,$(TOP_HOLD_CELLS))
+		$(TOP_TILE_VIEWS)/pqs_tile_insertion.txt,)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts
 	$(TOP_ORFS) do-cts
@@ -184,11 +184,8 @@ top-groute: $(TOP_REPORTS)/groute_summary.txt
 $(TOP_REPORTS)/groute_summary.txt: TOOL_THREADS = $(TOP_THREADS)
 
 # Detailed route on M1 to M7, and filler cells
-# Detailed routing starts only from a global route whose overflow is within TOP_ROUTE_OVERFLOW.
-# A fresh route of the top leaves 1 to 3 gcells one to three tracks over, each on a column of the
-# M5 straps' via stacks in the spine or at its mouths (run Top buffer overhead), and detailed
-# routing ends there with no violation.
-TOP_ROUTE_OVERFLOW ?= 3
+# Detailed routing starts only from a global route without overflow.
+TOP_ROUTE_OVERFLOW ?= 0
 $(TOP_KEYS)/route: $(TOP_REPORTS)/groute_summary.txt FORCE
 	$(call top_stage_key,$(TOP_KEYS)/groute,)
 
@@ -208,9 +205,10 @@ top-route: $(TOP_REPORTS)/route_summary.txt
 
 # Setup and hold repair on the routed database, on its extracted wires, at both corners
 TOP_FILL_CELLS := $(foreach threshold,R L,$(addsuffix _ASAP7_75t_$(threshold),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-# Legalizing and routing the repair's new cells cost up to 6 ps of hold at FF (9.1 ps padded,
-# 3.2 ps routed), so the pad aims at 12 ps to keep 5.
-TOP_ECO_HOLD_MARGIN ?= 12
+# The pad aims at the 5 ps that hold keeps at FF, plus 3 ps for legalizing and routing the new
+# cells: with 900 to 1,150 of them moved, the final layout's own report read 2.4 to 2.6 ps below
+# the padded figure (run Top buffer overhead).
+TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_HOLD_BUFFER ?= HB1xp67_ASAP7_75t_R
 TOP_ECO_SPLIT = TOP_ECO_SPLIT_FANOUT=64 TOP_ECO_SPLIT_GROUP=24 TOP_ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_R \
 	TOP_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_R TOP_ECO_SLEW_TARGET=256 TOP_ECO_SLEW_MARGIN=20

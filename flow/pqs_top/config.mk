@@ -97,18 +97,17 @@ export TOP_CLOCK_BALANCE = 8.0
 export CTS_ARGS = -max_skew 20
 
 # Repair behind the tree, once the SDC is read again
-# Hold repair behind the tree keeps 5 ps in hand at the fast corner, for the difference between
-# estimated and extracted wires. The repair pads every end that meets hold by less than its
-# margin, so on global route wires it mends only ends that fail by over 1 ps, and the last misses
-# on extracted wires are left to the repair of the routed database.
+# Hold is repaired once, on the routed database's extracted wires. Padded here on estimated wires
+# with a margin, it had taken some 2,250 buffers behind the tree and on global route wires, of
+# which the routed wires needed only part, and their cells crowded the centre hub before global
+# routing. A margin of -1 ns keeps the repairs of these stages from padding any end.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_REPAIR_AFTER_TREE = 1
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = -1000
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 
 # Global route, and repair on its wires
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-export TOP_ROUTE_HOLD_MARGIN = -1
 # The router's default of 30 rounds left 7 gcells over on the top with the insert queues, and
 # 100 rounds routed it clean.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations $(TOP_ROUTE_ITERATIONS) -congestion_report_iter_step 5 -verbose

@@ -9,14 +9,9 @@ source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# Repair against them where the flow asks for it
-# Hold is padded with delay cells, which give more delay for their area than buffers and which the
-# other repairs may not use.
+# Repair setup against them where the flow asks for it
 if {$::env(TOP_REPAIR_AFTER_TREE)} {
   repair_timing_helper -setup
-  unset_dont_use $::env(TOP_HOLD_CELLS)
-  repair_timing_helper -hold
-  set_dont_use $::env(TOP_HOLD_CELLS)
   detailed_placement
   estimate_parasitics -placement
 }
