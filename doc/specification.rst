@@ -28,23 +28,25 @@ hardened levels with no macros.
        isolation clamps
      - 1
      - 15,000
-     - 40,850
+     - 32,807
    * - block
      -
      -
      - 231,000
-     - 193,618
+     - 185,575
 
 The plan put the block at about 231,000 cells as placed. The final layouts hold
-193,618 (run Top insert queues), counted without taps, fill and decap cells, of
+185,575 (run Release 1.1), counted without taps, fill and decap cells, of
 which 158,440 come from synthesis and the rest are clock tree, buffers and hold
 padding. The tiles are smaller than planned because ASAP7's flops and muxes map
 to fewer cells than the plan assumed (16,628 synthesized, section Tile), and
 BANKS is already at its largest value of 2. The top is larger than its 15,000:
 it synthesizes to 25,416 cells (18,744 before the insert queues), and the
-layout adds 15,434 more, among them 5,425 hold buffers, 1,368 clock buffers
-and the repeaters along the spine and channels. Nothing was added or taken away
-to reach a size. Order is exact within a heap
+layout adds 7,391 more, among them 922 hold buffers (878 of them from the hold
+repair of the routed layout, the rest from the setup repair behind the clock
+tree), 729 clock buffers, the 433 buffers of the scan enable tree and the
+repeaters along the spine and channels (run Top buffer overhead classifies
+them). Nothing was added or taken away to reach a size. Order is exact within a heap
 bank and relaxed across banks and tiles. Every port and register, with the
 outcome wherever requests meet, is given in the Sapele-PQS Interface. This
 document gives the structure behind them and derives the main sizes and margins.
@@ -848,7 +850,9 @@ Sapele-PQS Interface, section Scan ports, gives the port map.
 
 The tile chains are stitched inside the tile by the layout flow, and each tile
 chain has its own top scan port, 32 ports in all. The eight top chains take the
-remaining ports.
+remaining ports. The top's chains are cut and stitched by place after global
+placement and reordered once the clock tree stands, so that each visits its
+clock leaves one after another and a shift path rarely spans two leaves.
 
 Because test_mode holds the tile resets released and the tile clocks running, a
 core reset given while test_mode is high does not reset the tiles. After scan
@@ -882,8 +886,9 @@ Spine tracks
    first sign-off), and the route of the top before the insert queues had no
    overflow. The insert queues add no signal to the spine, but the fuller centre
    hub pushed its logic into the spine, and the spine's mouths at the centre hub
-   now end the global route with 3 gcells one track over, which detailed routing
-   clears (run Top insert queues).
+   ended the global route with 3 gcells one track over (run Top insert queues).
+   With the hold buffers placed only on the routed layout, the global route has
+   no overflow again (run Top buffer overhead).
 
 Credit loop
    A credit taken in cycle d loads the dispatch register. The op passes the
