@@ -16,16 +16,16 @@ pqs_top,bench_mops,6802.7
 pqs_top,bench_mops_random,6801.7
 pqs_top,bench_steady_end_ns,8391.9
 pqs_top,bench_steady_start_ns,3687.9
-pqs_top,cell_area_um2,6349.66
+pqs_top,cell_area_um2,5669.75
 pqs_top,core_area_um2,56598.7
 pqs_top,die_area_um2,73604.5
 pqs_top,excepted_endpoints,676
 pqs_top,exceptions,13
-pqs_top,hold_slack_ns,0.008204
+pqs_top,hold_slack_ns,0.009081
 pqs_top,max_delays_ns,1.176
 pqs_top,period_ns,1.176
-pqs_top,power_mw,45.678
-pqs_top,setup_slack_ns,0.037034
+pqs_top,power_mw,44.6724
+pqs_top,setup_slack_ns,0.064263
 pqs_top,synth_cells,25408
-pqs_top,timed_endpoints,58513
-pqs_top,wire_length_um,538853
+pqs_top,timed_endpoints,58603
+pqs_top,wire_length_um,430752
