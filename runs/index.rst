@@ -134,6 +134,16 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 0
      - 19,096 and 40,850
      - 3,647 and 6,350
+   * - `Top buffer overhead`_
+     - pqs_top
+     - GDS, whole sign-off run
+     - +64.3
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 32,807
+     - 5,670
 
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
@@ -147,3 +157,4 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: top_third_signoff.rst
 .. include:: top_insert_queues.rst
 .. include:: release_run.rst
+.. include:: top_buffer_overhead.rst
