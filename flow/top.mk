@@ -206,7 +206,7 @@ top-route: $(TOP_REPORTS)/route_summary.txt
 # Setup and hold repair on the routed database, on its extracted wires, at both corners
 TOP_FILL_CELLS := $(foreach threshold,R L,$(addsuffix _ASAP7_75t_$(threshold),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 # The pad aims at the 5 ps that hold keeps at FF, plus 3 ps for legalizing and routing the new
-# cells: with 900 to 1,150 of them moved, the final layout's own report read 2.4 to 2.6 ps below
+# cells: with 550 to 1,150 of them moved, the final layout's own report read 2.4 to 2.6 ps below
 # the padded figure (run Top buffer overhead).
 TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_HOLD_BUFFER ?= HB1xp67_ASAP7_75t_R

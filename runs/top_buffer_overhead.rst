@@ -159,7 +159,7 @@ Hold margins set on estimates
    on the extracted wires of the routed database (flow/pqs_top/eco.tcl), with the kit's delay
    cells HB1xp67 to HB4xp67, which only this repair may use, since the placer and the other
    repairs took them as weak buffers when they were free. The margin is the 5 ps that hold
-   keeps at FF plus 3 ps: with 900 to 1,150 cells new or moved, the final layout's own report
+   keeps at FF plus 3 ps: with 550 to 1,150 cells new or moved, the final layout's own report
    read 2.4 to 2.6 ps below the padded figure, and sign-off read 1.0 ps above it. The setup
    repair behind the tree still pads 44 ends that miss hold by up to 59 ps, the first flops of
    the scan inputs.
