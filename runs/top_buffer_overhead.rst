@@ -281,6 +281,37 @@ and 5,425 (the specification). Counted by name, release 1.0 held 5,417, of which
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
 
+The hold buffers of the new layout, by the same classification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Chains
+     - Buffers
+     - Skew median (ps)
+     - Median less CRPR (ps)
+   * - scan shift neighbour
+     - 310
+     - 330
+     - 34.2
+     - 14.3
+   * - scan port
+     - 2
+     - 2
+     - 26.8
+     - 26.8
+   * - port
+     - 292
+     - 375
+     - 35.4
+     - 35.4
+   * - functional top to top
+     - 214
+     - 215
+     - 37.5
+     - 22.7
+
 The top's own share is the block's power less the eight tiles' 34.47 mW, which sign-off takes
 from the tile's own run (4.308 mW each). The whole sign-off run of the top gave::
 
