@@ -80,43 +80,43 @@ again, the new record takes its place.
    * - Layout
      - ``pqs_tile.gds``
      - ``make tile-final``
-     - Release run
+     - Release 1.1
    * - Abstract
      - ``pqs_tile.lef``
      - ``make tile-views``
-     - Release run
+     - Release 1.1
    * - Timing models
      - ``pqs_tile_SS.lib``, ``pqs_tile_TT.lib``, ``pqs_tile_FF.lib``
      - ``make tile-views``
-     - Release run
+     - Release 1.1
    * - Clock insertion delay per corner
      - ``pqs_tile_insertion.txt``
      - ``make tile-views``
-     - Release run
+     - Release 1.1
    * - Netlist
      - ``pqs_tile.v``
      - ``make tile-final``
-     - Release run
+     - Release 1.1
    * - Parasitics per corner
      - ``pqs_tile_SS.spef``, ``pqs_tile_TT.spef``, ``pqs_tile_FF.spef``
      - ``signoff run signoff/pqs_tile.toml``
-     - Release run
+     - Release 1.1
    * - Parasitics of the layout flow
      - ``pqs_tile.spef``
      - ``make tile-final``
-     - Release run
+     - Release 1.1
    * - Constraints, one file per mode
      - ``pqs_tile_func.sdc``, ``pqs_tile_shift.sdc``
      - ``make handoff-files``
-     - Release run
+     - Release 1.1
    * - IR drop per rail
      - ``pqs_tile_ir.csv``, ``pqs_tile_ir.txt``
      - ``make handoff-files``, from the sign-off run
-     - Release run
+     - Release 1.1
    * - Drop maps
      - ``pqs_tile_ir_VDD.svg``, ``pqs_tile_ir_VSS.svg``
      - ``make handoff-files``, from the sign-off run
-     - Release run
+     - Release 1.1
 
 Top views
 =========
@@ -131,31 +131,31 @@ Top views
    * - Layout
      - ``pqs_top.gds``
      - ``make top-final``
-     - Release run
+     - Release 1.1
    * - Abstract
      - ``pqs_top.lef``
      - ``make handoff-files``
-     - Release run
+     - Release 1.1
    * - Timing models
      - ``pqs_top_SS.lib``, ``pqs_top_TT.lib``, ``pqs_top_FF.lib``
      - ``make handoff-files``
-     - Release run
+     - Release 1.1
    * - Netlist
      - ``pqs_top.v``
      - ``make top-final``
-     - Release run
+     - Release 1.1
    * - Parasitics per corner
      - ``pqs_top_SS.spef``, ``pqs_top_TT.spef``, ``pqs_top_FF.spef``
      - ``signoff run signoff/pqs_top.toml``
-     - Release run
+     - Release 1.1
    * - Parasitics of the layout flow
      - ``pqs_top.spef``
      - ``make top-final``
-     - Release run
+     - Release 1.1
    * - Constraints, one file per mode
      - ``pqs_top_func.sdc``, ``pqs_top_func_off.sdc``, ``pqs_top_shift.sdc``
      - ``make handoff-files``
-     - Release run
+     - Release 1.1
    * - Power intent
      - ``pqs_top.upf``
      - ``make handoff-files``, a copy of ``upf/pqs_top.upf``
@@ -163,20 +163,20 @@ Top views
    * - IR drop per rail
      - ``pqs_top_ir.csv``, ``pqs_top_ir.txt``
      - ``make handoff-files``, from the sign-off run
-     - Release run
+     - Release 1.1
    * - Drop maps
      - ``pqs_top_ir_VDD.svg``, ``pqs_top_ir_VDD_PQ.svg``,
        ``pqs_top_ir_VSS.svg``
      - ``make handoff-files``, from the sign-off run
-     - Release run
+     - Release 1.1
    * - Clamp check
      - ``pqs_top_clamps.log``
      - ``make check-clamps``
-     - Release run
+     - Release 1.1
    * - Power-down and restart simulation
      - ``pqs_top_powerdown.log``
      - ``make sim-powerdown``
-     - Release run
+     - Release 1.1
 
 Timing views
 ============

@@ -10,10 +10,12 @@ place and connect the block. Every port, format and register is specified in the
 Sapele-PQS Interface, and the Sapele-PQS Specification derives the sizes and
 margins behind them.
 
-The block is not signed off. In run Release run the tile gave SIGNOFF PASS and
-the top SIGNOFF OPEN. The top passed 27 checks, and only its placement and macro
-checks stay open, because both take each tile as its bounding box. The notch
-check stands in for them, as section Tile abstract describes.
+The block is not signed off. In run Release 1.1 the tile gave SIGNOFF PASS and
+the top SIGNOFF OPEN. The top passed 26 checks. Its placement and macro checks
+stay open, because both take each tile as its bounding box, and the notch check
+stands in for them, as section Tile abstract describes. One gate simulation of
+the bench's test_mode run stays open too: it judges the memory link in the two
+cycles between lowering test_mode and the resets that section Scan requires.
 
 Clocks
 ======
@@ -42,7 +44,7 @@ Insertion delay
 Each clock enters at its pin on the top edge and is distributed from the centre
 hub. The insertion delay is measured from the clock pin to the mean clock
 arrival at the block's registers. The routed block gave these values in the
-functional mode (run Release run):
+functional mode (run Release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -52,17 +54,22 @@ functional mode (run Release run):
      - TT
      - FF
    * - clk
-     - 419.2 ps
-     - 296.0 ps
-     - 226.0 ps
+     - 400.1 ps
+     - 283.4 ps
+     - 217.4 ps
    * - fabric_clk
-     - 313.8 ps
-     - 220.1 ps
-     - 166.5 ps
+     - 206.4 ps
+     - 142.0 ps
+     - 104.7 ps
 
 Inside the block, each tile's clock pin leads the top's registers by the tile's
-own insertion delay, so the registers on both sides of the tile boundary see one
-arrival. Balance your clock tree so that each clock reaches the block's pin
+own insertion delay, so the registers on both sides of the tile boundary see
+nearly one arrival: the tiles' registers follow the top's by 2 to 5 ps at SS and
+by 13 to 18 ps at FF (run Release 1.1). Because the tiles hold most of the
+block's registers, the top's output ports launch up to 18 ps before the block's
+mean arrival at FF, and flat timing of the block keeps +1.3 ps of hold on them
+against the minimum external delay of 0. Give the outputs' receivers a few
+picoseconds of hold at FF. Balance your clock tree so that each clock reaches the block's pin
 earlier, by the insertion delay of the corner, than it reaches the registers at
 the far ends of the block's port paths.
 
@@ -101,8 +108,8 @@ next arrival. The minimum external delay is 0 on every port.
      - none
 
 The block keeps every register on a port path within 30 ps of the mean
-arrival, and the routed block has them within 9.0 ps on clk and 1.9 ps on
-fabric_clk at SS (run Release run).
+arrival, and the routed block has them within 11.5 ps on clk and 1.3 ps on
+fabric_clk at SS (run Release 1.1).
 
 The asynchronous ports have no budget. Inside the block, the wire from rst_n,
 fabric_rst_n or pwr_ack to its synchronizer, and from the pwr_req register to
@@ -341,7 +348,7 @@ Every signal pin is on M7, 0.3 um long, at the bottom or top die edge.
      - scan ports 12 to 15 and 28 to 31
 
 Coordinates are from the die's lower left corner, as placed in the final top of
-run Release run. The block routes signals on M1 to M7, with M7 over the tiles,
+run Release 1.1. The block routes signals on M1 to M7, with M7 over the tiles,
 and uses M8 and M9 for power.
 
 Bumps and rails
@@ -390,17 +397,18 @@ each level is held to a share of it.
    * - pqs_tile, within the tile
      - 0.6% (4.2 mV)
      - VDD 0.164%, VSS 0.150%
-     - Release run
+     - Release 1.1
    * - pqs_top, from the bumps to the tile pins and top cells
      - 1.8% (12.6 mV)
-     - VDD 0.995%, VDD_PQ 0.866%, VSS 0.656%
-     - Release run
+     - VDD 0.964%, VDD_PQ 0.866%, VSS 0.633%
+     - Release 1.1
 
 VDD_PQ fell to less than half of the top's share when the top's M8 mesh was
 laid under the bumps (run Top VDD_PQ drop). The analysis takes every bump as an
 ideal supply, so the drop in the bumps, the package and the chip's grid above
 them comes on top of these shares, and you must budget it at the chip level. The
-block drew 45.68 mW at TT over the peak workload (run Release run).
+block drew 44.67 mW at TT over the peak workload, 10.21 mW of it in the top's
+own cells (run Release 1.1).
 
 Scan
 ====
@@ -426,8 +434,8 @@ and output, and no chain holds more than 1,500 flops.
    * - scan_in[38:32] and scan_out[38:32]
      - the seven top chains on clk
      - clk
-     - 1,328 on bits 32 and 35, 1,329 on the others
-     - true on bits 32 and 35, inverting on the others
+     - 1,328 on bits 32, 35, 36 and 38, 1,329 on bit 33, 1,330 on bits 34 and 37
+     - inverting on bit 33, true on the others
    * - scan_in[39] and scan_out[39]
      - the top chain on fabric_clk
      - fabric_clk
@@ -435,7 +443,7 @@ and output, and no chain holds more than 1,500 flops.
      - true
 
 The tile chains are those stitched in run Tile first placement. The top chains
-are those of the final top of run Release run, as the scan shift simulation
+are those of the final top of run Release 1.1, as the scan shift simulation
 traced them on its netlist. Tile scan outputs pass through the tile's clamps
 like every tile output.
 
@@ -480,6 +488,10 @@ order:
    whatever the unclamped tiles sent into the top between the first reset and
    the fall of test_mode.
 
+Until the second reset, the memory link can carry spill traffic of that data
+(the final netlist did so in the two cycles after test_mode fell, in run Release
+1.1), so ignore every port of the block until then.
+
 The tiles are reset when the power-up that follows passes RESET, so they start
 empty. If test_mode falls before a core reset, pwr_req and the clamps follow the
 shifted state of the power-state control until the reset, and pwr_req can fall.
@@ -510,8 +522,8 @@ and notch registers, and the notches together form the three hubs.
 
 Sign-off's placement check (legal) and its macro overlap check take each tile as
 its bounding box. Every top cell, tap and fill cell in a notch therefore reads as
-a fault. Run Release run reported 265 overlap and padding faults in the first
-check and 84,417 overlaps in the second. Both checks stay open as rows of
+a fault. Run Release 1.1 reported 264 overlap and padding faults in the first
+check and 81,408 overlaps in the second. Both checks stay open as rows of
 the sign-off command itself. In their place, two checks judge the notches against
 the L:
 
@@ -521,7 +533,7 @@ the L:
   top DEF, which fails when any top cell, tap or fill cell overlaps a tile's L
   or when a notch cell is off a row.
 
-On the final top of run Release run the notch check found none of the 134,746
+On the final top of run Release 1.1 the notch check found none of the 129,248
 cells on a tile's L and none off a row.
 
 Hand-off views
@@ -534,15 +546,18 @@ Checks behind these notes
 =========================
 
 The top testbench's runs, which passed at RTL and as gate simulation of the
-final netlist in run Release run, cover the sequences above: sleep and
+final netlist in run Release 1.1, cover the sequences above: sleep and
 wake (sleep, power), a core reset in OFF with a stale acknowledge (power), core
 resets with reads and the fence read outstanding (fence), both resets at their
 minimum length (min_reset), a fabric reset alone (fabric_reset) and the exit
-from scan (test_mode).
+from scan (test_mode). The exit from scan failed from one of the three random
+start states of the final netlist: the bench judges the memory link in the two
+cycles after test_mode falls, before the resets that section Scan requires, and
+there the scanned-in data of tile 7 put spill traffic on the link.
 
 The project's netlist simulations (scan shift, unknown state after reset, and
 power-down and restart) also passed on the final netlists of both levels in run
-Release run.
+Release 1.1.
 
 These points are not checked by any testbench or sign-off mode:
 

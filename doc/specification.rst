@@ -814,7 +814,7 @@ that insertion delay, so that registers on both sides of the boundary see one
 arrival. Port budgets count from the mean clock arrival at the top's registers,
 and every register on a port path is within 30 ps of that mean. The Sapele-PQS
 Integration Notes, section Clocks, give the block's insertion delay as measured
-in run Release run.
+in run Release 1.1.
 
 Test
 ====
@@ -840,8 +840,8 @@ Sapele-PQS Interface, section Scan ports, gives the port map.
    * - top chains
      - clk
      - 7
-     - 1,328 or 1,329
-     - Top insert queues
+     - 1,328 to 1,330
+     - Release 1.1
    * - top chain
      - fabric_clk
      - 1

@@ -149,7 +149,11 @@ Scan shift neighbours
    after the tree (flow/pqs_top/scan_reorder.tcl). Each chain keeps its flops, its first and its
    last, takes each leaf's flops nearest first and goes on to the leaf with the nearest flop,
    and each synchronizer's second stage stays behind its first. The chains change leaf 623
-   times. 330 hold buffers in 310 chains remain on the leaf changes.
+   times. 330 hold buffers in 310 chains remain on the leaf changes. The chains' lengths come
+   from the stitch after global placement, where two synchronizer pairs of the new placement
+   straddled two chains and joined the chain of their first stage, so the seven chains on clk
+   hold 1,328 to 1,330 flops (1,328 and 1,329 before) and only the chain on scan_out[33]
+   inverts.
 
 Hold margins set on estimates
    Hold was padded three times: behind the tree on placement estimates with 5 ps of margin
