@@ -144,6 +144,16 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 0
      - 32,807
      - 5,670
+   * - `Release 1.1`_
+     - both levels
+     - GDS, whole sign-off runs, project checks, hand-off
+     - tile +66.1, top +64.3
+     - 0
+     - tile +8.7, top +10.4 (FF)
+     - tile 0, top 0
+     - 0
+     - 19,096 and 32,807
+     - 3,647 and 5,670
 
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
@@ -158,3 +168,4 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: top_insert_queues.rst
 .. include:: release_run.rst
 .. include:: top_buffer_overhead.rst
+.. include:: release_1_1.rst
