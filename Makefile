@@ -13,6 +13,7 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/eco.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tests/sim/sim.mk
