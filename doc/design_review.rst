@@ -231,3 +231,72 @@ Found by the random-vertex run
        hot_tile_four phases, the unit testbench of the queues and the choice,
        and the reference model's steering checks (Spill and refill protocol
        model, section Top steering model)
+
+ECO review
+==========
+
+Release 1.2 changes the routed release 1.1 top by a functional ECO. Its plan,
+the Sapele-PQS ECO: Tile Reset in Scan, was reviewed by a reader with no part in
+it who was given only the requirements and the plan. The first row is the
+failing case that called for the ECO, and the others are that review's
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 22
+     - test_mode holds every tile reset released, so a core reset in test mode
+       clears the top and leaves the tiles with their shifted state. From random
+       start 1 of the release 1.1 final netlist, tile 7 put spill requests on the
+       memory link in the two cycles after test_mode fell (4 errors at cycles
+       4759 and 4760), and leaving scan needed a second pair of resets.
+     - serious
+     - Fixed by the ECO. With test_mode high each tile reset follows the
+       synchronized core reset, so one core reset clears the tiles and the top.
+     - top leave_scan (RTL and gate simulation), top test_mode gate simulation
+       of the ECO's final netlist, and the planted fault that puts the release
+       1.1 tile reset back
+   * - 23
+     - With VDD_PQ off through the reset of step 2, the tiles are not reset,
+       power up after it with reset_hold bypassed and their clamps open, and
+       send traffic into the reset top.
+     - serious
+     - No change. test_mode holds pwr_req high, the Sapele-PQS Integration
+       Notes, section Scan, start the shift only after pwr_ack, and the tile
+       chains need VDD_PQ to shift at all, so VDD_PQ is on from the first shift
+       to the fall of test_mode. A sleep request in test mode keeps pwr_req
+       high too. The proposed form hold_n & (rst_n | !test_mode) would reset
+       the tiles in test mode whenever reset_hold is set, which the
+       specification rules out while the core reset is released. It would make
+       hold_n testable by scan, which neither release is (a weakness in the
+       README).
+     - Sapele-PQS Integration Notes, section Scan; no testbench run, since the
+       top testbench models no supply
+   * - 24
+     - As one OA222 per tile, (!test_mode | rst_n) & (test_mode | hold_n) &
+       (rst_n | hold_n), the timer sees hold_n & (rst_n | hold_n) with test_mode
+       held low and keeps the arc from the core reset, so the functional modes
+       time a path from the reset synchronizer to every tile's reset at 850 MHz.
+     - minor
+     - Fixed. The first ECO layout missed setup by 231 ps at SS on that path
+       (u_tile_7). The patch now keeps test_mode's inverse as a net and writes
+       the reset as an AND-OR, which synthesizes to an AND2 and an AO21 per
+       tile. A low test_mode makes the AND2's output constant, so no functional
+       mode times the core reset to a tile.
+     - sign-off slack of the ECO top in every mode (run Top ECO tile reset)
+   * - 25
+     - The plan did not say at which clock period the resets of step 2 are
+       given. At 850 MHz with test_mode high, no mode times the release of the
+       tile resets.
+     - minor
+     - Fixed. The Sapele-PQS Integration Notes, section Leaving scan, give the
+       resets of step 2 with the clocks at the shift period, which the shift
+       mode times. The plan's account of glitches when test_mode changes was
+       also corrected.
+     - sign-off slack of the ECO top in shift mode (run Top ECO tile reset)

@@ -473,28 +473,34 @@ comes within 5 core periods after a change of scan_en or test_mode.
 Leaving scan
 ------------
 
-While scan_en is high no flop takes its reset, and a core reset given while
-test_mode is high does not reset the tiles. After a shift every flop of the
-block holds shifted data, the power-state control included. Leave scan in this
-order:
+While scan_en is high no flop takes its reset. After a shift every flop of the
+block holds shifted data, the power-state control included. With test_mode
+high each tile's reset follows the top's synchronized core reset, so one core
+reset clears the tiles and the top together. Leave scan in this order:
 
 #. Stop the shift and lower scan_en, with test_mode still high and the clocks at
    the shift period.
-#. Assert rst_n and fabric_rst_n for at least 4 cycles of their clocks, and
-   release them. The power-state control is then in UP, so pwr_req stays high
+#. With the clocks still at the shift period, assert rst_n and fabric_rst_n for
+   at least 4 cycles of their clocks, and release them. The top and every tile
+   are then reset, and the power-state control is in UP, so pwr_req stays high
    when test_mode falls.
-#. Lower test_mode. The clamps close and the tile resets are asserted.
-#. Assert both resets again for at least 4 cycles and release them. This clears
-   whatever the unclamped tiles sent into the top between the first reset and
-   the fall of test_mode.
+#. Lower test_mode. The clamps close and the tile resets are held by the
+   power-state control.
 
-Until the second reset, the memory link can carry spill traffic of that data
-(the final netlist did so in the two cycles after test_mode fell, in run Release
-1.1), so ignore every port of the block until then.
+From the end of the reset in step 2 the block starts no transfer on any port,
+and after step 3 it is in the state of a core reset with test_mode low. Set the
+clocks to their functional periods, configure the block and enable it. A second
+pair of resets after step 3 is allowed and changes nothing. The tiles are reset
+again when the power-up that follows passes RESET.
 
-The tiles are reset when the power-up that follows passes RESET, so they start
-empty. If test_mode falls before a core reset, pwr_req and the clamps follow the
-shifted state of the power-state control until the reset, and pwr_req can fall.
+If test_mode falls before a core reset, pwr_req, the clamps and the tile resets
+follow the shifted state of the power-state control until the reset, and
+pwr_req can fall.
+
+Release 1.1 did not reset the tiles in step 2 and needed a second pair of
+resets after step 3. Its memory link could carry spill traffic of the shifted
+data until then (the final netlist did so in the two cycles after test_mode
+fell, in run Release 1.1).
 
 Tile abstract
 =============

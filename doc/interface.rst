@@ -672,8 +672,10 @@ Specification, section Power-state control, gives the sequence.
 
 A core reset starts the control in UP with pwr_req high. It then ignores pwr_ack
 for 1,024 clk cycles before it waits for pwr_ack high. With test_mode high,
-pwr_req and iso_n are held high, the tile clocks run and the tile resets are
-released, whatever the state.
+pwr_req and iso_n are held high and the tile clocks run, whatever the state, and
+each tile's reset follows the core reset after its synchronizer, so a core reset
+given in test mode clears the tiles with the top (release 1.2; release 1.1 held
+the tile resets released).
 
 Scan ports
 ==========
@@ -692,6 +694,13 @@ Scan ports
 
 Before the layout flow stitches the chains, scan_out[39:32] are tied to 0 and
 scan_in[39:32] are unread.
+
+After a shift, one pair of resets with test_mode high, as the Sapele-PQS
+Integration Notes, section Leaving scan, give it, clears every flop that has a
+reset in the tiles and the top. From the end of that reset no port starts a
+transfer: mem_req_valid, every ext*_valid and every ins*_ready stay low until
+the block is enabled, and the registers read their reset values once test_mode
+is low.
 
 Where requests meet
 ===================

@@ -486,10 +486,13 @@ acknowledge seen at once could then be stale. The integration notes require the
 regulator's longest response, an off-then-on sequence included, to be under
 1 us, and 1,024 cycles last 1.204 us.
 
-test_mode forces pwr_req high, iso_n high, the tile clocks on and the tile
-resets released. The controller's flops are scan flops and toggle during shift,
-so without the override they could clamp the tile chains or switch VDD_PQ off
-under a scan load.
+test_mode forces pwr_req high, iso_n high and the tile clocks on, and hands
+each tile reset to the top's synchronized core reset (the notch's rst_n) in
+place of reset_hold. The controller's flops are scan flops and toggle during
+shift, so without the override they could clamp the tile chains, switch VDD_PQ
+off or reset the tiles under a scan load. With test_mode high a tile is
+therefore in reset exactly while the top is, and with test_mode low its reset
+is reset_hold alone, as the controller sets it.
 
 Isolation clamps
 ----------------
@@ -748,7 +751,9 @@ The last changes before the freeze each had one:
        21), with the plan reviewed by a fresh reader first
 
 The sign-off runs and the benches of the freeze called for no further change
-until the random-vertex run, whose change is the last row.
+until the random-vertex run, whose change is the last row. The tile reset in
+test mode changed after release 1.1 by an ECO (section Test), and the frozen
+RTL does not show it.
 The outlines are those that 58% utilization of the tile's L gives:
 
 .. list-table::
@@ -854,12 +859,27 @@ remaining ports. The top's chains are cut and stitched by place after global
 placement and reordered once the clock tree stands, so that each visits its
 clock leaves one after another and a shift path rarely spans two leaves.
 
-Because test_mode holds the tile resets released and the tile clocks running, a
-core reset given while test_mode is high does not reset the tiles. After scan
-shift every flop, in the tiles and in the top, holds shifted data. Before
-functional use you must lower scan_en, apply both resets, lower test_mode and
-apply both resets again, as the Sapele-PQS Integration Notes, section Scan,
-describe. The power-state control then starts in UP and resets the tiles.
+After scan shift every flop, in the tiles and in the top, holds shifted data.
+Because test_mode hands the tile resets to the core reset and keeps the tile
+clocks running, one core reset given while test_mode is high clears the tiles
+and the top together. Before functional use you lower scan_en, apply both
+resets and lower test_mode, as the Sapele-PQS Integration Notes, section Leaving
+scan, describe. The block is then in the state of a core reset with test_mode
+low: the power-state control in UP, the tiles empty and clamped, and no
+transfer on any port. A second pair of resets is allowed and changes nothing.
+While the core reset is released in test mode the tile resets stay released, so
+a scan load is neither cleared nor disturbed. During shift the synchronizer's
+flops are in a chain, so the tile resets carry their shifted bits, which no
+flop takes while scan_en is high. During capture (scan_en low, test_mode high)
+the tile resets follow the synchronizer's scan-loaded state, which a port
+controls.
+
+Release 1.1 held the tile resets released while test_mode was high, so a core
+reset in test mode left the tiles with their shifted state, and the unclamped
+tiles could put traffic on the memory link between that reset and the fall of
+test_mode. Release 1.2 changes this by a functional ECO on the routed release
+1.1 top (Sapele-PQS ECO: Tile Reset in Scan), and the RTL of the freeze stays
+as it is, with the change kept as a patch beside it.
 
 Main sizes and margins
 ======================
