@@ -248,6 +248,7 @@ proc sweep {inst} {
 global_route -start_incremental
 set made [dict create]
 set serial 0
+set removed_nets {}
 foreach endpoint $endpoints {
   lassign $endpoint inst_name pin source
   set inst [find_inst $inst_name]
@@ -272,6 +273,7 @@ foreach endpoint $endpoints {
   sweep $old_driver
   if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
     dict unset touched [$old_net getName]
+    lappend removed_nets [$old_net getName]
     odb::dbNet_destroy $old_net
   }
 }
@@ -344,9 +346,12 @@ foreach entry $removed {
 foreach name [lsort [dict keys $touched]] {
   puts $report "rerouted $name"
 }
+foreach name $removed_nets {
+  puts $report "removed net $name"
+}
 close $report
 puts "Cells added: [llength $added], removed: [llength $removed] ($cleared of them fill and decap), moved: $moved"
-puts "Routing again [dict size $touched] nets whose pins changed"
+puts "Routing again [dict size $touched] nets whose pins changed; [llength $removed_nets] nets removed"
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
