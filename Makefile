@@ -46,9 +46,11 @@ tile-picture:
 	mkdir -p doc/images
 	convert $(BUILD)/pqs_tile/pqs_tile_placed.png -resize 450x doc/images/pqs_tile_placed.png
 
-# Whole sign-off of both levels from the sources, then the hand-off views and the project's own checks
+# Whole sign-off of both levels from the sources, the project's own checks, then the ECO top of
+# release 1.2 with its sign-off and checks, and the hand-off views last
 # The placed DEFs and netlists are built too, since the target check and the scan and X runs of
-# the placed netlists read them.
+# the placed netlists read them. The hand-off takes the ECO top, so it runs after the ECO checks,
+# whose clamp and power-down logs it reads.
 # Every step runs even after a failure, so that one run shows every miss.
 .PHONY: signoff
 signoff:
@@ -57,7 +59,11 @@ signoff:
 	signoff run signoff/pqs_tile.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory top-final top-place || status=1; \
 	signoff run signoff/pqs_top.toml -j 8 || status=1; \
-	for check in checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case handoff-files; do \
+	for check in checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-final || status=1; \
+	signoff run signoff/pqs_top_eco.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory eco-project-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-files || status=1; \
 	exit $$status

@@ -10,6 +10,12 @@ and of the power-down simulation, and the tile adds its own IR results. None of
 these files is committed. Every one is made by make from the committed sources
 and from the layout and sign-off runs in build/.
 
+From release 1.2 the top is handed off as the ECO top, which is the routed top
+of release 1.1 with the tile reset changed in test mode (Sapele-PQS ECO: Tile
+Reset in Scan). Its views are made from the ECO's final database and netlist,
+from its own sign-off run and from the project's checks of it. The ECO leaves
+the tile as it was, so the tile views are those of release 1.1.
+
 Making the hand-off
 ===================
 
@@ -22,17 +28,20 @@ each level with ``manifest.txt``, which lists every file with its size and
 SHA-256 checksum. A step runs again only when the checksum of one of its inputs
 changes.
 
-Before ``make handoff-files`` you need:
+``make handoff`` builds the ECO top with ``make eco-final``. Before ``make
+handoff-files`` you need:
 
-#. the whole sign-off run of each level, ``signoff run signoff/pqs_tile.toml``
-   and ``signoff run signoff/pqs_top.toml``, in their default folders
-   ``build/signoff/pqs_tile`` and ``build/signoff/pqs_top``,
-#. ``make sim-powerdown`` on the final netlists, which keeps the check's verdict
-   in ``build/sim/powerdown/verdict.log``,
-#. ``make check-clamps`` on the final netlist, which keeps its output in
-   ``build/checks/check-clamps.log``.
+#. the whole sign-off run of the tile and of the ECO top, ``signoff run
+   signoff/pqs_tile.toml`` and ``signoff run signoff/pqs_top_eco.toml``, in
+   their default folders ``build/signoff/pqs_tile`` and
+   ``build/signoff/pqs_top_eco``,
+#. ``make eco-sim-powerdown`` on the ECO's final netlist, which keeps the
+   check's verdict in ``build/sim/eco/powerdown/verdict.log``,
+#. ``make eco-checks`` on the ECO's final netlist, whose clamp check keeps its
+   output in ``build/checks/eco/check-clamps.log``.
 
-``make signoff`` runs all of these before ``make handoff-files``.
+``make eco-project-checks`` runs both checks with the ECO top's other checks,
+and ``make signoff`` runs all of these before ``make handoff-files``.
 
 Set these variables in the environment rather than on make's command line,
 where they would also reach the layout flow's stage settings under ``make
@@ -51,16 +60,28 @@ handoff``.
      - the top flow's threads
      - threads of each layout tool session that writes views
    * - HANDOFF_TILE_RUN, HANDOFF_TOP_RUN
-     - ``build/signoff/pqs_tile``, ``build/signoff/pqs_top``
+     - ``build/signoff/pqs_tile``, ``build/signoff/pqs_top_eco``
      - sign-off run folders read for parasitics and IR results
+   * - HANDOFF_TOP_RUN_NAME
+     - ``pqs_top_eco``
+     - configuration name that the top's sign-off report must carry
+   * - HANDOFF_TOP_LIMITS
+     - ``signoff/pqs_top.limits.toml``
+     - limits file that gives the top's share of each rail's drop
+   * - HANDOFF_TOP_RESULTS
+     - ``build/pqs_top_eco/orfs/results/asap7/pqs_top/base``
+     - folder of the top's final database and the layout flow's parasitics
+   * - HANDOFF_TOP_FINAL
+     - ``build/pqs_top_eco/final``
+     - folder of the top's final GDS, DEF and netlist
    * - HANDOFF_CLAMPS_LOG
-     - ``build/checks/check-clamps.log``
+     - ``build/checks/eco/check-clamps.log``
      - saved output of the clamp check
    * - HANDOFF_POWERDOWN
-     - ``build/sim/powerdown/top``
+     - ``build/sim/eco/powerdown/top``
      - run folder of the power-down simulation
    * - HANDOFF_POWERDOWN_VERDICT
-     - ``build/sim/powerdown/verdict.log``
+     - ``build/sim/eco/powerdown/verdict.log``
      - saved output of the power-down check
 
 Tile views
@@ -121,6 +142,9 @@ again, the new record takes its place.
 Top views
 =========
 
+Every top view comes from the ECO top. The Made by column names the target or
+run that writes the file that the hand-off copies or reads.
+
 .. list-table::
    :header-rows: 1
 
@@ -130,53 +154,53 @@ Top views
      - Run
    * - Layout
      - ``pqs_top.gds``
-     - ``make top-final``
-     - Release 1.1
+     - ``make eco-final``
+     -
    * - Abstract
      - ``pqs_top.lef``
-     - ``make handoff-files``
-     - Release 1.1
+     - ``make handoff-files``, from the ECO's final database
+     -
    * - Timing models
      - ``pqs_top_SS.lib``, ``pqs_top_TT.lib``, ``pqs_top_FF.lib``
-     - ``make handoff-files``
-     - Release 1.1
+     - ``make handoff-files``, from the ECO's final database
+     -
    * - Netlist
      - ``pqs_top.v``
-     - ``make top-final``
-     - Release 1.1
+     - ``make eco-final``
+     -
    * - Parasitics per corner
      - ``pqs_top_SS.spef``, ``pqs_top_TT.spef``, ``pqs_top_FF.spef``
-     - ``signoff run signoff/pqs_top.toml``
-     - Release 1.1
+     - ``signoff run signoff/pqs_top_eco.toml``
+     -
    * - Parasitics of the layout flow
      - ``pqs_top.spef``
-     - ``make top-final``
-     - Release 1.1
+     - ``make eco-final``
+     -
    * - Constraints, one file per mode
      - ``pqs_top_func.sdc``, ``pqs_top_func_off.sdc``, ``pqs_top_shift.sdc``
-     - ``make handoff-files``
-     - Release 1.1
+     - ``make handoff-files``, from the ECO's final database
+     -
    * - Power intent
      - ``pqs_top.upf``
      - ``make handoff-files``, a copy of ``upf/pqs_top.upf``
      - none
    * - IR drop per rail
      - ``pqs_top_ir.csv``, ``pqs_top_ir.txt``
-     - ``make handoff-files``, from the sign-off run
-     - Release 1.1
+     - ``make handoff-files``, from the ECO's sign-off run
+     -
    * - Drop maps
      - ``pqs_top_ir_VDD.svg``, ``pqs_top_ir_VDD_PQ.svg``,
        ``pqs_top_ir_VSS.svg``
-     - ``make handoff-files``, from the sign-off run
-     - Release 1.1
+     - ``make handoff-files``, from the ECO's sign-off run
+     -
    * - Clamp check
      - ``pqs_top_clamps.log``
-     - ``make check-clamps``
-     - Release 1.1
+     - ``make eco-checks``
+     -
    * - Power-down and restart simulation
      - ``pqs_top_powerdown.log``
-     - ``make sim-powerdown``
-     - Release 1.1
+     - ``make eco-sim-powerdown``
+     -
 
 Timing views
 ============
@@ -247,9 +271,9 @@ Clamp and power-down results
 ============================
 
 The clamp check traces every tile output to its clamp and checks the supply of
-every cell against the power intent. The power-down simulation runs the
-routed top with the routed tiles through two sleeps and wakes, with the tile
-outputs forced unknown while VDD_PQ is off. The hand-off copies their logs as
+every cell against the power intent. The power-down simulation runs the ECO
+top's final netlist with the routed tiles through two sleeps and wakes, with
+the tile outputs forced unknown while VDD_PQ is off. The hand-off copies their logs as
 they are, so you can read every line the check or the simulator wrote.
 
 When the hand-off stops

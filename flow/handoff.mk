@@ -23,15 +23,20 @@ TILE_MODES := shift func
 TOP_MODES := func_off shift func
 
 # Sign-off runs, supply pins and results read from the checks beside sign-off
+# The top is the ECO of release 1.2: its final layout, its own sign-off run and the checks of it.
 HANDOFF_TILE_RUN ?= $(BUILD)/signoff/pqs_tile
-HANDOFF_TOP_RUN ?= $(BUILD)/signoff/pqs_top
+HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_TOP_FINAL ?= $(ECO_FINAL)
+HANDOFF_TOP_RUN ?= $(BUILD)/signoff/pqs_top_eco
+HANDOFF_TOP_RUN_NAME ?= pqs_top_eco
+HANDOFF_TOP_LIMITS ?= signoff/pqs_top.limits.toml
 HANDOFF_CORNERS := SS TT FF
 TILE_RAILS := VDD VSS
 TOP_RAILS := VDD VDD_PQ VSS
 HANDOFF_UPF := upf/pqs_top.upf
-HANDOFF_POWERDOWN ?= $(BUILD)/sim/powerdown/top
-HANDOFF_POWERDOWN_VERDICT ?= $(BUILD)/sim/powerdown/verdict.log
-HANDOFF_CLAMPS_LOG ?= $(BUILD)/checks/check-clamps.log
+HANDOFF_POWERDOWN ?= $(BUILD)/sim/eco/powerdown/top
+HANDOFF_POWERDOWN_VERDICT ?= $(BUILD)/sim/eco/powerdown/verdict.log
+HANDOFF_CLAMPS_LOG ?= $(BUILD)/checks/eco/check-clamps.log
 
 TILE_HANDOFF_FILES := pqs_tile.gds pqs_tile.lef pqs_tile_SS.lib pqs_tile_TT.lib pqs_tile_FF.lib \
 	pqs_tile_insertion.txt pqs_tile.v pqs_tile.spef $(foreach corner,$(HANDOFF_CORNERS),pqs_tile_$(corner).spef) \
@@ -46,7 +51,7 @@ TOP_HANDOFF_FILES := pqs_top.gds pqs_top.lef pqs_top_SS.lib pqs_top_TT.lib pqs_t
 # Collect both levels once their flows are done
 # The files are read as files, never as targets of the flows, so that handoff-files alone starts
 # no layout step.
-handoff: tile-final tile-views top-final
+handoff: tile-final tile-views eco-final
 	$(MAKE) --no-print-directory handoff-files
 
 handoff-files: $(HANDOFF_TILE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
@@ -140,20 +145,20 @@ $(HANDOFF_TILE)/manifest.txt: $(HANDOFF_TILE)/pqs_tile.gds $(HANDOFF_TILE)/pqs_t
 
 # Top layout, netlist and parasitics
 $(HANDOFF_KEYS)/top_files: FORCE
-	$(call handoff_key,$(TOP_FINAL)/pqs_top.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef,)
+	$(call handoff_key,$(HANDOFF_TOP_FINAL)/pqs_top.gds $(HANDOFF_TOP_FINAL)/pqs_top.v $(HANDOFF_TOP_RESULTS)/6_final.spef,)
 
 $(HANDOFF_TOP)/pqs_top.gds: $(HANDOFF_KEYS)/top_files
 	mkdir -p $(HANDOFF_TOP)
 	rm -f $@
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_TOP)/pqs_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_TOP)/pqs_top.spef
-	cp $(TOP_FINAL)/pqs_top.gds $@
+	cp $(HANDOFF_TOP_FINAL)/pqs_top.v $(HANDOFF_TOP)/pqs_top.v
+	cp $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_TOP)/pqs_top.spef
+	cp $(HANDOFF_TOP_FINAL)/pqs_top.gds $@
 
 # Top views, one session a corner, the abstract last with the slow corner
 # The views' SDC is the functional mode without the driving cell, which the timing model would
 # count into every arc, and leaves derates and uncertainty to the chip, as the tile's does.
 $(HANDOFF_KEYS)/top_views: FORCE
-	$(call handoff_key,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SDC) $(TOP_TILE_SLOW_LIB) \
+	$(call handoff_key,$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(TOP_SDC) $(TOP_TILE_SLOW_LIB) \
 		$(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_FAST_LIB) flow/pqs_top/views.tcl flow/pqs_top/outline.tcl \
 		flow/pqs_top/libraries.tcl,$(TOP_TOP_LAYER) $(PNR_VERSION))
 
@@ -163,7 +168,7 @@ $(HANDOFF_TOP)/pqs_top.lef: $(HANDOFF_KEYS)/top_views
 	grep -Ev "^[[:space:]]*(set_driving_cell|set_timing_derate|set_clock_uncertainty)" $(TOP_SDC) > $(HANDOFF_WORK)/pqs_top_views.sdc
 	for corner in TT FF SS; do \
 		start=$$(date +%s); \
-		cd $(ROOT) && TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_RESULTS=$(TOP_RESULTS) TOP_VIEWS=$(HANDOFF_TOP) \
+		cd $(ROOT) && TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_RESULTS=$(HANDOFF_TOP_RESULTS) TOP_VIEWS=$(HANDOFF_TOP) \
 			TOP_VIEWS_SDC=$(HANDOFF_WORK)/pqs_top_views.sdc TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
 			TOP_TOP_LAYER=$(TOP_TOP_LAYER) VIEW_CORNER=$$corner \
 			$(HANDOFF_PIN) $(PNR) flow/pqs_top/views.tcl > $(HANDOFF_WORK)/pqs_top_views_$$corner.log 2>&1 \
@@ -176,11 +181,11 @@ $(HANDOFF_TOP)/pqs_top.lef: TOOL_THREADS = $(HANDOFF_THREADS)
 
 # Top constraints, the tiles standing as their slow views
 $(HANDOFF_KEYS)/top_sdc: FORCE
-	$(call handoff_key,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_SDC) $(TOP_TILE_SLOW_LIB) \
+	$(call handoff_key,$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(TOP_SDC) $(TOP_TILE_SLOW_LIB) \
 		flow/common/mode_sdc.tcl $(HANDOFF_SLOW_LIBS),$(TOP_MODES) $(PNR_VERSION))
 
 $(HANDOFF_TOP)/pqs_top_func.sdc: $(HANDOFF_KEYS)/top_sdc
-	$(call mode_sdcs,pqs_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(ROOT)/$(TOP_SDC),$(HANDOFF_SLOW_LIBS) $(abspath $(TOP_TILE_SLOW_LIB)),$(TOP_MODES),$(HANDOFF_TOP))
+	$(call mode_sdcs,pqs_top,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_RESULTS)/6_final.spef,$(ROOT)/$(TOP_SDC),$(HANDOFF_SLOW_LIBS) $(abspath $(TOP_TILE_SLOW_LIB)),$(TOP_MODES),$(HANDOFF_TOP))
 $(HANDOFF_TOP)/pqs_top_func.sdc: TOOL_THREADS = $(HANDOFF_THREADS)
 
 # Power intent
@@ -192,14 +197,14 @@ $(HANDOFF_TOP)/pqs_top.upf: $(HANDOFF_UPF)
 # The tiles are drawn with the L outline that the top was placed with.
 $(HANDOFF_KEYS)/top_signoff: FORCE
 	$(call handoff_key,$(HANDOFF_TOP_RUN)/report.json $(foreach rail,$(TOP_RAILS),$(HANDOFF_TOP_RUN)/ir/$(rail).voltage.csv) \
-		$(TOP_FINAL)/pqs_top.def $(TOP_LEF) signoff/pqs_top.limits.toml $(HANDOFF_UPF) scripts/ir_results.py \
-		scripts/check_clamps.py,$(TOP_RAILS))
+		$(HANDOFF_TOP_FINAL)/pqs_top.def $(TOP_LEF) $(HANDOFF_TOP_LIMITS) $(HANDOFF_UPF) scripts/ir_results.py \
+		scripts/check_clamps.py,$(TOP_RAILS) $(HANDOFF_TOP_RUN_NAME))
 
 $(HANDOFF_TOP)/pqs_top_ir.csv: $(HANDOFF_KEYS)/top_signoff $(HANDOFF_TOP)/pqs_top.gds
 	rm -f $@
-	$(HANDOFF_PIN) python3 scripts/ir_results.py --design pqs_top --run $(HANDOFF_TOP_RUN) --gds $(HANDOFF_TOP)/pqs_top.gds \
-		--def $(TOP_FINAL)/pqs_top.def --macro-lef $(TOP_LEF) --limits signoff/pqs_top.limits.toml --upf $(HANDOFF_UPF) \
-		--rails $(TOP_RAILS) --out $(HANDOFF_TOP)
+	$(HANDOFF_PIN) python3 scripts/ir_results.py --design pqs_top --run $(HANDOFF_TOP_RUN) --run-name $(HANDOFF_TOP_RUN_NAME) \
+		--gds $(HANDOFF_TOP)/pqs_top.gds --def $(HANDOFF_TOP_FINAL)/pqs_top.def --macro-lef $(TOP_LEF) \
+		--limits $(HANDOFF_TOP_LIMITS) --upf $(HANDOFF_UPF) --rails $(TOP_RAILS) --out $(HANDOFF_TOP)
 
 # Top parasitics of each corner, from the same run
 $(HANDOFF_KEYS)/top_parasitics: FORCE

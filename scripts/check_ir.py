@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--top-report", required=True, help="sign-off report.json of the top")
     parser.add_argument("--upf", required=True)
     parser.add_argument("--tile-domain", default="PD_TILE")
+    parser.add_argument("--top-name", default="pqs_top", help="configuration name in the top's sign-off report")
     arguments = parser.parse_args()
 
     report = Report()
@@ -65,7 +66,7 @@ def main():
     rails = {"VDD": domain["power"], "VSS": domain["ground"]}
     pins = {rail: pin for pin, rail in rails.items()}
     tile = {rails.get(net, net): drop for net, drop in read_drops(report, arguments.tile_report, "tile", "pqs_tile").items()}
-    top = read_drops(report, arguments.top_report, "top", "pqs_top")
+    top = read_drops(report, arguments.top_report, "top", arguments.top_name)
 
     # Check each level's share and the sum of both on every rail
     for rail in sorted({domain["power"], domain["ground"]}):

@@ -1,6 +1,7 @@
 # Target checks beside sign-off
 
-.PHONY: checks check-clamps check-targets check-clock check-ir check-notch checks-bad-cases
+.PHONY: checks check-clamps check-targets check-clock check-ir check-notch checks-bad-cases eco-checks \
+	eco-project-checks
 
 BUILD ?= $(abspath build)
 CHECK_BUILD := $(BUILD)/checks
@@ -33,11 +34,36 @@ CHECK_SS_LIBS := $(foreach vt,RVT LVT SLVT,--lib-glob '$(CHECK_KIT_LIB)/asap7sc7
 
 CHECK_TILE_REPORT ?= $(BUILD)/signoff/pqs_tile/report.json
 CHECK_TOP_REPORT ?= $(BUILD)/signoff/pqs_top/report.json
+CHECK_TOP_NAME ?= pqs_top
 
 checks:
 	status=0; \
 	for target in check-clamps check-targets check-clock check-ir check-notch; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+# Run the same checks on the ECO top's final layout, in a folder of their own
+# The tile and its abstracts are those of release 1.1. The ECO's sign-off report carries the name
+# of its own configuration.
+CHECK_ECO_RUN ?= $(BUILD)/signoff/pqs_top_eco
+CHECK_ECO_NAME ?= pqs_top_eco
+CHECK_ECO_FILES = CHECK_BUILD=$(CHECK_BUILD)/eco CHECK_TOP_NETLIST=$(ECO_FINAL)/pqs_top.v \
+	CHECK_TOP_DEF=$(ECO_FINAL)/pqs_top.def CHECK_NOTCH_DEF=$(ECO_FINAL)/pqs_top.def \
+	CHECK_TOP_TIMED=$(CHECK_ECO_RUN)/layout/final.v CHECK_TOP_SPEF=$(CHECK_ECO_RUN)/parasitics/SS.spef \
+	CHECK_TOP_REPORT=$(CHECK_ECO_RUN)/report.json CHECK_TOP_NAME=$(CHECK_ECO_NAME)
+
+eco-checks:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks $(CHECK_ECO_FILES)
+
+# Run every project check of the ECO top, each even after a failure
+# The reset path check's bad case reads the release 1.1 top, which holds the tile resets high in shift.
+CHECK_ECO_TARGETS := eco-checks eco-sim-scan eco-sim-scan-case eco-sim-xcheck eco-sim-powerdown eco-flat-timing \
+	flat-timing-resets-case
+eco-project-checks:
+	status=0; \
+	for check in $(CHECK_ECO_TARGETS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { status=1; echo "$$check failed"; }; \
 	done; \
 	exit $$status
 
@@ -73,7 +99,8 @@ check-clock:
 
 # IR drop of each rail, shared between the levels
 check-ir:
-	python3 scripts/check_ir.py --tile-report $(CHECK_TILE_REPORT) --top-report $(CHECK_TOP_REPORT) --upf $(CHECK_UPF)
+	python3 scripts/check_ir.py --tile-report $(CHECK_TILE_REPORT) --top-report $(CHECK_TOP_REPORT) \
+		--top-name $(CHECK_TOP_NAME) --upf $(CHECK_UPF)
 
 # Each check on its bad input, which it must refuse with the listed failures
 # $(call check_expected,case): every line of tests/cases/CASE.expect must be in the case's log

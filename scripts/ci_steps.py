@@ -9,14 +9,18 @@ from pathlib import Path
 LOGS = Path("build/ci")
 
 # Each stage is a list of steps that run side by side
+# The first stage's jobs add up to 16 on the 15 cores of the CI machine, as before the ECO bench
+# came in. The top's mutants take longest, so the top keeps its 8 jobs and the tile gives up two.
 STAGES = [
     [
         ("reference model", "python3 -m pytest -q model/"),
         ("unit testbenches", "make unit-bench UNIT_CPUS=0-1"),
         ("tile bench, coverage and mutants",
-         "signoff run signoff/pqs_tile.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_tile"),
+         "signoff run signoff/pqs_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tile"),
         ("top bench, coverage and mutants",
          "signoff run signoff/pqs_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top"),
+        ("ECO top bench on the patched RTL",
+         "make eco-src && signoff run signoff/pqs_top_eco.toml --only lock,design,bench -j 2 --out build/signoff/ci_eco"),
     ],
     [("tile flow through global placement", "make tile-ci-place")],
     [("tile equivalence after global placement", "make tile-equiv")],

@@ -1,6 +1,7 @@
 # Flat timing across the tile edge
 
-.PHONY: flat-timing flat-timing-scan-en flat-timing-case flat-timing-tile flat-timing-dev
+.PHONY: flat-timing flat-timing-scan-en flat-timing-case flat-timing-tile flat-timing-dev flat-timing-resets \
+	flat-timing-resets-case eco-flat-timing
 
 FLAT_BUILD ?= $(BUILD)/flat
 FLAT_BAD := $(FLAT_BUILD)/bad
@@ -103,6 +104,38 @@ flat-timing-case:
 		done < tests/cases/$$case.expect; \
 		echo "$$case: refused as expected"; \
 	done
+
+# Time the tile resets in shift from the core reset synchronizer
+# Each tile's rst_n must be reached from the synchronizer's registers and meet setup and hold
+# at every corner. The release 1.1 top holds the pins high in shift, so it fails this check.
+FLAT_RESETS = $(FLAT_PIN) python3 scripts/check_tile_resets.py $(FLAT_LIBS) --corners $(FLAT_CORNERS) \
+	--timer "$(FLAT_TIMER)" --jobs $(FLAT_JOBS) $(FLAT_TOP) $(FLAT_TILE_SPEFS) --sdc $(FLAT_TOP_SDC) --mode shift
+
+flat-timing-resets:
+	mkdir -p $(FLAT_BUILD)
+	set -o pipefail; $(FLAT_RESETS) --out $(FLAT_BUILD)/resets 2>&1 | tee $(FLAT_BUILD)/resets.log
+
+# Run the reset check on the release 1.1 top, which it must refuse with the listed failures
+FLAT_RESETS_BAD := $(FLAT_BUILD)/resets_bad
+flat-timing-resets-case:
+	rm -rf $(FLAT_RESETS_BAD) && mkdir -p $(FLAT_RESETS_BAD)
+	! $(FLAT_RESETS) --out $(FLAT_RESETS_BAD) > $(FLAT_RESETS_BAD)/flat_timing_resets_bad.log 2>&1
+	@while IFS= read -r line; do \
+		grep -qF -- "$$line" $(FLAT_RESETS_BAD)/flat_timing_resets_bad.log \
+			|| { echo "flat_timing_resets_bad: not reported: $$line"; exit 1; }; \
+	done < tests/cases/flat_timing_resets_bad.expect
+	@echo "flat_timing_resets_bad: refused as expected"
+
+# Time the ECO top in every mode from its own sign-off files, the tiles as before
+FLAT_ECO_RUN ?= $(BUILD)/signoff/pqs_top_eco
+FLAT_ECO_FILES = FLAT_BUILD=$(FLAT_BUILD)/eco FLAT_TOP_NETLIST=$(FLAT_ECO_RUN)/layout/final.v \
+	FLAT_TOP_SPEF_SS=$(FLAT_ECO_RUN)/parasitics/SS.spef FLAT_TOP_SPEF_FF=$(FLAT_ECO_RUN)/parasitics/FF.spef
+
+eco-flat-timing:
+	status=0; \
+	$(MAKE) --no-print-directory flat-timing $(FLAT_ECO_FILES) || status=1; \
+	$(MAKE) --no-print-directory flat-timing-resets $(FLAT_ECO_FILES) || status=1; \
+	exit $$status
 
 # Time a development stand-in for the top's sign-off files
 # This extracts a copy of the top's final DEF with the kit's rules, for use before sign-off has

@@ -402,6 +402,7 @@ def write_tables(folder, design, rows, header):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True)
+    parser.add_argument("--run-name", help="configuration name in the sign-off report, the design when left out")
     parser.add_argument("--run", required=True, help="sign-off run folder of the level")
     parser.add_argument("--gds", required=True, help="the hand-off GDS, which the run must have judged")
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF, for outlines")
@@ -415,7 +416,7 @@ def main():
 
     # Read the run, the limits, the power intent and the outlines
     report_path = os.path.join(arguments.run, "report.json")
-    report = read_report(report_path, arguments.design, arguments.gds)
+    report = read_report(report_path, arguments.run_name or arguments.design, arguments.gds)
     section, items = read_items(report, report_path, arguments.rails)
     share = read_share(arguments.limits)
     supplies = supply_nets(read_upf(arguments.upf), arguments.rails, arguments.domain)

@@ -97,6 +97,9 @@ module scan_top_tb;
   `include "scan_shift.svh"
 
   // Power and test controls, which must hold still while the controller's flops shift
+  // Since release 1.2 the tile resets follow the core reset synchronizer in test mode, whose flops
+  // shift too, so they must follow it instead of staying released.
+  bit tile_resets_from_core = $test$plusargs("tile_resets_from_core");
   int pwr_req_faults = 0;
   int clamp_faults = 0;
   int reset_faults = 0;
@@ -113,7 +116,12 @@ module scan_top_tb;
   function automatic void check_controls();
     if (pwr_req !== 1'b1) report_fault(pwr_req_faults, $sformatf("pwr_req is %b", pwr_req));
     if (clamp_enable !== '1) report_fault(clamp_faults, $sformatf("clamp enables are %b", clamp_enable));
-    if (tile_rst_n !== 8'hFF) report_fault(reset_faults, $sformatf("tile resets are %b", tile_rst_n));
+    if (tile_resets_from_core) begin
+      if (tile_rst_n !== {8{core_reset_n}})
+        report_fault(reset_faults, $sformatf("tile resets are %b with the core reset at %b", tile_rst_n, core_reset_n));
+    end else if (tile_rst_n !== 8'hFF) begin
+      report_fault(reset_faults, $sformatf("tile resets are %b", tile_rst_n));
+    end
     if (tile_clk !== {8{clk}}) report_fault(clock_faults, $sformatf("tile clocks are %b with clk %b", tile_clk, clk));
   endfunction
 

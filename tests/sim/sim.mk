@@ -1,6 +1,7 @@
 # Scan, unknown-state and power-down simulations
 
-.PHONY: sim sim-scan sim-xcheck sim-powerdown sim-cases sim-scan-case sim-xcheck-case sim-powerdown-case
+.PHONY: sim sim-scan sim-xcheck sim-powerdown sim-cases sim-scan-case sim-xcheck-case sim-powerdown-case \
+	eco-sim eco-sim-scan eco-sim-xcheck eco-sim-powerdown eco-sim-scan-case
 
 SIM_BUILD := $(BUILD)/sim
 SIM_CPUS ?= 4-6
@@ -63,6 +64,52 @@ sim-powerdown:
 	rm -f $(SIM_BUILD)/powerdown/verdict.log
 	set -o pipefail; $(SIM_CHECK) powerdown --name top --netlist $(if $(SIM_TOP_ROUTED),$(SIM_TOP_ROUTED),$(SIM_TOP_PLACED)) \
 		--tile-netlist $(SIM_TILE_LATEST) 2>&1 | tee $(SIM_BUILD)/powerdown/verdict.log
+
+# ECO top: its patched RTL, its synthesis and its final netlist
+# The tiles are those of release 1.1, so their own runs are not repeated. The ECO has no placed
+# netlist, and every input must exist, since a missing one fails its run.
+SIM_ECO_BUILD ?= $(BUILD)/sim/eco
+SIM_ECO_RTL ?= $(ECO_SRC)/rtl
+SIM_ECO_SYNTH ?= $(ECO_NETLIST)
+SIM_ECO_ROUTED ?= $(ECO_FINAL)/pqs_top.v
+SIM_ECO_TILE ?= $(BUILD)/pqs_tile/final/pqs_tile.v
+
+eco-sim: eco-sim-scan eco-sim-xcheck eco-sim-powerdown
+
+eco-sim-scan eco-sim-xcheck eco-sim-powerdown: SIM_BUILD = $(SIM_ECO_BUILD)
+
+eco-sim-scan:
+	$(SIM_CHECK) scan --level top --name top_routed --netlist $(SIM_ECO_ROUTED) --tile-netlist $(SIM_ECO_TILE) \
+		--registers $(SIM_ECO_SYNTH) --tile-registers $(SIM_TILE_SYNTH) --tile-resets core
+
+# The release 1.1 top, whose tile resets stay released in shift, must fail the ECO's rule that they
+# follow the core reset synchronizer
+eco-sim-scan-case: SIM_BUILD = $(SIM_ECO_BUILD)
+eco-sim-scan-case:
+	mkdir -p $(SIM_BUILD)/cases
+	$(SIM_CHECK) scan --level top --name case_released_resets --netlist $(SIM_TOP_ROUTED) --tile-netlist $(SIM_ECO_TILE) \
+		--registers $(SIM_TOP_SYNTH) --tile-registers $(SIM_TILE_SYNTH) --tile-resets core \
+		2>&1 | tee $(SIM_BUILD)/cases/eco_released_resets.log; \
+		test $${PIPESTATUS[0]} -ne 0 || { echo "The check passed the release 1.1 tile resets"; exit 1; }
+	grep -qF "tile resets are 11111111 with the core reset at" $(SIM_BUILD)/cases/eco_released_resets.log \
+		|| { echo "Not reported: tile resets held released"; exit 1; }
+	@echo "The check refused the release 1.1 tile resets as expected"
+
+eco-sim-xcheck:
+	status=0; \
+	$(SIM_CHECK) xcheck --level top --name top_rtl --rtl $(SIM_ECO_RTL) || status=1; \
+	$(SIM_CHECK) xcheck --level top --name top_synth --netlist $(SIM_ECO_SYNTH) \
+		--tile-netlist $(SIM_TILE_SYNTH) || status=1; \
+	$(SIM_CHECK) xcheck --level top --name top_routed --netlist $(SIM_ECO_ROUTED) \
+		--tile-netlist $(SIM_ECO_TILE) || status=1; \
+	exit $$status
+
+# Keep the verdict beside the simulator's log, for the hand-off
+eco-sim-powerdown:
+	mkdir -p $(SIM_BUILD)/powerdown
+	rm -f $(SIM_BUILD)/powerdown/verdict.log
+	set -o pipefail; $(SIM_CHECK) powerdown --name top --netlist $(SIM_ECO_ROUTED) --tile-netlist $(SIM_ECO_TILE) \
+		2>&1 | tee $(SIM_BUILD)/powerdown/verdict.log
 
 # Bad cases, each of which its check must refuse with every line of its expectation
 # $(call SIM_CASE,case,arguments of the check)
