@@ -69,10 +69,7 @@
       "+test=mem_stall +seed=8",
       "+test=fabric_reset +seed=9",
       "+test=min_reset +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=crossing +seed=11",
-      "+test=leave_scan +seed=21",
-      "+test=leave_scan +seed=22 +verilator+rand+reset+2 +verilator+seed+22",
-      "+test=leave_scan +seed=23 +verilator+rand+reset+2 +verilator+seed+23"
+      "+test=leave_scan +seed=21 +verilator+rand+reset+2 +verilator+seed+21"
     ]
   },
   "spec": "doc/specification.rst",

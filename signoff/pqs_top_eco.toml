@@ -29,6 +29,23 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 
+# The bench takes twelve runs at most: the locked bench's eleven runs that keep test_mode low but
+# crossing, and leave_scan from a random start. crossing and two more starts of leave_scan run on the
+# patched RTL here, for coverage and mutants.
+[[extra_bench]]
+top = "pqs_top_tb"
+files = ["build/pqs_top_eco/src/tb/pqs_top_tb.sv"]
+plusargs = [
+  "+test=crossing +seed=11",
+  "+test=leave_scan +seed=22 +verilator+rand+reset+2 +verilator+seed+22",
+  "+test=leave_scan +seed=23 +verilator+rand+reset+2 +verilator+seed+23"
+]
+
+# The release 1.1 tile reset, put back into the ECO's RTL copy, must fail the testbench
+[[fault]]
+patch = "tests/cases/eco_release_1_1_reset.patch"
+fails = "bench"
+
 [[macro]]
 name = "pqs_tile"
 lef = "build/pqs_tile/views/pqs_tile.lef"
