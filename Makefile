@@ -50,7 +50,8 @@ tile-picture:
 # release 1.2 with its sign-off and checks, and the hand-off views last
 # The placed DEFs and netlists are built too, since the target check and the scan and X runs of
 # the placed netlists read them. The hand-off takes the ECO top, so it runs after the ECO checks,
-# whose clamp and power-down logs it reads.
+# whose clamp and power-down logs it reads. The ECO's bench holds twelve runs, the command's
+# most, so the locked crossing run's gate simulation runs in a configuration variant of its own.
 # Every step runs even after a failure, so that one run shows every miss.
 .PHONY: signoff
 signoff:
@@ -64,6 +65,8 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
 	signoff run signoff/pqs_top_eco.toml -j 8 || status=1; \
+	signoff run signoff/pqs_top_eco.toml -D runs=_crossing --only design,bench,gatesim -j 8 \
+		--out build/signoff/pqs_top_eco_crossing || status=1; \
 	$(MAKE) --no-print-directory eco-project-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-files || status=1; \
 	exit $$status

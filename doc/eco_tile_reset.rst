@@ -173,12 +173,13 @@ Checks
      - On
    * - The locked testbench, every run
      - patched RTL, ECO synthesis and final netlists (sign-off gate simulation
-       from three random starts and all ones)
+       from three random starts and all ones), crossing by a run of its own
+       (see below)
    * - New run leave_scan: random shift data, one pair of resets in test mode,
        test_mode low, then traffic with no second reset; every port judged from
        the end of the reset
-     - patched RTL from several starts, ECO final netlist; seen to fail on
-       release 1.1 first
+     - patched RTL from three random starts, ECO synthesis and final netlists;
+       seen to fail on release 1.1 first
    * - Planted fault: the release 1.1 tile reset put back into the ECO's RTL
        copy
      - the testbench must fail
@@ -191,6 +192,15 @@ Checks
        run, power-down and restart, clamp check, notch check, IR shares,
        targets
      - ECO final layout
+
+The sign-off command takes twelve runs of a testbench at most, and the locked
+bench has twelve. The ECO's bench therefore holds the eleven locked runs other
+than crossing, and leave_scan from one random start. crossing and two more
+random starts of leave_scan run on the patched RTL as an extra bench, which
+coverage and the mutant draw use. The configuration's variable runs gives the
+bench crossing alone (signoff run signoff/pqs_top_eco.toml -D runs=_crossing
+--only design,bench,gatesim), and make signoff runs it so for crossing's gate
+simulation on the ECO's netlists.
 
 Targets
 =======

@@ -1,8 +1,12 @@
 # Scheduler top of release 1.2: the functional ECO on the routed release 1.1 top
 
 include = "signoff/pqs_top.limits.toml"
-design = "designs/pqs_top_eco.json"
+design = "designs/pqs_top_eco$runs.json"
 patience = 3
+
+# -D runs=_crossing gives the bench the locked crossing run alone, for its gate simulation
+[vars]
+runs = ""
 
 # The patched RTL's synthesis, and the ECO's final layout
 [files]
