@@ -10,12 +10,12 @@ place and connect the block. Every port, format and register is specified in the
 Sapele-PQS Interface, and the Sapele-PQS Specification derives the sizes and
 margins behind them.
 
-The block is not signed off. In run Release 1.1 the tile gave SIGNOFF PASS and
-the top SIGNOFF OPEN. The top passed 26 checks. Its placement and macro checks
-stay open, because both take each tile as its bounding box, and the notch check
-stands in for them, as section Tile abstract describes. One gate simulation of
-the bench's test_mode run stays open too: it judges the memory link in the two
-cycles between lowering test_mode and the resets that section Scan requires.
+The block is not signed off. The top you receive is release 1.2, the routed top
+of release 1.1 with a functional ECO that resets the tiles with the core reset
+in test mode (section Leaving scan). In run Release 1.2 the tile gave SIGNOFF
+PASS and the ECO top SIGNOFF OPEN. The ECO top's placement and macro checks stay
+open, because both take each tile as its bounding box, and the notch check
+stands in for them, as section Tile abstract describes.
 
 Clocks
 ======
@@ -540,7 +540,9 @@ the L:
   or when a notch cell is off a row.
 
 On the final top of run Release 1.1 the notch check found none of the 129,248
-cells on a tile's L and none off a row.
+cells on a tile's L and none off a row, and on the ECO top of run Release 1.2
+none of its 129,278 cells. Sign-off reported 264 faults and 81,425 overlaps on
+the ECO top.
 
 Hand-off views
 ==============
@@ -552,18 +554,18 @@ Checks behind these notes
 =========================
 
 The top testbench's runs, which passed at RTL and as gate simulation of the
-final netlist in run Release 1.1, cover the sequences above: sleep and
-wake (sleep, power), a core reset in OFF with a stale acknowledge (power), core
-resets with reads and the fence read outstanding (fence), both resets at their
-minimum length (min_reset), a fabric reset alone (fabric_reset) and the exit
-from scan (test_mode). The exit from scan failed from one of the three random
-start states of the final netlist: the bench judges the memory link in the two
-cycles after test_mode falls, before the resets that section Scan requires, and
-there the scanned-in data of tile 7 put spill traffic on the link.
+ECO's synthesized and final netlists in run Release 1.2, cover the sequences
+above: sleep and wake (sleep, power), a core reset in OFF with a stale
+acknowledge (power), core resets with reads and the fence read outstanding
+(fence), both resets at their minimum length (min_reset), a fabric reset alone
+(fabric_reset), the exit from scan with a second pair of resets (test_mode) and
+the exit from scan with one pair of resets and every port judged from its end
+(leave_scan). Release 1.1's final netlist failed test_mode from one random start
+and fails leave_scan from every start.
 
 The project's netlist simulations (scan shift, unknown state after reset, and
-power-down and restart) also passed on the final netlists of both levels in run
-Release 1.1.
+power-down and restart) also passed on the final netlists of the tile and the
+ECO top in run Release 1.2.
 
 These points are not checked by any testbench or sign-off mode:
 

@@ -28,17 +28,18 @@ hardened levels with no macros.
        isolation clamps
      - 1
      - 15,000
-     - 32,807
+     - 32,823
    * - block
      -
      -
      - 231,000
-     - 185,575
+     - 185,591
 
 The plan put the block at about 231,000 cells as placed. The final layouts hold
-185,575 (run Release 1.1), counted without taps, fill and decap cells, of
-which 158,440 come from synthesis and the rest are clock tree, buffers and hold
-padding. The tiles are smaller than planned because ASAP7's flops and muxes map
+185,591 (run Release 1.2), counted without taps, fill and decap cells, of
+which 158,440 come from synthesis and the rest are clock tree, buffers, hold
+padding and the 16 cells that the ECO of release 1.2 adds net (24 added, 8
+removed, section Test). The tiles are smaller than planned because ASAP7's flops and muxes map
 to fewer cells than the plan assumed (16,628 synthesized, section Tile), and
 BANKS is already at its largest value of 2. The top is larger than its 15,000:
 it synthesizes to 25,416 cells (18,744 before the insert queues), and the
@@ -46,7 +47,7 @@ layout adds 7,391 more, among them 922 hold buffers (878 of them from the hold
 repair of the routed layout, the rest from the setup repair behind the clock
 tree), 729 clock buffers, the 433 buffers of the scan enable tree and the
 repeaters along the spine and channels (run Top buffer overhead classifies
-them). Nothing was added or taken away to reach a size. Order is exact within a heap
+them). These are release 1.1's figures, which the ECO keeps. Nothing was added or taken away to reach a size. Order is exact within a heap
 bank and relaxed across banks and tiles. Every port and register, with the
 outcome wherever requests meet, is given in the Sapele-PQS Interface. This
 document gives the structure behind them and derives the main sizes and margins.

@@ -155,6 +155,17 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 19,096 and 32,807
      - 3,647 and 5,670
 
+   * - `Top ECO tile reset`_
+     - pqs_top (ECO of release 1.1)
+     - GDS, sign-off run in parts, project checks
+     - +64.3
+     - 0
+     - +10.4 (FF)
+     - \-
+     - 0
+     - 32,823
+     - 5,671
+
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
@@ -169,3 +180,4 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: release_run.rst
 .. include:: top_buffer_overhead.rst
 .. include:: release_1_1.rst
+.. include:: top_eco_tile_reset.rst
