@@ -29,3 +29,20 @@ pqs_top,setup_slack_ns,0.064263
 pqs_top,synth_cells,25408
 pqs_top,timed_endpoints,58603
 pqs_top,wire_length_um,430752
+pqs_top_eco,bench_mops,6802.7
+pqs_top_eco,bench_mops_random,6801.7
+pqs_top_eco,bench_steady_end_ns,8391.9
+pqs_top_eco,bench_steady_start_ns,3687.9
+pqs_top_eco,cell_area_um2,5670.8
+pqs_top_eco,core_area_um2,56598.7
+pqs_top_eco,die_area_um2,73604.5
+pqs_top_eco,excepted_endpoints,676
+pqs_top_eco,exceptions,13
+pqs_top_eco,hold_slack_ns,0.009144
+pqs_top_eco,max_delays_ns,1.176
+pqs_top_eco,period_ns,1.176
+pqs_top_eco,power_mw,44.6723
+pqs_top_eco,setup_slack_ns,0.064307
+pqs_top_eco,synth_cells,25238
+pqs_top_eco,timed_endpoints,58611
+pqs_top_eco,wire_length_um,430784
