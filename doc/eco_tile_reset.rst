@@ -68,8 +68,9 @@ power-state control is in UP after the reset of step 2.
      - Not needed; a second pair of resets is allowed and harmless
 
 From the end of the reset in step 2 no port carries a transfer that the block
-starts, and the block is in the state of a core reset with test_mode low: the
-power-state control in UP, the tiles empty and clamped once test_mode falls.
+starts but the fence read that every core reset issues, and the block is in the
+state of a core reset with test_mode low: the power-state control in UP, the
+tiles empty and clamped once test_mode falls.
 
 The cones
 =========

@@ -487,8 +487,9 @@ reset clears the tiles and the top together. Leave scan in this order:
 #. Lower test_mode. The clamps close and the tile resets are held by the
    power-state control.
 
-From the end of the reset in step 2 the block starts no transfer on any port,
-and after step 3 it is in the state of a core reset with test_mode low. Set the
+From the end of the reset in step 2 the block starts no transfer on any port but
+the fence read that every core reset issues, and after step 3 it is in the
+state of a core reset with test_mode low. Set the
 clocks to their functional periods, configure the block and enable it. A second
 pair of resets after step 3 is allowed and changes nothing. The tiles are reset
 again when the power-up that follows passes RESET.

@@ -697,10 +697,10 @@ scan_in[39:32] are unread.
 
 After a shift, one pair of resets with test_mode high, as the Sapele-PQS
 Integration Notes, section Leaving scan, give it, clears every flop that has a
-reset in the tiles and the top. From the end of that reset no port starts a
-transfer: mem_req_valid, every ext*_valid and every ins*_ready stay low until
-the block is enabled, and the registers read their reset values once test_mode
-is low.
+reset in the tiles and the top. From the end of that reset the block behaves as
+after any core reset: the only memory request is the fence read, no extract
+stream is valid and every insN_ready stays low until the block is enabled, and
+the registers read their reset values once test_mode is low.
 
 Where requests meet
 ===================

@@ -867,7 +867,7 @@ and the top together. Before functional use you lower scan_en, apply both
 resets and lower test_mode, as the Sapele-PQS Integration Notes, section Leaving
 scan, describe. The block is then in the state of a core reset with test_mode
 low: the power-state control in UP, the tiles empty and clamped, and no
-transfer on any port. A second pair of resets is allowed and changes nothing.
+transfer on any port but the fence read that every core reset issues. A second pair of resets is allowed and changes nothing.
 While the core reset is released in test mode the tile resets stay released, so
 a scan load is neither cleared nor disturbed. During shift the synchronizer's
 flops are in a chain, so the tile resets carry their shifted bits, which no
