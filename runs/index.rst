@@ -166,6 +166,17 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 32,823
      - 5,671
 
+   * - `Release 1.2`_
+     - both levels and the ECO top
+     - GDS, whole sign-off runs, project checks, hand-off
+     - tile +66.1, ECO top +64.3
+     - 0
+     - tile +8.7, ECO top +10.4 (FF)
+     - tile 0, top 0
+     - 0
+     - 19,096 and 32,823
+     - 3,647 and 5,671
+
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
@@ -181,3 +192,4 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: top_buffer_overhead.rst
 .. include:: release_1_1.rst
 .. include:: top_eco_tile_reset.rst
+.. include:: release_1_2.rst

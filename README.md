@@ -9,70 +9,83 @@ holds the AHB-Lite registers, power-state control and isolation clamps.
 
 ![Final top layout](doc/images/pqs_top_placed.png)
 
-*Final top layout: the eight tiles' L outlines in grey, the channels and spine tinted, the
-cells of the west, centre and east hubs and of the notches in colour (run Top buffer
-overhead).*
+*Final top layout of release 1.2, the routed release 1.1 top with the ECO's 24 cells in the
+notches: the eight tiles' L outlines in grey, the channels and spine tinted, the cells of the
+west, centre and east hubs and of the notches in colour (run Top ECO tile reset).*
 
 ## Status
 
-Release 1.1. The figures below come from one `make signoff` and one `make handoff` of a clean
-checkout of commit 4f0f132, recorded as Release 1.1 in `runs/index.rst`. Release 1.0 stands at
-commit a05325e with its figures in run Release run. Both levels run from the RTL to GDS, and
-the RTL is frozen (specification, section RTL freeze). The design is **not signed off** by the
-sign-off command as a whole, because two of the top's checks stay open as rows of the command
-itself and one gate simulation of the locked bench stays pending.
+Release 1.2. The figures below come from one `make signoff` and one `make handoff` of a clean
+checkout of commit a8df969, recorded as Release 1.2 in `runs/index.rst`. Release 1.1
+stands at commit 4f0f132 and release 1.0 at a05325e, each with its run record. The release
+run took 125 minutes, and CI (`.ci/run` on a clean clone of dc419fe, the release's code) passed
+10 of 10 steps in 17 minutes. Both levels run
+from the RTL to GDS, and the RTL is frozen (specification, section RTL freeze). The design is
+**not signed off** by the sign-off command as a whole, because two of the top's checks stay
+open as rows of the command itself.
 
-What changed from 1.0: the top's layout lost its buffer overhead at its causes (run Top buffer
-overhead). The routed top holds 32,807 cells instead of 40,850, with 922 hold buffers instead of
-5,417, and the block draws 44.67 mW instead of 45.68 mW. The RTL, the constraints, the floorplan
-and the tile are those of 1.0.
+What changed from 1.1: a functional ECO on the routed release 1.1 top (Sapele-PQS ECO: Tile
+Reset in Scan, run Top ECO tile reset). In release 1.1, test_mode held every tile reset
+released, so a core reset given in test mode cleared the top and left the tiles with their
+shifted state, and the unclamped tiles could put spill requests on the memory link until a
+second pair of resets. With the ECO, each tile's reset follows the top's synchronized core
+reset while test_mode is high, so one pair of resets leaves scan, and after it the block starts
+no transfer but the fence read that every core reset issues.
 
-- The scan chains of the top are reordered once the clock tree stands, so that each visits its
-  clock leaves one after another. Shift neighbours on different leaves had taken 4,230 hold
-  buffers.
-- scan_en gets a tree built by place after global placement: 400 leaf and 34 branch buffers,
-  where the placer's repair had spent 3,036 buffers.
-- Hold is repaired once, on the extracted wires of the routed top, with the kit's delay cells,
-  to a margin of 8 ps that is derived from the measured cost of legalizing and routing the new
-  cells. Of the 922 hold buffers, 878 come from that repair and 44 from the setup repair behind
-  the clock tree. Release 1.0's README gave 3,159, the ECO's share, and its specification 5,425
-  for the total, which counted by name is 5,417.
-- The global route ends without overflow, and detailed routing starts only at 0 again.
+- The change is a patch in `eco/` of a copy of the frozen RTL and testbench, which make applies
+  under `build/`. The frozen sources, constraints and scripts still rebuild release 1.1, whose
+  final DEFs the clean run reproduced byte for byte.
+- `make eco-final` synthesizes the patched RTL, traces the cones of the eight tile resets in it
+  and builds them in the routed top beside each notch with every other cell locked: 24 cells
+  added (an AO21, an AND2 and an inverter a tile), 8 OR gates removed, no cell moved, and only the
+  52 nets whose pins changed routed again. The tile is untouched.
+- A first form of the patch synthesized to one OA222 a tile, which left the timer a path from the
+  core reset to the tiles at 850 MHz that no functional input can sensitize; it missed setup by
+  231 ps, as the plan's review had predicted, and the patch was rewritten (design review item 24).
 
 Verdicts:
 
 - `pqs_tile`: SIGNOFF PASS (27 checks), unchanged.
-- `pqs_top`: SIGNOFF OPEN, 26 checks passed, one open row more than release 1.0 (the gate
-  simulation below), so release 1.0's verdict of two tool rows alone does not hold. Two checks
-  stay open as rows of the sign-off command itself in
-  `signoff/pending`: placement (legal) and macros (overlap) take each tile as its bounding box,
-  while the specification places the top's clamps, notch registers, taps and fill in each tile's
-  notch. Two checks stand in for them on the final layout: `scripts/check_notch.py` (`make
-  check-notch`, run by `make signoff`), which fails when any top cell, tap or fill lies on a
-  tile's L or a cell is off a row, and the flow's own placement check
-  (`flow/pqs_top/placers.tcl`), which excuses only faults against a tile's box. The gate
-  simulation of the bench's test_mode run on the final netlist from random start 1 stands in
-  `signoff/pending` (below).
-- Every project check passes: clamps against the UPF, targets, clock, IR shares, notch, scan
-  shift through all 40 chains, four-state and power-down simulations of the routed top, flat
-  timing in every mode with its scan_en reading, and the unit testbenches.
-- Still open in `signoff/pending`: the two tool rows, the gate simulation row, and three rows
-  for four drawn mutants that the benches cannot catch at their level's ports in correct use,
-  each with its reason. The mutant scores stay above their bars (tile 30 of 30 and 19 of 20, top
+- `pqs_top_eco`, the release 1.2 top: SIGNOFF OPEN on the two tool rows alone. Placement (legal)
+  and macros (overlap) take each tile as its bounding box, while the specification places the
+  top's clamps, notch registers, taps and fill in each tile's notch. `scripts/check_notch.py`
+  (`make eco-checks`, run by `make signoff`) stands in for them on the ECO's final layout, with
+  the flow's own placement check. The frozen check holds ports, pins, pin order, outline, clock
+  tree and placement to release 1.1, the eight removed OR gates excepted, and the ECO's
+  equivalence with the patched synthesis is proved.
+- `pqs_top`, the frozen release 1.1 top: SIGNOFF OPEN, as in run Release 1.1, with the two tool
+  rows and the gate simulation of the locked test_mode run from random start 1, which the ECO
+  mends (that run passes from every start on the ECO's netlists).
+- Every project check passes on the ECO top: clamps against the UPF, targets, clock, IR shares,
+  notch, scan shift through all 40 chains (the tile resets now follow the core reset
+  synchronizer in shift), four-state and power-down simulations, flat timing in every mode, and
+  the shift timing of the tile resets from the synchronizer. The new testbench run leave_scan
+  fails on release 1.1 (RTL, synthesized and final netlists, every start) and passes on the ECO.
+- `signoff/pending` holds the two tool rows of each top configuration, the frozen top's gate
+  simulation row with its pointer to the ECO, and rows for the drawn mutants that the benches
+  cannot catch at their level's ports in correct use (tile 30 of 30 and 19 of 20; top and ECO top
   28 of 30 and 19 of 20).
 - Known weak points:
-  - The bench's test_mode run judges the memory link in the two cycles between lowering
-    test_mode and the resets that the specification requires after scan. On the final netlist,
-    whose chains are now reordered, random start 1 leaves spill traffic of tile 7 on the link in
-    those cycles and the run fails (4 errors). The bench is locked, so the row stays pending.
-  - Flat timing passes in every mode, but its hold at FF fell from +8.2 to +1.3 ps, on the port
-    ext1_data[32]. Flat timing counts the ports from the block's mean arrival, which lies among
-    the tiles' registers, and these now see the clock 13 to 18 ps after the top's at FF. Two
-    attempts (a hold margin of 12 ps, a clock balance over both corners) did not mend it (run
-    Top buffer overhead).
-  - The zero overflow of the global route was reached at the flow's default of 6 threads; at 8
-    threads an earlier layout of the series ended 3 gcells over. Every overflowing gcell seen
-    stood on a column of the M5 straps' via stacks in the spine.
+  - The sign-off command takes twelve runs of a bench, and the locked bench has twelve. The ECO's
+    bench holds eleven of them and leave_scan; the locked crossing run's gate simulation on the
+    ECO's netlists runs in a configuration variant of its own (`-D runs=_crossing`), and two
+    more starts of leave_scan run on the RTL only, for coverage and mutants.
+  - leave_scan fails on release 1.1 only through stale spill writes on the memory link; its
+    extract, insert-ready and second-reset checks were seen to fire only in probe copies of the
+    bench. On the RTL the scan ports do nothing, so there the tiles' state comes from the traffic
+    before scan, and random starts change nothing, since every control flop is reset.
+  - The functional tile reset path from reset_hold is not observable in test mode, so no scan
+    pattern tests it, in release 1.1 or 1.2 (design review item 23).
+  - When test_mode changes with both resets released, the tile reset can pulse low for a gate
+    delay. No clock edge may come within five core periods of such a change, which the bench
+    asserts, so the pulse resets nothing.
+  - The ECO adds 24 cells against a target of at most 24, because the AND2 that synthesis shares
+    among the tiles is cloned into every notch and every notch needs its own inverter.
+  - Flat timing passes in every mode, but its hold at FF is +1.5 ps on the port ext1_data[32]
+    (+1.3 ps in release 1.1). Flat timing counts the ports from the block's mean arrival, and the
+    tiles' registers see the clock 13 to 18 ps after the top's at FF (run Top buffer overhead).
+  - The zero overflow of the top's global route was reached at the flow's default of 6 threads;
+    at 8 threads an earlier layout of the series ended 3 gcells over.
   - The 375 hold buffers behind the input ports, the long nets between the hubs and the port
     trees on the top edge follow from the port budgets and the floorplan and were left.
   - The top bench holds insN_ready low to 7 cycles in a row without the specification's
@@ -83,7 +96,7 @@ Verdicts:
     sleep_with_queued_inserts checks have not been seen to fail from their own phase.
   - Another mutant draw (signoff's `--seed 2`) caught 26 of 30 and 18 of 20 at the top in
     release 1.0, still above the bars; its survivors lie in the tile and the hubs and were not
-    analysed. It was not run again for 1.1.
+    analysed. It was not run again for 1.1 or 1.2.
   - The sign-off command's DRC runs on 154 of the top's 768 windows.
 
 ## Targets and results
@@ -92,14 +105,17 @@ Each figure names its record in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.176 ns, slack at least 0 | tile +66.1 ps, top +64.3 ps (func_off; func +68.7 ps), routed and extracted | Release 1.1 |
-| Hold at SS and FF | at least 0 | tile +8.7 ps (FF); top +10.4 ps at FF, +9.1 ps at SS (func_off) | Release 1.1 |
+| Core clock, setup at SS | 1.176 ns, slack at least 0 | tile +66.1 ps, ECO top +64.3 ps (func_off; func +67.6 ps, release 1.1 +68.7 ps), routed and extracted | Release 1.2 |
+| Hold at SS and FF | at least 0 | tile +8.7 ps (FF); ECO top +10.4 ps at FF, +9.1 ps at SS (func_off), as release 1.1 | Release 1.2 |
 | Tile throughput | 850 Mops | 850.3 Mops | Release 1.1 (tile bench, test=workload) |
-| Block throughput | 6,800 Mops | 6,802.7 Mops, inserts steered to four different tiles each cycle; 6,801.7 Mops with random vertices (goal 6,795.0 in the bench) | Release 1.1 |
-| Cells per level | planned 27,000 a tile and 15,000 top, 231,000 for the block | tile 16,628 synthesized and 19,096 placed; top 25,416 and 32,807; block 185,575 placed | Release 1.1 |
-| Top cells without taps, fill and decap | at most 37,000 (release 1.1) | 32,807, against 40,850 in release 1.0 | Release 1.1 |
+| Block throughput | 6,800 Mops | 6,802.7 Mops, inserts steered to four different tiles each cycle; 6,801.7 Mops with random vertices (goal 6,795.0 in the bench), the same on the ECO's patched RTL | Release 1.2 |
+| Cells per level | planned 27,000 a tile and 15,000 top, 231,000 for the block | tile 16,628 synthesized and 19,096 placed; top 25,416 and 32,807 in release 1.1, 32,823 after the ECO; block 185,591 placed | Release 1.2 |
+| Top cells without taps, fill and decap | at most 37,000 (release 1.1) | 32,823 after the ECO (32,807 in release 1.1, 40,850 in release 1.0) | Release 1.2 |
 | Top hold buffers | at most 2,700 (release 1.1) | 922, of which 878 from the hold repair of the routed layout; 5,417 in release 1.0 | Release 1.1, Top buffer overhead |
 | Top global route | no overflow, detailed routing gated at 0 (release 1.1) | 0 gcells over, gate at 0 | Release 1.1 |
+| ECO cells added and moved | at most 24 added, 0 moved, fill, taps and decap left out | 24 added (8 AO21, 8 AND2, 8 inverters), 8 removed, 0 moved | Release 1.2 |
+| ECO nets rerouted | recorded, every other net named | 52: the 44 nets whose pins changed and the 8 old tile reset nets; the router touched no other | Release 1.2, Top ECO tile reset |
+| Leaving scan with one pair of resets | no transfer after the reset but the fence read, tiles empty, correct traffic after | leave_scan passes on the ECO (RTL from three random starts, synthesized and final netlists from three random starts and all ones); fails on release 1.1 | Release 1.2 |
 | Tile utilization over the L | 58% | 57.3% at floorplan, 59.0% placed | Tile first sign-off |
 | Tile shape | L, 3:2 box, one quarter notched | 108.54 x 72.36 um, notch 54.27 x 36.18 um | Release 1.1 |
 | Outline goals | tile at most 7,854.0 um2, top at most 73,604.6 um2 | 7,853.95 and 73,604.5 um2 | Release 1.1 |
@@ -107,13 +123,13 @@ Each figure names its record in `runs/index.rst`.
 | Scan chains | at most 1,500 flops | tile 1,484 to 1,485; top 1,328 to 1,330 (clk) and 94 (fabric_clk) | Release 1.1 (scan shift simulation) |
 | SLVT share | at most 28% of cells | tile 0%, top 0% | Release 1.1 |
 | Tile clock insertion at SS | at most 250 ps | 188.5 ps (sign-off's mean arrival) | Release 1.1 |
-| Port registers from the mean arrival | within 30 ps | tile 7.4 ps, top 13.7 ps (worst over modes and corners) | Release 1.1 |
-| Static IR drop | 0.6% tile, 1.8% top | tile 0.164%; top VDD 0.964%, VDD_PQ 0.866%, VSS 0.633% | Release 1.1 |
+| Port registers from the mean arrival | within 30 ps | tile 7.4 ps, ECO top 13.7 ps (worst over modes and corners) | Release 1.2 |
+| Static IR drop | 0.6% tile, 1.8% top (VDD_PQ at most 1.62% for the top's share) | tile 0.164%; ECO top VDD 0.964%, VDD_PQ 0.866%, VSS 0.633%, as release 1.1 | Release 1.2 |
 | Every tile output clamped | all 936 | 936, one AND2 each, on the always-on rail | Release 1.1 (clamp check) |
 | Power-down and restart | no unknown, correct results | 3,404 inserts back, no unknown in 9,395 top flops | Release 1.1 (power-down simulation) |
-| Line and branch coverage | 90% | 100% at both levels | Release 1.1 |
-| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 and 19, top 28 and 19 | Release 1.1 |
-| Power, workload at TT | none stated; at most 45.68 mW for release 1.1 | 44.67 mW for the block, 10.21 mW of it in the top's own cells (11.21 mW in release 1.0) | Release 1.1 |
+| Line and branch coverage | 90% | 100% at both levels and on the ECO's patched RTL | Release 1.2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | tile 30 and 19, top 28 and 19, ECO top 28 and 19 | Release 1.2 |
+| Power, workload at TT | none stated; at most 45.68 mW for release 1.1, within 1% of 44.67 mW for the ECO | 44.67 mW for the block after the ECO, as in release 1.1, 10.21 mW of it in the top's own cells (11.21 mW in release 1.0) | Release 1.2 |
 
 ## Using it
 
@@ -128,8 +144,9 @@ the project's sign-off and is not part of this repository.
 | `make unit-bench` | the unit testbenches of the heap bank and of the insert queues with the dispatcher |
 | `make model` | the Murphi models of the spill and refill protocol (not run in CI) |
 | `make tile-final`, `make top-final` | the layout flow of each level to GDS, stage by stage |
-| `make signoff` | both levels from the sources through both sign-off runs, then the hand-off views and every own check |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, as the Sapele-PQS Hand-off Views list them |
+| `make signoff` | both levels from the sources through their sign-off runs and own checks, then the ECO top (`make eco-final`) with its sign-off run and own checks (`make eco-project-checks`), and the hand-off files |
+| `make eco-final` | the release 1.2 ECO on the routed release 1.1 top: the patched copy of the RTL and bench, its synthesis, the cones and the ECO stage, to GDS |
+| `make handoff` | the hand-off views of the tile and the ECO top in `build/handoff/`, as the Sapele-PQS Hand-off Views list them |
 | `make checks`, `make sim-scan sim-xcheck sim-powerdown`, `make flat-timing` | the project's own checks of what sign-off does not judge, among them the notch check that stands in for the two bounding-box checks |
 | `make pictures`, `make top-ir-map` | the layout pictures and the drop map of a supply in `doc/images/` |
 | `make top-buffer-report` | the cells that the top's layout adds to its synthesized netlist, by stage and by the paths and nets that needed them |
@@ -142,6 +159,7 @@ Items that are not met yet stand in `signoff/pending` with their figures.
   sizes and margins
 - `doc/interface.rst`: what is seen at the ports and registers
 - `doc/design_review.rst`: the review findings and the test or run that covers each
+- `doc/eco_tile_reset.rst`: the reviewed plan of the release 1.2 ECO
 - `doc/integration.rst`: notes for chip integration
 - `doc/handoff.rst`: the hand-off views, the command that makes each and the run behind it
 - `doc/insert_queues.rst`: the reviewed plan for the per-tile insert queues in the top (design
