@@ -19,7 +19,12 @@ set lib_dir $platform_dir/lib/NLDM
 set_thread_count 8
 
 # Read the slow corner, RVT first so that flops and clock cells come from it
-foreach vt {RVT LVT} {
+# A speed grade names its own thresholds in PQS_TILE_VTS, the first for the flops.
+set vts {RVT LVT}
+if {[info exists ::env(PQS_TILE_VTS)]} {
+  set vts $::env(PQS_TILE_VTS)
+}
+foreach vt $vts {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
     foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*] {
       read_liberty $lib
@@ -29,15 +34,21 @@ foreach vt {RVT LVT} {
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+if {"SLVT" in $vts} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 flow_source $platform_dir/setRC.tcl
 
-# Bar weak cells, every flop without a scan twin and every LVT flop
+# Bar weak cells, every flop without a scan twin and flops of every threshold but the first
 # DFFHQN maps one to one onto SDFH in layout. Clock gates come from the RTL alone.
-set_dont_use {
+set dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
-  DFFHQN*_ASAP7_75t_L
 }
+foreach vt [lrange $vts 1 end] {
+  lappend dont_use DFFHQN*_ASAP7_75t_[dict get {RVT R LVT L SLVT SL} $vt]
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 
