@@ -11,11 +11,21 @@ if {[info exists ::SIGNOFF_MODE]} {
   set tile_mode flow
 }
 
+# Speed grade
+# The 1 GHz grade's configuration sets PQS_CORE_PERIOD and PQS_TILE_PORT_BUDGET, in ps.
+proc grade_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set core_period [grade_setting PQS_CORE_PERIOD 1176]
+
 # Core clock
 if {$tile_mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 1176
+  set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -43,8 +53,8 @@ set_load 2.0 [all_outputs]
 # period, is left outside the tile each way.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_budget 300
-set output_budget 300
+set input_budget [grade_setting PQS_TILE_PORT_BUDGET 300]
+set output_budget $input_budget
 
 # Reset from the power-state control
 set_input_delay {*}$outside -max $input_budget [get_ports rst_n]

@@ -14,11 +14,21 @@ if {$top_mode ni {flow func func_off shift}} {
   error "pqs_top.sdc: unknown mode $top_mode"
 }
 
+# Speed grade
+# The 1 GHz grade's configuration sets PQS_CORE_PERIOD and the PQS_*_BUDGET port budgets, in ps.
+proc grade_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set core_period [grade_setting PQS_CORE_PERIOD 1176]
+
 # Core clock
 if {$top_mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 1176
+  set clk_period $core_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -95,9 +105,9 @@ if {$top_mode eq "shift"} {
   set memory_budget $insert_budget
   set ahb_budget [expr {0.4 * $fabric_period}]
 } else {
-  set insert_budget 640
-  set extract_budget 590
-  set memory_budget 530
+  set insert_budget [grade_setting PQS_INSERT_BUDGET 640]
+  set extract_budget [grade_setting PQS_EXTRACT_BUDGET 590]
+  set memory_budget [grade_setting PQS_MEMORY_BUDGET 530]
   set ahb_budget 1000
 }
 
@@ -157,7 +167,7 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_scan_output
 # Asynchronous ports
 # Each is given its domain's clock with no delay only so that the timer follows it. The bounds below
 # replace that clock's checks, and a port that they cover has no budget.
-set crossing_bound 1176
+set crossing_bound $core_period
 set_input_delay {*}$core_outside 0 [get_ports {rst_n pwr_ack}]
 set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 set_output_delay {*}$core_outside 0 [get_ports pwr_req]

@@ -4,7 +4,22 @@
 .PHONY: tile-cts tile-groute tile-route tile-gds tile-final tile-signoff
 .PHONY: tile-check-floorplan tile-check-floorplan-case FORCE
 
-TILE_BUILD := $(BUILD)/pqs_tile
+# Speed grade
+# GRADE is empty for the 850 MHz part and _1000 for the 1 GHz grade, whose layout settings stand
+# in flow/pqs_tile_1000/config.mk. Its PQS_ settings (period, port budgets, thresholds) are
+# exported to every session, so that the constraints and reports read them too.
+GRADE ?=
+TILE_LEVEL := pqs_tile$(GRADE)
+TILE_CONFIG := flow/$(TILE_LEVEL)/config.mk
+empty :=
+space := $(empty) $(empty)
+grade_names = $(shell sed -n 's/^export \(PQS_[A-Z_]*\) = .*/\1/p' $(1))
+grade_value = $(shell sed -n 's/^export $(2) = //p' $(1))
+TILE_GRADE_NAMES := $(call grade_names,$(TILE_CONFIG))
+$(foreach name,$(TILE_GRADE_NAMES),$(eval export $(name) := $(call grade_value,$(TILE_CONFIG),$(name))))
+TILE_GRADE_SETTINGS := $(foreach name,$(TILE_GRADE_NAMES),$(name)=$(subst $(space),+,$($(name))))
+
+TILE_BUILD := $(BUILD)/$(TILE_LEVEL)
 TILE_RTL := rtl/pqs_tile.sv rtl/pqs_intake.sv rtl/pqs_spill_unit.sv rtl/pqs_heap_bank.sv \
 	rtl/pqs_clock_gate.sv rtl/pqs_sync.sv
 TILE_SDC := constraints/pqs_tile.sdc
@@ -30,7 +45,7 @@ PIN := taskset -c $(TILE_CPUS)
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
 TILE_ORFS = cd $(ROOT) && $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/pqs_tile/config.mk WORK_HOME=$(TILE_WORK) \
+	DESIGN_CONFIG=$(ROOT)/$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
 	NUM_CORES=$(TOOL_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 # Stage keys
@@ -47,7 +62,7 @@ FORCE:
 
 # Synthesis
 $(TILE_KEYS)/synth: FORCE
-	$(call stage_key,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(TILE_PARAMETERS) $(SYNTH_VERSION))
+	$(call stage_key,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(TILE_PARAMETERS) $(SYNTH_VERSION) $(TILE_GRADE_SETTINGS))
 
 $(TILE_NETLIST): $(TILE_KEYS)/synth
 	rm -rf $(TILE_SYNTH) && mkdir -p $(TILE_SYNTH)
@@ -59,7 +74,7 @@ tile-synth: $(TILE_NETLIST)
 
 # Floorplan, pins, scan flops and power grid
 $(TILE_KEYS)/floorplan: $(TILE_NETLIST) FORCE
-	$(call stage_key,$(TILE_NETLIST) $(TILE_SDC) flow/pqs_tile/config.mk flow/pqs_tile/notch.tcl \
+	$(call stage_key,$(TILE_NETLIST) $(TILE_SDC) $(sort flow/pqs_tile/config.mk $(TILE_CONFIG)) flow/pqs_tile/notch.tcl \
 		flow/pqs_tile/die.tcl flow/pqs_tile/pins.tcl flow/pqs_tile/floorplan.tcl flow/pqs_tile/pdn.tcl \
 		flow/pqs_tile/pdn_done.tcl flow/pqs_tile/wire_rc.tcl flow/common/scan_swap.tcl,$(TILE_DONT_USE) $(PNR_VERSION))
 

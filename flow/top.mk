@@ -3,9 +3,21 @@
 .PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-bumps top-ir-map top-early top-lef \
 	top-buffer-report
 
-TOP_BUILD := $(BUILD)/pqs_top
+# Speed grade, as for the tile
+# The 1 GHz grade is built from the release 1.2 function, the RTL with the ECO's patches applied.
+TOP_LEVEL := pqs_top$(GRADE)
+TOP_CONFIG := flow/$(TOP_LEVEL)/config.mk
+TOP_GRADE_NAMES := $(call grade_names,$(TOP_CONFIG))
+$(foreach name,$(TOP_GRADE_NAMES),$(if $(filter $(name),$(TILE_GRADE_NAMES)),\
+	$(if $(filter-out $($(name)),$(call grade_value,$(TOP_CONFIG),$(name))),$(error $(TOP_CONFIG) sets $(name) apart from $(TILE_CONFIG)))))
+$(foreach name,$(TOP_GRADE_NAMES),$(eval export $(name) := $(call grade_value,$(TOP_CONFIG),$(name))))
+TOP_GRADE_SETTINGS := $(foreach name,$(TOP_GRADE_NAMES),$(name)=$(subst $(space),+,$($(name))))
+
+TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
 TOP_TILE_ONLY := rtl/pqs_tile.sv rtl/pqs_intake.sv rtl/pqs_spill_unit.sv rtl/pqs_heap_bank.sv
 TOP_RTL := $(filter-out $(TOP_TILE_ONLY),$(sort $(wildcard rtl/pqs_*.sv)))
+TOP_PATCHED := $(BUILD)/pqs_top_eco/src
+TOP_SOURCES := $(if $(GRADE),$(addprefix $(TOP_PATCHED)/,$(TOP_RTL)),$(TOP_RTL))
 TOP_SDC := constraints/pqs_top.sdc
 TOP_CPUS ?= 1-6
 TOP_THREADS ?= 6
@@ -42,7 +54,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASRHQN* D
 TOP_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 TOP_ORFS = cd $(ROOT) && $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/pqs_top/config.mk WORK_HOME=$(TOP_WORK) \
+	DESIGN_CONFIG=$(ROOT)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	TECH_LEF=$(TOP_TECH_LEF) TOP_RUN_LEF=$(TOP_LEF) TOP_RUN_LIB=$(abspath $(TOP_TILE_SLOW_LIB)) \
 	TOP_RUN_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_RUN_GDS=$(abspath $(TOP_TILE_GDS)) \
@@ -58,14 +70,14 @@ define top_stage_key
 endef
 
 # Synthesis, the tile standing as its slow view
-$(TOP_KEYS)/synth: FORCE
-	$(call top_stage_key,$(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl $(TOP_TILE_SLOW_LIB),$(SYNTH_VERSION))
+$(TOP_KEYS)/synth: $(if $(GRADE),$(TOP_PATCHED)/patched) FORCE
+	$(call top_stage_key,$(TOP_SOURCES) $(TOP_SDC) tools/top_synth.tcl $(TOP_TILE_SLOW_LIB),$(SYNTH_VERSION)$(if $(GRADE), $(TOP_GRADE_SETTINGS)))
 
 $(TOP_NETLIST): $(TOP_KEYS)/synth
 	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
 	@echo "Synthesizing pqs_top"
 	$(TOP_PIN) $(SYNTH_EXE) tools/top_synth.tcl $(TOP_SYNTH) $(TOP_SDC) $(TOP_TILE_SLOW_LIB) $(TOP_THREADS) \
-		$(TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -n 30 $(TOP_SYNTH)/synth.log; exit 1; }
+		$(TOP_SOURCES) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -n 30 $(TOP_SYNTH)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst)" $(TOP_SYNTH)/results.txt
 
 top-synth: $(TOP_NETLIST)
@@ -82,7 +94,7 @@ top-lef: $(TOP_LEF)
 
 # Floorplan: tiles, rows, taps, scan flops and power grid
 $(TOP_KEYS)/floorplan: $(TOP_NETLIST) $(TOP_LEF) FORCE
-	$(call top_stage_key,$(TOP_NETLIST) $(TOP_LEF) $(TOP_TILE_FAST_LIB) $(TOP_SDC) flow/pqs_top/config.mk flow/pqs_top/outline.tcl \
+	$(call top_stage_key,$(TOP_NETLIST) $(TOP_LEF) $(TOP_TILE_FAST_LIB) $(TOP_SDC) $(sort flow/pqs_top/config.mk $(TOP_CONFIG)) flow/pqs_top/outline.tcl \
 		flow/pqs_top/die.tcl flow/pqs_top/floorplan.tcl flow/pqs_top/rows.tcl flow/pqs_top/pdn.tcl \
 		flow/pqs_top/pins.tcl flow/common/scan_swap.tcl tools/top_layout.tcl,$(TOP_DONT_USE) $(PNR_VERSION))
 
@@ -185,7 +197,7 @@ $(TOP_REPORTS)/groute_summary.txt: TOOL_THREADS = $(TOP_THREADS)
 
 # Detailed route on M1 to M7, and filler cells
 # Detailed routing starts only from a global route without overflow.
-TOP_ROUTE_OVERFLOW ?= 0
+TOP_ROUTE_OVERFLOW ?= $(or $(PQS_ROUTE_OVERFLOW),0)
 $(TOP_KEYS)/route: $(TOP_REPORTS)/groute_summary.txt FORCE
 	$(call top_stage_key,$(TOP_KEYS)/groute,)
 
@@ -204,7 +216,8 @@ $(TOP_REPORTS)/route_summary.txt: $(TOP_RESULTS)/5_3_fillcell.odb
 top-route: $(TOP_REPORTS)/route_summary.txt
 
 # Setup and hold repair on the routed database, on its extracted wires, at both corners
-TOP_FILL_CELLS := $(foreach threshold,R L,$(addsuffix _ASAP7_75t_$(threshold),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+TOP_FILL_THRESHOLDS := $(or $(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(PQS_TOP_VTS)))),R L)
+TOP_FILL_CELLS := $(foreach threshold,$(TOP_FILL_THRESHOLDS),$(addsuffix _ASAP7_75t_$(threshold),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 # The pad aims at the 5 ps that hold keeps at FF, plus 3 ps for legalizing and routing the new
 # cells: with 550 to 1,150 of them moved, the final layout's own report read 2.4 to 2.6 ps below
 # the padded figure (run Top buffer overhead).

@@ -11,7 +11,7 @@ proc fail {message} {
 }
 
 # Load the tile after global placement and scan stitching
-foreach vt {RVT LVT} {
+foreach vt [expr {[info exists ::env(PQS_TILE_VTS)] ? $::env(PQS_TILE_VTS) : {RVT LVT}}] {
   foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*] {
     read_liberty $lib
   }

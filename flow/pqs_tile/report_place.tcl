@@ -5,7 +5,7 @@ set reports $::env(TILE_REPORTS)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Load the placed tile at the slow corner in functional mode
-foreach vt {RVT LVT} {
+foreach vt [expr {[info exists ::env(PQS_TILE_VTS)] ? $::env(PQS_TILE_VTS) : {RVT LVT}}] {
   foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*] {
     read_liberty $lib
   }

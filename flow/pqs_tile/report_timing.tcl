@@ -10,7 +10,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 # One fast SIMPLE library is a link to another of the same name, which is read once.
 define_corners slow fast
 foreach {corner kit_corner} {slow SS fast FF} {
-  foreach vt {RVT LVT} {
+  foreach vt [expr {[info exists ::env(PQS_TILE_VTS)] ? $::env(PQS_TILE_VTS) : {RVT LVT}}] {
     foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_2*]] {
       if {[file type $lib] ne "link"} {
         read_liberty -corner $corner $lib

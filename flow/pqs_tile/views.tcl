@@ -8,7 +8,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # Load the routed tile with this corner's libraries alone
 # A session with several corners loaded gives every view the slow clock-to-output.
-foreach vt {RVT LVT} {
+foreach vt [expr {[info exists ::env(PQS_TILE_VTS)] ? $::env(PQS_TILE_VTS) : {RVT LVT}}] {
   foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*]] {
     if {[file type $lib] ne "link"} {
       read_liberty $lib

@@ -34,6 +34,7 @@ foreach inst $tiles {
   }
 
   # Place the buffer at the centre of the bank's clamps
+  $source_net setDoNotTouch 0
   set buffer [odb::dbInst_create $block $enable_master clamp_enable_buffer_$index]
   set bank_net [odb::dbNet_create $block clamp_enable_$index]
   [$buffer findITerm A] connect $source_net

@@ -5,7 +5,7 @@
 proc top_kit_libraries {kit} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set files {}
-  foreach vt {RVT LVT} {
+  foreach vt [expr {[info exists ::env(PQS_TOP_VTS)] ? $::env(PQS_TOP_VTS) : {RVT LVT}}] {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${kit}_nldm_2*]]
       if {![llength $found]} {

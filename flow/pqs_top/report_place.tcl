@@ -6,7 +6,7 @@ set reports $::env(TOP_REPORTS)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Load the placed top at the slow corner in functional mode, the tiles by their slow view
-foreach vt {RVT LVT} {
+foreach vt [expr {[info exists ::env(PQS_TOP_VTS)] ? $::env(PQS_TOP_VTS) : {RVT LVT}}] {
   foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*] {
     read_liberty $lib
   }
