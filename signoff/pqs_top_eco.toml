@@ -185,7 +185,13 @@ reason = "response bits 127 to 68 are ignored by the format of the memory link"
 # Bumps of the 50 um array, centred on the die: VDD_PQ and VSS alternate over the tile rows, VDD and
 # VSS over the spine. Each feed point is an M9 strap under a bump's 16 um pad, as
 # flow/pqs_top/bump_sources.tcl finds them on the final layout (make top-bumps).
+# Power and drop come from the workload's steady window, which the bench prints. Four inserts and
+# four extracts are offered every cycle there, with full heaps and spill traffic, which is the
+# peak draw that the drop limit is set for. Set-up, prefill and drain are left out.
 [power]
+workload = "test=workload,seed=1"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD_PQ = [["M9", 14.000, 28.300], ["M9", 110.000, 28.300], ["M9", 218.000, 28.300], ["M9", 206.000, 28.300], ["M9", 314.000, 28.300], ["M9", 410.000, 28.300], ["M9", 14.000, 128.300], ["M9", 110.000, 128.300], ["M9", 218.000, 128.300], ["M9", 206.000, 128.300], ["M9", 314.000, 128.300], ["M9", 410.000, 128.300]]
 sources.VSS = [["M9", 65.000, 28.300], ["M9", 59.000, 28.300], ["M9", 53.000, 28.300], ["M9", 167.000, 28.300], ["M9", 161.000, 28.300], ["M9", 155.000, 28.300], ["M9", 263.000, 28.300], ["M9", 257.000, 28.300], ["M9", 365.000, 28.300], ["M9", 359.000, 28.300], ["M9", 353.000, 28.300], ["M9", 467.000, 28.300], ["M9", 461.000, 28.300], ["M9", 455.000, 28.300], ["M9", 65.000, 78.300], ["M9", 59.000, 78.300], ["M9", 53.000, 78.300], ["M9", 167.000, 78.300], ["M9", 161.000, 78.300], ["M9", 155.000, 78.300], ["M9", 263.000, 78.300], ["M9", 257.000, 78.300], ["M9", 365.000, 78.300], ["M9", 359.000, 78.300], ["M9", 353.000, 78.300], ["M9", 467.000, 78.300], ["M9", 461.000, 78.300], ["M9", 455.000, 78.300], ["M9", 65.000, 128.300], ["M9", 59.000, 128.300], ["M9", 53.000, 128.300], ["M9", 167.000, 128.300], ["M9", 161.000, 128.300], ["M9", 155.000, 128.300], ["M9", 263.000, 128.300], ["M9", 257.000, 128.300], ["M9", 365.000, 128.300], ["M9", 359.000, 128.300], ["M9", 353.000, 128.300], ["M9", 467.000, 128.300], ["M9", 461.000, 128.300], ["M9", 455.000, 128.300]]
 sources.VDD = [["M9", 8.000, 78.300], ["M9", 116.000, 78.300], ["M9", 104.000, 78.300], ["M9", 212.000, 78.300], ["M9", 308.000, 78.300], ["M9", 416.000, 78.300], ["M9", 404.000, 78.300]]
