@@ -300,3 +300,130 @@ findings.
        mode times. The plan's account of glitches when test_mode changes was
        also corrected.
      - sign-off slack of the ECO top in shift mode (run Top ECO tile reset)
+
+1 GHz grade review
+==================
+
+The 1 GHz grade lays out the release 1.2 function again at 1.000 ns. Its plan,
+the Sapele-PQS 1 GHz Speed Grade, was reviewed by a reader with no part in it
+who was given only the requirements, the grade's targets and the plan. Rows 26
+to 29 are faults found in the grade's targets before the plan, which its locked
+limits and sign-off configuration now carry. Rows 30 to 38 are the review's
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 26
+     - The top's limits had no bar on the random-vertex run, so a steering
+       change that lost a tenth of the uniform-vertex throughput would still
+       pass sign-off.
+     - serious
+     - Fixed. The grade's top carries the goal bench_mops_random of at least
+       7,991, the 850 MHz bar of 6,795 scaled with the same 36 of 32,000 slots.
+     - top random_vertices, goal bench_mops_random of pqs_top_1000
+   * - 27
+     - 640 ps x 1.000 / 1.176 = 544.2 ps. Rounded down to 544 ps, the insert
+       budget would give the chip integrator less than the 850 MHz part's
+       share of the period.
+     - minor
+     - Fixed. The grade's budgets are rounded up: insert 545, extract 502,
+       memory link 451 ps.
+     - port timing of pqs_top_1000 in func and func_off
+   * - 28
+     - The released tops' power set no window, so their power (10.21 mW of the
+       top's own cells) was the mean of the whole run, set-up and prefill
+       included, and the VDD drop of 0.964% was judged below the peak draw.
+       Over the steady window the ECO top draws 47.98 mW and drops 1.27% on
+       VDD. At 1 GHz the tile's window of 1,000 to 8,000 ns would run into the
+       drain.
+     - serious
+     - Fixed. Both released tops and the grade's top take power and drop over
+       the bench's steady window (steady_start_ns to steady_end_ns). The
+       grade's tile window is 850 to 6,840 ns. Every rail stays inside its
+       share, so the grid is unchanged.
+     - power and ir of pqs_top, pqs_top_eco, pqs_tile_1000 and pqs_top_1000
+   * - 29
+     - A drop limit stated as the requirement's 3% at 1.25 times peak power,
+       while sign-off judges the drop at the workload's peak power, would pass
+       a drop of up to 3% at peak, where the requirement allows 2.4%.
+     - serious
+     - Fixed. The shares are stated at peak: 0.6% in the tile, 1.8% per rail
+       at the top, and 1.62% for VDD_PQ by the project's 10% margin.
+     - ir of every level, project IR check
+   * - 30
+     - The plan said paths from the top into a tile gain hold at FF, where
+       the tiles' registers are clocked 8 to 17 ps after the top's mean. A
+       later capture loses that much hold: a path at +10 ps in the tile alone
+       reads -7 ps.
+     - serious
+     - Fixed in the plan. The top is timed with the tile's FF view, whose arcs
+       carry the tile's insertion, so the top's hold repair sees the loss, and
+       the flat timing judges every path across the edge at FF.
+     - hold of pqs_top_1000 at FF, flat timing of the grade at FF
+   * - 31
+     - The plan restated the 850 MHz bounds of 250 ps tile insertion and 30 ps
+       for port registers instead of deriving them for 1.0 ns (212.6 and
+       25.5 ps scaled), and did not say at which corner they hold.
+     - serious
+     - Fixed. The grade's bounds are 212 ps and 25 ps at SS, set in its
+       configuration and applied by the project's clock check.
+     - project clock check of the grade
+   * - 32
+     - The plan scaled 47.98 mW, while release 1.2's figure is 44.67 mW and
+       6.57 pJ per operation, and it named no energy per operation.
+     - minor
+     - Fixed. The plan gives both windows' figures and their source. The
+       grade's record gives power per level and for the block, energy per
+       operation and leakage per threshold beside release 1.2's.
+     - run record of the grade's first sign-off
+   * - 33
+     - 6,800 x (1 - 36 / 32,000) = 6,792.4, not 6,795, so the same 36 slots
+       cannot give both bars.
+     - none
+     - No change. One operation per cycle and tile is 8 / 1.176 ns =
+       6,802.7 Mops, not 6,800, and 6,795 leaves 36 of 32,000 slots of it. The
+       plan now gives the derivation.
+     - goal bench_mops_random
+   * - 34
+     - The plan did not state the top's bounds of 37,000 cells without taps,
+       fill and decap and 2,700 hold buffers.
+     - minor
+     - Fixed. The plan states both, with the first layout's counts.
+     - run record of the grade's first sign-off
+   * - 35
+     - The plan gave no tile drop against the tile's 0.6% share and scaled the
+       top's drops before the grade's leakage. VDD keeps a factor of 1.21.
+     - minor
+     - Fixed. The plan gives the tile's drops scaled, and the drops are judged
+       at the grade's measured power, leakage included.
+     - ir of pqs_tile_1000 and pqs_top_1000, project IR check
+   * - 36
+     - Both grades' tiles are the cell pqs_tile. A top merged with the 850 MHz
+       tile's views would pass its own checks and ship slow tiles.
+     - minor
+     - No rename, since the top's RTL instantiates pqs_tile. Each grade's flow
+       reads its tile from its own folder, and the grade's sign-off names the
+       pqs_tile_1000 views, GDS and report, whose levels check fails on
+       another tile's GDS.
+     - levels check of pqs_top_1000
+   * - 37
+     - The tile budget of 255.1 ps is rounded down, against the plan's own rule
+       of rounding in favour of the outside party.
+     - minor
+     - Fixed in the plan. The tile's budget splits time between two levels
+       that are both signed off against it and is rounded to the nearest
+       picosecond; the rule of rounding up is for the chip's ports.
+     - port timing of pqs_tile_1000, slack of pqs_top_1000
+   * - 38
+     - The plan stated no verdicts for the grade.
+     - minor
+     - Fixed. pqs_tile_1000 must pass; pqs_top_1000 must pass or stay open on
+       the two 'tool:' rows of release 1.2 alone.
+     - sign-off of both grade levels
