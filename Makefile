@@ -46,27 +46,53 @@ tile-picture:
 	mkdir -p doc/images
 	convert $(BUILD)/pqs_tile/pqs_tile_placed.png -resize 450x doc/images/pqs_tile_placed.png
 
-# Whole sign-off of both levels from the sources, the project's own checks, then the ECO top of
-# release 1.2 with its sign-off and checks, and the hand-off views last
+# Whole sign-off of both grades from the sources, each grade in a lane of its own beside the other
+# Every step runs even after a failure, so that one run shows every miss. Each lane's output goes
+# to its log, and the verdicts are printed at the end. Both lanes read the patched RTL, which is
+# made once ahead of them.
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff signoff-850 signoff-1000
+signoff:
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory eco-src
+	{ $(MAKE) --no-print-directory signoff-850 > $(BUILD)/signoff-850.log 2>&1; echo $$? > $(BUILD)/signoff-850.status; } & \
+	{ $(MAKE) --no-print-directory signoff-1000 > $(BUILD)/signoff-1000.log 2>&1; echo $$? > $(BUILD)/signoff-1000.status; } & \
+	wait
+	grep -h "^SIGNOFF \|failed$$" $(BUILD)/signoff-850.log $(BUILD)/signoff-1000.log || true
+	@for lane in 850 1000; do echo "lane $$lane exit $$(cat $(BUILD)/signoff-$$lane.status)"; done
+	test "$$(cat $(BUILD)/signoff-850.status)" = 0 && test "$$(cat $(BUILD)/signoff-1000.status)" = 0
+
+# The 850 MHz part: both levels and the project's own checks, then the ECO top of release 1.2 with
+# its sign-off and checks, and the hand-off views last
 # The placed DEFs and netlists are built too, since the target check and the scan and X runs of
 # the placed netlists read them. The hand-off takes the ECO top, so it runs after the ECO checks,
 # whose clamp and power-down logs it reads. The ECO's bench holds twelve runs, the command's
 # most, so the locked crossing run's gate simulation runs in a configuration variant of its own.
-# Every step runs even after a failure, so that one run shows every miss.
-.PHONY: signoff
-signoff:
+signoff-850:
 	status=0; \
 	$(MAKE) --no-print-directory tile-final tile-views tile-place || status=1; \
-	signoff run signoff/pqs_tile.toml -j 8 || status=1; \
+	signoff run signoff/pqs_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory top-final top-place || status=1; \
-	signoff run signoff/pqs_top.toml -j 8 || status=1; \
+	signoff run signoff/pqs_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
-	signoff run signoff/pqs_top_eco.toml -j 8 || status=1; \
-	signoff run signoff/pqs_top_eco.toml -D runs=_crossing --only design,bench,gatesim -j 8 \
+	signoff run signoff/pqs_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pqs_top_eco.toml -D runs=_crossing --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
 		--out build/signoff/pqs_top_eco_crossing || status=1; \
 	$(MAKE) --no-print-directory eco-project-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-files || status=1; \
+	exit $$status
+
+# The 1 GHz grade: its tile, then its top on the patched RTL, the crossing variant and its checks
+signoff-1000:
+	status=0; \
+	$(MAKE) --no-print-directory GRADE=_1000 tile-final tile-views tile-place || status=1; \
+	signoff run signoff/pqs_tile_1000.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory GRADE=_1000 top-final top-place || status=1; \
+	signoff run signoff/pqs_top_1000.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pqs_top_1000.toml -D runs=_crossing --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
+		--out build/signoff/pqs_top_1000_crossing || status=1; \
+	$(MAKE) --no-print-directory grade-project-checks || status=1; \
 	exit $$status

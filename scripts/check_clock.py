@@ -103,16 +103,16 @@ def summary(registers):
     return min(late), sum(late) / len(late), max(late)
 
 
-def check_tile(report, registers):
+def check_tile(report, registers, limit):
     clocks = sorted({register["clock"] for register in registers})
     report.check(bool(registers), "tile: %d register clock arrivals on %s" % (len(registers), "/".join(clocks) or "no clock"))
     for clock in clocks:
         own = [register for register in registers if register["clock"] == clock]
         low, mean, high = summary(own)
         latest = max(own, key=lambda register: register["late"])
-        report.check(high <= INSERTION_LIMIT,
+        report.check(high <= limit,
                      "tile %s insertion delay %.1f ps late at %s (at most %.0f ps); late arrivals %.1f to %.1f, mean %.1f ps"
-                     % (clock, high, latest["pin"], INSERTION_LIMIT, low, high, mean))
+                     % (clock, high, latest["pin"], limit, low, high, mean))
         ports = [register for register in own if register["port"]]
         if ports:
             furthest = max(abs(register["late"] - mean) for register in ports)
@@ -120,7 +120,7 @@ def check_tile(report, registers):
                   % (clock, len(ports), furthest))
 
 
-def check_top(report, registers, macro):
+def check_top(report, registers, macro, window):
     own = [register for register in registers if register["reference"] != macro]
     macros = [register for register in registers if register["reference"] == macro]
     clocks = sorted({register["clock"] for register in own})
@@ -135,9 +135,9 @@ def check_top(report, registers, macro):
             continue
         worst = max(ports, key=lambda register: abs(register["late"] - mean))
         offset = worst["late"] - mean
-        report.check(abs(offset) <= PORT_WINDOW,
+        report.check(abs(offset) <= window,
                      "top %s: %d port registers of %d, furthest %+.1f ps from the mean %.1f ps at %s (within %.0f ps)"
-                     % (clock, len(ports), len(members), offset, mean, worst["pin"], PORT_WINDOW))
+                     % (clock, len(ports), len(members), offset, mean, worst["pin"], window))
         print("  top %s: late arrivals %.1f to %.1f ps" % (clock, low, high))
     by_clock = defaultdict(list)
     for register in macros:
@@ -158,6 +158,8 @@ def main():
     parser.add_argument("--read", action="store_true", help="read an existing report without timing")
     parser.add_argument("--macro", default="pqs_tile", help="hardened block at the top, left out of its registers")
     parser.add_argument("--timer", default="sta")
+    parser.add_argument("--insertion-limit", type=float, default=INSERTION_LIMIT, help="tile insertion delay bound, ps")
+    parser.add_argument("--port-window", type=float, default=PORT_WINDOW, help="port registers' bound from the mean, ps")
     arguments = parser.parse_args()
 
     report = Report()
@@ -175,9 +177,9 @@ def main():
     registers = None if report.failures else read_report(report, arguments.report, arguments.level)
     if registers is not None:
         if arguments.level == "tile":
-            check_tile(report, registers)
+            check_tile(report, registers, arguments.insertion_limit)
         else:
-            check_top(report, registers, arguments.macro)
+            check_top(report, registers, arguments.macro, arguments.port_window)
 
     if report.failures:
         print("Clock check of the %s failed: %d" % (arguments.level, report.failures))

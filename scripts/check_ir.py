@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--upf", required=True)
     parser.add_argument("--tile-domain", default="PD_TILE")
     parser.add_argument("--top-name", default="pqs_top", help="configuration name in the top's sign-off report")
+    parser.add_argument("--tile-name", default="pqs_tile", help="configuration name in the tile's sign-off report")
     arguments = parser.parse_args()
 
     report = Report()
@@ -65,7 +66,7 @@ def main():
     # Name the tile's own supply pins by the top's rails
     rails = {"VDD": domain["power"], "VSS": domain["ground"]}
     pins = {rail: pin for pin, rail in rails.items()}
-    tile = {rails.get(net, net): drop for net, drop in read_drops(report, arguments.tile_report, "tile", "pqs_tile").items()}
+    tile = {rails.get(net, net): drop for net, drop in read_drops(report, arguments.tile_report, "tile", arguments.tile_name).items()}
     top = read_drops(report, arguments.top_report, "top", arguments.top_name)
 
     # Check each level's share and the sum of both on every rail

@@ -1,40 +1,40 @@
 # Target checks beside sign-off
 
 .PHONY: checks check-clamps check-targets check-clock check-ir check-notch checks-bad-cases eco-checks \
-	eco-project-checks
+	eco-project-checks grade-project-checks
 
 BUILD ?= $(abspath build)
-CHECK_BUILD := $(BUILD)/checks
+CHECK_BUILD := $(BUILD)/checks$(GRADE)
 CHECK_BAD := $(CHECK_BUILD)/bad
 CHECK_CPUS ?= 0
 CHECK_PIN := taskset -c $(CHECK_CPUS)
 
 # Final files where they exist, else the placed ones
-CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/pqs_top/final/pqs_top.v) $(BUILD)/pqs_top/reports/pqs_top_placed.v)
-CHECK_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/pqs_top/final/pqs_top.def) $(BUILD)/pqs_top/pqs_top_placed.def)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_BUILD)/final/pqs_top.v) $(TOP_BUILD)/reports/pqs_top_placed.v)
+CHECK_TOP_DEF ?= $(firstword $(wildcard $(TOP_BUILD)/final/pqs_top.def) $(TOP_BUILD)/pqs_top_placed.def)
 # The tile is sized at 58% of the L from its placed cells, so its placed DEF is judged; the
 # outline and pins are the same in the final one, which adds clock and hold buffers.
-CHECK_TILE_DEF ?= $(BUILD)/pqs_tile/pqs_tile_placed.def
-CHECK_TILE_LEF ?= $(BUILD)/pqs_tile/views/pqs_tile.lef
+CHECK_TILE_DEF ?= $(TILE_BUILD)/pqs_tile_placed.def
+CHECK_TILE_LEF ?= $(TILE_BUILD)/views/pqs_tile.lef
 CHECK_UPF ?= upf/pqs_top.upf
 
 # Final top layout, with the tile's L from the top's run-time LEF and cell sizes from the kit
-CHECK_NOTCH_DEF ?= $(BUILD)/pqs_top/final/pqs_top.def
-CHECK_NOTCH_TILE_LEF ?= $(BUILD)/pqs_top/lef/pqs_tile.lef
+CHECK_NOTCH_DEF ?= $(TOP_BUILD)/final/pqs_top.def
+CHECK_NOTCH_TILE_LEF ?= $(TOP_BUILD)/lef/pqs_tile.lef
 CHECK_CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Each level's netlist and slow parasitics as sign-off exported and extracted them
-CHECK_TILE_TIMED ?= $(BUILD)/signoff/pqs_tile/layout/final.v
-CHECK_TILE_SPEF ?= $(BUILD)/signoff/pqs_tile/parasitics/SS.spef
-CHECK_TOP_TIMED ?= $(BUILD)/signoff/pqs_top/layout/final.v
-CHECK_TOP_SPEF ?= $(BUILD)/signoff/pqs_top/parasitics/SS.spef
-CHECK_TILE_SLOW_LIB ?= $(BUILD)/pqs_tile/views/pqs_tile_SS.lib
+CHECK_TILE_TIMED ?= $(BUILD)/signoff/$(TILE_LEVEL)/layout/final.v
+CHECK_TILE_SPEF ?= $(BUILD)/signoff/$(TILE_LEVEL)/parasitics/SS.spef
+CHECK_TOP_TIMED ?= $(BUILD)/signoff/$(TOP_LEVEL)/layout/final.v
+CHECK_TOP_SPEF ?= $(BUILD)/signoff/$(TOP_LEVEL)/parasitics/SS.spef
+CHECK_TILE_SLOW_LIB ?= $(TILE_BUILD)/views/pqs_tile_SS.lib
 CHECK_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_SS_LIBS := $(foreach vt,RVT LVT SLVT,--lib-glob '$(CHECK_KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*')
 
-CHECK_TILE_REPORT ?= $(BUILD)/signoff/pqs_tile/report.json
-CHECK_TOP_REPORT ?= $(BUILD)/signoff/pqs_top/report.json
-CHECK_TOP_NAME ?= pqs_top
+CHECK_TILE_REPORT ?= $(BUILD)/signoff/$(TILE_LEVEL)/report.json
+CHECK_TOP_REPORT ?= $(BUILD)/signoff/$(TOP_LEVEL)/report.json
+CHECK_TOP_NAME ?= $(TOP_LEVEL)
 
 checks:
 	status=0; \
@@ -67,6 +67,20 @@ eco-project-checks:
 	done; \
 	exit $$status
 
+# Run every project check of the 1 GHz grade, each even after a failure
+# The grade's top holds the release 1.2 function, so the ECO top's checks run on it, and the tile's
+# own simulations and timing on the grade's tile. The checks' bad cases are the 850 MHz part's.
+GRADE_TOP_FILES = ECO_FINAL=$(BUILD)/pqs_top_1000/final ECO_NETLIST=$(BUILD)/pqs_top_1000/synth/pqs_top.v \
+	CHECK_ECO_RUN=$(BUILD)/signoff/pqs_top_1000 CHECK_ECO_NAME=pqs_top_1000 FLAT_ECO_RUN=$(BUILD)/signoff/pqs_top_1000
+CHECK_GRADE_TARGETS := eco-checks eco-sim-scan eco-sim-xcheck eco-sim-powerdown eco-flat-timing sim-tile flat-timing-tile
+grade-project-checks:
+	status=0; \
+	for check in $(CHECK_GRADE_TARGETS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GRADE=_1000 $(GRADE_TOP_FILES) $$check \
+			|| { status=1; echo "$$check failed"; }; \
+	done; \
+	exit $$status
+
 # Isolation clamps on every tile output
 # The log is kept for the hand-off, which takes it only when it ends in a pass.
 check-clamps:
@@ -91,16 +105,16 @@ check-clock:
 	status=0; \
 	$(CHECK_PIN) python3 scripts/check_clock.py --level tile --design pqs_tile --netlist $(CHECK_TILE_TIMED) \
 		--spef $(CHECK_TILE_SPEF) --sdc constraints/pqs_tile.sdc $(CHECK_SS_LIBS) \
-		--report $(CHECK_BUILD)/clock_tile.rpt || status=1; \
+		$(if $(PQS_INSERTION_LIMIT),--insertion-limit $(PQS_INSERTION_LIMIT)) --report $(CHECK_BUILD)/clock_tile.rpt || status=1; \
 	$(CHECK_PIN) python3 scripts/check_clock.py --level top --design pqs_top --netlist $(CHECK_TOP_TIMED) \
 		--spef $(CHECK_TOP_SPEF) --sdc constraints/pqs_top.sdc $(CHECK_SS_LIBS) --lib-glob $(CHECK_TILE_SLOW_LIB) \
-		--report $(CHECK_BUILD)/clock_top.rpt || status=1; \
+		$(if $(PQS_PORT_WINDOW),--port-window $(PQS_PORT_WINDOW)) --report $(CHECK_BUILD)/clock_top.rpt || status=1; \
 	exit $$status
 
 # IR drop of each rail, shared between the levels
 check-ir:
 	python3 scripts/check_ir.py --tile-report $(CHECK_TILE_REPORT) --top-report $(CHECK_TOP_REPORT) \
-		--top-name $(CHECK_TOP_NAME) --upf $(CHECK_UPF)
+		--top-name $(CHECK_TOP_NAME) --tile-name $(TILE_LEVEL) --upf $(CHECK_UPF)
 
 # Each check on its bad input, which it must refuse with the listed failures
 # $(call check_expected,case): every line of tests/cases/CASE.expect must be in the case's log

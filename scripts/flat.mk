@@ -3,7 +3,7 @@
 .PHONY: flat-timing flat-timing-scan-en flat-timing-case flat-timing-tile flat-timing-dev flat-timing-resets \
 	flat-timing-resets-case eco-flat-timing
 
-FLAT_BUILD ?= $(BUILD)/flat
+FLAT_BUILD ?= $(BUILD)/flat$(GRADE)
 FLAT_BAD := $(FLAT_BUILD)/bad
 FLAT_CPUS ?= 12-14
 FLAT_JOBS ?= 3
@@ -15,13 +15,13 @@ FLAT_PIN := taskset -c $(FLAT_CPUS)
 FLAT_TIMER ?= $(PNR_EXE) -no_init -no_splash -threads 1 -exit
 
 # Each level's final netlist and parasitics as sign-off exported and extracted them
-FLAT_TOP_NETLIST ?= $(BUILD)/signoff/pqs_top/layout/final.v
-FLAT_TOP_SPEF_SS ?= $(BUILD)/signoff/pqs_top/parasitics/SS.spef
-FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/pqs_top/parasitics/FF.spef
-FLAT_TILE_NETLIST ?= $(BUILD)/signoff/pqs_tile/layout/final.v
-FLAT_TILE_SPEF_SS ?= $(BUILD)/signoff/pqs_tile/parasitics/SS.spef
-FLAT_TILE_SPEF_FF ?= $(BUILD)/signoff/pqs_tile/parasitics/FF.spef
-FLAT_TILE_REPORT ?= $(BUILD)/signoff/pqs_tile/report.json
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/$(TOP_LEVEL)/layout/final.v
+FLAT_TOP_SPEF_SS ?= $(BUILD)/signoff/$(TOP_LEVEL)/parasitics/SS.spef
+FLAT_TOP_SPEF_FF ?= $(BUILD)/signoff/$(TOP_LEVEL)/parasitics/FF.spef
+FLAT_TILE_NETLIST ?= $(BUILD)/signoff/$(TILE_LEVEL)/layout/final.v
+FLAT_TILE_SPEF_SS ?= $(BUILD)/signoff/$(TILE_LEVEL)/parasitics/SS.spef
+FLAT_TILE_SPEF_FF ?= $(BUILD)/signoff/$(TILE_LEVEL)/parasitics/FF.spef
+FLAT_TILE_REPORT ?= $(BUILD)/signoff/$(TILE_LEVEL)/report.json
 FLAT_TOP_SDC ?= constraints/pqs_top.sdc
 FLAT_TILE_SDC ?= constraints/pqs_tile.sdc
 
@@ -47,7 +47,7 @@ FLAT_TILE_SPEFS = $(foreach corner,$(FLAT_CORNERS),--block-spef $(corner)=$(FLAT
 # reconvergence pessimism, where OpenSTA takes the same end as the data (late for setup, early for
 # hold), so its paths to output ports read up to 29 ps worse.
 FLAT_STA ?= sta -no_init -no_splash -threads 1 -exit
-FLAT_SIGNOFF_LIB ?= $(BUILD)/signoff/pqs_tile/liberty$(abspath $(FLAT_KIT_LIB))
+FLAT_SIGNOFF_LIB ?= $(BUILD)/signoff/$(TILE_LEVEL)/liberty$(abspath $(FLAT_KIT_LIB))
 FLAT_STA_LIBS := $(foreach vt,RVT LVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,--lib-glob \
 	'$(if $(filter SEQ,$(family)),$(FLAT_SIGNOFF_LIB),$(FLAT_KIT_LIB))/asap7sc7p5t_$(family)_$(vt)_{corner}_nldm_2*'))
 FLAT_CHECK_STA = $(FLAT_PIN) python3 scripts/check_flat_timing.py $(FLAT_STA_LIBS) \

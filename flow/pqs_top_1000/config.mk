@@ -9,6 +9,10 @@ export PQS_INSERT_BUDGET = 545
 export PQS_EXTRACT_BUDGET = 502
 export PQS_MEMORY_BUDGET = 451
 
+# Port registers' bound from the mean clock arrival at SS, the specification's 30 ps scaled with the
+# period and rounded down
+export PQS_PORT_WINDOW = 25
+
 # Thresholds, the first for flops and clock cells
 export PQS_TOP_VTS = RVT LVT SLVT
 export ASAP7_USE_VT = $(PQS_TOP_VTS)

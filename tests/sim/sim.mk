@@ -1,26 +1,26 @@
 # Scan, unknown-state and power-down simulations
 
-.PHONY: sim sim-scan sim-xcheck sim-powerdown sim-cases sim-scan-case sim-xcheck-case sim-powerdown-case \
+.PHONY: sim sim-scan sim-xcheck sim-powerdown sim-tile sim-cases sim-scan-case sim-xcheck-case sim-powerdown-case \
 	eco-sim eco-sim-scan eco-sim-xcheck eco-sim-powerdown eco-sim-scan-case
 
-SIM_BUILD := $(BUILD)/sim
+SIM_BUILD := $(BUILD)/sim$(GRADE)
 SIM_CPUS ?= 4-6
 SIM_SEED ?= 1
 
 # Netlists, read where the layout flow leaves them
-SIM_TILE_SYNTH ?= $(BUILD)/pqs_tile/synth/pqs_tile.v
-SIM_TILE_PLACED ?= $(BUILD)/pqs_tile/reports/pqs_tile_placed.v
-SIM_TILE_ROUTED ?= $(wildcard $(BUILD)/pqs_tile/final/pqs_tile.v)
-SIM_TOP_SYNTH ?= $(BUILD)/pqs_top/synth/pqs_top.v
-SIM_TOP_PLACED ?= $(BUILD)/pqs_top/reports/pqs_top_placed.v
-SIM_TOP_ROUTED ?= $(wildcard $(BUILD)/pqs_top/final/pqs_top.v)
+SIM_TILE_SYNTH ?= $(TILE_BUILD)/synth/pqs_tile.v
+SIM_TILE_PLACED ?= $(TILE_BUILD)/reports/pqs_tile_placed.v
+SIM_TILE_ROUTED ?= $(wildcard $(TILE_BUILD)/final/pqs_tile.v)
+SIM_TOP_SYNTH ?= $(TOP_BUILD)/synth/pqs_top.v
+SIM_TOP_PLACED ?= $(TOP_BUILD)/reports/pqs_top_placed.v
+SIM_TOP_ROUTED ?= $(wildcard $(TOP_BUILD)/final/pqs_top.v)
 
 # The tiles inside the top run from the latest tile netlist
 SIM_TILE_LATEST = $(if $(SIM_TILE_ROUTED),$(SIM_TILE_ROUTED),$(SIM_TILE_PLACED))
 
 # Say which routed runs are left out, and why
-SIM_ROUTED_NOTE = $(if $(SIM_TILE_ROUTED),,echo "No routed tile netlist ($(BUILD)/pqs_tile/final/pqs_tile.v): its runs are left out";) \
-	$(if $(SIM_TOP_ROUTED),,echo "No routed top netlist ($(BUILD)/pqs_top/final/pqs_top.v): its runs are left out";)
+SIM_ROUTED_NOTE = $(if $(SIM_TILE_ROUTED),,echo "No routed tile netlist ($(TILE_BUILD)/final/pqs_tile.v): its runs are left out";) \
+	$(if $(SIM_TOP_ROUTED),,echo "No routed top netlist ($(TOP_BUILD)/final/pqs_top.v): its runs are left out";)
 
 SIM_CHECK = cd $(ROOT) && taskset -c $(SIM_CPUS) python3 scripts/sim_check.py --build $(SIM_BUILD) \
 	--seed $(SIM_SEED) --simulate '$(SIMULATE)' --simulate-random '$(SIMULATE_RANDOM)'
@@ -57,6 +57,18 @@ sim-xcheck:
 		--tile-netlist $(SIM_TILE_LATEST) || status=1;) \
 	exit $$status
 
+# The tile's own scan and unknown-state runs, for the 1 GHz grade's tile
+sim-tile:
+	$(SIM_ROUTED_NOTE) status=0; \
+	$(SIM_CHECK) scan --level tile --name tile_placed --netlist $(SIM_TILE_PLACED) \
+		--tile-registers $(SIM_TILE_SYNTH) || status=1; \
+	$(SIM_CHECK) scan --level tile --name tile_routed --netlist $(SIM_TILE_ROUTED) \
+		--tile-registers $(SIM_TILE_SYNTH) || status=1; \
+	$(SIM_CHECK) xcheck --level tile --name tile_synth --netlist $(SIM_TILE_SYNTH) || status=1; \
+	$(SIM_CHECK) xcheck --level tile --name tile_placed --netlist $(SIM_TILE_PLACED) || status=1; \
+	$(SIM_CHECK) xcheck --level tile --name tile_routed --netlist $(SIM_TILE_ROUTED) || status=1; \
+	exit $$status
+
 # The check's own verdict goes beside the simulator's log, for the hand-off
 sim-powerdown:
 	$(SIM_ROUTED_NOTE)
@@ -68,11 +80,11 @@ sim-powerdown:
 # ECO top: its patched RTL, its synthesis and its final netlist
 # The tiles are those of release 1.1, so their own runs are not repeated. The ECO has no placed
 # netlist, and every input must exist, since a missing one fails its run.
-SIM_ECO_BUILD ?= $(BUILD)/sim/eco
+SIM_ECO_BUILD ?= $(SIM_BUILD)/eco
 SIM_ECO_RTL ?= $(ECO_SRC)/rtl
 SIM_ECO_SYNTH ?= $(ECO_NETLIST)
 SIM_ECO_ROUTED ?= $(ECO_FINAL)/pqs_top.v
-SIM_ECO_TILE ?= $(BUILD)/pqs_tile/final/pqs_tile.v
+SIM_ECO_TILE ?= $(TILE_BUILD)/final/pqs_tile.v
 
 eco-sim: eco-sim-scan eco-sim-xcheck eco-sim-powerdown
 
