@@ -39,7 +39,7 @@ pictures: top-picture tile-picture
 top-picture:
 	mkdir -p doc/images
 	python3 flow/pqs_top/picture.py --def $(TOP_FINAL)/pqs_top.def --tile-lef $(TOP_LEF) \
-		--cell-lef $(CHECK_CELL_LEFS) --width 900 --out doc/images/pqs_top_placed.png
+		--cell-lef $(CHECK_CELL_LEFS) --width 900 --out doc/images/$(TOP_LEVEL)_placed.png
 
 # Placed tile, scaled from the flow's own picture
 tile-picture:

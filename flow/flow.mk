@@ -240,7 +240,7 @@ tile-check-floorplan-case:
 
 # Early sign-off on the placed DEF
 tile-early: $(TILE_DEF)
-	signoff run signoff/pqs_tile.toml --early $(TILE_DEF)
+	signoff run signoff/$(TILE_LEVEL).toml --out $(TILE_BUILD)/signoff_early --early $(TILE_DEF)
 
 # Abstract views of the routed tile, one session a corner
 # The views' SDC drops the driving cell, which the timing model would count into every arc, and

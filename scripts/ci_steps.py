@@ -27,6 +27,12 @@ STAGES = [
     [("floorplan check fails on a bad input", "make tile-check-floorplan-case")],
     [("tile early sign-off", "make tile-early")],
     [("top early sign-off", "make tile-views && make top-early")],
+    [
+        ("1 GHz grade lock check",
+         "signoff run signoff/pqs_tile_1000.toml --only lock --out build/signoff/ci_tile_1000 && "
+         "signoff run signoff/pqs_top_1000.toml --only lock --out build/signoff/ci_top_1000"),
+        ("1 GHz grade tile early sign-off", "make GRADE=_1000 tile-early"),
+    ],
 ]
 
 
