@@ -12,6 +12,19 @@ pqs_tile,setup_slack_ns,0.066073
 pqs_tile,synth_cells,16628
 pqs_tile,timed_endpoints,24224
 pqs_tile,wire_length_um,100173
+pqs_tile_1000,bench_mops,1000
+pqs_tile_1000,cell_area_um2,3609.07
+pqs_tile_1000,core_area_um2,7467.88
+pqs_tile_1000,die_area_um2,7853.95
+pqs_tile_1000,excepted_endpoints,0
+pqs_tile_1000,exceptions,2
+pqs_tile_1000,hold_slack_ns,0.009627
+pqs_tile_1000,period_ns,1
+pqs_tile_1000,power_mw,4.90103
+pqs_tile_1000,setup_slack_ns,0.042857
+pqs_tile_1000,synth_cells,16723
+pqs_tile_1000,timed_endpoints,24224
+pqs_tile_1000,wire_length_um,103209
 pqs_top,bench_mops,6802.7
 pqs_top,bench_mops_random,6801.7
 pqs_top,bench_steady_end_ns,8391.9
