@@ -48,8 +48,9 @@ checks:
 # of its own configuration.
 CHECK_ECO_RUN ?= $(BUILD)/signoff/pqs_top_eco
 CHECK_ECO_NAME ?= pqs_top_eco
-CHECK_ECO_FILES = CHECK_BUILD=$(CHECK_BUILD)/eco CHECK_TOP_NETLIST=$(ECO_FINAL)/pqs_top.v \
-	CHECK_TOP_DEF=$(ECO_FINAL)/pqs_top.def CHECK_NOTCH_DEF=$(ECO_FINAL)/pqs_top.def \
+CHECK_ECO_FINAL ?= $(ECO_FINAL)
+CHECK_ECO_FILES = CHECK_BUILD=$(CHECK_BUILD)/eco CHECK_TOP_NETLIST=$(CHECK_ECO_FINAL)/pqs_top.v \
+	CHECK_TOP_DEF=$(CHECK_ECO_FINAL)/pqs_top.def CHECK_NOTCH_DEF=$(CHECK_ECO_FINAL)/pqs_top.def \
 	CHECK_TOP_TIMED=$(CHECK_ECO_RUN)/layout/final.v CHECK_TOP_SPEF=$(CHECK_ECO_RUN)/parasitics/SS.spef \
 	CHECK_TOP_REPORT=$(CHECK_ECO_RUN)/report.json CHECK_TOP_NAME=$(CHECK_ECO_NAME)
 
@@ -70,8 +71,9 @@ eco-project-checks:
 # Run every project check of the 1 GHz grade, each even after a failure
 # The grade's top holds the release 1.2 function, so the ECO top's checks run on it, and the tile's
 # own simulations and timing on the grade's tile. The checks' bad cases are the 850 MHz part's.
-GRADE_TOP_FILES = ECO_FINAL=$(BUILD)/pqs_top_1000/final ECO_NETLIST=$(BUILD)/pqs_top_1000/synth/pqs_top.v \
-	CHECK_ECO_RUN=$(BUILD)/signoff/pqs_top_1000 CHECK_ECO_NAME=pqs_top_1000 FLAT_ECO_RUN=$(BUILD)/signoff/pqs_top_1000
+GRADE_TOP_FILES = CHECK_ECO_FINAL=$(BUILD)/pqs_top_1000/final CHECK_ECO_RUN=$(BUILD)/signoff/pqs_top_1000 \
+	CHECK_ECO_NAME=pqs_top_1000 SIM_ECO_ROUTED=$(BUILD)/pqs_top_1000/final/pqs_top.v \
+	SIM_ECO_SYNTH=$(BUILD)/pqs_top_1000/synth/pqs_top.v FLAT_ECO_RUN=$(BUILD)/signoff/pqs_top_1000
 CHECK_GRADE_TARGETS := eco-checks eco-sim-scan eco-sim-xcheck eco-sim-powerdown eco-flat-timing sim-tile flat-timing-tile
 grade-project-checks:
 	status=0; \

@@ -80,7 +80,7 @@ sim-powerdown:
 # ECO top: its patched RTL, its synthesis and its final netlist
 # The tiles are those of release 1.1, so their own runs are not repeated. The ECO has no placed
 # netlist, and every input must exist, since a missing one fails its run.
-SIM_ECO_BUILD ?= $(SIM_BUILD)/eco
+SIM_ECO_BUILD ?= $(BUILD)/sim$(GRADE)/eco
 SIM_ECO_RTL ?= $(ECO_SRC)/rtl
 SIM_ECO_SYNTH ?= $(ECO_NETLIST)
 SIM_ECO_ROUTED ?= $(ECO_FINAL)/pqs_top.v
