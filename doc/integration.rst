@@ -116,6 +116,48 @@ fabric_rst_n or pwr_ack to its synchronizer, and from the pwr_req register to
 its pin, is bounded to one core period (1.176 ns), so you can treat these four
 ports as untimed levels.
 
+The 1 GHz grade
+---------------
+
+The 1 GHz grade of the block, pqs_top_1000 around eight pqs_tile_1000, has the
+same outline, pins, pin order, bumps, grid, power domains, registers and
+function as release 1.2, and every section of these notes holds for it except
+for the figures below. Its clk runs at 1.000 ns and fabric_clk at 2.5 ns, as in
+the 850 MHz part, and the asynchronous ports are bounded to 1.000 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz (release 1.2)
+     - 1 GHz grade
+   * - clk insertion delay, SS, TT, FF
+     - 400.1, 283.4, 217.4 ps
+     - 397.1, 282.3, 217.3 ps
+   * - fabric_clk insertion delay, SS, TT, FF
+     - 206.4, 142.0, 104.7 ps
+     - 231.1, 160.0, 119.0 ps
+   * - insert streams (ins*), external delay each way
+     - 640 ps
+     - 545 ps
+   * - extract streams (ext*), external delay each way
+     - 590 ps
+     - 502 ps
+   * - memory link (mem_*), external delay each way
+     - 530 ps
+     - 451 ps
+   * - AHB-Lite (ahb_*), scan ports
+     - as above
+     - as above
+   * - port registers from the mean arrival on clk at SS
+     - within 30 ps (11.5 ps measured)
+     - within 25 ps (8.3 ps measured)
+
+The grade's figures are those of run Grade first layout. The grade's top uses
+SLVT cells in the top's own logic, so its leakage is higher. Its hand-off views
+are delivered in a folder of their own, whose manifest names the grade (the
+Sapele-PQS Hand-off Views).
+
 Resets
 ======
 

@@ -6,8 +6,10 @@ Sapele-PQS is the relaxed priority-queue scheduler of one compute quadrant of a
 graph-traversal accelerator. It holds (key, vertex) entries ordered by a 16-bit
 distance key in flip-flop heaps, spills what does not fit to 16 distance buckets
 in memory, and returns small entries at one operation per cycle per tile. The die
-has four schedulers, one per quadrant. Each is built in ASAP7 at 850 MHz as two
-hardened levels with no macros.
+has four schedulers, one per quadrant. Each is built in ASAP7 as two hardened
+levels with no macros, in two speed grades: 850 MHz and 1 GHz (section Speed
+grades). The figures below are the 850 MHz part's unless a section says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +518,7 @@ Clocks, modes and resets
      - shift
    * - clk
      - tile and top
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz), 1.000 ns in the 1 GHz grade
      - 10 ns
    * - fabric_clk
      - top only
@@ -821,6 +823,49 @@ arrival. Port budgets count from the mean clock arrival at the top's registers,
 and every register on a port path is within 30 ps of that mean. The Sapele-PQS
 Integration Notes, section Clocks, give the block's insertion delay as measured
 in run Release 1.1.
+
+Speed grades
+============
+
+The 1 GHz grade is the same design laid out again at a core period of 1.000 ns,
+as the levels pqs_tile_1000 and pqs_top_1000. Its RTL is the release 1.2 function
+(rtl/ with the ECO's patch applied by make), and its testbench, floorplan,
+outlines, pins, grid, bumps, names, modes and clock structure are the 850 MHz
+part's. The Sapele-PQS 1 GHz Speed Grade derives its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz
+     - 1 GHz
+   * - Core period
+     - 1.176 ns
+     - 1.000 ns
+   * - Insert, extract and memory budgets
+     - 640, 590 and 530 ps
+     - 545, 502 and 451 ps
+   * - Tile port budget, each way
+     - 300 ps
+     - 255 ps
+   * - Tile insertion at SS, at most
+     - 250 ps
+     - 212 ps
+   * - Port registers from the mean arrival at SS, at most
+     - 30 ps
+     - 25 ps
+   * - Thresholds in the tile
+     - RVT and LVT
+     - RVT and LVT
+   * - Thresholds in the top
+     - RVT and LVT
+     - RVT, LVT and SLVT, flops RVT
+   * - Block throughput, one operation per cycle and tile
+     - 6,802.7 Mops
+     - 8,000 Mops
+
+The fabric clock, the scan shift period, the drop shares and the release 1.1
+bounds on the top's cells and hold buffers are the same in both grades.
 
 Test
 ====
