@@ -82,10 +82,11 @@ signoff-850:
 	signoff run signoff/pqs_top_eco.toml -D runs=_crossing --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
 		--out build/signoff/pqs_top_eco_crossing || status=1; \
 	$(MAKE) --no-print-directory eco-project-checks || status=1; \
-	$(MAKE) --no-print-directory handoff-files || status=1; \
+	$(MAKE) --no-print-directory handoff-files-850 || status=1; \
 	exit $$status
 
-# The 1 GHz grade: its tile, then its top on the patched RTL, the crossing variant and its checks
+# The 1 GHz grade: its tile, then its top on the patched RTL, the crossing variant, its checks and
+# its hand-off views
 signoff-1000:
 	status=0; \
 	$(MAKE) --no-print-directory GRADE=_1000 tile-final tile-views tile-place || status=1; \
@@ -95,4 +96,5 @@ signoff-1000:
 	signoff run signoff/pqs_top_1000.toml -D runs=_crossing --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
 		--out build/signoff/pqs_top_1000_crossing || status=1; \
 	$(MAKE) --no-print-directory grade-project-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-files-1000 || status=1; \
 	exit $$status

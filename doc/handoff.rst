@@ -41,7 +41,30 @@ handoff-files`` you need:
    output in ``build/checks/eco/check-clamps.log``.
 
 ``make eco-project-checks`` runs both checks with the ECO top's other checks,
-and ``make signoff`` runs all of these before ``make handoff-files``.
+and ``make signoff`` runs all of these before ``make handoff-files-850``.
+
+The 1 GHz grade
+---------------
+
+``make handoff`` also brings the 1 GHz grade's layouts up to date, and ``make
+handoff-files`` runs ``make handoff-files-850`` and ``make
+handoff-files-1000``. The second writes the grade's views to
+``build/handoff_1000/pqs_tile`` and ``build/handoff_1000/pqs_top``, with the same
+files as the 850 MHz part's, made from the grade's layouts in
+``build/pqs_tile_1000`` and ``build/pqs_top_1000``. Its constraints are resolved
+at 1.000 ns with the grade's port budgets, and its sessions read the SLVT
+libraries that the grade's top uses. Each of its manifests begins with a line
+that names the grade, its core period and the level, for example::
+
+   grade: 1 GHz (core period 1.000 ns), level pqs_top_1000
+
+Before ``make handoff-files-1000`` you need the whole sign-off runs
+``signoff run signoff/pqs_tile_1000.toml`` and ``signoff run
+signoff/pqs_top_1000.toml`` and ``make grade-project-checks``, which keeps the
+clamp check's output in ``build/checks_1000/eco/check-clamps.log`` and the
+power-down verdict in ``build/sim_1000/eco/powerdown/verdict.log``. ``make
+signoff`` runs them in the grade's lane. The tile cell is called pqs_tile in
+both grades, so keep each grade's views in its own folder.
 
 Set these variables in the environment rather than on make's command line,
 where they would also reach the layout flow's stage settings under ``make

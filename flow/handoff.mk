@@ -1,12 +1,17 @@
-# Hand-off views of both levels
+# Hand-off views of both levels and both speed grades
 
-.PHONY: handoff handoff-files
+.PHONY: handoff handoff-files handoff-files-850 handoff-files-1000
 
+# Folder of each speed grade
+# A make writes the views of the grade in GRADE: HANDOFF holds the 850 MHz part's, HANDOFF_1000 the
+# 1 GHz grade's.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_KEYS := $(HANDOFF)/keys
-HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_TILE := $(HANDOFF)/pqs_tile
-HANDOFF_TOP := $(HANDOFF)/pqs_top
+HANDOFF_1000 := $(BUILD)/handoff_1000
+HANDOFF_FOLDER := $(HANDOFF$(GRADE))
+HANDOFF_KEYS := $(HANDOFF_FOLDER)/keys
+HANDOFF_WORK := $(HANDOFF_FOLDER)/work
+HANDOFF_TILE := $(HANDOFF_FOLDER)/pqs_tile
+HANDOFF_TOP := $(HANDOFF_FOLDER)/pqs_top
 
 # Cores and threads of the sessions
 # Set these in the environment: on make's command line they would enter the tile flow's stage
@@ -17,26 +22,36 @@ HANDOFF_PIN := taskset -c $(HANDOFF_CPUS)
 HANDOFF_SLOW_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*)
 TOP_TOP_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/pqs_top/config.mk)
 
+# Slow libraries of each level's thresholds
+# The 1 GHz grade's top also places SLVT cells.
+handoff_slow_libs = $(HANDOFF_SLOW_LIBS)$(if $(filter SLVT,$(1)), $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*))
+HANDOFF_TILE_SLOW_LIBS := $(call handoff_slow_libs,$(PQS_TILE_VTS))
+HANDOFF_TOP_SLOW_LIBS := $(call handoff_slow_libs,$(PQS_TOP_VTS))
+
 # Constraint modes of each level
 # The mode whose file names the rule comes last, so that a failed session leaves no target behind.
 TILE_MODES := shift func
 TOP_MODES := func_off shift func
 
 # Sign-off runs, supply pins and results read from the checks beside sign-off
-# The top is the ECO of release 1.2: its final layout, its own sign-off run and the checks of it.
-HANDOFF_TILE_RUN ?= $(BUILD)/signoff/pqs_tile
-HANDOFF_TOP_RESULTS ?= $(ECO_RESULTS)
-HANDOFF_TOP_FINAL ?= $(ECO_FINAL)
-HANDOFF_TOP_RUN ?= $(BUILD)/signoff/pqs_top_eco
-HANDOFF_TOP_RUN_NAME ?= pqs_top_eco
-HANDOFF_TOP_LIMITS ?= signoff/pqs_top.limits.toml
+# The 850 MHz top is the ECO of release 1.2: its final layout, its own sign-off run and the checks
+# of it. The 1 GHz grade's top is a layout of its own, and its checks are the ECO top's checks,
+# which write to the grade's folders.
+HANDOFF_TILE_RUN ?= $(BUILD)/signoff/$(TILE_LEVEL)
+HANDOFF_TILE_RUN_NAME ?= $(TILE_LEVEL)
+HANDOFF_TILE_LIMITS ?= signoff/$(TILE_LEVEL).limits.toml
+HANDOFF_TOP_RESULTS ?= $(if $(GRADE),$(TOP_RESULTS),$(ECO_RESULTS))
+HANDOFF_TOP_FINAL ?= $(if $(GRADE),$(TOP_FINAL),$(ECO_FINAL))
+HANDOFF_TOP_RUN_NAME ?= $(if $(GRADE),$(TOP_LEVEL),pqs_top_eco)
+HANDOFF_TOP_RUN ?= $(BUILD)/signoff/$(HANDOFF_TOP_RUN_NAME)
+HANDOFF_TOP_LIMITS ?= signoff/$(TOP_LEVEL).limits.toml
 HANDOFF_CORNERS := SS TT FF
 TILE_RAILS := VDD VSS
 TOP_RAILS := VDD VDD_PQ VSS
 HANDOFF_UPF := upf/pqs_top.upf
-HANDOFF_POWERDOWN ?= $(BUILD)/sim/eco/powerdown/top
-HANDOFF_POWERDOWN_VERDICT ?= $(BUILD)/sim/eco/powerdown/verdict.log
-HANDOFF_CLAMPS_LOG ?= $(BUILD)/checks/eco/check-clamps.log
+HANDOFF_POWERDOWN ?= $(BUILD)/sim$(GRADE)/eco/powerdown/top
+HANDOFF_POWERDOWN_VERDICT ?= $(BUILD)/sim$(GRADE)/eco/powerdown/verdict.log
+HANDOFF_CLAMPS_LOG ?= $(BUILD)/checks$(GRADE)/eco/check-clamps.log
 
 TILE_HANDOFF_FILES := pqs_tile.gds pqs_tile.lef pqs_tile_SS.lib pqs_tile_TT.lib pqs_tile_FF.lib \
 	pqs_tile_insertion.txt pqs_tile.v pqs_tile.spef $(foreach corner,$(HANDOFF_CORNERS),pqs_tile_$(corner).spef) \
@@ -48,13 +63,30 @@ TOP_HANDOFF_FILES := pqs_top.gds pqs_top.lef pqs_top_SS.lib pqs_top_TT.lib pqs_t
 	pqs_top_ir.csv pqs_top_ir.txt $(foreach rail,$(TOP_RAILS),pqs_top_ir_$(rail).svg) \
 	pqs_top_clamps.log pqs_top_powerdown.log
 
-# Collect both levels once their flows are done
+# Collect both levels of both grades once their flows are done
 # The files are read as files, never as targets of the flows, so that handoff-files alone starts
-# no layout step.
+# no layout step. The grade's layouts are brought up to date by makes given GRADE alone, as in the
+# sign-off lane, because the tile's stage keys hold make's command line.
 handoff: tile-final tile-views eco-final
+	$(MAKE) --no-print-directory GRADE=_1000 tile-final tile-views
+	$(MAKE) --no-print-directory GRADE=_1000 top-final
 	$(MAKE) --no-print-directory handoff-files
 
-handoff-files: $(HANDOFF_TILE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
+handoff-files: handoff-files-850 handoff-files-1000
+
+handoff-files-850: $(HANDOFF_TILE)/manifest.txt $(HANDOFF_TOP)/manifest.txt
+
+# Collect the 1 GHz grade in a make of its own, which takes the grade's folders and settings
+handoff-files-1000:
+	$(MAKE) --no-print-directory GRADE=_1000 $(HANDOFF_1000)/pqs_tile/manifest.txt $(HANDOFF_1000)/pqs_top/manifest.txt
+
+# Refuse the 850 MHz targets in a make given a grade
+# Such a make reads the grade's layouts, so it would build the ECO top on the grade's tile.
+ifneq ($(GRADE),)
+ifneq ($(filter handoff handoff-files handoff-files-850,$(MAKECMDGOALS)),)
+$(error Run make $(filter handoff handoff-files handoff-files-850,$(MAKECMDGOALS)) without GRADE, since it takes the 1 GHz grade's files itself)
+endif
+endif
 
 # Stage keys, rewritten only when a stage's inputs or settings change
 # A missing input stops the stage, since its checksum would otherwise drop out unseen. A changed
@@ -81,9 +113,15 @@ define mode_sdcs
 	done
 endef
 
+# Grade line of a manifest, from the core period in ps: $(call grade_line,level)
+grade_line = awk -v period=$(or $(PQS_CORE_PERIOD),$(error The grade sets no PQS_CORE_PERIOD)) -v level=$(1) \
+	'BEGIN {printf "grade: %g GHz (core period %.3f ns), level %s\n", 1000 / period, period / 1000, level}'
+
 # File list with sizes and checksums: $(call manifest,design,files)
+# A grade's manifest starts with the grade, its core period and its level.
 define manifest
 	cd $(@D) && { \
+		$(if $(GRADE),$(call grade_line,$(1)$(GRADE));) \
 		echo "# $(1) hand-off, generated by make handoff (flow/handoff.mk)"; \
 		echo "# $(1)_MODE.sdc holds the constraints of one mode, resolved on the routed database at SS"; \
 		echo "# $(1)_CORNER.spef is sign-off's extraction for that corner, $(1).spef the layout flow's own"; \
@@ -112,22 +150,22 @@ $(HANDOFF_TILE)/pqs_tile.gds: $(HANDOFF_KEYS)/tile_files
 # Tile constraints
 $(HANDOFF_KEYS)/tile_sdc: FORCE
 	$(call handoff_key,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) flow/common/mode_sdc.tcl \
-		$(HANDOFF_SLOW_LIBS),$(TILE_MODES) $(PNR_VERSION))
+		$(HANDOFF_TILE_SLOW_LIBS),$(TILE_MODES) $(PNR_VERSION)$(if $(GRADE), $(TILE_GRADE_SETTINGS)))
 
 $(HANDOFF_TILE)/pqs_tile_func.sdc: $(HANDOFF_KEYS)/tile_sdc
-	$(call mode_sdcs,pqs_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,$(ROOT)/$(TILE_SDC),$(HANDOFF_SLOW_LIBS),$(TILE_MODES),$(HANDOFF_TILE))
+	$(call mode_sdcs,pqs_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,$(ROOT)/$(TILE_SDC),$(HANDOFF_TILE_SLOW_LIBS),$(TILE_MODES),$(HANDOFF_TILE))
 $(HANDOFF_TILE)/pqs_tile_func.sdc: TOOL_THREADS = $(HANDOFF_THREADS)
 
 # Tile IR drop, read from the tile's sign-off run once it is matched to the hand-off GDS
 $(HANDOFF_KEYS)/tile_signoff: FORCE
 	$(call handoff_key,$(HANDOFF_TILE_RUN)/report.json $(foreach rail,$(TILE_RAILS),$(HANDOFF_TILE_RUN)/ir/$(rail).voltage.csv) \
-		$(TILE_FINAL)/pqs_tile.def signoff/pqs_tile.limits.toml $(HANDOFF_UPF) scripts/ir_results.py scripts/check_clamps.py,$(TILE_RAILS))
+		$(TILE_FINAL)/pqs_tile.def $(HANDOFF_TILE_LIMITS) $(HANDOFF_UPF) scripts/ir_results.py scripts/check_clamps.py,$(TILE_RAILS))
 
 $(HANDOFF_TILE)/pqs_tile_ir.csv: $(HANDOFF_KEYS)/tile_signoff $(HANDOFF_TILE)/pqs_tile.gds
 	rm -f $@
-	$(HANDOFF_PIN) python3 scripts/ir_results.py --design pqs_tile --run $(HANDOFF_TILE_RUN) --gds $(HANDOFF_TILE)/pqs_tile.gds \
-		--def $(TILE_FINAL)/pqs_tile.def --limits signoff/pqs_tile.limits.toml --upf $(HANDOFF_UPF) --domain PD_TILE \
-		--rails $(TILE_RAILS) --out $(HANDOFF_TILE)
+	$(HANDOFF_PIN) python3 scripts/ir_results.py --design pqs_tile --run $(HANDOFF_TILE_RUN) --run-name $(HANDOFF_TILE_RUN_NAME) \
+		--gds $(HANDOFF_TILE)/pqs_tile.gds --def $(TILE_FINAL)/pqs_tile.def --limits $(HANDOFF_TILE_LIMITS) --upf $(HANDOFF_UPF) \
+		--domain PD_TILE --rails $(TILE_RAILS) --out $(HANDOFF_TILE)
 
 # Tile parasitics of each corner, from the same run
 $(HANDOFF_KEYS)/tile_parasitics: FORCE
@@ -160,7 +198,7 @@ $(HANDOFF_TOP)/pqs_top.gds: $(HANDOFF_KEYS)/top_files
 $(HANDOFF_KEYS)/top_views: FORCE
 	$(call handoff_key,$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(TOP_SDC) $(TOP_TILE_SLOW_LIB) \
 		$(TOP_TILE_TYPICAL_LIB) $(TOP_TILE_FAST_LIB) flow/pqs_top/views.tcl flow/pqs_top/outline.tcl \
-		flow/pqs_top/libraries.tcl,$(TOP_TOP_LAYER) $(PNR_VERSION))
+		flow/pqs_top/libraries.tcl,$(TOP_TOP_LAYER) $(PNR_VERSION)$(if $(GRADE), $(TOP_GRADE_SETTINGS)))
 
 $(HANDOFF_TOP)/pqs_top.lef: $(HANDOFF_KEYS)/top_views
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
@@ -182,10 +220,10 @@ $(HANDOFF_TOP)/pqs_top.lef: TOOL_THREADS = $(HANDOFF_THREADS)
 # Top constraints, the tiles standing as their slow views
 $(HANDOFF_KEYS)/top_sdc: FORCE
 	$(call handoff_key,$(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(TOP_SDC) $(TOP_TILE_SLOW_LIB) \
-		flow/common/mode_sdc.tcl $(HANDOFF_SLOW_LIBS),$(TOP_MODES) $(PNR_VERSION))
+		flow/common/mode_sdc.tcl $(HANDOFF_TOP_SLOW_LIBS),$(TOP_MODES) $(PNR_VERSION)$(if $(GRADE), $(TOP_GRADE_SETTINGS)))
 
 $(HANDOFF_TOP)/pqs_top_func.sdc: $(HANDOFF_KEYS)/top_sdc
-	$(call mode_sdcs,pqs_top,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_RESULTS)/6_final.spef,$(ROOT)/$(TOP_SDC),$(HANDOFF_SLOW_LIBS) $(abspath $(TOP_TILE_SLOW_LIB)),$(TOP_MODES),$(HANDOFF_TOP))
+	$(call mode_sdcs,pqs_top,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_RESULTS)/6_final.spef,$(ROOT)/$(TOP_SDC),$(HANDOFF_TOP_SLOW_LIBS) $(abspath $(TOP_TILE_SLOW_LIB)),$(TOP_MODES),$(HANDOFF_TOP))
 $(HANDOFF_TOP)/pqs_top_func.sdc: TOOL_THREADS = $(HANDOFF_THREADS)
 
 # Power intent
