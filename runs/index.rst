@@ -177,6 +177,28 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 19,096 and 32,823
      - 3,647 and 5,671
 
+   * - `Grade first layout`_
+     - pqs_tile_1000 and pqs_top_1000
+     - GDS, flow reports
+     - tile +29.5, top +20.6
+     - 0
+     - tile +9.9, top +6.6 (FF)
+     - tile 0, top 1 (gate 1)
+     - 0
+     - 18,393 and 33,035
+     - 3,608 and \-
+
+   * - `Grade first sign-off`_
+     - pqs_tile_1000 and pqs_top_1000
+     - whole sign-off runs, project checks
+     - tile +42.9, top +22.9
+     - 0
+     - tile +9.6, top +9.0 (FF)
+     - \-
+     - 0
+     - \- and 33,366
+     - 3,609 and 5,710
+
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
@@ -193,3 +215,5 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: release_1_1.rst
 .. include:: top_eco_tile_reset.rst
 .. include:: release_1_2.rst
+.. include:: grade_first_layout.rst
+.. include:: grade_first_signoff.rst
