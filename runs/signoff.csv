@@ -37,7 +37,7 @@ pqs_top,exceptions,13
 pqs_top,hold_slack_ns,0.009081
 pqs_top,max_delays_ns,1.176
 pqs_top,period_ns,1.176
-pqs_top,power_mw,44.6724
+pqs_top,power_mw,47.9834
 pqs_top,setup_slack_ns,0.064263
 pqs_top,synth_cells,25408
 pqs_top,timed_endpoints,58603
@@ -71,7 +71,7 @@ pqs_top_eco,exceptions,13
 pqs_top_eco,hold_slack_ns,0.009144
 pqs_top_eco,max_delays_ns,1.176
 pqs_top_eco,period_ns,1.176
-pqs_top_eco,power_mw,44.6723
+pqs_top_eco,power_mw,47.9832
 pqs_top_eco,setup_slack_ns,0.064307
 pqs_top_eco,synth_cells,25238
 pqs_top_eco,timed_endpoints,58611
