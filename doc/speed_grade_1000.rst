@@ -155,8 +155,8 @@ top and gave 5.8 ps after global route and an overflow of 10.
 The project's target check holds SLVT to at most 28% of the cells at each level
 and for the block. The first top layout used SLVT for about 4% of its cells.
 The release 1.1 bounds on the top stay: at most 37,000 cells without taps, fill
-and decap, and at most 2,700 hold buffers. The first top layout had 33,035 cells
-and 1,022 hold buffers by its final report.
+and decap, and at most 2,700 hold buffers. The first top layout had 33,366 such cells
+and 1,071 hold buffers by the added-cell report (run Grade first sign-off).
 By the kit's TT Liberty an SLVT inverter leaks about 100 times as much as an
 RVT one and 10 times as much as an LVT one, so leakage per threshold is
 recorded beside the power.

@@ -121,6 +121,10 @@ below. Every check passed but the tile's timer comparison.
        the mean on clk and 2.6 ps on fabric_clk (bar 25 ps)
    * - IR shares, notch
      - pass
+   * - Added cells (``make GRADE=_1000 top-buffer-report``)
+     - 33,366 standard cells without taps, fill and decap (bar 37,000), 1,071 hold buffers in
+       932 chains (bar 2,700), the worst chain's hold slack 5.2 ps on ins1_data[10]; the report
+       first stopped on one capacitance repair buffer (max_cap) of a name it did not know
    * - Scan shift through all 40 chains, final netlists
      - 9,395 top and 5,938 tile flops, tile resets follow the core reset synchronizer
    * - Four-state runs

@@ -12,6 +12,7 @@ ADDED = [
     ("hold pad", r"hold_pad\d+"),
     ("rebuffer", r"rebuffer\d+"),
     ("load slew", r"load_slew\d+"),
+    ("max cap", r"max_cap\d+"),
     ("wire", r"wire\d+"),
     ("split", r"split\d+"),
     ("remap", r"remap\d+"),
@@ -29,7 +30,7 @@ ADDED = [
 ]
 PHYSICAL = [("tap", "TAPCELL"), ("fill", "FILLER"), ("decap", "DECAP")]
 HOLD_NAMES = {"hold repair", "hold pad"}
-REPAIR_NAMES = {"rebuffer", "load slew", "wire", "split", "input buffer", "output buffer", "port buffer"}
+REPAIR_NAMES = {"rebuffer", "load slew", "max cap", "wire", "split", "input buffer", "output buffer", "port buffer"}
 
 HOLD_CLASSES = ["scan shift neighbour", "scan port", "top register to tile pin", "tile pin to top register", "port",
                 "functional top to top"]

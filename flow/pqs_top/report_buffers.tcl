@@ -284,7 +284,7 @@ puts $out [join {name master net sinks hpwl_um class rule tree_driver control} \
 set trees [dict create]
 set count 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(rebuffer|load_slew|wire|split|input|output|port_buffer)[0-9]*$} [lindex [split [$inst getName] /] end]]} {
+  if {![regexp {^(rebuffer|load_slew|max_cap|wire|split|input|output|port_buffer)[0-9]*$} [lindex [split [$inst getName] /] end]]} {
     continue
   }
   incr count

@@ -120,7 +120,7 @@ the working tree of those runs, not from a release run of a clean checkout.
 | SLVT share | at most 28% of cells | tile 0%, top 4.74%, block 0.91% | 0% |
 | Drop at peak power | tile 0.6%, top 1.8%, VDD_PQ 1.62% | tile 0.231%; top VDD 1.475%, VDD_PQ 0.985%, VSS 0.979% | tile 0.164%; top 1.269%, 0.866%, 0.784% (steady window) |
 | Power at TT, steady window | recorded | 55.25 mW, 6.91 pJ per operation | 47.98 mW, 7.05 pJ (44.67 mW, 6.57 pJ over the whole run) |
-| Top cells, hold buffers | at most 37,000 and 2,700 | 33,035 cells and 1,022 hold buffers by the flow's final report | 32,823 and 922 |
+| Top cells, hold buffers | at most 37,000 and 2,700 | 33,366 cells and 1,071 hold buffers (`make GRADE=_1000 top-buffer-report`) | 32,823 and 922 |
 | Tile insertion, port registers | 212 ps and 25 ps at SS | 196.4 ps, top port registers within 15.2 ps | 250 ps and 30 ps bars |
 
 Every project check of the grade passes (clamps, targets, clock, IR shares, notch, scan shift
