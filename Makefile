@@ -50,7 +50,10 @@ tile-picture:
 # Every step runs even after a failure, so that one run shows every miss. Each lane's output goes
 # to its log, and the verdicts are printed at the end. Both lanes read the patched RTL, which is
 # made once ahead of them.
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 8
+# Whole sign-off runs of the two lanes take turns, since two top runs side by side need more than
+# the machine's 48 GB (one was killed for memory at 18 GB). Layouts and project checks overlap.
+SIGNOFF_ONE = flock $(BUILD)/signoff.lock
 .PHONY: signoff signoff-850 signoff-1000
 signoff:
 	mkdir -p $(BUILD)
@@ -71,15 +74,15 @@ signoff:
 signoff-850:
 	status=0; \
 	$(MAKE) --no-print-directory tile-final tile-views tile-place || status=1; \
-	signoff run signoff/pqs_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF_ONE) signoff run signoff/pqs_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory top-final top-place || status=1; \
-	signoff run signoff/pqs_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF_ONE) signoff run signoff/pqs_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-final || status=1; \
-	signoff run signoff/pqs_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/pqs_top_eco.toml -D runs=_crossing --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF_ONE) signoff run signoff/pqs_top_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF_ONE) signoff run signoff/pqs_top_eco.toml -D runs=_crossing --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
 		--out build/signoff/pqs_top_eco_crossing || status=1; \
 	$(MAKE) --no-print-directory eco-project-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-files-850 || status=1; \
@@ -90,10 +93,10 @@ signoff-850:
 signoff-1000:
 	status=0; \
 	$(MAKE) --no-print-directory GRADE=_1000 tile-final tile-views tile-place || status=1; \
-	signoff run signoff/pqs_tile_1000.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF_ONE) signoff run signoff/pqs_tile_1000.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory GRADE=_1000 top-final top-place || status=1; \
-	signoff run signoff/pqs_top_1000.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/pqs_top_1000.toml -D runs=_crossing --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF_ONE) signoff run signoff/pqs_top_1000.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF_ONE) signoff run signoff/pqs_top_1000.toml -D runs=_crossing --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
 		--out build/signoff/pqs_top_1000_crossing || status=1; \
 	$(MAKE) --no-print-directory grade-project-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-files-1000 || status=1; \
