@@ -199,6 +199,17 @@ written by the sign-off command (signoff run with --record), not by hand.
      - \- and 33,366
      - 3,609 and 5,710
 
+   * - `Release 1.3 attempt`_
+     - both grades, clean checkout
+     - 1 GHz lane whole; 850 MHz lane cut short
+     - tile +42.9, top +22.9 (1 GHz)
+     - 0
+     - tile +9.6, top +9.0 (FF)
+     - \-
+     - 0
+     - as Grade first sign-off
+     - as Grade first sign-off
+
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
@@ -217,3 +228,4 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: release_1_2.rst
 .. include:: grade_first_layout.rst
 .. include:: grade_first_signoff.rst
+.. include:: release_1_3_attempt.rst

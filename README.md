@@ -107,12 +107,15 @@ RTL (the ECO's patch applied by make), testbench, floorplan, pins, grid and name
 (Sapele-PQS 1 GHz Speed Grade, `doc/speed_grade_1000.rst`). `make GRADE=_1000 ...` builds its
 levels in folders of their own from `flow/pqs_tile_1000/config.mk` and
 `flow/pqs_top_1000/config.mk`, and `make signoff` runs both grades side by side. The grade is
-not yet released: its figures come from runs Grade first layout and Grade first sign-off, on
-the working tree of those runs, not from a release run of a clean checkout.
+not yet released: its figures come from runs Grade first layout and Grade first sign-off. A
+first release run of a clean checkout of ef70ee5 (run Release 1.3 attempt) rebuilt both grades'
+layouts byte for byte and ran the grade's whole lane to the same verdicts, but the frozen 850 MHz
+top's sign-off was killed for memory beside the grade's, so release 1.3 waits for a whole run
+with the lanes' sign-off runs taking turns.
 
 | Target | 1 GHz bar | 1 GHz grade | 850 MHz (release 1.2) |
 |---|---|---|---|
-| Verdicts | tile PASS; top PASS or OPEN on tool rows | tile SIGNOFF PASS; top FAIL on the two tool rows alone, listed since, so OPEN | tile PASS, ECO top OPEN |
+| Verdicts | tile PASS; top PASS or OPEN on tool rows | tile SIGNOFF PASS; top SIGNOFF OPEN on the two tool rows alone (Release 1.3 attempt) | tile PASS, ECO top OPEN |
 | Setup at SS, routed and extracted | at least +10 ps (850 MHz: +30 ps) | tile +42.9 ps, top +22.9 ps | tile +66.1 ps, top +64.3 ps |
 | Hold at FF | at least +5 ps | tile +9.6 ps, top +9.0 ps | tile +8.7 ps, top +10.4 ps |
 | Port budgets | insert 545, extract 502, memory 451 ps, AHB 1.0 ns | met in every mode | 640, 590, 530 ps, 1.0 ns |
@@ -127,8 +130,8 @@ Every project check of the grade passes (clamps, targets, clock, IR shares, notc
 through all 40 chains, four-state and power-down runs, flat timing in every mode, run Grade
 first sign-off) but one. Open for the grade:
 
-- The release run of a clean checkout with both grades, and the grade's hand-off views from it
-  (`make handoff-files-1000`, tried in scratch folders only).
+- The release run of a clean checkout with both grades and `make handoff`; the grade's lane
+  alone, with `make handoff-files-1000`, ran through in run Release 1.3 attempt.
 - The tile's timing against sign-off's timer fails on the grade's tile: the layout tool reads
   register setup 5.0 ps below sign-off's timer, on one OA331x1 arc, where the check allows
   1 ps. The cause was not found.
