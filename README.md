@@ -167,12 +167,12 @@ Each figure names its record in `runs/index.rst`.
 | SLVT share | at most 28% of cells | tile 0%, top 0% | Release 1.1 |
 | Tile clock insertion at SS | at most 250 ps | 188.5 ps (sign-off's mean arrival) | Release 1.1 |
 | Port registers from the mean arrival | within 30 ps | tile 7.4 ps, ECO top 13.7 ps (worst over modes and corners) | Release 1.2 |
-| Static IR drop | 0.6% tile, 1.8% top (VDD_PQ at most 1.62% for the top's share) | tile 0.164%; ECO top VDD 0.964%, VDD_PQ 0.866%, VSS 0.633%, as release 1.1 | Release 1.2 |
+| Static IR drop | 0.6% tile, 1.8% top (VDD_PQ at most 1.62% for the top's share) | tile 0.164%; ECO top VDD 0.964%, VDD_PQ 0.866%, VSS 0.633%, as release 1.1, over the whole workload run; over the steady window that sign-off now takes, VDD 1.269%, VDD_PQ 0.866%, VSS 0.784% | Release 1.2, Grade first sign-off |
 | Every tile output clamped | all 936 | 936, one AND2 each, on the always-on rail | Release 1.1 (clamp check) |
 | Power-down and restart | no unknown, correct results | 3,404 inserts back, no unknown in 9,395 top flops | Release 1.1 (power-down simulation) |
 | Line and branch coverage | 90% | 100% at both levels and on the ECO's patched RTL | Release 1.2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 and 19, top 28 and 19, ECO top 28 and 19 | Release 1.2 |
-| Power, workload at TT | none stated; at most 45.68 mW for release 1.1, within 1% of 44.67 mW for the ECO | 44.67 mW for the block after the ECO, as in release 1.1, 10.21 mW of it in the top's own cells (11.21 mW in release 1.0) | Release 1.2 |
+| Power, workload at TT | none stated; at most 45.68 mW for release 1.1, within 1% of 44.67 mW for the ECO | 44.67 mW for the block after the ECO over the whole workload run, as in release 1.1, 10.21 mW of it in the top's own cells (11.21 mW in release 1.0); 47.98 mW (13.52 mW) over the steady window that sign-off now takes | Release 1.2, Grade first sign-off |
 
 ## Using it
 
