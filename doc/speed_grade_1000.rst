@@ -233,7 +233,10 @@ Run time
 
 The 850 MHz part's make signoff took 125 minutes (run Release 1.2), most of it
 in the top's DRC and in the gate simulations. Layout of either level takes one
-to three minutes. The grade adds one tile sign-off, one top sign-off and the
-crossing variant, and its project checks, so make signoff with both grades is
-expected to take about four hours. Levels of different grades run side by side
-where the thread budget allows.
+to five minutes. The grade adds one tile sign-off, one top sign-off and the
+crossing variant, and its project checks. make signoff runs the two grades in
+lanes side by side, and the grade's lane took 94 minutes beside the other (run
+Release 1.3 attempt). A top's whole sign-off run needs up to 18 GB, and two of
+them side by side were more than the machine's memory, so the lanes' whole
+sign-off runs take turns while their layouts and checks overlap. The whole run
+is then expected to take about three hours.
