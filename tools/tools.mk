@@ -13,6 +13,9 @@ SYNTHESIZE = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 # A script of layout commands in a fresh session
 PNR = $(PNR_EXE) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
+# Settings under which the layout tool's timer reads a gate's tables as sign-off's timer does
+PNR_TABLES_SETUP = tools/flat_timer_tables.tcl
+
 # Slow-corner libraries that the netlists are proved with
 EQUIV_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*)
 
