@@ -77,7 +77,7 @@ signoff-850:
 	$(SIGNOFF_ONE) signoff run signoff/pqs_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory top-final top-place || status=1; \
 	$(SIGNOFF_ONE) signoff run signoff/pqs_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-case; do \
+	for check in checks checks-bad-cases sim-scan sim-xcheck sim-powerdown sim-cases flat-timing flat-timing-tile flat-timing-case; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-final || status=1; \

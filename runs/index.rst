@@ -210,6 +210,17 @@ written by the sign-off command (signoff run with --record), not by hand.
      - as Grade first sign-off
      - as Grade first sign-off
 
+   * - `Grade tile timer comparison`_
+     - pqs_tile and pqs_tile_1000
+     - tile timing in both timers, project check
+     - tile +42.9 (both timers, 1 GHz)
+     - 0
+     - tile +9.7 (FF, registers)
+     - \-
+     - \-
+     - as Grade first sign-off
+     - as Grade first sign-off
+
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
@@ -229,3 +240,4 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: grade_first_layout.rst
 .. include:: grade_first_signoff.rst
 .. include:: release_1_3_attempt.rst
+.. include:: grade_tile_timer.rst

@@ -47,6 +47,8 @@ def find_libraries(report, patterns, corner):
 def check_inputs(report, arguments, corners):
     """Fail on every input that is missing, so that one run names them all."""
     inputs = [("netlist", arguments.netlist), ("SDC", arguments.sdc)]
+    if arguments.timer_setup is not None:
+        inputs.append(("timer set-up script", arguments.timer_setup))
     if arguments.block_netlist:
         inputs.append(("block netlist", arguments.block_netlist))
     for corner in arguments.corners:
@@ -92,7 +94,8 @@ def run_timer(arguments, corners, mode, corner, libraries):
                        FLAT_BLOCK=arguments.block if arguments.instances else "",
                        FLAT_BLOCK_SPEF=corners["block_spef"].get(corner, ""),
                        FLAT_INSTANCES=" ".join(arguments.instances),
-                       FLAT_FROM=" ".join(arguments.from_ports))
+                       FLAT_FROM=" ".join(arguments.from_ports),
+                       FLAT_SETUP=os.path.abspath(arguments.timer_setup) if arguments.timer_setup else "")
     log = os.path.join(folder, "timer.log")
     print("Timing %s at %s, log in %s" % (mode, corner, log), flush=True)
     start = time.time()
@@ -459,8 +462,11 @@ def compare(report, results, path, tolerance):
                          % (mode, corner, clock, ", ".join(mine.get(clock, ["none"])), ", ".join(theirs.get(clock, ["none"]))))
 
 
-def compare_run(report, results, folder, tolerance):
-    """Set the figures beside another reading of the same level, judging those between registers."""
+def compare_run(report, results, folder, tolerance, no_better=False):
+    """Set the figures beside another reading of the same level, judging those between registers.
+
+    With no_better, a slack here may lie below the other reading's by any amount, and above it by
+    no more than the tolerance: this reading must be at least as pessimistic as the other."""
     path = os.path.join(folder, "figures.json")
     try:
         other = json.load(open(path))
@@ -484,7 +490,10 @@ def compare_run(report, results, folder, tolerance):
                 continue
             difference = round(mine - value, 3) + 0.0
             text = "comparison %s %s: %+.2f ps here, %+.2f ps in %s (%+.2f" % (label, key, mine, value, folder, difference)
-            if key.startswith("registers"):
+            if key.startswith("registers") and no_better:
+                text = text.replace(key + ":", key + ", no better:", 1)
+                report.check(difference <= tolerance, text + ", at most %g above)" % tolerance)
+            elif key.startswith("registers"):
                 report.check(abs(difference) <= tolerance, text + ", within %g)" % tolerance)
             else:
                 print("  " + text + ", not judged)")
@@ -512,6 +521,9 @@ def main():
     parser.add_argument("--compare", help="sign-off report.json of the same level, to set the figures beside")
     parser.add_argument("--compare-run", help="output folder of another reading of the same level, to set the figures beside")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps allowed against --compare and --compare-run")
+    parser.add_argument("--no-better", action="store_true",
+                        help="with --compare-run, judge only that no slack here lies above the other reading's by more than the tolerance")
+    parser.add_argument("--timer-setup", help="Tcl script that the timer sources after the constraints")
     parser.add_argument("--from-ports", nargs="*", default=[], help="time only the paths from these ports")
     arguments = parser.parse_args()
     corners = {"spef": corner_files(parser, arguments.spef, "--spef"),
@@ -542,7 +554,7 @@ def main():
     if arguments.compare:
         compare(report, results, arguments.compare, arguments.tolerance)
     if arguments.compare_run:
-        compare_run(report, results, arguments.compare_run, arguments.tolerance)
+        compare_run(report, results, arguments.compare_run, arguments.tolerance, arguments.no_better)
 
     if report.failures:
         print("Flat timing of %s failed: %d" % (arguments.design, report.failures))

@@ -75,14 +75,21 @@ flat-timing-scan-en:
 
 # Time the tile alone by its own constraints, beside sign-off's figures for it
 # Sign-off's timer must agree within 1 ps, and the layout tool's within 1 ps between registers.
+# The layout tool's reading is set beside sign-off's twice: with the gates' inputs on one net
+# timed one by one from the tables, as sign-off's timer times them, within 1 ps; and in its own
+# default, which times them as switching together, at most 1 ps better than sign-off's anywhere.
+# The flat timing of the tops takes that default.
 flat-timing-tile:
 	mkdir -p $(FLAT_BUILD)
 	set -o pipefail; $(FLAT_CHECK_STA) $(FLAT_TILE) --sdc $(FLAT_TILE_SDC) --modes func shift \
 		--compare $(FLAT_TILE_REPORT) --tolerance 1 --out $(FLAT_BUILD)/tile_signoff_timer 2>&1 \
 		| tee $(FLAT_BUILD)/tile_signoff_timer.log
-	set -o pipefail; $(FLAT_CHECK) $(FLAT_TILE) --sdc $(FLAT_TILE_SDC) --modes func shift \
+	set -o pipefail; $(FLAT_CHECK) $(FLAT_TILE) --sdc $(FLAT_TILE_SDC) --modes func shift --timer-setup $(PNR_TABLES_SETUP) \
 		--compare-run $(FLAT_BUILD)/tile_signoff_timer --tolerance 1 --out $(FLAT_BUILD)/tile 2>&1 \
 		| tee $(FLAT_BUILD)/tile.log
+	set -o pipefail; $(FLAT_CHECK) $(FLAT_TILE) --sdc $(FLAT_TILE_SDC) --modes func shift \
+		--compare-run $(FLAT_BUILD)/tile_signoff_timer --tolerance 1 --no-better --out $(FLAT_BUILD)/tile_joint 2>&1 \
+		| tee $(FLAT_BUILD)/tile_joint.log
 
 # Run the check on its bad inputs, which it must refuse with the listed failures
 flat-timing-case:
@@ -96,8 +103,10 @@ flat-timing-case:
 		> $(FLAT_BAD)/flat_timing_scan_en_bad.log 2>&1
 	! $(FLAT_CHECK_STA) $(FLAT_TILE) --sdc tests/cases/flat_timing_tile_bad.sdc --modes shift \
 		--compare $(FLAT_TILE_REPORT) --tolerance 1 --out $(FLAT_BAD)/tile > $(FLAT_BAD)/flat_timing_tile_bad.log 2>&1
+	! $(FLAT_CHECK) $(FLAT_TILE) --sdc $(FLAT_TILE_SDC) --modes shift --timer-setup $(PNR_TABLES_SETUP) \
+		--compare-run $(FLAT_BAD)/tile --tolerance 1 --out $(FLAT_BAD)/tile_layout >> $(FLAT_BAD)/flat_timing_tile_bad.log 2>&1
 	! $(FLAT_CHECK) $(FLAT_TILE) --sdc $(FLAT_TILE_SDC) --modes shift --compare-run $(FLAT_BAD)/tile --tolerance 1 \
-		--out $(FLAT_BAD)/tile_layout >> $(FLAT_BAD)/flat_timing_tile_bad.log 2>&1
+		--no-better --out $(FLAT_BAD)/tile_joint >> $(FLAT_BAD)/flat_timing_tile_bad.log 2>&1
 	@for case in flat_timing_bad flat_timing_scan_en_bad flat_timing_tile_bad; do \
 		while IFS= read -r line; do \
 			grep -qF -- "$$line" $(FLAT_BAD)/$$case.log || { echo "$$case: not reported: $$line"; exit 1; }; \

@@ -78,6 +78,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Take the timer's own settings for this reading, where one is given
+if {$::env(FLAT_SETUP) ne ""} {
+  source $::env(FLAT_SETUP)
+}
+
 # Enable the checks that sign-off times
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1

@@ -128,13 +128,13 @@ with the lanes' sign-off runs taking turns.
 
 Every project check of the grade passes (clamps, targets, clock, IR shares, notch, scan shift
 through all 40 chains, four-state and power-down runs, flat timing in every mode, run Grade
-first sign-off) but one. Open for the grade:
+first sign-off), and the tile's timing against sign-off's timer agrees within 0.02 ps once
+the layout tool times a gate's inputs on one net one by one, as sign-off's timer does; its
+default reading, which times them as switching together, lies up to 5.0 ps below sign-off's
+(run Grade tile timer comparison). Open for the grade:
 
 - The release run of a clean checkout with both grades and `make handoff`; the grade's lane
   alone, with `make handoff-files-1000`, ran through in run Release 1.3 attempt.
-- The tile's timing against sign-off's timer fails on the grade's tile: the layout tool reads
-  register setup 5.0 ps below sign-off's timer, on one OA331x1 arc, where the check allows
-  1 ps. The cause was not found.
 - The grade top's mutant draw keeps a third survivor (27 of 30), listed in `signoff/pending`
   with a cause reasoned from the bench's clocks and not traced.
 - Flat setup at SS is +5.3 ps on an insert port, below the grade's own +10 ps margin, which the
