@@ -47,8 +47,10 @@ def find_libraries(report, patterns, corner):
 def check_inputs(report, arguments, corners):
     """Fail on every input that is missing, so that one run names them all."""
     inputs = [("netlist", arguments.netlist), ("SDC", arguments.sdc)]
-    if arguments.timer_setup is not None:
-        inputs.append(("timer set-up script", arguments.timer_setup))
+    # The tile reset check shares this function and takes no set-up script
+    setup = getattr(arguments, "timer_setup", None)
+    if setup is not None:
+        inputs.append(("timer set-up script", setup))
     if arguments.block_netlist:
         inputs.append(("block netlist", arguments.block_netlist))
     for corner in arguments.corners:
