@@ -112,7 +112,9 @@ Tile views
 
 The Run column names the record in the run table (Runs) whose layout and
 sign-off run the current files carry. When a level is built and signed off
-again, the new record takes its place.
+again, the new record takes its place. Run Release 1.3 rebuilt the 850 MHz
+layouts byte for byte as in run Release 1.2 and made every view of both grades;
+the 1 GHz grade's views carry the same run.
 
 .. list-table::
    :header-rows: 1
@@ -124,43 +126,43 @@ again, the new record takes its place.
    * - Layout
      - ``pqs_tile.gds``
      - ``make tile-final``
-     - Release 1.2
+     - Release 1.3
    * - Abstract
      - ``pqs_tile.lef``
      - ``make tile-views``
-     - Release 1.2
+     - Release 1.3
    * - Timing models
      - ``pqs_tile_SS.lib``, ``pqs_tile_TT.lib``, ``pqs_tile_FF.lib``
      - ``make tile-views``
-     - Release 1.2
+     - Release 1.3
    * - Clock insertion delay per corner
      - ``pqs_tile_insertion.txt``
      - ``make tile-views``
-     - Release 1.2
+     - Release 1.3
    * - Netlist
      - ``pqs_tile.v``
      - ``make tile-final``
-     - Release 1.2
+     - Release 1.3
    * - Parasitics per corner
      - ``pqs_tile_SS.spef``, ``pqs_tile_TT.spef``, ``pqs_tile_FF.spef``
      - ``signoff run signoff/pqs_tile.toml``
-     - Release 1.2
+     - Release 1.3
    * - Parasitics of the layout flow
      - ``pqs_tile.spef``
      - ``make tile-final``
-     - Release 1.2
+     - Release 1.3
    * - Constraints, one file per mode
      - ``pqs_tile_func.sdc``, ``pqs_tile_shift.sdc``
      - ``make handoff-files``
-     - Release 1.2
+     - Release 1.3
    * - IR drop per rail
      - ``pqs_tile_ir.csv``, ``pqs_tile_ir.txt``
      - ``make handoff-files``, from the sign-off run
-     - Release 1.2
+     - Release 1.3
    * - Drop maps
      - ``pqs_tile_ir_VDD.svg``, ``pqs_tile_ir_VSS.svg``
      - ``make handoff-files``, from the sign-off run
-     - Release 1.2
+     - Release 1.3
 
 Top views
 =========
@@ -178,31 +180,31 @@ run that writes the file that the hand-off copies or reads.
    * - Layout
      - ``pqs_top.gds``
      - ``make eco-final``
-     - Release 1.2
+     - Release 1.3
    * - Abstract
      - ``pqs_top.lef``
      - ``make handoff-files``, from the ECO's final database
-     - Release 1.2
+     - Release 1.3
    * - Timing models
      - ``pqs_top_SS.lib``, ``pqs_top_TT.lib``, ``pqs_top_FF.lib``
      - ``make handoff-files``, from the ECO's final database
-     - Release 1.2
+     - Release 1.3
    * - Netlist
      - ``pqs_top.v``
      - ``make eco-final``
-     - Release 1.2
+     - Release 1.3
    * - Parasitics per corner
      - ``pqs_top_SS.spef``, ``pqs_top_TT.spef``, ``pqs_top_FF.spef``
      - ``signoff run signoff/pqs_top_eco.toml``
-     - Release 1.2
+     - Release 1.3
    * - Parasitics of the layout flow
      - ``pqs_top.spef``
      - ``make eco-final``
-     - Release 1.2
+     - Release 1.3
    * - Constraints, one file per mode
      - ``pqs_top_func.sdc``, ``pqs_top_func_off.sdc``, ``pqs_top_shift.sdc``
      - ``make handoff-files``, from the ECO's final database
-     - Release 1.2
+     - Release 1.3
    * - Power intent
      - ``pqs_top.upf``
      - ``make handoff-files``, a copy of ``upf/pqs_top.upf``
@@ -210,20 +212,20 @@ run that writes the file that the hand-off copies or reads.
    * - IR drop per rail
      - ``pqs_top_ir.csv``, ``pqs_top_ir.txt``
      - ``make handoff-files``, from the ECO's sign-off run
-     - Release 1.2
+     - Release 1.3
    * - Drop maps
      - ``pqs_top_ir_VDD.svg``, ``pqs_top_ir_VDD_PQ.svg``,
        ``pqs_top_ir_VSS.svg``
      - ``make handoff-files``, from the ECO's sign-off run
-     - Release 1.2
+     - Release 1.3
    * - Clamp check
      - ``pqs_top_clamps.log``
      - ``make eco-checks``
-     - Release 1.2
+     - Release 1.3
    * - Power-down and restart simulation
      - ``pqs_top_powerdown.log``
      - ``make eco-sim-powerdown``
-     - Release 1.2
+     - Release 1.3
 
 Timing views
 ============

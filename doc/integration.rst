@@ -10,12 +10,15 @@ place and connect the block. Every port, format and register is specified in the
 Sapele-PQS Interface, and the Sapele-PQS Specification derives the sizes and
 margins behind them.
 
-The block is not signed off. The top you receive is release 1.2, the routed top
-of release 1.1 with a functional ECO that resets the tiles with the core reset
-in test mode (section Leaving scan). In run Release 1.2 the tile gave SIGNOFF
-PASS and the ECO top SIGNOFF OPEN. The ECO top's placement and macro checks stay
-open, because both take each tile as its bounding box, and the notch check
-stands in for them, as section Tile abstract describes.
+The block is not signed off. Release 1.3 ships the block in two speed grades.
+The 850 MHz part is release 1.2, the routed top of release 1.1 with a
+functional ECO that resets the tiles with the core reset in test mode (section
+Leaving scan), unchanged. The 1 GHz part is the same function laid out again at
+a 1.000 ns core period as pqs_top_1000 on the tile pqs_tile_1000 (section The
+1 GHz grade). In run Release 1.3 both tiles gave SIGNOFF PASS and both tops
+SIGNOFF OPEN. Each top's placement and macro checks stay open, because both take
+each tile as its bounding box, and the notch check stands in for them, as
+section Tile abstract describes.
 
 Clocks
 ======
@@ -108,8 +111,9 @@ next arrival. The minimum external delay is 0 on every port.
      - none
 
 The block keeps every register on a port path within 30 ps of the mean
-arrival, and the routed block has them within 11.5 ps on clk and 1.3 ps on
-fabric_clk at SS (run Release 1.1).
+arrival, and the routed block has them within 14.8 ps on clk and 1.5 ps on
+fabric_clk at SS, by the project's clock check on sign-off's extraction (runs
+Release 1.1 and Release 1.3).
 
 The asynchronous ports have no budget. Inside the block, the wire from rst_n,
 fabric_rst_n or pwr_ack to its synchronizer, and from the pwr_req register to
@@ -150,10 +154,20 @@ the 850 MHz part, and the asynchronous ports are bounded to 1.000 ns.
      - as above
      - as above
    * - port registers from the mean arrival on clk at SS
-     - within 30 ps (11.5 ps measured)
-     - within 25 ps (8.3 ps measured)
+     - within 30 ps (14.8 ps measured)
+     - within 25 ps (15.2 ps measured)
+   * - SLVT share of cells, tile and top
+     - 0% and 0%
+     - 0% and 4.74% (0.91% of the block)
+   * - power, workload at TT over the bench's steady window
+     - 47.98 mW (top's own cells 13.52 mW)
+     - 55.25 mW (top's own cells 16.04 mW)
+   * - static IR drop at that power, VDD, VDD_PQ, VSS
+     - 1.269%, 0.866%, 0.784%
+     - 1.475%, 0.985%, 0.979%
 
-The grade's figures are those of run Grade first layout. The grade's top uses
+The grade's figures are those of run Release 1.3, whose layouts are byte for
+byte those of runs Grade first layout and Grade first sign-off. The grade's top uses
 SLVT cells in the top's own logic, so its leakage is higher. Its hand-off views
 are delivered in a folder of their own, whose manifest names the grade (the
 Sapele-PQS Hand-off Views).

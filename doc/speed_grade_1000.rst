@@ -238,5 +238,6 @@ crossing variant, and its project checks. make signoff runs the two grades in
 lanes side by side, and the grade's lane took 94 minutes beside the other (run
 Release 1.3 attempt). A top's whole sign-off run needs up to 18 GB, and two of
 them side by side were more than the machine's memory, so the lanes' whole
-sign-off runs take turns while their layouts and checks overlap. The whole run
-is then expected to take about three hours.
+sign-off runs take turns while their layouts and checks overlap. So run, make
+signoff took 168 minutes for both grades, the grade's lane 163 of them, and
+make handoff then found every view up to date (run Release 1.3).

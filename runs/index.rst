@@ -221,6 +221,17 @@ written by the sign-off command (signoff run with --record), not by hand.
      - as Grade first sign-off
      - as Grade first sign-off
 
+   * - `Release 1.3`_
+     - both grades, clean checkout
+     - GDS, whole sign-off runs, project checks, hand-off
+     - tile +42.9, top +22.9 (1 GHz); tile +66.1, ECO top +64.3
+     - 0
+     - tile +9.6, top +9.0; tile +8.7, ECO top +10.4 (FF)
+     - tile 0, top 1 (1 GHz); tile 0, top 0
+     - 0
+     - 18,410 and 33,366; 19,096 and 32,823
+     - 3,609 and 5,709; 3,647 and 5,671
+
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
@@ -241,3 +252,4 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: grade_first_signoff.rst
 .. include:: release_1_3_attempt.rst
 .. include:: grade_tile_timer.rst
+.. include:: release_1_3.rst

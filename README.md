@@ -15,26 +15,57 @@ west, centre and east hubs and of the notches in colour (run Top ECO tile reset)
 
 ## Status
 
-Release 1.2. The figures below come from one `make signoff` and one `make handoff` of a clean
-checkout of commit a8df969, recorded as Release 1.2 in `runs/index.rst`. Release 1.1
-stands at commit 4f0f132 and release 1.0 at a05325e, each with its run record. The release
-run took 125 minutes, and CI (`.ci/run` on a clean clone of dc419fe, the release's code) passed
-10 of 10 steps in 17 minutes. Both levels run
-from the RTL to GDS, and the RTL is frozen (specification, section RTL freeze). The design is
-**not signed off** by the sign-off command as a whole, because two of the top's checks stay
-open as rows of the command itself.
+Release 1.3. The figures below come from one `make signoff` and one `make handoff` of a clean
+checkout of commit e3b58e1, with the project checks of both tops run again at 90baf8a after a
+fault in a check script, recorded as Release 1.3 in `runs/index.rst`; release 1.3 stands at
+90baf8a. Release 1.2 stands at a8df969, 1.1 at 4f0f132 and 1.0 at a05325e, each with its run
+record. The release run took 168 minutes for both grades, and CI (`.ci/run` on a clean clone
+of 90baf8a) passed 12 of 12 steps in 16 minutes. Both levels of both grades run from
+the RTL to GDS, and the RTL is frozen (specification, section RTL freeze). The design is **not
+signed off** by the sign-off command as a whole, because two checks of each top stay open as
+rows of the command itself.
 
-What changed from 1.1: a functional ECO on the routed release 1.1 top (Sapele-PQS ECO: Tile
-Reset in Scan, run Top ECO tile reset). In release 1.1, test_mode held every tile reset
-released, so a core reset given in test mode cleared the top and left the tiles with their
-shifted state, and the unclamped tiles could put spill requests on the memory link until a
-second pair of resets. With the ECO, each tile's reset follows the top's synchronized core
-reset while test_mode is high, so one pair of resets leaves scan, and after it the block starts
-no transfer but the fence read that every core reset issues.
+What changed from 1.2:
+
+- A second speed grade, the 1 GHz part: the release 1.2 function laid out again at 1.000 ns as
+  the levels `pqs_tile_1000` and `pqs_top_1000` (section 1 GHz grade). The 850 MHz part is
+  unchanged: its final DEFs came out byte for byte as in run Release 1.2.
+- The released tops' power and IR drop are taken over the bench's steady window (sustained
+  insert and extract with full heaps and spill traffic), as the tile's already were: 47.98 mW
+  for the block and VDD 1.269%, VDD_PQ 0.866%, VSS 0.784%, each inside its share (44.67 mW and
+  VDD 0.964% over the whole run before). Only the sign-off configuration changed.
+- The tile's timing in the layout tool is set beside sign-off's timer in two readings, and
+  `make signoff` runs that check at both grades (run Grade tile timer comparison).
+
+Verdicts (run Release 1.3):
+
+- `pqs_tile` and `pqs_tile_1000`: SIGNOFF PASS (28 checks each).
+- `pqs_top_eco`, the release 1.2 top, and `pqs_top_1000`: SIGNOFF OPEN on the two tool rows
+  alone. Placement (legal) and macros (overlap) take each tile as its bounding box, while the
+  specification places the top's clamps, notch registers, taps and fill in each tile's notch.
+  `scripts/check_notch.py` (`make eco-checks`, run by `make signoff` for both tops) stands in
+  for them on each final layout, with the flow's own placement check.
+- `pqs_top`, the frozen release 1.1 top: SIGNOFF OPEN, with the two tool rows and the gate
+  simulation of the locked test_mode run from random start 1, which the ECO mends.
+- Every project check passes on both tops and both tiles: clamps against the UPF, targets,
+  clock, IR shares, notch, scan shift through all 40 chains, four-state and power-down
+  simulations, flat timing in every mode, the shift timing of the tile resets, and the tile's
+  timing against sign-off's timer.
+- `signoff/pending` holds the two tool rows of each top configuration, the frozen top's gate
+  simulation row with its pointer to the ECO, and rows for the drawn mutants that the benches
+  cannot catch at their level's ports in correct use (tiles 30 of 30 and 19 of 20; 850 MHz tops
+  28 of 30 and 19 of 20; the grade's top 27 of 30 and 19 of 20).
+
+Release 1.2 was a functional ECO on the routed release 1.1 top (Sapele-PQS ECO: Tile Reset in
+Scan, run Top ECO tile reset). In release 1.1, test_mode held every tile reset released, so a
+core reset given in test mode cleared the top and left the tiles with their shifted state, and
+the unclamped tiles could put spill requests on the memory link until a second pair of resets.
+With the ECO, each tile's reset follows the top's synchronized core reset while test_mode is
+high, so one pair of resets leaves scan, and after it the block starts no transfer but the fence
+read that every core reset issues.
 
 - The change is a patch in `eco/` of a copy of the frozen RTL and testbench, which make applies
-  under `build/`. The frozen sources, constraints and scripts still rebuild release 1.1, whose
-  final DEFs the clean run reproduced byte for byte.
+  under `build/`. The frozen sources, constraints and scripts still rebuild release 1.1.
 - `make eco-final` synthesizes the patched RTL, traces the cones of the eight tile resets in it
   and builds them in the routed top beside each notch with every other cell locked: 24 cells
   added (an AO21, an AND2 and an inverter a tile), 8 OR gates removed, no cell moved, and only the
@@ -42,30 +73,10 @@ no transfer but the fence read that every core reset issues.
 - A first form of the patch synthesized to one OA222 a tile, which left the timer a path from the
   core reset to the tiles at 850 MHz that no functional input can sensitize; it missed setup by
   231 ps, as the plan's review had predicted, and the patch was rewritten (design review item 24).
+- The new testbench run leave_scan fails on release 1.1 (RTL, synthesized and final netlists,
+  every start) and passes on the ECO.
 
-Verdicts:
-
-- `pqs_tile`: SIGNOFF PASS (27 checks), unchanged.
-- `pqs_top_eco`, the release 1.2 top: SIGNOFF OPEN on the two tool rows alone. Placement (legal)
-  and macros (overlap) take each tile as its bounding box, while the specification places the
-  top's clamps, notch registers, taps and fill in each tile's notch. `scripts/check_notch.py`
-  (`make eco-checks`, run by `make signoff`) stands in for them on the ECO's final layout, with
-  the flow's own placement check. The frozen check holds ports, pins, pin order, outline, clock
-  tree and placement to release 1.1, the eight removed OR gates excepted, and the ECO's
-  equivalence with the patched synthesis is proved.
-- `pqs_top`, the frozen release 1.1 top: SIGNOFF OPEN, as in run Release 1.1, with the two tool
-  rows and the gate simulation of the locked test_mode run from random start 1, which the ECO
-  mends (that run passes from every start on the ECO's netlists).
-- Every project check passes on the ECO top: clamps against the UPF, targets, clock, IR shares,
-  notch, scan shift through all 40 chains (the tile resets now follow the core reset
-  synchronizer in shift), four-state and power-down simulations, flat timing in every mode, and
-  the shift timing of the tile resets from the synchronizer. The new testbench run leave_scan
-  fails on release 1.1 (RTL, synthesized and final netlists, every start) and passes on the ECO.
-- `signoff/pending` holds the two tool rows of each top configuration, the frozen top's gate
-  simulation row with its pointer to the ECO, and rows for the drawn mutants that the benches
-  cannot catch at their level's ports in correct use (tile 30 of 30 and 19 of 20; top and ECO top
-  28 of 30 and 19 of 20).
-- Known weak points:
+- Known weak points of the 850 MHz part (the grade's stand in section 1 GHz grade):
   - The sign-off command takes twelve runs of a bench, and the locked bench has twelve. The ECO's
     bench holds eleven of them and leave_scan; the locked crossing run's gate simulation on the
     ECO's netlists runs in a configuration variant of its own (`-D runs=_crossing`), and two
@@ -107,15 +118,14 @@ RTL (the ECO's patch applied by make), testbench, floorplan, pins, grid and name
 (Sapele-PQS 1 GHz Speed Grade, `doc/speed_grade_1000.rst`). `make GRADE=_1000 ...` builds its
 levels in folders of their own from `flow/pqs_tile_1000/config.mk` and
 `flow/pqs_top_1000/config.mk`, and `make signoff` runs both grades side by side. The grade is
-not yet released: its figures come from runs Grade first layout and Grade first sign-off. A
-first release run of a clean checkout of ef70ee5 (run Release 1.3 attempt) rebuilt both grades'
-layouts byte for byte and ran the grade's whole lane to the same verdicts, but the frozen 850 MHz
-top's sign-off was killed for memory beside the grade's, so release 1.3 waits for a whole run
-with the lanes' sign-off runs taking turns.
+released in release 1.3: its figures come from run Release 1.3, which rebuilt both grades'
+layouts byte for byte as in runs Grade first layout and Grade first sign-off. What differs
+between the grades, and what does not, stands in the specification (section Speed grades) and
+the integration notes (section The 1 GHz grade).
 
-| Target | 1 GHz bar | 1 GHz grade | 850 MHz (release 1.2) |
+| Target (run Release 1.3) | 1 GHz bar | 1 GHz grade | 850 MHz (release 1.2, rebuilt) |
 |---|---|---|---|
-| Verdicts | tile PASS; top PASS or OPEN on tool rows | tile SIGNOFF PASS; top SIGNOFF OPEN on the two tool rows alone (Release 1.3 attempt) | tile PASS, ECO top OPEN |
+| Verdicts | tile PASS; top PASS or OPEN on tool rows | tile SIGNOFF PASS; top SIGNOFF OPEN on the two tool rows alone | tile PASS, ECO top OPEN on the same rows |
 | Setup at SS, routed and extracted | at least +10 ps (850 MHz: +30 ps) | tile +42.9 ps, top +22.9 ps | tile +66.1 ps, top +64.3 ps |
 | Hold at FF | at least +5 ps | tile +9.6 ps, top +9.0 ps | tile +8.7 ps, top +10.4 ps |
 | Port budgets | insert 545, extract 502, memory 451 ps, AHB 1.0 ns | met in every mode | 640, 590, 530 ps, 1.0 ns |
@@ -127,18 +137,17 @@ with the lanes' sign-off runs taking turns.
 | Tile insertion, port registers | 212 ps and 25 ps at SS | 196.4 ps, top port registers within 15.2 ps | 250 ps and 30 ps bars |
 
 Every project check of the grade passes (clamps, targets, clock, IR shares, notch, scan shift
-through all 40 chains, four-state and power-down runs, flat timing in every mode, run Grade
-first sign-off), and the tile's timing against sign-off's timer agrees within 0.02 ps once
+through all 40 chains, four-state and power-down runs, flat timing in every mode, run Release
+1.3), and the tile's timing against sign-off's timer agrees within 0.02 ps once
 the layout tool times a gate's inputs on one net one by one, as sign-off's timer does; its
 default reading, which times them as switching together, lies up to 5.0 ps below sign-off's
 (run Grade tile timer comparison). Open for the grade:
 
-- The release run of a clean checkout with both grades and `make handoff`; the grade's lane
-  alone, with `make handoff-files-1000`, ran through in run Release 1.3 attempt.
 - The grade top's mutant draw keeps a third survivor (27 of 30), listed in `signoff/pending`
   with a cause reasoned from the bench's clocks and not traced.
-- Flat setup at SS is +5.3 ps on an insert port, below the grade's own +10 ps margin, which the
-  targets set for sign-off at each level (+22.9 ps at the top).
+- Flat setup at SS is +4.3 ps on an insert port in func_off (+5.3 ps in func), below the
+  grade's own +10 ps margin, which the targets set for sign-off at each level (+22.9 ps at the
+  top, run Release 1.3).
 - The grade's global route leaves one gcell edge a track over its adjusted capacity, and its
   detailed routing is started at that overflow (run Grade first layout).
 
@@ -167,12 +176,12 @@ Each figure names its record in `runs/index.rst`.
 | SLVT share | at most 28% of cells | tile 0%, top 0% | Release 1.1 |
 | Tile clock insertion at SS | at most 250 ps | 188.5 ps (sign-off's mean arrival) | Release 1.1 |
 | Port registers from the mean arrival | within 30 ps | tile 7.4 ps, ECO top 13.7 ps (worst over modes and corners) | Release 1.2 |
-| Static IR drop | 0.6% tile, 1.8% top (VDD_PQ at most 1.62% for the top's share) | tile 0.164%; ECO top VDD 0.964%, VDD_PQ 0.866%, VSS 0.633%, as release 1.1, over the whole workload run; over the steady window that sign-off now takes, VDD 1.269%, VDD_PQ 0.866%, VSS 0.784% | Release 1.2, Grade first sign-off |
+| Static IR drop | 0.6% tile, 1.8% top (VDD_PQ at most 1.62% for the top's share) | tile 0.164%; ECO top VDD 0.964%, VDD_PQ 0.866%, VSS 0.633%, as release 1.1, over the whole workload run; over the steady window that sign-off now takes, VDD 1.269%, VDD_PQ 0.866%, VSS 0.784% | Release 1.2, Release 1.3 |
 | Every tile output clamped | all 936 | 936, one AND2 each, on the always-on rail | Release 1.1 (clamp check) |
 | Power-down and restart | no unknown, correct results | 3,404 inserts back, no unknown in 9,395 top flops | Release 1.1 (power-down simulation) |
 | Line and branch coverage | 90% | 100% at both levels and on the ECO's patched RTL | Release 1.2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | tile 30 and 19, top 28 and 19, ECO top 28 and 19 | Release 1.2 |
-| Power, workload at TT | none stated; at most 45.68 mW for release 1.1, within 1% of 44.67 mW for the ECO | 44.67 mW for the block after the ECO over the whole workload run, as in release 1.1, 10.21 mW of it in the top's own cells (11.21 mW in release 1.0); 47.98 mW (13.52 mW) over the steady window that sign-off now takes | Release 1.2, Grade first sign-off |
+| Power, workload at TT | none stated; at most 45.68 mW for release 1.1, within 1% of 44.67 mW for the ECO | 44.67 mW for the block after the ECO over the whole workload run, as in release 1.1, 10.21 mW of it in the top's own cells (11.21 mW in release 1.0); 47.98 mW (13.52 mW) over the steady window that sign-off now takes | Release 1.2, Release 1.3 |
 
 ## Using it
 
@@ -187,9 +196,9 @@ the project's sign-off and is not part of this repository.
 | `make unit-bench` | the unit testbenches of the heap bank and of the insert queues with the dispatcher |
 | `make model` | the Murphi models of the spill and refill protocol (not run in CI) |
 | `make tile-final`, `make top-final` | the layout flow of each level to GDS, stage by stage |
-| `make signoff` | both levels from the sources through their sign-off runs and own checks, then the ECO top (`make eco-final`) with its sign-off run and own checks (`make eco-project-checks`), and the hand-off files |
+| `make signoff` | both grades from the sources, in two lanes side by side whose whole sign-off runs take turns: the 850 MHz tile and release 1.1 top through their sign-off runs and own checks, then the ECO top (`make eco-final`) with its sign-off run and own checks (`make eco-project-checks`); the 1 GHz tile and top with theirs (`make grade-project-checks`); then each grade's hand-off files. About three hours (run Release 1.3) |
 | `make eco-final` | the release 1.2 ECO on the routed release 1.1 top: the patched copy of the RTL and bench, its synthesis, the cones and the ECO stage, to GDS |
-| `make handoff` | the hand-off views of the tile and the ECO top in `build/handoff/`, as the Sapele-PQS Hand-off Views list them |
+| `make handoff` | the hand-off views of the tile and the ECO top in `build/handoff/`, and of the 1 GHz grade's tile and top in `build/handoff_1000/`, as the Sapele-PQS Hand-off Views list them |
 | `make checks`, `make sim-scan sim-xcheck sim-powerdown`, `make flat-timing` | the project's own checks of what sign-off does not judge, among them the notch check that stands in for the two bounding-box checks |
 | `make pictures`, `make top-ir-map` | the layout pictures and the drop map of a supply in `doc/images/` |
 | `make top-buffer-report` | the cells that the top's layout adds to its synthesized netlist, by stage and by the paths and nets that needed them |
