@@ -825,3 +825,22 @@ reset's minimum length.
        An address phase presented meanwhile waits and is then taken. It can
        take extra wait states while the core finishes a handshake from before
        the reset.
+
+Speed grades
+============
+
+The block ships in two speed grades, the 850 MHz part (pqs_top) and the 1 GHz
+part (pqs_top_1000, on the tile pqs_tile_1000). Both are built from the same RTL,
+so everything in this document holds for both: ports and their order, transfers
+and handshakes, formats, registers and their reset values, power states, scan
+ports and the behaviour around resets. Every latency here is counted in clk or
+fabric_clk cycles, and each cycle of clk is 1.176 ns in the 850 MHz part and
+1.000 ns in the 1 GHz part. fabric_clk is 2.5 ns in both.
+
+What differs is timing at the ports: the external delay that each stream may
+take each way is 640 ps (insert), 590 ps (extract) and 530 ps (memory link) in
+the 850 MHz part, and 545, 502 and 451 ps in the 1 GHz part. The AHB-Lite
+ports keep 1.0 ns. No register tells the grades apart: software that needs to
+know the grade reads it from the chip, not from the block. The Sapele-PQS
+Integration Notes, section The 1 GHz grade, give the clock insertion delays,
+power and threshold mix of each.
