@@ -54,7 +54,9 @@ Verdicts (run Release 1.3):
 - `signoff/pending` holds the two tool rows of each top configuration, the frozen top's gate
   simulation row with its pointer to the ECO, and rows for the drawn mutants that the benches
   cannot catch at their level's ports in correct use (tiles 30 of 30 and 19 of 20; 850 MHz tops
-  28 of 30 and 19 of 20; the grade's top 27 of 30 and 19 of 20).
+  28 of 30 and 19 of 20; the grade's top 27 of 30 and 19 of 20). The grade top's third
+  survivor, the register request synchronizer's first stage clocked on the falling edge, is a
+  weakness of the locked bench at 1.0 ns, listed with a cause reasoned from its clocks.
 
 Release 1.2 was a functional ECO on the routed release 1.1 top (Sapele-PQS ECO: Tile Reset in
 Scan, run Top ECO tile reset). In release 1.1, test_mode held every tile reset released, so a
