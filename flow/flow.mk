@@ -2,7 +2,7 @@
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-ci-place tile-equiv tile-views tile-early
 .PHONY: tile-cts tile-groute tile-route tile-gds tile-final tile-signoff
-.PHONY: tile-check-floorplan tile-check-floorplan-case FORCE
+.PHONY: tile-check-floorplan tile-check-floorplan-case tile-ci-spares FORCE
 
 # Speed grade
 # GRADE is empty for the 850 MHz part and _1000 for the 1 GHz grade, whose layout settings stand
@@ -18,6 +18,11 @@ grade_value = $(shell sed -n 's/^export $(2) = //p' $(1))
 TILE_GRADE_NAMES := $(call grade_names,$(TILE_CONFIG))
 $(foreach name,$(TILE_GRADE_NAMES),$(eval export $(name) := $(call grade_value,$(TILE_CONFIG),$(name))))
 TILE_GRADE_SETTINGS := $(foreach name,$(TILE_GRADE_NAMES),$(name)=$(subst $(space),+,$($(name))))
+
+# Grade-only layout steps: the spare clusters behind the clock tree, and the cell that drives
+# the clock pin when the views measure the insertion
+TILE_SPARE_SCRIPTS := $(if $(GRADE),flow/$(TILE_LEVEL)/cts_repair.tcl flow/common/spares.tcl flow/common/spare_sites.py)
+TILE_CLOCK_DRIVER := $(call grade_value,$(TILE_CONFIG),TILE_CLOCK_DRIVER)
 
 TILE_BUILD := $(BUILD)/$(TILE_LEVEL)
 TILE_RTL := rtl/pqs_tile.sv rtl/pqs_intake.sv rtl/pqs_spill_unit.sv rtl/pqs_heap_bank.sv \
@@ -131,7 +136,8 @@ endef
 
 # Clock tree, and repair behind it at both corners
 $(TILE_KEYS)/cts: $(TILE_RESULTS)/3_place.odb FORCE
-	$(call stage_key,$(TILE_KEYS)/place flow/pqs_tile/cts.mk flow/pqs_tile/cts_setup.tcl flow/pqs_tile/cts_repair.tcl,)
+	$(call stage_key,$(TILE_KEYS)/place flow/pqs_tile/cts.mk flow/pqs_tile/cts_setup.tcl flow/pqs_tile/cts_repair.tcl \
+		$(TILE_SPARE_SCRIPTS),)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_KEYS)/cts
 	$(TILE_ORFS) do-cts
@@ -220,6 +226,16 @@ tile-ci-place: $(TILE_RESULTS)/3_3_place_gp.odb
 	done
 	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/ci/pqs_tile_gp.def --config flow/pqs_tile/config.mk
 
+# CI: the grade's tile behind the clock tree, where its spares join it, against the spare plan, and
+# its placed layout against the floorplan plan
+TILE_CTS_DEF := $(TILE_BUILD)/ci/pqs_tile_cts.def
+tile-ci-spares: $(TILE_RESULTS)/4_cts.odb $(TILE_DEF)
+	mkdir -p $(TILE_BUILD)/ci
+	cd $(ROOT) && DEF_DB=$(TILE_RESULTS)/4_cts.odb DEF_OUT=$(TILE_CTS_DEF) $(PIN) $(PNR) flow/common/write_def.tcl \
+		> $(TILE_BUILD)/ci/write_def.log 2>&1 || { tail -n 20 $(TILE_BUILD)/ci/write_def.log; exit 1; }
+	$(MAKE) --no-print-directory check-spares-placed CHECK_SPARES_PLACED_DEF=$(TILE_CTS_DEF)
+	python3 scripts/check_floorplan.py --def $(TILE_DEF) --config flow/pqs_tile/config.mk
+
 # Equivalence of the global-placement netlist with the RTL
 tile-equiv: tile-ci-place
 	$(call EQUIVALENCE,$(TILE_BUILD)/equiv,pqs_tile,$(TILE_BUILD)/ci/pqs_tile_gp.v,$(TILE_SYNTH)/stages,$(TILE_RTL))
@@ -246,7 +262,7 @@ tile-early: $(TILE_DEF)
 # The views' SDC drops the driving cell, which the timing model would count into every arc, and
 # leaves derates and uncertainty to the top.
 $(TILE_KEYS)/views: $(TILE_RESULTS)/6_final.odb FORCE
-	$(call stage_key,$(TILE_KEYS)/final $(TILE_SDC) flow/pqs_tile/notch.tcl flow/pqs_tile/views.tcl,)
+	$(call stage_key,$(TILE_KEYS)/final $(TILE_SDC) flow/pqs_tile/notch.tcl flow/pqs_tile/views.tcl,$(TILE_CLOCK_DRIVER))
 
 $(TILE_VIEWS)/pqs_tile.lef: $(TILE_KEYS)/views
 	mkdir -p $(TILE_VIEWS)
@@ -254,6 +270,7 @@ $(TILE_VIEWS)/pqs_tile.lef: $(TILE_KEYS)/views
 	for corner in SS TT FF; do \
 		cd $(ROOT) && TILE_FLOW_DIR=$(ROOT)/flow/pqs_tile TILE_RESULTS=$(TILE_RESULTS) TILE_VIEWS=$(TILE_VIEWS) \
 			TILE_TOP_LAYER=$(TILE_TOP_LAYER) PLATFORM_DIR=$(TILE_PLATFORM) VIEW_CORNER=$$corner \
+			$(if $(TILE_CLOCK_DRIVER),TILE_CLOCK_DRIVER=$(TILE_CLOCK_DRIVER)) \
 			$(PIN) $(PNR) flow/pqs_tile/views.tcl > $(TILE_VIEWS)/views_$$corner.log 2>&1 \
 			|| { tail -n 20 $(TILE_VIEWS)/views_$$corner.log; exit 1; }; \
 	done

@@ -96,7 +96,7 @@ top-lef: $(TOP_LEF)
 $(TOP_KEYS)/floorplan: $(TOP_NETLIST) $(TOP_LEF) FORCE
 	$(call top_stage_key,$(TOP_NETLIST) $(TOP_LEF) $(TOP_TILE_FAST_LIB) $(TOP_SDC) $(sort flow/pqs_top/config.mk $(TOP_CONFIG)) flow/pqs_top/outline.tcl \
 		flow/pqs_top/die.tcl flow/pqs_top/floorplan.tcl flow/pqs_top/rows.tcl flow/pqs_top/pdn.tcl \
-		flow/pqs_top/pins.tcl flow/common/scan_swap.tcl tools/top_layout.tcl,$(TOP_DONT_USE) $(PNR_VERSION))
+		flow/pqs_top/pins.tcl flow/common/scan_swap.tcl tools/top_layout.tcl $(if $(GRADE),flow/$(TOP_LEVEL)/grid_mouths.tcl),$(TOP_DONT_USE) $(PNR_VERSION))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan
 	rm -rf $(TOP_WORK) && mkdir -p $(TOP_RESULTS)
@@ -156,7 +156,8 @@ endef
 # Clock tree, and repair behind it at both corners
 $(TOP_KEYS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call top_stage_key,$(TOP_KEYS)/place flow/pqs_top/clock_trunk.tcl flow/pqs_top/cts.tcl flow/pqs_top/scan_reorder.tcl flow/pqs_top/clock_balance.tcl \
-		$(TOP_TILE_VIEWS)/pqs_tile_insertion.txt,)
+		$(TOP_TILE_VIEWS)/pqs_tile_insertion.txt \
+		$(if $(GRADE),flow/$(TOP_LEVEL)/cts.tcl flow/common/spares.tcl flow/common/spare_sites.py),)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts
 	$(TOP_ORFS) do-cts

@@ -25,13 +25,34 @@ read_spef $results/6_final.spef
 write_timing_model -library_name pqs_tile_$corner -cell_name pqs_tile $views/pqs_tile_$corner.lib
 puts "Wrote $views/pqs_tile_$corner.lib"
 
+# Drive the clock pin as the top does, where a grade names the cell
+# An ideal edge at the pin reads the tile's insertion short: the notch's clock gate gives the pin
+# some 50 to 70 ps of slew at SS, which adds 12 ps to the mean on the 1 GHz tile. The timer puts
+# the driving cell's own delay on the clock net's loads, so the insertion counts from there.
+set pin_arrival 0.0
+if {[info exists ::env(TILE_CLOCK_DRIVER)]} {
+  lassign [split $::env(TILE_CLOCK_DRIVER) :] driver from_pin to_pin
+  set_driving_cell -lib_cell $driver -from_pin $from_pin -pin $to_pin [get_ports clk]
+  set first {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      utl::error FLW 951 "No rising arrival at [get_full_name $pin] behind $driver"
+    }
+    lappend first [expr {($early + $late) / 2}]
+  }
+  set pin_arrival [expr {[tcl::mathop::+ {*}$first] / [llength $first]}]
+  puts [format "Clock pin driven by %s, %d loads reached %.1f ps after its edge, slew %.1f ps" $driver \
+    [llength $first] $pin_arrival [get_property [get_ports clk] slew_max]]
+}
+
 # Measure the insertion delay and the clock slew at the registers
 set times {}
 set slew 0.0
 foreach pin [all_registers -clock_pins] {
   with_output_to_variable text {report_arrival -digits 3 $pin}
   if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-    lappend times [expr {($early + $late) / 2}]
+    lappend times [expr {($early + $late) / 2 - $pin_arrival}]
   }
   set slew [expr {max($slew, [get_property $pin slew_max])}]
 }

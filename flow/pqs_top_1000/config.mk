@@ -1,6 +1,7 @@
 # Top layout settings, 1 GHz grade
 
-include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../pqs_top/config.mk
+export TOP_GRADE_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+include $(TOP_GRADE_FLOW_DIR)../pqs_top/config.mk
 
 # Period and port budgets
 # The budgets are the 850 MHz part's scaled with the period and rounded up to the picosecond.
@@ -17,7 +18,34 @@ export PQS_PORT_WINDOW = 25
 export PQS_TOP_VTS = RVT LVT SLVT
 export ASAP7_USE_VT = $(PQS_TOP_VTS)
 
+# Power grid
+# The rail vias of the M5 straps within TOP_MOUTH_VIA_REACH of a hub's edge are taken out of the
+# spine, whose horizontal wires they crowded at the mouths.
+export POST_PDN_TCL = $(TOP_GRADE_FLOW_DIR)grid_mouths.tcl
+export TOP_MOUTH_VIA_REACH = 12
+
 # Global route
-# The global route leaves one gcell edge in the spine a track over its adjusted capacity, and the
-# router reports free tracks on it. Detailed routing of that layout ended with no violation.
-export PQS_ROUTE_OVERFLOW = 1
+# Detailed routing starts only from a global route without overflow, as at 850 MHz.
+export PQS_ROUTE_OVERFLOW = 0
+
+# Spare cells
+# Clusters join the layout once the clock tree, its balance and the repair behind it stand, as in
+# the tile: one in each notch, seeded at the notch's own cells, one seeded at each hub unit, then as
+# many as it takes for every logic cell to lie within SPARE_RADIUS of one. SPARE_DISTANCE, the bar
+# of the final layout, leaves 3 um for legalization and the cells that later stages add.
+export POST_CTS_TCL = $(TOP_GRADE_FLOW_DIR)cts.tcl
+export SPARE_ROOT = $(TOP_ROOT)
+export SPARE_DISTANCE = 23
+export SPARE_RADIUS = 18
+export SPARE_CELLS = inv2:INVx2_ASAP7_75t_L inv4:INVx4_ASAP7_75t_L buf:BUFx4f_ASAP7_75t_L nand2:NAND2x1_ASAP7_75t_L \
+	nor2:NOR2x1_ASAP7_75t_L and2:AND2x2_ASAP7_75t_L ao21:AO21x1_ASAP7_75t_L oa21:OA21x2_ASAP7_75t_L \
+	xor2:XOR2x2_ASAP7_75t_L dff:DFFHQNx1_ASAP7_75t_R \
+	tiehi:TIEHIx1_ASAP7_75t_R
+export SPARE_TIE = tielo:TIELOx1_ASAP7_75t_R
+export SPARE_SUPPLY = VDD
+export SPARE_NOTCHES = 1
+export SPARE_SEEDS = dispatch:u_dispatcher/* merge:g_extract*/* arbiter:u_mem_arbiter/* regs:u_reg_block/* \
+	power:u_power_ctrl/*
+export SPARE_SEED_LEAST = 20
+export SPARE_EXCUSED = ^(rebuffer|load_slew|split|hold|wire|max_length)
+export SPARE_MOUTH_REACH = 16
