@@ -63,6 +63,11 @@ TOP_HANDOFF_FILES := pqs_top.gds pqs_top.lef pqs_top_SS.lib pqs_top_TT.lib pqs_t
 	pqs_top_ir.csv pqs_top_ir.txt $(foreach rail,$(TOP_RAILS),pqs_top_ir_$(rail).svg) \
 	pqs_top_clamps.log pqs_top_powerdown.log
 
+# The 1 GHz grade's levels carry spare cells, listed from each final layout
+TILE_HANDOFF_FILES += $(if $(GRADE),pqs_tile_spares.csv)
+TOP_HANDOFF_FILES += $(if $(GRADE),pqs_top_spares.csv)
+HANDOFF_SPARE_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
 # Collect both levels of both grades once their flows are done
 # The files are read as files, never as targets of the flows, so that handoff-files alone starts
 # no layout step. The grade's layouts are brought up to date by makes given GRADE alone, as in the
@@ -177,8 +182,18 @@ $(HANDOFF_TILE)/pqs_tile_SS.spef: $(HANDOFF_KEYS)/tile_parasitics $(HANDOFF_TILE
 		cp $(HANDOFF_TILE_RUN)/parasitics/$$corner.spef $(HANDOFF_TILE)/pqs_tile_$$corner.spef; \
 	done
 
+# Tile spare list, from the final DEF
+$(HANDOFF_KEYS)/tile_spares: FORCE
+	$(call handoff_key,$(TILE_FINAL)/pqs_tile.def $(TILE_CONFIG) scripts/spare_list.py scripts/check_spares.py,)
+
+$(HANDOFF_TILE)/pqs_tile_spares.csv: $(HANDOFF_KEYS)/tile_spares
+	mkdir -p $(@D)
+	$(HANDOFF_PIN) python3 scripts/spare_list.py --def $(TILE_FINAL)/pqs_tile.def --config $(TILE_CONFIG) \
+		--lib-dir $(HANDOFF_SPARE_LIBS) --note "The tile's VDD is joined to VDD_PQ, the tiles' switched supply, at the top." \
+		--out $@
+
 $(HANDOFF_TILE)/manifest.txt: $(HANDOFF_TILE)/pqs_tile.gds $(HANDOFF_TILE)/pqs_tile_func.sdc $(HANDOFF_TILE)/pqs_tile_ir.csv \
-		$(HANDOFF_TILE)/pqs_tile_SS.spef
+		$(HANDOFF_TILE)/pqs_tile_SS.spef $(if $(GRADE),$(HANDOFF_TILE)/pqs_tile_spares.csv)
 	$(call manifest,pqs_tile,$(TILE_HANDOFF_FILES))
 
 # Top layout, netlist and parasitics
@@ -298,7 +313,17 @@ $(HANDOFF_TOP)/pqs_top_powerdown.log: $(HANDOFF_KEYS)/top_powerdown $(HANDOFF_TO
 		tail -n 3 $(HANDOFF_POWERDOWN_VERDICT); } > $@
 	tail -n 3 $@
 
+# Top spare list, from the final DEF
+$(HANDOFF_KEYS)/top_spares: FORCE
+	$(call handoff_key,$(HANDOFF_TOP_FINAL)/pqs_top.def $(TOP_CONFIG) scripts/spare_list.py scripts/check_spares.py,)
+
+$(HANDOFF_TOP)/pqs_top_spares.csv: $(HANDOFF_KEYS)/top_spares
+	mkdir -p $(@D)
+	$(HANDOFF_PIN) python3 scripts/spare_list.py --def $(HANDOFF_TOP_FINAL)/pqs_top.def --config $(TOP_CONFIG) \
+		--lib-dir $(HANDOFF_SPARE_LIBS) --note "The top's spares are on VDD, the always-on supply, in the notches too." \
+		--out $@
+
 $(HANDOFF_TOP)/manifest.txt: $(HANDOFF_TOP)/pqs_top.gds $(HANDOFF_TOP)/pqs_top.lef $(HANDOFF_TOP)/pqs_top_func.sdc \
 		$(HANDOFF_TOP)/pqs_top.upf $(HANDOFF_TOP)/pqs_top_ir.csv $(HANDOFF_TOP)/pqs_top_SS.spef \
-		$(HANDOFF_TOP)/pqs_top_clamps.log $(HANDOFF_TOP)/pqs_top_powerdown.log
+		$(HANDOFF_TOP)/pqs_top_clamps.log $(HANDOFF_TOP)/pqs_top_powerdown.log $(if $(GRADE),$(HANDOFF_TOP)/pqs_top_spares.csv)
 	$(call manifest,pqs_top,$(TOP_HANDOFF_FILES))

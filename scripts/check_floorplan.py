@@ -295,8 +295,14 @@ def check_scan(report, design, settings):
 
     flops = sorted(name for name, component in components.items() if component["cell"].startswith("SDFH"))
     plain = sorted(name for name, component in components.items()
-                   if re.match(r"^(DFF|DHL|DLL|SDFL)", component["cell"]))
+                   if re.match(r"^(DFF|DHL|DLL|SDFL)", component["cell"]) and not name.startswith("spare_"))
     report.check(not plain, "%d flops without scan%s" % (len(plain), (": " + ", ".join(plain[:5])) if plain else ""))
+
+    # Spare flops stay out of the chains, which the spare check holds them to
+    spares = sorted(name for name, component in components.items()
+                    if name.startswith("spare_") and re.match(r"^(DFF|SDF)", component["cell"]))
+    if spares:
+        print("  %d spare flops left out of the chains" % len(spares), flush=True)
 
     def reached(net, want):
         """Loads of one kind behind a net, through buffers and inverters."""

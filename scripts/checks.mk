@@ -154,3 +154,44 @@ checks-bad-cases:
 	! python3 scripts/check_notch.py --def tests/cases/check_notch_absent.def --tile-lef tests/cases/check_notch_bad.lef \
 		--cell-lef $(CHECK_CELL_LEFS) >> $(CHECK_BAD)/check_notch_bad.log
 	$(call check_expected,check_notch_bad)
+
+# Spare-cell clusters of the grade's two levels
+# Run with GRADE=_1000, whose layout configurations hold the spare plan. Each level's log is
+# kept beside the other checks' logs.
+.PHONY: check-spares check-spares-placed check-spares-case
+
+CHECK_SPARES = $(CHECK_PIN) python3 scripts/check_spares.py --cell-lef $(CHECK_CELL_LEFS)
+CHECK_SPARES_TILE_DEF ?= $(TILE_BUILD)/final/pqs_tile.def
+CHECK_SPARES_TOP_DEF ?= $(TOP_BUILD)/final/pqs_top.def
+CHECK_SPARES_PLACED_DEF ?= $(TILE_BUILD)/ci/pqs_tile_cts.def
+
+check-spares:
+	mkdir -p $(CHECK_BUILD)
+	set -o pipefail; status=0; \
+	$(CHECK_SPARES) --level tile --stage final --def $(CHECK_SPARES_TILE_DEF) --config $(TILE_CONFIG) \
+		2>&1 | tee $(CHECK_BUILD)/check-spares-tile.log || status=1; \
+	$(CHECK_SPARES) --level top --stage final --def $(CHECK_SPARES_TOP_DEF) --config $(TOP_CONFIG) \
+		--tile-lef $(CHECK_NOTCH_TILE_LEF) 2>&1 | tee $(CHECK_BUILD)/check-spares-top.log || status=1; \
+	exit $$status
+
+# The tile's layout behind the clock tree from CI, where the spares join it
+check-spares-placed:
+	$(CHECK_SPARES) --level tile --stage placed --def $(CHECK_SPARES_PLACED_DEF) --config $(TILE_CONFIG)
+
+# The spare check on its bad cases, which it must refuse with the listed failures, and on its good case
+# The missing case is also read with the 850 MHz tile's configuration, which holds no spare plan.
+check-spares-case:
+	mkdir -p $(CHECK_BAD)
+	! $(CHECK_SPARES) --level tile --def tests/cases/check_spares_bad_wired.def \
+		--config tests/cases/check_spares_bad.config.mk > $(CHECK_BAD)/check_spares_bad_wired.log
+	$(call check_expected,check_spares_bad_wired)
+	! $(CHECK_SPARES) --level tile --def tests/cases/check_spares_bad_missing.def \
+		--config tests/cases/check_spares_bad.config.mk > $(CHECK_BAD)/check_spares_bad_missing.log
+	! $(CHECK_SPARES) --level tile --def tests/cases/check_spares_bad_missing.def \
+		--config flow/pqs_tile/config.mk >> $(CHECK_BAD)/check_spares_bad_missing.log
+	$(call check_expected,check_spares_bad_missing)
+	$(CHECK_SPARES) --level tile --def tests/cases/check_spares_good.def \
+		--config tests/cases/check_spares_bad.config.mk > $(CHECK_BAD)/check_spares_good.log \
+		|| { cat $(CHECK_BAD)/check_spares_good.log; exit 1; }
+	grep -q "^Spare check passed" $(CHECK_BAD)/check_spares_good.log
+	@echo "check_spares_good: passed as expected"
