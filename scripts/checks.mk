@@ -70,11 +70,13 @@ eco-project-checks:
 
 # Run every project check of the 1 GHz grade, each even after a failure
 # The grade's top holds the release 1.2 function, so the ECO top's checks run on it, and the tile's
-# own simulations and timing on the grade's tile. The checks' bad cases are the 850 MHz part's.
+# own simulations and timing on the grade's tile. The checks' bad cases are the 850 MHz part's, but
+# for the spare check's, which only the grade has.
 GRADE_TOP_FILES = CHECK_ECO_FINAL=$(BUILD)/pqs_top_1000/final CHECK_ECO_RUN=$(BUILD)/signoff/pqs_top_1000 \
 	CHECK_ECO_NAME=pqs_top_1000 SIM_ECO_ROUTED=$(BUILD)/pqs_top_1000/final/pqs_top.v \
 	SIM_ECO_SYNTH=$(BUILD)/pqs_top_1000/synth/pqs_top.v FLAT_ECO_RUN=$(BUILD)/signoff/pqs_top_1000
-CHECK_GRADE_TARGETS := eco-checks eco-sim-scan eco-sim-xcheck eco-sim-powerdown eco-flat-timing sim-tile flat-timing-tile
+CHECK_GRADE_TARGETS := eco-checks eco-sim-scan eco-sim-xcheck eco-sim-powerdown eco-flat-timing sim-tile flat-timing-tile \
+	check-spares check-spares-case
 grade-project-checks:
 	status=0; \
 	for check in $(CHECK_GRADE_TARGETS); do \

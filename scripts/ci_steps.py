@@ -31,7 +31,8 @@ STAGES = [
         ("1 GHz grade lock check",
          "signoff run signoff/pqs_tile_1000.toml --only lock --out build/signoff/ci_tile_1000 && "
          "signoff run signoff/pqs_top_1000.toml --only lock --out build/signoff/ci_top_1000"),
-        ("1 GHz grade tile early sign-off", "make GRADE=_1000 tile-early"),
+        ("1 GHz grade tile early sign-off and spares",
+         "make GRADE=_1000 tile-early && make GRADE=_1000 tile-ci-spares && make check-spares-case"),
     ],
 ]
 

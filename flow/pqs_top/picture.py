@@ -41,6 +41,10 @@ SPINE_FILL = (214, 236, 250)
 # Cell coverage is scaled up by this much before it is blended, so that sparse groups still show
 COVERAGE_GAIN = 1.6
 
+# Spare clusters, drawn as rings, since a cluster is one row high
+SPARE = re.compile(r"spare_([a-z]+[0-9]+)_")
+SPARE_RING = (228, 26, 28)
+
 
 def cell_class(name, box, tiles):
     name = name.replace("\\", "")
@@ -153,12 +157,17 @@ def main():
     coverage = {key: [0.0] * (width * height) for key, _, _ in CELL_CLASSES}
     counts = dict.fromkeys(coverage, 0)
     centres = {key: [0.0, 0.0] for key in coverage}
+    clusters = {}
     for component in design["components"]:
         macro = macros[component["master"]]
         if macro["class"].startswith("BLOCK") or PHYSICAL.match(component["master"]):
             continue
         cell_width, cell_height = to_units(macro["size"], units)
         box = (component["x"], component["y"], component["x"] + cell_width, component["y"] + cell_height)
+        spare = SPARE.match(component["name"])
+        if spare:
+            clusters.setdefault(spare.group(1), []).append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            continue
         key = cell_class(component["name"], box, tiles)
         counts[key] += 1
         centres[key][0] += (box[0] + box[2]) / 2
@@ -172,6 +181,8 @@ def main():
                 target[y * width + x] += share_y * (min(right, x + 1) - max(left, x))
     for key, label, _ in CELL_CLASSES:
         print("%-30s %6d cells" % (label, counts[key]))
+    if clusters:
+        print("%-30s %6d clusters" % ("spare clusters", len(clusters)))
 
     # Blend the cells over the regions
     colours = [(coverage[key], colour) for key, _, colour in CELL_CLASSES]
@@ -219,6 +230,15 @@ def main():
         lines.append("text %.1f,%.1f ' spine '" % (to_x(box[0]) + text_size, (to_y(box[1]) + to_y(box[3])) / 2
                                                   - 0.6 * text_size))
     lines.append("text-undercolor none")
+    if clusters:
+        ring = 2.2 * SUPERSAMPLE
+        lines += ["push graphic-context", "fill none", "stroke 'rgb(%d,%d,%d)'" % SPARE_RING,
+                  "stroke-width %d" % SUPERSAMPLE]
+        for name, points in sorted(clusters.items()):
+            centre_x = to_x(sum(point[0] for point in points) / len(points))
+            centre_y = to_y(sum(point[1] for point in points) / len(points))
+            lines.append("circle %.1f,%.1f %.1f,%.1f" % (centre_x, centre_y, centre_x + ring, centre_y))
+        lines.append("pop graphic-context")
 
     swatch = text_size
     legend_top = die_height + 2 * margin
@@ -226,6 +246,8 @@ def main():
     size = "die %s x %s um, fill, decap and taps not drawn" % tuple(
         "%.3f" % ((die[index + 2] - die[index]) / units) for index in (0, 1))
     cells = [(label, colour) for _, label, colour in CELL_CLASSES]
+    if clusters:
+        cells.append(("spare cluster (%d)" % len(clusters), SPARE_RING))
     rows = [("Regions", regions + [(size, None)]), ("Cells", cells[:3]), ("", cells[3:])]
     for row_index, (title, entries) in enumerate(rows):
         y = legend_top + row_index * 1.6 * text_size
