@@ -427,3 +427,118 @@ findings.
      - Fixed. pqs_tile_1000 must pass; pqs_top_1000 must pass or stay open on
        the two 'tool:' rows of release 1.2 alone.
      - sign-off of both grade levels
+
+Spare cells review
+==================
+
+The 1 GHz grade's spare cells were planned in the Sapele-PQS Spare Cells, 1 GHz
+Grade. The plan and the stage that places the clusters were reviewed by a reader
+with no part in them, who was given the requirements and the work order's
+spare-cell targets. Rows 39 to 51 are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 39
+     - D = 21 um counted only the wire's own RC delay (1.25 ps) and left out
+       the load that the wire puts on its driver, the larger part: 6.0 ps at an
+       x4 driver, 11 ps at x2. A small part of the +10 ps margin needs D of 5
+       to 13 um, which the 2% area bar does not allow.
+     - serious
+     - Fixed in the plan. The cost counts the driver, a fix drives every new
+       wire over 4 um from the cluster's inv4 or buf, and D is the least that
+       the area bar allows at each level (tile 17 um, top 23 um), 46% and 67%
+       of the margin. The miss stands in the pending list.
+     - row spares-distance-1000 of the pending list
+   * - 40
+     - The plan gave no count, area or utilization figures, and only the final
+       check held the bars.
+     - minor
+     - Fixed. The plan gives the site search's counts per radius. The spare
+       stage stops the flow when the count or the area misses its bar.
+     - spare stage of both grade levels, make check-spares (run Grade spares)
+   * - 41
+     - After legalization the trial clusters spread over three to seven rows,
+       up to 4 um from their centre, while the check measured to the centre.
+     - minor
+     - Fixed. A cluster's cells are fixed in one row at its site before
+       legalization, and the check measures to the farthest cell of a cluster.
+     - make check-spares
+   * - 42
+     - A spare flop clocked from the nearest leaf could take a gated leaf, and
+       D of clock wire adds about 5 ps to every register on the leaf.
+     - serious
+     - Fixed in the plan. The flop takes a leaf behind the clock gate of the
+       registers it joins, or an ungated one, within a few um, and the fix is
+       timed at SS and FF first.
+     - plan, section Using a cluster in a metal-only fix
+   * - 43
+     - DFFHQNx1 gives QN, so AND2 on D resets its output to 1, not 0, and the
+       cluster had no tie-high for a set.
+     - serious
+     - Fixed. The plan gives the reset forms for QN, and each cluster holds a
+       TIEHI.
+     - make check-spares (kinds per cluster)
+   * - 44
+     - The plan said a spare flop cannot join a chain in metal alone, and gave
+       unsourced fault counts.
+     - minor
+     - Fixed. A fix can stitch the flop with the cluster's inverter, AND2 and
+       AO21 as a scan mux. The unused spares' faults are counted per cluster
+       from its pins.
+     - plan, section Using a cluster in a metal-only fix
+   * - 45
+     - The worked example did not say that the grade's top already holds the
+       release 1.2 change, and the core reset's sense was not given.
+     - minor
+     - Fixed. The example is made on the release 1.1 form, with the core reset
+       in its true sense.
+     - make check-spares (notch clusters with AO21, AND2 and inverter)
+   * - 46
+     - The extract merger has no named cells after synthesis, and units that
+       span the hubs got one seed in the centre hub.
+     - minor
+     - Fixed. The merger's seed is the four extract FIFOs, which its gates
+       feed, and each unit is seeded in every hub that holds 20 of its cells.
+     - spare stage log of pqs_top_1000 (run Grade spares)
+   * - 47
+     - The plan did not say how sign-off would see the spares, and the top's
+       two 'tool:' rows quote overlap counts that the notch clusters change.
+     - minor
+     - The sign-off runs of both grade levels are read for the spares, and the
+       two rows are checked again on the new layout.
+     - sign-off of pqs_tile_1000 and pqs_top_1000 (run Grade spares)
+   * - 48
+     - The flop was left free of dont_touch for a tree builder that no longer
+       runs after the spares.
+     - minor
+     - Fixed. Every spare is dont_touch.
+     - spare stage of both grade levels
+   * - 49
+     - The wire values were the flow's estimate, and some figures named no
+       run.
+     - minor
+     - Fixed. The plan names the values as the kit's estimate for signal wires
+       and names the runs.
+     - plan
+   * - 50
+     - The stage covered the top's channel and spine repair buffers, which the
+       check leaves out.
+     - minor
+     - Fixed. The stage leaves out the same buffers as the check.
+     - spare stage log of pqs_top_1000
+   * - 51
+     - The hand-off list did not give the tile's supply at the top or the tie
+       nets, and the plan did not say that a fix must clear dont_touch and draw
+       the fill again. The spares' leakage was not stated.
+     - minor
+     - Fixed. The list names the tie net of each spare and the tile's supply at
+       the top, the plan gives the fix's steps, and the leakage is recorded per
+       level.
+     - hand-off spare lists (make handoff), run Grade spares
