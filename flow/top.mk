@@ -222,7 +222,7 @@ TOP_FILL_CELLS := $(foreach threshold,$(TOP_FILL_THRESHOLDS),$(addsuffix _ASAP7_
 # The pad aims at the 5 ps that hold keeps at FF, plus 3 ps for legalizing and routing the new
 # cells: with 550 to 1,150 of them moved, the final layout's own report read 2.4 to 2.6 ps below
 # the padded figure (run Top buffer overhead).
-TOP_ECO_HOLD_MARGIN ?= 8
+TOP_ECO_HOLD_MARGIN ?= $(or $(call grade_value,$(TOP_CONFIG),TOP_ECO_HOLD_MARGIN),8)
 TOP_ECO_HOLD_BUFFER ?= HB1xp67_ASAP7_75t_R
 TOP_ECO_SPLIT = TOP_ECO_SPLIT_FANOUT=64 TOP_ECO_SPLIT_GROUP=24 TOP_ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_R \
 	TOP_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_R TOP_ECO_SLEW_TARGET=256 TOP_ECO_SLEW_MARGIN=20

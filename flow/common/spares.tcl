@@ -158,8 +158,9 @@ close $inputs
 
 # Find the sites
 set half_width [expr {$cluster_width / 2.0 / $units}]
+set step [expr {[info exists ::env(SPARE_SITE_STEP)] ? $::env(SPARE_SITE_STEP) : 2.0}]
 exec python3 $::env(SPARE_ROOT)/flow/common/spare_sites.py $spare_work/inputs.txt $spare_work/sites.txt \
-  --radius $::env(SPARE_RADIUS) --half-width $half_width >@ stdout
+  --radius $::env(SPARE_RADIUS) --half-width $half_width --step $step >@ stdout
 
 # Build each cluster in one row at its site, on the row's sites, inputs tied low by its own tie cell
 # The cells are fixed before legalization, so that the placed cells make room for the cluster and

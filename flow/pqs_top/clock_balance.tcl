@@ -98,19 +98,45 @@ set root_net [$block findNet clock_root_net]
 set added 0
 lassign [tile_offset $insertion] offset top_mean
 puts [format "Tile registers %+.1f ps from the top's mean of %.1f ps at SS" $offset $top_mean]
-while {abs($offset) > $::env(TOP_CLOCK_BALANCE) && $added < 6} {
+proc add_balance_step {offset cell} {
+  set block [ord::get_db_block]
   set buffers {}
   if {$offset > 0} {
     set net [$block findNet clock_top_net]
     set loads [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
-    lappend buffers [add_balance_buffer $net $loads $buffer_cell]
+    lappend buffers [add_balance_buffer $net $loads $cell]
   } else {
+    set root_net [$block findNet clock_root_net]
     foreach iterm [$root_net getITerms] {
       if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clock_top"} {
-        lappend buffers [add_balance_buffer $root_net [list $iterm] $buffer_cell]
+        lappend buffers [add_balance_buffer $root_net [list $iterm] $cell]
       }
     }
   }
+  return $buffers
+}
+
+# Where TOP_CLOCK_BALANCE_CELLS names several cells, each step takes the one that brings the two
+# sides closest, since one size of buffer moves them in steps of some 30 ps.
+set step_cells [expr {[info exists ::env(TOP_CLOCK_BALANCE_CELLS)] ? $::env(TOP_CLOCK_BALANCE_CELLS) : [list $buffer_cell]}]
+while {abs($offset) > $::env(TOP_CLOCK_BALANCE) && $added < 6} {
+  set cell [lindex $step_cells 0]
+  if {[llength $step_cells] > 1} {
+    set best ""
+    foreach candidate $step_cells {
+      set trial [add_balance_step $offset $candidate]
+      set reached [lindex [tile_offset $insertion] 0]
+      foreach buffer $trial {
+        remove_balance_buffer $buffer
+      }
+      puts [format "  with %s: tile registers %+.1f ps from the top's mean" $candidate $reached]
+      if {$best eq "" || abs($reached) < $best} {
+        set best [expr {abs($reached)}]
+        set cell $candidate
+      }
+    }
+  }
+  set buffers [add_balance_step $offset $cell]
   set previous $offset
   lassign [tile_offset $insertion] offset top_mean
   if {abs($offset) >= abs($previous)} {

@@ -28,6 +28,19 @@ export TOP_MOUTH_VIA_REACH = 12
 # Detailed routing starts only from a global route without overflow, as at 850 MHz.
 export PQS_ROUTE_OVERFLOW = 0
 
+# Clock balance
+# One BUFx16f ahead of the tiles' trunks moves their registers some 30 ps against the top's, which
+# left them 10.5 ps apart at the placement's estimate and 8 to 17 ps apart in the final layout. Each
+# balance step tries these cells and keeps the one that brings the two sides closest.
+export TOP_CLOCK_BALANCE_CELLS = BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
+	BUFx24_ASAP7_75t_R
+
+# Hold repair on the routed database
+# Padded to 8 ps at FF, the grade's top with its spares read +4.2 ps in the flow's final report and
+# +3.3 ps at sign-off, under the grade's +5 ps: legalizing and routing some 1,100 new cells among
+# the fixed spare clusters took more than the 3 ps that the 850 MHz pad allows for.
+export TOP_ECO_HOLD_MARGIN = 12
+
 # Spare cells
 # Clusters join the layout once the clock tree, its balance and the repair behind it stand, as in
 # the tile: one in each notch, seeded at the notch's own cells, one seeded at each hub unit, then as
@@ -37,6 +50,8 @@ export POST_CTS_TCL = $(TOP_GRADE_FLOW_DIR)cts.tcl
 export SPARE_ROOT = $(TOP_ROOT)
 export SPARE_DISTANCE = 23
 export SPARE_RADIUS = 18
+# Candidate sites every 1 um, where 2 um took 8% more clusters and left the spares at the 2% bar
+export SPARE_SITE_STEP = 1
 export SPARE_CELLS = inv2:INVx2_ASAP7_75t_L inv4:INVx4_ASAP7_75t_L buf:BUFx4f_ASAP7_75t_L nand2:NAND2x1_ASAP7_75t_L \
 	nor2:NOR2x1_ASAP7_75t_L and2:AND2x2_ASAP7_75t_L ao21:AO21x1_ASAP7_75t_L oa21:OA21x2_ASAP7_75t_L \
 	xor2:XOR2x2_ASAP7_75t_L dff:DFFHQNx1_ASAP7_75t_R \

@@ -8,7 +8,8 @@ source $::env(TOP_FLOW_DIR)/pins.tcl
 # crosses each column, and the global route overflowed at the columns there (run Grade spares).
 # Within TOP_MOUTH_VIA_REACH of a hub's edge, where the hub's whole fan of wires turns, a column
 # keeps no rail via. Further in, each column keeps the vias of every other rail of a net, the next
-# column the others, so that every rail is still fed each 10.8 um.
+# column the others, so that every rail is still fed each 10.8 um. The hubs keep all theirs: taken
+# off 12 um into the hubs as well, they left the drop at 2.5% on VDD and 3.0% on VSS at the mouths.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(TOP_MOUTH_VIA_REACH) * $dbu)}]
@@ -39,7 +40,7 @@ foreach net {VDD VSS} {
       }
       foreach span $spans {
         lassign $span x1 x2
-        if {$x < $x1 - $reach || $x > $x2 + $reach} {
+        if {$x < $x1 || $x > $x2} {
           continue
         }
         if {$x <= $x1 + $reach || $x >= $x2 - $reach} {
