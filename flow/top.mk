@@ -137,6 +137,7 @@ $(TOP_DEF): TOOL_THREADS = $(TOP_THREADS)
 define top_timing
 	mkdir -p $(TOP_REPORTS)
 	set -o pipefail; cd $(ROOT) && TOP_STAGE=$(1) TOP_STAGE_DB=$(2) TOP_STAGE_WIRES=$(3) TOP_REPORTS=$(TOP_REPORTS) \
+		$(if $(TOP_SDC_ON_WIRES),TOP_SDC_ON_WIRES=$(TOP_SDC_ON_WIRES)) \
 		TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) $(TOP_PIN) $(PNR) flow/pqs_top/report_timing.tcl > $(TOP_REPORTS)/$(1)_timing.log 2>&1 \
 		|| { tail -n 20 $(TOP_REPORTS)/$(1)_timing.log; exit 1; }
 	@cat $(TOP_REPORTS)/$(1)_timing.txt
@@ -223,11 +224,12 @@ TOP_FILL_CELLS := $(foreach threshold,$(TOP_FILL_THRESHOLDS),$(addsuffix _ASAP7_
 # cells: with 550 to 1,150 of them moved, the final layout's own report read 2.4 to 2.6 ps below
 # the padded figure (run Top buffer overhead).
 TOP_ECO_HOLD_MARGIN ?= $(or $(call grade_value,$(TOP_CONFIG),TOP_ECO_HOLD_MARGIN),8)
+TOP_SDC_ON_WIRES := $(call grade_value,$(TOP_CONFIG),TOP_SDC_ON_WIRES)
 TOP_ECO_HOLD_BUFFER ?= HB1xp67_ASAP7_75t_R
 TOP_ECO_SPLIT = TOP_ECO_SPLIT_FANOUT=64 TOP_ECO_SPLIT_GROUP=24 TOP_ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_R \
 	TOP_ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_R TOP_ECO_SLEW_TARGET=256 TOP_ECO_SLEW_MARGIN=20
 $(TOP_KEYS)/eco: $(TOP_REPORTS)/route_summary.txt FORCE
-	$(call top_stage_key,$(TOP_KEYS)/route flow/pqs_top/eco.tcl flow/pqs_top/eco_extract.tcl flow/pqs_top/libraries.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_BUFFER) $(TOP_HOLD_CELLS) $(TOP_ECO_SPLIT))
+	$(call top_stage_key,$(TOP_KEYS)/route flow/pqs_top/eco.tcl flow/pqs_top/eco_extract.tcl flow/pqs_top/libraries.tcl,$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_HOLD_BUFFER) $(TOP_HOLD_CELLS) $(TOP_ECO_SPLIT)$(if $(TOP_SDC_ON_WIRES), TOP_SDC_ON_WIRES=$(TOP_SDC_ON_WIRES)))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/eco
 	set -o pipefail; cd $(ROOT) && TOP_ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco_routed.spef \
@@ -236,7 +238,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/eco
 	set -o pipefail; cd $(ROOT) && TOP_ECO_IN=$(TOP_RESULTS)/5_3_fillcell.odb TOP_ECO_SPEF=$(TOP_REPORTS)/eco_routed.spef \
 		TOP_ECO_OUT=$@ TOP_REPORTS=$(TOP_REPORTS) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_SDC=$(TOP_SDC) \
 		TOP_FLOW_DIR=$(ROOT)/flow/pqs_top TOP_ROOT=$(ROOT) TOP_DONT_USE='$(TOP_DONT_USE)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
-		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' $(TOP_ECO_SPLIT) $(TOP_PIN) $(PNR) flow/pqs_top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco.log \
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_HOLD_CELLS='$(TOP_HOLD_CELLS)' $(TOP_ECO_SPLIT) \
+		$(if $(TOP_SDC_ON_WIRES),TOP_SDC_ON_WIRES=$(TOP_SDC_ON_WIRES)) $(TOP_PIN) $(PNR) flow/pqs_top/eco.tcl 2>&1 | tee $(TOP_REPORTS)/eco.log \
 		| grep -E "^(Routed|Padded|Hold pad|Pins over|Inputs with|Buffered|Splitting|Routing again|No miss)|RSZ-00(32|38|40)|DRT-0199"
 	test -s $@
 

@@ -98,7 +98,7 @@ set root_net [$block findNet clock_root_net]
 set added 0
 lassign [tile_offset $insertion] offset top_mean
 puts [format "Tile registers %+.1f ps from the top's mean of %.1f ps at SS" $offset $top_mean]
-proc add_balance_step {offset cell} {
+proc add_balance_step {offset cell {trunks all}} {
   set block [ord::get_db_block]
   set buffers {}
   if {$offset > 0} {
@@ -108,7 +108,8 @@ proc add_balance_step {offset cell} {
   } else {
     set root_net [$block findNet clock_root_net]
     foreach iterm [$root_net getITerms] {
-      if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clock_top"} {
+      set name [[$iterm getInst] getName]
+      if {![$iterm isOutputSignal] && $name ne "clock_top" && ($trunks eq "all" || $name in $trunks)} {
         lappend buffers [add_balance_buffer $root_net [list $iterm] $cell]
       }
     }
@@ -116,27 +117,47 @@ proc add_balance_step {offset cell} {
   return $buffers
 }
 
-# Where TOP_CLOCK_BALANCE_CELLS names several cells, each step takes the one that brings the two
-# sides closest, since one size of buffer moves them in steps of some 30 ps.
+# Where TOP_CLOCK_BALANCE_CELLS names several cells, each step takes the cell, and on the tiles' side
+# the trunks, that bring the two sides closest, since one buffer on every trunk moves them in
+# steps of some 30 ps.
 set step_cells [expr {[info exists ::env(TOP_CLOCK_BALANCE_CELLS)] ? $::env(TOP_CLOCK_BALANCE_CELLS) : [list $buffer_cell]}]
-while {abs($offset) > $::env(TOP_CLOCK_BALANCE) && $added < 6} {
-  set cell [lindex $step_cells 0]
-  if {[llength $step_cells] > 1} {
-    set best ""
-    foreach candidate $step_cells {
-      set trial [add_balance_step $offset $candidate]
-      set reached [lindex [tile_offset $insertion] 0]
-      foreach buffer $trial {
-        remove_balance_buffer $buffer
-      }
-      puts [format "  with %s: tile registers %+.1f ps from the top's mean" $candidate $reached]
-      if {$best eq "" || abs($reached) < $best} {
-        set best [expr {abs($reached)}]
-        set cell $candidate
+set trunk_names [lsort [lmap iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_top"} continue
+  [$iterm getInst] getName
+}]]
+set trunk_sets [list all]
+if {[llength $step_cells] > 1} {
+  foreach first $trunk_names {
+    lappend trunk_sets [list $first]
+    foreach second $trunk_names {
+      if {$second > $first} {
+        lappend trunk_sets [list $first $second]
       }
     }
   }
-  set buffers [add_balance_step $offset $cell]
+}
+while {abs($offset) > $::env(TOP_CLOCK_BALANCE) && $added < 6} {
+  set cell [lindex $step_cells 0]
+  set trunks all
+  if {[llength $step_cells] > 1} {
+    set best ""
+    foreach candidate $step_cells {
+      foreach subset [expr {$offset > 0 ? [list all] : $trunk_sets}] {
+        set trial [add_balance_step $offset $candidate $subset]
+        set reached [lindex [tile_offset $insertion] 0]
+        foreach buffer $trial {
+          remove_balance_buffer $buffer
+        }
+        puts [format "  with %s on %s: tile registers %+.1f ps from the top's mean" $candidate $subset $reached]
+        if {$best eq "" || abs($reached) < $best} {
+          set best [expr {abs($reached)}]
+          set cell $candidate
+          set trunks $subset
+        }
+      }
+    }
+  }
+  set buffers [add_balance_step $offset $cell $trunks]
   set previous $offset
   lassign [tile_offset $insertion] offset top_mean
   if {abs($offset) >= abs($previous)} {

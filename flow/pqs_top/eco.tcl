@@ -28,6 +28,14 @@ proc report_slack {label} {
 # Extraction drops the router's patches from the database it runs on, so the wires of the routed
 # database are read from the extraction of a session of their own.
 read_spef $::env(TOP_ECO_SPEF)
+
+# Read the constraints again on the extracted wires, where the level asks for it
+# The port budgets count from the register nearest the mean clock arrival. Chosen before the wires
+# are read, that register arrived 4.7 ps later at FF than the one sign-off chooses, and the grade's
+# port hold read +8.5 ps in the final report against +0.9 ps at sign-off.
+if {[info exists ::env(TOP_SDC_ON_WIRES)] && $::env(TOP_SDC_ON_WIRES)} {
+  read_sdc $::env(TOP_SDC)
+}
 report_slack "Routed"
 report_checks -path_delay min -sort_by_slack -group_path_count 50 -slack_max 0 -format end -digits 1 \
   > $reports/eco_hold_before.rpt

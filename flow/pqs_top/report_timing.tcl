@@ -23,6 +23,11 @@ switch $::env(TOP_STAGE_WIRES) {
   default { read_spef $::env(TOP_STAGE_WIRES) }
 }
 
+# Read the constraints again on these wires, where the level asks for it, as the routed repair does
+if {[info exists ::env(TOP_SDC_ON_WIRES)] && $::env(TOP_SDC_ON_WIRES)} {
+  read_sdc constraints/pqs_top.sdc
+}
+
 # Report the worst paths and the ends that fail
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $reports/${stage}_setup_paths.rpt

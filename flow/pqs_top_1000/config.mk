@@ -30,16 +30,23 @@ export PQS_ROUTE_OVERFLOW = 0
 
 # Clock balance
 # One BUFx16f ahead of the tiles' trunks moves their registers some 30 ps against the top's, which
-# left them 10.5 ps apart at the placement's estimate and 8 to 17 ps apart in the final layout. Each
-# balance step tries these cells and keeps the one that brings the two sides closest.
+# left them 10.5 ps apart at the placement's estimate, and flat timing, which counts the ports from
+# the whole block's mean arrival, then read the insert ports 12 ps worse than the top's own
+# sign-off. Each balance step tries these cells on every trunk, on one or on two, and keeps the
+# choice that brings the two sides closest, to within TOP_CLOCK_BALANCE.
 export TOP_CLOCK_BALANCE_CELLS = BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
 	BUFx24_ASAP7_75t_R
+export TOP_CLOCK_BALANCE = 4.0
 
 # Hold repair on the routed database
 # Padded to 8 ps at FF, the grade's top with its spares read +4.2 ps in the flow's final report and
-# +3.3 ps at sign-off, under the grade's +5 ps: legalizing and routing some 1,100 new cells among
-# the fixed spare clusters took more than the 3 ps that the 850 MHz pad allows for.
-export TOP_ECO_HOLD_MARGIN = 12
+# +3.3 ps at sign-off, under the grade's +5 ps: legalizing and routing the new cells among the fixed
+# spare clusters took more than the 3 ps that the 850 MHz pad allows for. The repair also read the
+# constraints before the extracted wires, so its port budgets counted from another register than
+# sign-off's (TOP_SDC_ON_WIRES reads them again after the wires). Padded to 15 ps with both, the top
+# reads +10.8 ps at sign-off.
+export TOP_ECO_HOLD_MARGIN = 15
+export TOP_SDC_ON_WIRES = 1
 
 # Spare cells
 # Clusters join the layout once the clock tree, its balance and the repair behind it stand, as in
