@@ -46,19 +46,19 @@ pqs_top_1000,bench_mops,8000
 pqs_top_1000,bench_mops_random,7999.8
 pqs_top_1000,bench_steady_end_ns,7143
 pqs_top_1000,bench_steady_start_ns,3143
-pqs_top_1000,cell_area_um2,5709.5
+pqs_top_1000,cell_area_um2,5835.81
 pqs_top_1000,core_area_um2,56598.7
 pqs_top_1000,die_area_um2,73604.5
 pqs_top_1000,excepted_endpoints,676
 pqs_top_1000,exceptions,13
-pqs_top_1000,hold_slack_ns,0.009006
+pqs_top_1000,hold_slack_ns,0.01079
 pqs_top_1000,max_delays_ns,1
 pqs_top_1000,period_ns,1
-pqs_top_1000,power_mw,55.246
-pqs_top_1000,setup_slack_ns,0.022871
-pqs_top_1000,synth_cells,25452
-pqs_top_1000,timed_endpoints,58606
-pqs_top_1000,wire_length_um,442028
+pqs_top_1000,power_mw,55.32
+pqs_top_1000,setup_slack_ns,0.017612
+pqs_top_1000,synth_cells,25339
+pqs_top_1000,timed_endpoints,58609
+pqs_top_1000,wire_length_um,456983
 pqs_top_eco,bench_mops,6802.7
 pqs_top_eco,bench_mops_random,6801.7
 pqs_top_eco,bench_steady_end_ns,8391.9
