@@ -62,6 +62,7 @@ def read_report(report, path, level):
     print("Reading %s" % path, flush=True)
     registers = []
     unclocked = []
+    held = []
     unannotated = []
     header = {}
     ended = None
@@ -79,12 +80,14 @@ def read_report(report, path, level):
                               "early": float(words[-3]), "late": float(words[-2]), "port": words[-1] == "1"})
         elif words[0] == "unclocked" and len(words) >= 4:
             unclocked.append(" ".join(words[1:-2]))
+        elif words[0] == "held" and len(words) >= 4:
+            held.append(" ".join(words[1:-2]))
         elif words[0] == "end" and len(words) == 2:
             ended = int(words[1])
         else:
             report.check(False, "%s: unread line %d of %s: %s" % (level, number, path, line.strip()))
             return None
-    pins = len({register["pin"] for register in registers}) + len(unclocked)
+    pins = len({register["pin"] for register in registers}) + len(unclocked) + len(held)
     report.check(ended is not None and ended == pins and header.get("time_unit") == "1ps",
                  "%s: report of %s, %s register clock pins of %s listed, time in %s"
                  % (level, header.get("design"), pins, ended, header.get("time_unit")))
@@ -93,6 +96,11 @@ def read_report(report, path, level):
                  % (level, len(unannotated), len(loaded), (": " + ", ".join(loaded[:5])) if loaded else ""))
     report.check(not unclocked, "%s: %d register clock pins without a clock arrival%s"
                  % (level, len(unclocked), (": " + ", ".join(unclocked[:5])) if unclocked else ""))
+
+    # Spare flops hold their clock pins low through their cluster's tie cell, and only they may
+    not_spares = [pin for pin in held if not pin.startswith("spare_")]
+    report.check(not not_spares, "%s: %d register clock pins held by a tie cell, %d of them off a spare flop%s"
+                 % (level, len(held), len(not_spares), (": " + ", ".join(not_spares[:5])) if not_spares else ""))
     if ended is None or ended != pins:
         return None
     return registers

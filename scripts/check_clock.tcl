@@ -86,8 +86,15 @@ foreach pin [all_registers -clock_pins] {
     puts $out "register [get_full_name $pin] $reference $clock $early $late $port"
     set found 1
   }
+  # Name the tie cell of a clock pin that one holds, as on a spare flop
   if {!$found} {
-    puts $out "unclocked [get_full_name $pin] $reference $port"
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] 0]
+    set driver_cell [expr {$driver eq "" ? "" : [get_property [get_cells -of_objects $driver] ref_name]}]
+    if {[string match TIE* $driver_cell]} {
+      puts $out "held [get_full_name $pin] $reference $driver_cell"
+    } else {
+      puts $out "unclocked [get_full_name $pin] $reference $port"
+    }
   }
   incr count
 }

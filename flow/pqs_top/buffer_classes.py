@@ -27,6 +27,7 @@ ADDED = [
     ("scan in buffer", r"scan_in_buffer_\d+"),
     ("scan out buffer", r"scan_out_buffer_\d+"),
     ("scan enable tree", r"scan_enable_(leaf|branch)_\d+"),
+    ("spare", r"spare_[a-z]+\d+_[a-z0-9]+"),
 ]
 PHYSICAL = [("tap", "TAPCELL"), ("fill", "FILLER"), ("decap", "DECAP")]
 HOLD_NAMES = {"hold repair", "hold pad"}
