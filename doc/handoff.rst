@@ -66,6 +66,13 @@ power-down verdict in ``build/sim_1000/eco/powerdown/verdict.log``. ``make
 signoff`` runs them in the grade's lane. The tile cell is called pqs_tile in
 both grades, so keep each grade's views in its own folder.
 
+The grade's levels carry spare cells, and each of its folders adds the level's
+spare list, ``pqs_tile_spares.csv`` or ``pqs_top_spares.csv``.
+scripts/spare_list.py writes it from the level's final DEF and says so in its
+first lines. Each row gives a spare's instance, cell, cluster, placement point in
+um, orientation, supply and tie net. The tile's supply is its VDD, which the top
+joins to VDD_PQ, and the top's spares are on VDD.
+
 Set these variables in the environment rather than on make's command line,
 where they would also reach the layout flow's stage settings under ``make
 handoff``.

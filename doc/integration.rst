@@ -137,10 +137,10 @@ the 850 MHz part, and the asynchronous ports are bounded to 1.000 ns.
      - 1 GHz grade
    * - clk insertion delay, SS, TT, FF
      - 400.1, 283.4, 217.4 ps
-     - 397.1, 282.3, 217.3 ps
+     - 406.1, 291.8, 226.9 ps
    * - fabric_clk insertion delay, SS, TT, FF
      - 206.4, 142.0, 104.7 ps
-     - 231.1, 160.0, 119.0 ps
+     - 206.1, 140.2, 102.1 ps
    * - insert streams (ins*), external delay each way
      - 640 ps
      - 545 ps
@@ -155,22 +155,64 @@ the 850 MHz part, and the asynchronous ports are bounded to 1.000 ns.
      - as above
    * - port registers from the mean arrival on clk at SS
      - within 30 ps (14.8 ps measured)
-     - within 25 ps (15.2 ps measured)
+     - within 25 ps (13.8 ps by the flow's report)
    * - SLVT share of cells, tile and top
      - 0% and 0%
      - 0% and 4.74% (0.91% of the block)
    * - power, workload at TT over the bench's steady window
      - 47.98 mW (top's own cells 13.52 mW)
-     - 55.25 mW (top's own cells 16.04 mW)
+     - 55.32 mW
    * - static IR drop at that power, VDD, VDD_PQ, VSS
      - 1.269%, 0.866%, 0.784%
-     - 1.475%, 0.985%, 0.979%
+     - 1.59%, 0.99%, 1.04%
 
-The grade's figures are those of run Release 1.3, whose layouts are byte for
-byte those of runs Grade first layout and Grade first sign-off. The grade's top uses
+The grade's figures are those of run Grade spares, the layouts with spare cells,
+which are not yet released: release 1.3's grade had the figures of its own run
+record. The grade's top uses
 SLVT cells in the top's own logic, so its leakage is higher. Its hand-off views
 are delivered in a folder of their own, whose manifest names the grade (the
 Sapele-PQS Hand-off Views).
+
+Spare cells of the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1 GHz grade's base layers are still open, so its tile and top carry spare
+cells for a later fix in metal alone (the Sapele-PQS Spare Cells, 1 GHz Grade).
+Each cluster holds an INVx2, an INVx4, a BUFx4f, a NAND2, a NOR2, an AND2, an
+AO21, an OA21, an XOR2 and a DFFHQNx1, with its own TIELO on every spare input
+and a TIEHI whose output is open. The hand-off's spare lists give every spare's
+cell, cluster, place, supply and tie net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares
+     - Where
+     - Supply
+   * - pqs_tile_1000, each tile
+     - 44
+     - 440
+     - over both heap banks, the intake with its root selector and the spill
+       unit, every logic cell within 17 um of every cell of a cluster
+     - the tile's VDD, which is VDD_PQ at the top
+   * - pqs_top_1000
+     - 87
+     - 870
+     - one in each notch, the others in the hubs and channels, every logic cell
+       but the channel and spine repair buffers within 23 um
+     - VDD, the always-on supply, in the notches too
+
+A fix clears dont_touch on the spares that it takes, moves their inputs off the
+cluster's tie net onto the nets it needs, routes their outputs, and draws the
+metal fill again. Only metal and via layers change. Each notch cluster alone
+can make a change of the tile reset's kind (an AO21, an AND2 and an inverter).
+A spare flop takes its clock from a leaf behind the same clock gate as the
+registers it joins and a reset built on D from the cluster's gates, and stays
+out of the scan chains unless the fix stitches it in with a scan mux built from
+the same gates. The spares leak 0.63 uW a tile and 1.24 uW at the top at TT
+(scripts/spare_list.py, run Grade spares).
 
 Resets
 ======

@@ -865,7 +865,52 @@ part's. The Sapele-PQS 1 GHz Speed Grade derives its figures.
      - 8,000 Mops
 
 The fabric clock, the scan shift period, the drop shares and the release 1.1
-bounds on the top's cells and hold buffers are the same in both grades.
+bounds on the top's cells and hold buffers are the same in both grades. The
+1 GHz grade's top takes the rail vias of its M5 straps off the spine within
+12 um of each hub and off every other rail further in, and the grade carries
+spare cells (section Spare cells).
+
+Spare cells
+===========
+
+The 1 GHz grade's tile and top carry spare cells for fixes in metal alone,
+added by the layout flow behind the clock tree. The Sapele-PQS Spare Cells,
+1 GHz Grade gives the plan in full.
+
+Each cluster holds one INVx2, INVx4, BUFx4f, NAND2x1, NOR2x1, AND2x2, AO21x1,
+OA21x2 and XOR2x2 (LVT), one DFFHQNx1 (RVT), and its own TIELO, which holds
+every spare input low, and TIEHI. Every output is open, no spare is in a scan
+chain, and the spares are named spare_<cluster>_<kind>. A level holds spares of
+at least 1% of its other cells, in at most 2% of its standard-cell area with
+the ties.
+
+Every logic cell lies within D of every cell of a cluster, Manhattan between
+centres. A new wire of length L driven from the cluster's x4 cells costs
+t(L) = k c L + r c L^2 / 2 at SS, with k = 1.3 ps/fF and the kit's estimate
+values for signal wires, r = 32.3 ohm/um and c = 0.173 fF/um. A third of the
+grade's +10 ps setup margin would give D = 13 um. The area bar allows no less
+than the values below, so the margin rule is not met, and the miss is listed
+with sign-off's pending items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - D
+     - t(D)
+     - Clusters placed to a reach of
+   * - pqs_tile_1000
+     - 17 um
+     - 4.6 ps
+     - 12 um
+   * - pqs_top_1000
+     - 23 um
+     - 6.7 ps
+     - 18 um
+
+At the top, the repair's buffers on the channel and spine wires outside the hubs
+are left out of the distance rule, and each tile's notch holds a cluster that
+alone can make the release 1.2 tile reset change.
 
 Test
 ====

@@ -30,9 +30,13 @@ What the grade keeps
    * - Floorplan
      - The 850 MHz outlines (tile 108.540 x 72.360 um, top 470.016 x
        156.600 um), tile places, 12 um channels and spine, notch, pin sides and
-       order, bump map, rails and grid
+       order, bump map, rails and grid, but for the rail vias that the top's
+       grid leaves out in the spine (section Thresholds)
    * - Fabric clock and scan shift
      - 2.5 ns and 10 ns
+   * - Spare cells
+     - none at 850 MHz; the grade's tile and top carry spare clusters for
+       fixes in metal alone (the Sapele-PQS Spare Cells, 1 GHz Grade)
 
 The tile's die is sized from its netlist by the floorplan script. The grade's
 netlist comes out within the same snapping step, so the die is the same; the
@@ -113,6 +117,29 @@ insertion from the views and balances each tile's registers to within 8 ps of
 its own mean arrival at SS. Its port registers were within -7.3 to +8.3 ps of
 that mean at SS.
 
+The views first measured the insertion from an ideal edge at the tile's clock
+pin. In the block the notch's clock gate, an ICGx1, drives that pin with about
+50 to 70 ps of slew at SS, which makes the tile's tree 10 to 12 ps slower than
+the views said. The top's balance then left the tiles' registers that much
+later than its own, and flat timing, which counts the ports from the mean
+arrival of all the block's registers, most of them in the tiles, read the
+insert ports 18 ps worse than the top's own sign-off (+4.3 against +22.9 ps, run
+Release 1.3). The grade's views now measure the insertion behind an ICGx1 on the
+pin (TILE_CLOCK_DRIVER): 164.6 ps at SS for the tile of run Grade spares,
+against 154.3 ps from an ideal edge on the tile of run Release 1.3.
+
+The balance buffers also move the two sides in coarse steps: one BUFx16f
+ahead of every trunk moves the tiles' registers some 30 ps. With the corrected
+insertion the balance stopped at +8.2 ps at the placement's estimate, and flat
+timing read the insert ports 12 ps worse than the top's own sign-off. The
+grade's balance tries five buffer sizes on every trunk, on one trunk and on two
+(TOP_CLOCK_BALANCE_CELLS) and stops within 4 ps (TOP_CLOCK_BALANCE). It reached
+-0.4 ps with a BUFx12f ahead of the west and centre trunks, and the final
+layout's tiles lie from -18.7 ps (east) to +16.0 ps (west) of the top's mean at
+SS by the flow's report, +0.7 ps on average. Flat timing then reads the insert
+ports at +13.1 ps (func) and +10.2 ps (func_off) at SS, against +17.6 ps at the
+top's own sign-off (run Grade spares).
+
 At FF the tiles' registers are clocked 8 to 17 ps after the top's mean, because
 the balance is set at SS, where the top's deeper tree has more delay than the
 tile's. A path from the top into a tile is captured that much later and loses
@@ -129,9 +156,17 @@ Faster cells shorten both clock-to-output and the data paths, so hold at FF
 does not improve with the period. Hold is repaired as at 850 MHz: in the tile
 with a margin of 10 ps at both corners behind the tree and on the global route,
 because hold inside a tile reads a few picoseconds worse in flat timing than in
-the tile alone; at the top once, on the routed and extracted wires, aiming at
-8 ps at FF. The grade's margin is +5 ps at FF at both levels, and hold at least
-0 in flat timing across the hierarchy in every mode.
+the tile alone; at the top once, on the routed and extracted wires. The grade's
+margin is +5 ps at FF at both levels, and hold at least 0 in flat timing across
+the hierarchy in every mode.
+
+The top's repair on the routed wires read the constraints before the wires, so
+the register that its port budgets counted from was another than sign-off's.
+With the spare clusters fixed among the new cells, it padded hold to 8 ps and
+sign-off read +3.3 ps. The grade's repair reads the constraints again after the
+wires (TOP_SDC_ON_WIRES) and pads to 15 ps (TOP_ECO_HOLD_MARGIN), and sign-off
+reads +10.8 ps at FF with 1,734 hold buffers by the added-cell report (run
+Grade spares).
 
 Thresholds
 ==========
@@ -147,16 +182,29 @@ long paths between the west and centre hubs overflowed 29 gcells of the spine
 at the centre hub's mouth. With SLVT, repair speeds those paths by threshold
 rather than by buffers: setup after global route was 17.1 ps, and one gcell edge
 stayed a track over its adjusted capacity, on which the global router reports
-free tracks. Detailed routing of that layout ended with no violation, so the
-grade's flow starts detailed routing at an overflow of at most 1
-(PQS_ROUTE_OVERFLOW). Flops stay RVT at both levels: LVT flops were tried at the
-top and gave 5.8 ps after global route and an overflow of 10.
+free tracks. Detailed routing of that layout ended with no violation, so
+release 1.3 started the grade's detailed routing at an overflow of at most 1.
+Flops stay RVT at both levels: LVT flops were tried at the top and gave 5.8 ps
+after global route and an overflow of 10.
+
+The overflowing edges lie on the columns of the top's M5 straps in the spine.
+Each strap carries a via stack down to the rails at every row, and its M3 and
+M4 pads take about a third of the M4 tracks across the column. Every horizontal
+wire between two hubs crosses each column, so the column next to a hub's mouth,
+where the hub's whole fan of wires turns, overflowed (45 gcells on the netlist
+of run Grade spares). The grade's grid takes the rail vias off the M5 straps in
+the spine within 12 um of each hub's edge, and off every other rail further
+in, so that each rail is still fed every 10.8 um. The global route of both
+levels then has no overflow, and the grade starts detailed routing at 0
+(PQS_ROUTE_OVERFLOW), as the 850 MHz part does.
 
 The project's target check holds SLVT to at most 28% of the cells at each level
 and for the block. The first top layout used SLVT for about 4% of its cells.
 The release 1.1 bounds on the top stay: at most 37,000 cells without taps, fill
 and decap, and at most 2,700 hold buffers. The first top layout had 33,366 such cells
-and 1,071 hold buffers by the added-cell report (run Grade first sign-off).
+and 1,071 hold buffers by the added-cell report (run Grade first sign-off), and
+the layout with spares 35,090, of them 1,044 spares and ties, and 1,734 hold
+buffers (run Grade spares).
 By the kit's TT Liberty an SLVT inverter leaks about 100 times as much as an
 RVT one and 10 times as much as an LVT one, so leakage per threshold is
 recorded beside the power.

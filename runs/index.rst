@@ -232,6 +232,28 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 18,410 and 33,366; 19,096 and 32,823
      - 3,609 and 5,709; 3,647 and 5,671
 
+   * - `Grade mutant trace`_
+     - pqs_top_1000 bench, probe copy
+     - simulation of one mutant, fabric clock offset swept
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+   * - `Grade spares`_
+     - pqs_tile_1000 and pqs_top_1000
+     - GDS, whole sign-off runs, project checks
+     - tile +41.6, top +17.6; flat +10.2 (func_off)
+     - 0
+     - tile +9.0, top +10.8 (FF); flat +9.3
+     - tile 0, top 0
+     - 0
+     - 18,949 and 35,090
+     - 3,665 and 5,836
+
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
@@ -253,3 +275,5 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: release_1_3_attempt.rst
 .. include:: grade_tile_timer.rst
 .. include:: release_1_3.rst
+.. include:: grade_mutant_trace.rst
+.. include:: grade_spares.rst

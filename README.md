@@ -112,6 +112,30 @@ read that every core reset issues.
     analysed. It was not run again for 1.1 or 1.2.
   - The sign-off command's DRC runs on 154 of the top's 768 windows.
 
+## Since release 1.3
+
+The 1 GHz grade has been laid out again with spare cells for fixes in metal alone, and its three
+open layout items of release 1.3 are worked in the same layouts (run Grade spares). This work is
+not yet a release: release 1.4 needs one `make signoff` and `make handoff` of a clean checkout,
+which has not been run. The 850 MHz part is unchanged.
+
+- Spare cells (Sapele-PQS Spare Cells, 1 GHz Grade): clusters of ten gates and a flop with their
+  own TIELO and TIEHI, added behind the clock tree. The tile holds 44 clusters (440 spares, 1.51%
+  of its cell area), the top 87 (870 spares, 1.87%), one in each notch. Every logic cell lies
+  within 17 um (tile) or 23 um (top) of every cell of a cluster. `make check-spares` judges each
+  level, and `make handoff` lists the spares. The spares leak 0.63 uW a tile and 1.24 uW at the top
+  at TT. The plan's rule that the wire to a cluster cost a small part of the +10 ps margin is not
+  met: at x4 drive it costs 4.6 ps (tile) and 6.7 ps (top), because the 2% area bar allows no
+  smaller D. The miss stands in `signoff/pending`.
+- Flat timing of the insert ports is +13.1 ps (func) and +10.2 ps (func_off) at SS, against +5.3
+  and +4.3 ps: the tile's insertion, which the top's clock balance reads, is now measured behind
+  the notch's clock gate, and the balance steps finer.
+- The grade top's global route ends with no overflow, and detailed routing is gated at 0 again:
+  the rail vias of the M5 straps, whose pads crowded the spine's M4 tracks, are taken off the spine.
+- The third mutant survivor of the grade's top is traced (run Grade mutant trace): the mutant
+  acts at 1.0 ns too, and the bench does not check the register handshake's latency. Its row in
+  `signoff/pending` gives the traced cause.
+
 ## 1 GHz grade
 
 A second part runs the core clock at 1 GHz. The 1 GHz grade is the release 1.2 function laid
@@ -145,13 +169,16 @@ the layout tool times a gate's inputs on one net one by one, as sign-off's timer
 default reading, which times them as switching together, lies up to 5.0 ps below sign-off's
 (run Grade tile timer comparison). Open for the grade:
 
-- The grade top's mutant draw keeps a third survivor (27 of 30), listed in `signoff/pending`
-  with a cause reasoned from the bench's clocks and not traced.
-- Flat setup at SS is +4.3 ps on an insert port in func_off (+5.3 ps in func), below the
-  grade's own +10 ps margin, which the targets set for sign-off at each level (+22.9 ps at the
-  top, run Release 1.3).
-- The grade's global route leaves one gcell edge a track over its adjusted capacity, and its
-  detailed routing is started at that overflow (run Grade first layout).
+- The grade top's mutant draw keeps a third survivor (27 of 30), listed in `signoff/pending`.
+  Traced in a probe copy of the bench (run Grade mutant trace), the mutant shortens register
+  transfers by a fabric cycle at 1.0 ns as well, which the bench does not check, and its catch at
+  1.176 ns came from the prefill status read racing the extract FIFOs' drain.
+- The locked top bench has two weaknesses found by that trace: it does not check the latency of
+  the register handshake, and its tile status check after the prefill passes on the unmutated
+  design by less than one core cycle at 1.176 ns and fails from 1.18 ns.
+- In release 1.3, flat setup at SS was +4.3 ps on an insert port in func_off (+5.3 ps in func),
+  below the grade's +10 ps, and the global route left one gcell edge a track over. Both are
+  worked in the layouts since (section Since release 1.3).
 
 ## Targets and results
 
@@ -203,6 +230,7 @@ the project's sign-off and is not part of this repository.
 | `make handoff` | the hand-off views of the tile and the ECO top in `build/handoff/`, and of the 1 GHz grade's tile and top in `build/handoff_1000/`, as the Sapele-PQS Hand-off Views list them |
 | `make checks`, `make sim-scan sim-xcheck sim-powerdown`, `make flat-timing` | the project's own checks of what sign-off does not judge, among them the notch check that stands in for the two bounding-box checks |
 | `make pictures`, `make top-ir-map` | the layout pictures and the drop map of a supply in `doc/images/` |
+| `make GRADE=_1000 check-spares` | the spare check of the 1 GHz grade's tile and top on their final layouts (`make check-spares-case` for its bad cases) |
 | `make top-buffer-report` | the cells that the top's layout adds to its synthesized netlist, by stage and by the paths and nets that needed them |
 
 Items that are not met yet stand in `signoff/pending` with their figures.
@@ -216,6 +244,9 @@ Items that are not met yet stand in `signoff/pending` with their figures.
 - `doc/eco_tile_reset.rst`: the reviewed plan of the release 1.2 ECO
 - `doc/integration.rst`: notes for chip integration
 - `doc/handoff.rst`: the hand-off views, the command that makes each and the run behind it
+- `doc/speed_grade_1000.rst`: the plan of the 1 GHz grade, with its derived budgets
+- `doc/spare_cells.rst`: the reviewed plan of the 1 GHz grade's spare cells and how a fix in metal
+  alone uses them
 - `doc/insert_queues.rst`: the reviewed plan for the per-tile insert queues in the top (design
   review item 21), its throughput model (`make steering-model`) and what the build made of it
 - `doc/protocol_model.rst`: the model checking of the spill and refill protocol
