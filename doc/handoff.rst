@@ -71,7 +71,9 @@ spare list, ``pqs_tile_spares.csv`` or ``pqs_top_spares.csv``.
 scripts/spare_list.py writes it from the level's final DEF and says so in its
 first lines. Each row gives a spare's instance, cell, cluster, placement point in
 um, orientation, supply and tie net. The tile's supply is its VDD, which the top
-joins to VDD_PQ, and the top's spares are on VDD.
+joins to VDD_PQ, and the top's spares are on VDD. The grade's views with spares
+were made by ``make handoff-files-1000`` from the layouts and sign-off runs of run
+Grade spares; the tables below still name the released files of run Release 1.3.
 
 Set these variables in the environment rather than on make's command line,
 where they would also reach the layout flow's stage settings under ``make

@@ -431,7 +431,8 @@ def main():
 
         # Pair the rail's voltage file with the item's worst instance
         points = read_voltages(os.path.join(arguments.run, "ir", f"{rail}.voltage.csv"), supply)
-        place = points.get(item["instance"])
+        # The voltage file escapes the brackets of hierarchical names, as the DEF does
+        place = points.get(item["instance"]) or points.get(re.sub(r"([\[\]])", r"\\\1", item["instance"]))
         if not place or abs(place[0] - item["x"]) > 0.001 or abs(place[1] - item["y"]) > 0.001:
             raise ResultError(f"{rail}: the voltage file has no {item['instance']} at ({item['x']}, {item['y']})")
 
