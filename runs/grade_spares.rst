@@ -6,8 +6,10 @@ Spare Cells, 1 GHz Grade), and the grade's three open layout items of release 1.
 were worked in the same layouts: the flat timing of the insert ports, the
 overflowing gcell edge of the top's spine, and the third mutant survivor (run
 Grade mutant trace). Both levels then had a whole sign-off run, recorded with
---record, and the project's checks of the grade. The 850 MHz part was not laid
-out again; its tile views came out byte for byte as in run Release 1.3.
+--record, and the project's checks of the grade. The 850 MHz part keeps its
+settings. Rebuilt with the changed scripts on the working build, its tile views,
+the frozen top's final DEF (from synthesis on) and the ECO top's final DEF came
+out byte for byte as in run Release 1.3.
 
 Spares
 ------
