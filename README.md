@@ -117,7 +117,11 @@ read that every core reset issues.
 The 1 GHz grade has been laid out again with spare cells for fixes in metal alone, and its three
 open layout items of release 1.3 are worked in the same layouts (run Grade spares). This work is
 not yet a release: release 1.4 needs one `make signoff` and `make handoff` of a clean checkout,
-which has not been run. The 850 MHz part is unchanged.
+which has not been run. The 850 MHz part is unchanged: rebuilt with the current scripts on the
+working build, its final DEFs came out byte for byte as in run Release 1.3. CI (`.ci/run` on a clean
+clone of 86caa04) passed 12 of 12 steps in about 22 minutes. On the working build `pqs_tile_1000`
+gives SIGNOFF PASS and `pqs_top_1000` SIGNOFF OPEN on its two tool rows alone (setup +17.6 ps,
+hold +10.8 ps).
 
 - Spare cells (Sapele-PQS Spare Cells, 1 GHz Grade): clusters of ten gates and a flop with their
   own TIELO and TIEHI, added behind the clock tree. The tile holds 44 clusters (440 spares, 1.51%
