@@ -56,11 +56,12 @@ module pqs_top_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int QUIET_PERIODS = 5;
 
-  // Goal for uniform vertices in the steady window, in Mops
-  // The first measurement with the insert queues gave 6,801.7 Mops at seed 1, about 5 of the
-  // window's 32,000 slots lost. The goal allows 36 lost slots, so a steering change that
-  // holds back queued inserts or idles tiles fails, while a few slots more or less pass.
+  // Goal for uniform vertices over a sustained steady window of 20,000 cycles, in Mops
+  // The goal allows 0.11% of the window's operation slots to be lost, so a steering change
+  // that holds back queued inserts or idles tiles fails, while a few slots more or less
+  // pass.
   localparam real RANDOM_GOAL_MOPS = 6795.0;
+  localparam int RANDOM_WINDOW_CYCLES = 20000;
 
   // Run settings
   real period_ns = 1.176;
@@ -2025,7 +2026,7 @@ module pqs_top_tb;
     window_open = 1;
     window_start = cycle;
     if (source == SOURCE_SPREAD) $display("FIGURE steady_start_ns %0.1f", $realtime);
-    wait_cycles(4000);
+    wait_cycles(source == SOURCE_RANDOM ? RANDOM_WINDOW_CYCLES : 4000);
     window_open = 0;
     void'(stop_watch());
     window_cycles = cycle - window_start;
