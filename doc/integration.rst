@@ -39,7 +39,9 @@ Clocks
      - 2.5 ns (400 MHz), asynchronous to clk
      - 10 ns
 
-The block needs no phase relation between the two clocks.
+The block needs no phase relation between the two clocks. Either clock can stop
+and restart at any time outside a reset of its own domain. A register access
+then waits, and the other domain goes on.
 
 Insertion delay
 ---------------
@@ -223,7 +225,9 @@ synchronizer and acts at the clock edges of its own domain. The logic enters
 reset at the third edge after the input falls and leaves it at the third edge
 after the input rises. Keep the domain's clock running while its reset is
 asserted and for three edges after it ends. The synchronizer flops have no reset
-of their own. At power-up of VDD, assert both resets with both clocks running.
+of their own. At power-up of VDD, assert both resets with both clocks running,
+and keep rst_n asserted until fabric_rst_n has been asserted for at least 4
+fabric_clk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +251,12 @@ A core reset alone returns every register to its reset value, so CTRL.enable is
 UP and powers the tiles up again, and the tiles lose their contents when it
 passes through RESET. Entries spilled to memory are abandoned, and the fence read
 keeps their late responses out. An AHB-Lite access in progress completes after
-the core reset, and a write is then applied to the reset registers. It can be
-applied twice if the core had already taken it before the reset. Register
-accesses wait in wait states until 16 clk cycles after the core reset ends.
+the core reset with one of two outcomes. If the core served it before the reset
+reached the logic, a write is lost with the reset and a read returns the value
+from before it. Otherwise the core serves it after the reset: a write is applied
+to the reset registers, a second time if it was also served before, and a read
+returns a value read after the reset. Read the register back after the reset
+where the outcome matters. Register accesses wait in wait states until 16 clk cycles after the core reset ends.
 
 A fabric reset alone returns the slave to idle, and traffic on clk goes on.
 ahb_hreadyout is low during the fabric reset and up to the third fabric_clk edge

@@ -22,6 +22,8 @@ the AHB-Lite and power ports follow their own rules below.
 
 Every tile output is driven straight from a flop, scan_out aside. A value that a
 tile output shows in a cycle describes the tile after the previous edge.
+sts_count and sts_idle are the exception: they describe the tile after the edge
+before, one cycle later than the other outputs.
 
 Tile ports
 ==========
@@ -433,9 +435,9 @@ Memory link
 The block presents at most one request a cycle on mem_req. Only reads get a
 response, and memory must return responses in request order and must keep the
 order of requests to one address. mem_rsp_ready is low while the core is in
-reset and in the cycle after. Until the fence read's response returns it is
-high. After that it is high only while every tile's refill link is ready as the
-centre hub sees it, so it is low while the tiles are clamped or in reset, which
+reset and in the cycle after. It is high until the end of the cycle after the
+one in which the fence read's response is taken, and after that only while
+every tile's refill link is ready as the centre hub sees it, so it is low while the tiles are clamped or in reset, which
 includes the power-up after every core reset. After each core reset the first
 request is the fence read.
 Every response is dropped until one with the fence marker set returns, and the
@@ -720,6 +722,9 @@ Where requests meet
        sts_ins_ok and op_ready stay high. The order between streams is free.
    * - One stream presents two inserts for one tile
      - The tile takes them in the order presented.
+   * - Inserts for a tile whose heaps are full
+     - They reach the spill queue as the intake rules give, which can be newest
+       first. No entry is lost.
    * - The same vertex is inserted twice
      - Both entries are kept and both come out. Nothing is merged.
    * - An insert and an extract for one tile in one cycle

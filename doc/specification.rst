@@ -134,8 +134,11 @@ Entry counts here include tokens still in flight, because a bank's count changes
 in the cycle the token enters.
 
 A taken insert goes to the free bank, or to the emptier one when both are free
-(bank 0 on a tie). If that bank holds 63 entries the insert goes to the spill
-queue instead and takes no token.
+(bank 0 on a tie). A bank that holds 63 entries takes no insert. Rules 2 to 4
+pass over an insert that no free bank with room can take, so rule 4 then takes
+the other operation, and when that is an insert too it goes to the spill queue.
+A passed-over insert goes to the spill queue at its wait limit without using the
+cycle's pick. A spilled insert takes no token.
 
 A taken extract goes to a free bank that holds entries. With two such banks the
 root selector picks the smaller root (bank 0 on a tie). If the refill buffer
@@ -169,7 +172,7 @@ on a tie). Refills therefore take no op slot.
 
 With BANKS = 1 the single bank is free at most every second cycle, and op_ready
 does not fall for it. When the window holds an insert with an extract behind it
-and the bank is busy, the insert goes to the spill queue, so that the extract
+and the bank is busy and holds entries, the insert goes to the spill queue, so that the extract
 can still issue within its wait limit. An extract at its wait limit that finds
 the bank busy is answered with rsp_none. The tile bench's workload gave about
 740 Mops with one bank against 850.3 with two (run Tile first synthesis).
@@ -568,6 +571,12 @@ to act, about 3.5 ns), so the fabric leaves reset seeing the core's real
 acknowledge. The top holds each tile reset for 16 cycles in RESET, well above
 the one cycle that the tile needs.
 
+At power-up of VDD, assert both resets with both clocks running, and keep rst_n
+asserted until fabric_rst_n has been asserted for at least 4 fabric_clk cycles.
+Only the fabric reset clears the request that the fabric half of the crossing
+holds from power-up, and the core serves a request that is high when it leaves
+reset.
+
 A reset of one domain alone has these effects.
 
 Core reset alone
@@ -576,10 +585,12 @@ Core reset alone
    controller starts in UP, and the tiles lose their contents when it passes
    through RESET. Entries spilled to memory are abandoned, and the fence read
    keeps their late responses out. The fabric side is not reset. An access in
-   progress completes after the core reset, because the core acts on a request
-   that is still high after its reset. A write is then applied to the reset
-   registers, and it can be applied a second time if the core had already taken
-   it before the reset. A read returns a value read after the reset.
+   progress completes after the core reset with one of two outcomes. If the core
+   served it before the reset reached the logic, a write is lost with the reset
+   and a read returns the value from before it. Otherwise the core serves it
+   after the reset: a write is applied to the reset registers, a second time if
+   it was also served before, and a read returns a value read after the reset.
+   Read the register back after the reset where the outcome matters.
 
 Fabric reset alone
    The slave and the fabric half of the crossing return to idle, and traffic on
@@ -1073,6 +1084,9 @@ document, in these points:
   register and drops op_ready only above 16,
 * with BANKS = 1 it holds op_ready low after each accepted operation, where the
   RTL spills an insert that would hold up an extract,
+* it spills a taken insert whose bank holds 63 entries, where the RTL passes
+  over it until its wait limit, so inserts for full heaps can reach the spill
+  queue in another order,
 * it discards a refill that arrives with no read in flight, and it shows
   sts_idle high in reset,
 * its sts_count and sts_idle change one cycle earlier than the RTL's, which
