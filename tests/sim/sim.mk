@@ -150,3 +150,29 @@ sim-xcheck-case:
 sim-powerdown-case:
 	$(call SIM_CASE,sim_powerdown_open_clamp,powerdown --name case_open_clamp --netlist $(SIM_TOP_PLACED) \
 		--tile-netlist $(SIM_TILE_PLACED))
+
+# The top bench's random_vertices run over many seeds, on the RTL (run Sustained random vertices)
+# seed-sweep runs it in the simulator of the tool include; seed-sweep-signoff runs the bench that the
+# sign-off command builds and runs (Verilator), which draws other random sequences from a seed.
+# The grade runs its patched RTL and bench at 1.000 ns and counts seeds under its own goal.
+.PHONY: seed-sweep seed-sweep-signoff
+SWEEP_TEST ?= random_vertices
+SWEEP_SEEDS ?= 1-64
+SWEEP_JOBS ?= 12
+SWEEP_CPUS ?= 1-12
+SWEEP_GOAL ?= $(if $(GRADE),7991,6795.0)
+SWEEP_DESIGN := designs/pqs_top$(GRADE).json
+SWEEP_BUILD := $(BUILD)/sweep$(GRADE)
+SWEEP = cd $(ROOT) && taskset -c $(SWEEP_CPUS) python3 scripts/seed_sweep.py --design $(SWEEP_DESIGN) \
+	--test $(SWEEP_TEST) --seeds $(SWEEP_SEEDS) --jobs $(SWEEP_JOBS) --goal $(SWEEP_GOAL)
+
+# One thread a run, SWEEP_JOBS runs side by side
+seed-sweep: SIM_THREADS := 1
+seed-sweep: $(if $(GRADE),eco-src)
+	rm -rf $(SWEEP_BUILD)/simulator
+	$(SWEEP) --simulate '$(SIMULATE)' --out $(SWEEP_BUILD)/simulator
+
+seed-sweep-signoff: $(if $(GRADE),eco-src)
+	signoff run signoff/pqs_top$(GRADE).toml --only lock,design,bench --out $(SWEEP_BUILD)/bench
+	rm -rf $(SWEEP_BUILD)/verilator
+	$(SWEEP) --binary $(SWEEP_BUILD)/bench/bench/obj/bench --out $(SWEEP_BUILD)/verilator
