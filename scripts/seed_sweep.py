@@ -106,6 +106,25 @@ def read_log(path, figure):
     return row
 
 
+def patched_copy(files, patch, folder):
+    """Copy the bench files into folder and apply the patch there, which must change them."""
+    os.makedirs(folder, exist_ok=True)
+    copies = []
+    for path in files:
+        copy = os.path.join(folder, os.path.basename(path))
+        with open(path) as source, open(copy, "w") as target:
+            target.write(source.read())
+        copies.append(copy)
+    before = [open(copy).read() for copy in copies]
+    result = subprocess.run(["patch", "-s", "-p0", "-d", folder, "-i", os.path.abspath(patch)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SweepError(f"{patch} does not apply: {result.stdout}{result.stderr}")
+    if before == [open(copy).read() for copy in copies]:
+        raise SweepError(f"{patch} changed no bench file")
+    return copies
+
+
 def run_one(command, log_path, seconds):
     with open(log_path, "w") as log:
         log.write(" ".join(shlex.quote(part) for part in command) + "\n")
@@ -130,6 +149,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--seconds", type=int, default=600, help="time-out of one run")
     parser.add_argument("--out", required=True, help="folder for the logs and the CSV")
+    parser.add_argument("--bench-patch", help="patch applied to a copy of the bench files (simulator only), for a probe")
     args = parser.parse_args()
 
     try:
@@ -140,7 +160,10 @@ def main():
         os.makedirs(args.out, exist_ok=True)
         plusargs = lambda seed: [f"+test={args.test}", f"+seed={seed}", f"+period_ns={period}"]
         if args.simulate:
-            files = [os.path.join(ROOT, path) for path in design["files"] + design["bench"]["files"]]
+            bench_files = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
+            if args.bench_patch:
+                bench_files = patched_copy(bench_files, args.bench_patch, os.path.join(args.out, "bench"))
+            files = [os.path.join(ROOT, path) for path in design["files"]] + bench_files
             files.append(CELL_MODELS)
             file_list = os.path.join(args.out, "files.f")
             with open(file_list, "w") as handle:
@@ -148,6 +171,8 @@ def main():
             base = shlex.split(args.simulate.format(files=file_list, top=design["bench"]["top"]))
             command = lambda seed: base + plusargs(seed)
         else:
+            if args.bench_patch:
+                raise SweepError("--bench-patch needs --simulate")
             if not os.access(args.binary, os.X_OK):
                 raise SweepError(f"no bench binary at {args.binary}: build it with signoff run --only lock,design,bench")
             command = lambda seed: ["prlimit", "--stack=1000000000", args.binary,

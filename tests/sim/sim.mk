@@ -176,3 +176,20 @@ seed-sweep-signoff: $(if $(GRADE),eco-src)
 	signoff run signoff/pqs_top$(GRADE).toml --only lock,design,bench --out $(SWEEP_BUILD)/bench
 	rm -rf $(SWEEP_BUILD)/verilator
 	$(SWEEP) --binary $(SWEEP_BUILD)/bench/bench/obj/bench --out $(SWEEP_BUILD)/verilator
+
+# Runs of insN_ready low past 7 cycles in the random_vertices run, traced in a probe copy of the
+# bench that prints the tiles' sts_ins_ok and op_ready (tests/probes/ready_low.patch), at seeds
+# whose simulator runs show such runs (run Sustained random vertices)
+.PHONY: probe-ready-low probe-ready-low-case
+PROBE_SEEDS ?= 40,55
+probe-ready-low: SIM_THREADS := 1
+probe-ready-low: $(if $(GRADE),eco-src)
+	rm -rf $(SWEEP_BUILD)/probe_ready_low
+	$(SWEEP) --seeds $(PROBE_SEEDS) --simulate '$(SIMULATE)' --bench-patch tests/probes/ready_low.patch \
+		--out $(SWEEP_BUILD)/probe_ready_low
+	python3 scripts/ready_low_trace.py $(SWEEP_BUILD)/probe_ready_low/seed_*.log
+
+# A traced run with every flag high must be refused
+probe-ready-low-case:
+	! python3 scripts/ready_low_trace.py tests/cases/ready_low_unexplained.log
+	@echo "The trace refused bad case ready_low_unexplained as expected"
