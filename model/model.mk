@@ -77,12 +77,24 @@ REFERENCE_ARGS_hot_late := --traffic hot --design plan --warmup 130 --cycles 100
 REFERENCE_ARGS_hot_four_late := --traffic hot --design plan --warmup 130 --cycles 100 --filled 4
 REFERENCE_ARGS_no_mark := --traffic random --design plan --mark 1
 
+# The sustained random-vertex window at the RTL's queue depth of 8 and, as a probe of a design
+# change that the frozen RTL does not have, at 16 and 32 (run Sustained random vertices)
+REFERENCE_DEPTH_RUNS := depth_8 depth_16 depth_32
+REFERENCE_SUSTAINED := --traffic random --design plan --cycles 20000 --seeds $(shell seq 1 16)
+REFERENCE_ARGS_depth_8 := $(REFERENCE_SUSTAINED) --depth 8 --mark 4
+REFERENCE_ARGS_depth_16 := $(REFERENCE_SUSTAINED) --depth 16 --mark 8
+REFERENCE_ARGS_depth_32 := $(REFERENCE_SUSTAINED) --depth 32 --mark 16
+
 REFERENCE_LOGS := $(REFERENCE_RUNS:%=$(REFERENCE_BUILD)/%.log)
+REFERENCE_DEPTH_LOGS := $(REFERENCE_DEPTH_RUNS:%=$(REFERENCE_BUILD)/%.log)
+
+.PHONY: steering-depth
+steering-depth: $(REFERENCE_DEPTH_LOGS)
 
 .PHONY: steering-reference
 steering-reference: $(REFERENCE_LOGS)
 
-$(REFERENCE_LOGS): $(REFERENCE_BUILD)/%.log: model/pqs_model.py model/model.mk
+$(REFERENCE_LOGS) $(REFERENCE_DEPTH_LOGS): $(REFERENCE_BUILD)/%.log: model/pqs_model.py model/model.mk
 	@mkdir -p $(REFERENCE_BUILD)
 	@echo "steering-reference: run $* ($(or $(REFERENCE_ARGS_$*),defaults))"
 	@set -o pipefail; $(REFERENCE_PIN) python3 model/pqs_model.py $(REFERENCE_ARGS_$*) | tee $@.part

@@ -1262,6 +1262,7 @@ def drain_steering(model: TopSteering, limit: int = 20000) -> int:
 # Steering figures
 
 def steering_main(argv: Optional[list[str]] = None) -> int:
+    global QUEUE_DEPTH
     parser = argparse.ArgumentParser(description="Top steering figures from the reference model")
     parser.add_argument("--traffic", nargs="+", choices=["random", "shaped", "hot"], default=["random", "shaped"])
     parser.add_argument("--design", nargs="+", choices=["plan", "present"], default=["plan", "present"])
@@ -1275,13 +1276,16 @@ def steering_main(argv: Optional[list[str]] = None) -> int:
     parser.add_argument("--link-ready", type=float, default=0.95, help="share of cycles with mem_req_ready high")
     parser.add_argument("--status-registers", type=int, default=STATUS_REGISTERS)
     parser.add_argument("--mark", type=int, default=QUEUE_MARK, help="queued inserts that rank a tile last")
+    parser.add_argument("--depth", type=int, default=QUEUE_DEPTH,
+                        help="entries of each tile's insert queue (8 in the RTL; others only as a probe)")
     arguments = parser.parse_args(argv)
+    QUEUE_DEPTH = arguments.depth
 
     print(f"steering: {arguments.cycles} cycles after {arguments.warmup} of warm-up, seeds "
           f"{' '.join(map(str, arguments.seeds))}, {arguments.prefill} entries in u_tile_0 to "
           f"u_tile_{arguments.filled - 1}, memory latency {arguments.latency}, link ready "
           f"{100 * arguments.link_ready:.0f}%, {arguments.status_registers} status registers, mark "
-          f"{arguments.mark}", flush=True)
+          f"{arguments.mark}, queues of {QUEUE_DEPTH}", flush=True)
     if arguments.hot_prefill is not None:
         print(f"steering: {arguments.hot_prefill} entries in u_tile_0", flush=True)
     start = time.time()
