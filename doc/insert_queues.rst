@@ -629,9 +629,12 @@ points:
 The answers to the open questions:
 
 - Goal. The top bench's random_vertices run gave 6,801.7 Mops at its pinned
-  seed, and its goal is 6,795.0 (run Top insert queues). The reference model with
-  refills gives 6,800.9 (Spill and refill protocol model, section Top steering
-  model).
+  seed over its 4,000-cycle window of then, and its goal is 6,795.0 (run Top
+  insert queues). The reference model with refills gives 6,800.9 over the same
+  window (Spill and refill protocol model, section Top steering model). Over the
+  bench's sustained window of 20,000 cycles the goal is missed at a fifth to a
+  third of the seeds (Sapele-PQS Specification, section Verification; run
+  Sustained random vertices).
 - Timing. The choice closed without the fallback. The routed top has setup
   slack of +37.0 ps at SS and hold slack of +8.2 ps at FF in the sign-off
   command's slack check (run Top insert queues).

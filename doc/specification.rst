@@ -329,9 +329,10 @@ The bounds need sts_ins_ok and op_ready high from two cycles before the first
 cycle counted. A low cycle just before clears the deferral flag, and the
 reference model then shows runs of 8 and 9 cycles with ready low (Spill and
 refill protocol model, section Top steering model). The top bench's
-random_vertices run holds ready low to 7 cycles without that condition, and
-sts_ins_ok falls there only in a few cycles of spill traffic, so a longer run
-could appear at another seed.
+random_vertices run checks 7 cycles without that condition. Over its sustained
+window it shows longer runs at a quarter of the seeds at 850 MHz, each of those
+traced in the project's simulator coming with some tile's sts_ins_ok low (run
+Sustained random vertices).
 
 Hubs and relays
 ---------------
@@ -1103,10 +1104,18 @@ engine does not shape its vertices that way, so the block's 6,802.7 Mops (seeds 
 to 5, run Top workload over seeds) holds for that traffic alone.
 
 The top bench's random_vertices run offers the same load with vertices drawn
-uniformly, and gives 6,801.7 Mops against a goal of 6,795.0 (run Top insert
-queues). Two or more streams then present inserts for one tile in about 59% of
-cycles, and the insert queues hold the inserts that meet at a tile while the
-extracts use the other tiles. Before the queues the block gave 5,912.6 Mops in
+uniformly and measures a sustained window of 20,000 cycles, against a goal of
+6,795.0 Mops. Two or more streams then present inserts for one tile in about
+59% of cycles, and the insert queues hold the inserts that meet at a tile while
+the extracts use the other tiles. The goal is missed. Over seeds 1 to 64 the run
+gives 6,783.2 to 6,801.8 Mops in the sign-off command's bench build, under the
+goal at 19 seeds, and 6,776.5 to 6,801.8 in the project's simulator, under it at
+13; seed 1 gives 6,800.1 (run Sustained random vertices). The block is offered
+exactly what its eight tiles can take, and a slot lost when streams meet at a
+tile whose queue is full (about two thirds of the lost slots) or when too few
+tiles hold entries to serve every extract stream (a third) is not made up.
+These are cycles of the RTL, so only a change of the RTL moves the figure, and
+the reference model misses the goal with 16- or 32-entry queues too. Before the queues the block gave 5,912.6 Mops in
 the same run (run Top workload over seeds), because a tile took one insert a
 cycle and the streams stalled. The run also checks that no insN_ready is low
 for more than 7 cycles in a row. Its hot_tile and hot_tile_four phases send

@@ -244,9 +244,14 @@ The bench counts operations per cycle, so the throughput bars scale with the
 clock: bench_mops of at least 1,000 for the tile and 8,000 for the block, and
 bench_mops_random of at least 7,991 for the block. One operation per cycle and
 tile is 8 / 1.176 ns = 6,802.7 Mops at 850 MHz, so the 850 MHz bar of 6,795
-lets 36 of the 32,000 operation slots of the random-vertex window go unused;
-the same 36 slots at 8,000 Mops give 7,991. A bench run of rtl/ at 1.0 ns gave 1,000,
-8,000 and 7,999.8. The tile bench's periodic and refill runs keep their bars of
+lets 0.11% of the random-vertex window's operation slots go unused, and the
+same share at 8,000 Mops gives 7,991. The bench's random-vertex window is a
+sustained 20,000 cycles, 160,000 slots. At 1.0 ns the tile and block workload
+runs give 1,000 and 8,000 Mops at seed 1. The random-vertex goal is missed: over
+seeds 1 to 64 the run gives 7,976.5 to 7,999.1 Mops in the sign-off command's
+bench build, under 7,991 at 18 seeds, for the cause that the Specification gives
+in section Verification (run Sustained random vertices); seed 1, which sign-off
+runs, gives 7,998.5. The tile bench's periodic and refill runs keep their bars of
 850 Mops, which at 1 GHz are weaker than one operation per cycle. Those runs
 hold the tile at full strength only through the 850 MHz level on the same RTL.
 

@@ -254,6 +254,17 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 18,949 and 35,090
      - 3,665 and 5,836
 
+   * - `Sustained random vertices`_
+     - pqs_top and pqs_top_1000
+     - RTL benches over seeds 1 to 64, reference model
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
@@ -277,3 +288,4 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: release_1_3.rst
 .. include:: grade_mutant_trace.rst
 .. include:: grade_spares.rst
+.. include:: sustained_random_vertices.rst

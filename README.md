@@ -101,9 +101,16 @@ read that every core reset issues.
     at 8 threads an earlier layout of the series ended 3 gcells over.
   - The 375 hold buffers behind the input ports, the long nets between the hubs and the port
     trees on the top edge follow from the port budgets and the floorplan and were left.
-  - The top bench holds insN_ready low to 7 cycles in a row without the specification's
-    condition that sts_ins_ok was high two cycles before, so another seed could show a longer
-    run (specification, section Dispatcher and credits).
+  - The top bench fails any run of insN_ready low past 7 cycles, without the specification's
+    condition that sts_ins_ok and op_ready were high from two cycles before (section Dispatcher
+    and credits). Over the sustained window the check fails at 14 of 64 seeds at 1.176 ns (runs
+    up to 38 cycles, sign-off's bench build) and at 6 of 64 at 1.000 ns; seed 1, which sign-off
+    runs, passes. Traced at seeds 1 to 64 in the project's simulator, every run past 7 cycles
+    came with some tile's sts_ins_ok low, which reads any tile's flag and not only the stalled
+    stream's target (run Sustained random vertices).
+  - The bench's tile status check after the prefill races the extract FIFOs' drain (run Grade
+    mutant trace) and fails the clean design at 1.176 ns at some seeds: seed 2 in sign-off's
+    bench build and seed 32 in the project's simulator (run Sustained random vertices).
   - A queue's empty flag stuck at 1, and the mark compare, cannot be seen at the top's ports;
     the unit testbench catches both. The bench's hot_tile, reset_with_full_queues and
     sleep_with_queued_inserts checks have not been seen to fail from their own phase.
@@ -159,7 +166,7 @@ the integration notes (section The 1 GHz grade).
 | Setup at SS, routed and extracted | at least +10 ps (850 MHz: +30 ps) | tile +42.9 ps, top +22.9 ps | tile +66.1 ps, top +64.3 ps |
 | Hold at FF | at least +5 ps | tile +9.6 ps, top +9.0 ps | tile +8.7 ps, top +10.4 ps |
 | Port budgets | insert 545, extract 502, memory 451 ps, AHB 1.0 ns | met in every mode | 640, 590, 530 ps, 1.0 ns |
-| Throughput | 1,000 tile, 8,000 block, 7,991 random vertices | 1,000, 8,000 and 7,999.8 Mops | 850.3, 6,802.7, 6,801.7 |
+| Throughput, loads as in section Targets and results | 1,000 tile, 8,000 block, 7,991 random vertices | 1,000 and 8,000 Mops; random vertices over the sustained 20,000-cycle window **missed**: 7,976.5 to 7,999.1 Mops over seeds 1 to 64, under 7,991 at 18 (sign-off's seed 1 gives 7,998.5; run Sustained random vertices) | 850.3 and 6,802.7; random vertices 6,783.2 to 6,801.8, under 6,795.0 at 19 of 64 seeds |
 | SLVT share | at most 28% of cells | tile 0%, top 4.74%, block 0.91% | 0% |
 | Drop at peak power | tile 0.6%, top 1.8%, VDD_PQ 1.62% | tile 0.231%; top VDD 1.475%, VDD_PQ 0.985%, VSS 0.979% | tile 0.164%; top 1.269%, 0.866%, 0.784% (steady window) |
 | Power at TT, steady window | recorded | 55.25 mW, 6.91 pJ per operation | 47.98 mW, 7.05 pJ (44.67 mW, 6.57 pJ over the whole run) |
@@ -179,7 +186,11 @@ default reading, which times them as switching together, lies up to 5.0 ps below
   1.176 ns came from the prefill status read racing the extract FIFOs' drain.
 - The locked top bench has two weaknesses found by that trace: it does not check the latency of
   the register handshake, and its tile status check after the prefill passes on the unmutated
-  design by less than one core cycle at 1.176 ns and fails from 1.18 ns.
+  design at seed 1 by less than one core cycle at 1.176 ns and fails from 1.18 ns.
+- The grade's goal of 7,991 Mops for random vertices is missed over the bench's sustained window
+  of 20,000 cycles (row random-vertices-sustained-1000 in `signoff/pending`, run Sustained random
+  vertices): 7,976.5 to 7,999.1 Mops over seeds 1 to 64, under 7,991 at 18, for the 850 MHz
+  part's cause, in the same cycles of the same RTL. Sign-off's seed 1 gives 7,998.5.
 - In release 1.3, flat setup at SS was +4.3 ps on an insert port in func_off (+5.3 ps in func),
   below the grade's +10 ps, and the global route left one gcell edge a track over. Both are
   worked in the layouts since (section Since release 1.3).
@@ -192,8 +203,9 @@ Each figure names its record in `runs/index.rst`.
 |---|---|---|---|
 | Core clock, setup at SS | 1.176 ns, slack at least 0 | tile +66.1 ps, ECO top +64.3 ps (func_off; func +67.6 ps, release 1.1 +68.7 ps), routed and extracted | Release 1.2 |
 | Hold at SS and FF | at least 0 | tile +8.7 ps (FF); ECO top +10.4 ps at FF, +9.1 ps at SS (func_off), as release 1.1 | Release 1.2 |
-| Tile throughput | 850 Mops | 850.3 Mops | Release 1.1 (tile bench, test=workload) |
-| Block throughput | 6,800 Mops | 6,802.7 Mops, inserts steered to four different tiles each cycle; 6,801.7 Mops with random vertices (goal 6,795.0 in the bench), the same on the ECO's patched RTL | Release 1.2 |
+| Tile throughput | 850 Mops | 850.3 Mops: one operation offered every cycle, half of them inserts, heaps full and 400 entries in buckets, spill and refill traffic, 6,000-cycle window, seed 1 | Release 1.1 (tile bench, test=workload) |
+| Block throughput | 6,800 Mops | 6,802.7 Mops with the inserts steered to four different tiles each cycle: prefill of 260 entries a tile, 4 inserts and 4 extracts offered every cycle, full heaps and spill traffic, 4,000-cycle window, seed 1 (seeds 1 to 5 in run Top workload over seeds), the same on the ECO's patched RTL | Release 1.2 |
+| Block throughput, random vertices | 6,795.0 Mops in the bench, over a sustained window of 20,000 cycles | **Missed.** The same load with vertices drawn uniformly gives 6,783.2 to 6,801.8 Mops over seeds 1 to 64 in the sign-off command's bench build, under the goal at 19 seeds (6,776.5 to 6,801.8, 13 seeds, in the project's simulator); sign-off runs seed 1, which gives 6,800.1. The block is offered exactly what it can take, and a slot lost when streams meet at a tile whose insert queue is full (about two thirds) or when too few tiles hold entries to serve every extract stream (a third) is not made up. The figure counts cycles of the RTL, so only an RTL change moves it; the reference model misses the goal with 16- or 32-entry queues too. Row random-vertices-sustained in `signoff/pending` | Sustained random vertices |
 | Cells per level | planned 27,000 a tile and 15,000 top, 231,000 for the block | tile 16,628 synthesized and 19,096 placed; top 25,416 and 32,807 in release 1.1, 32,823 after the ECO; block 185,591 placed | Release 1.2 |
 | Top cells without taps, fill and decap | at most 37,000 (release 1.1) | 32,823 after the ECO (32,807 in release 1.1, 40,850 in release 1.0) | Release 1.2 |
 | Top hold buffers | at most 2,700 (release 1.1) | 922, of which 878 from the hold repair of the routed layout; 5,417 in release 1.0 | Release 1.1, Top buffer overhead |
