@@ -255,13 +255,13 @@ written by the sign-off command (signoff run with --record), not by hand.
      - 3,665 and 5,836
 
    * - `Sustained random vertices`_
-     - pqs_top and pqs_top_1000
-     - RTL benches over seeds 1 to 64, reference model
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - all five levels
+     - RTL benches over seeds 1 to 64, reference model; GDS and whole sign-off of a clean checkout
+     - tile +66.1, ECO top +64.3; grade tile +41.6, top +17.6
+     - 0
+     - tile +8.7, ECO top +9.1; grade tile +9.0, top +10.8
+     - 0
+     - 0
      - \-
      - \-
 

@@ -147,9 +147,77 @@ clean design fails the bench's tile status check after the prefill ("prefill: ti
 expected 127"). Run Grade mutant trace found that check to race the extract FIFOs' drain, which
 a seed's fabric clock offset decides; it was not traced again at these seeds.
 
+Whole sign-off
+--------------
+
+``make signoff`` and ``make handoff`` ran on a clean clone of commit 821f91f with its own empty
+build folder, from 08:37 to 12:18 (220 minutes; the seed sweeps and the probe above ran on the
+working build beside it for part of that time). Both lanes ended with exit 0, so every project
+check of both grades passed, and the hand-off views of both grades were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, hold (ps)
+     - Power (mW), IR drop
+     - Mutants
+   * - pqs_tile
+     - SIGNOFF PASS
+     - +66.1, +8.7
+     - 4.31, 0.164%
+     - 30 of 30, 19 of 20
+   * - pqs_top (frozen release 1.1)
+     - SIGNOFF OPEN: placement, macros, gatesim (its pending rows)
+     - +64.3, +9.1
+     - 47.98, 1.269%
+     - 28 of 30, 19 of 20
+   * - pqs_top_eco
+     - SIGNOFF OPEN: placement, macros (the two tool rows)
+     - +64.3, +9.1
+     - 47.98, 1.269%
+     - 28 of 30, 19 of 20
+   * - pqs_tile_1000
+     - SIGNOFF PASS
+     - +41.6, +9.0
+     - 4.90, 0.229%
+     - 30 of 30, 19 of 20
+   * - pqs_top_1000
+     - SIGNOFF OPEN: placement, macros (the two tool rows)
+     - +17.6, +10.8
+     - 55.32, 1.592%
+     - 28 of 30, 19 of 20
+
+The configuration variants that run the locked crossing run's gate simulation on the ECO top
+and the grade's top passed (design, bench and gatesim). Every random_vertices gate simulation
+gave the RTL's figure: 6,800.1 Mops from all four starts on the synthesized and the final
+netlists of pqs_top, and 7,998.5 on the grade's. The final DEFs of pqs_tile, pqs_top and
+pqs_top_eco equal those of run Release 1.3 byte for byte (SHA-1 4e385bdc, 6a07b1f0 and
+780e9032), and all five equal the working build's, which ran the same flow from the same commit
+beside it. The figures above are those of runs Release 1.3 and Grade spares.
+
+The grade top's draw caught 28 of 30 mutants, against 27 in run Grade spares. Mutant 19, which
+clocks the first stage of the register request's synchronizer on the falling edge of clk, is
+caught in random_vertices at seed 1: run from the sign-off command's mutant build with
+``+signoff_mutant=19``, it gives 7,992.9 Mops and a run of ins1_ready low of 8 cycles, which the
+bench's 7-cycle check fails. That check fails the clean design at other seeds, so the catch is
+not a test of what the mutant changes (row mutant-top-1000-19).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 3f86743 with an empty HOME, started near the end of the
+whole sign-off, ran its 12 steps in 1,501 s: 11 passed. The step "1 GHz grade lock check" failed
+because that clone stood in a folder with no lock beside it, so the command found nothing to
+compare and a run that judges nothing fails. Run again in the same
+clone with the lock copied beside it, the step passed (3 of 3 items at each grade). The step "top
+bench, coverage and mutants" took 1,024 s, most of the run, since every mutant's random_vertices
+run is now five times longer.
+
 Outcome
 -------
 
 The sustained figure is listed as a miss: in ``signoff/pending`` (rows random-vertices-sustained
 and random-vertices-sustained-1000), the README's targets and grade tables and the Sapele-PQS
-Specification, section Verification. The sign-off verdicts do not change, since seed 1 passes.
+Specification, section Verification. The sign-off verdicts do not change, since seed 1 passes (section Whole sign-off).

@@ -122,13 +122,41 @@ read that every core reset issues.
 ## Since release 1.3
 
 The 1 GHz grade has been laid out again with spare cells for fixes in metal alone, and its three
-open layout items of release 1.3 are worked in the same layouts (run Grade spares). This work is
-not yet a release: release 1.4 needs one `make signoff` and `make handoff` of a clean checkout,
-which has not been run. The 850 MHz part is unchanged: rebuilt with the current scripts on the
-working build, its final DEFs came out byte for byte as in run Release 1.3. CI (`.ci/run` on a clean
-clone of 86caa04) passed 12 of 12 steps in about 22 minutes. On the working build `pqs_tile_1000`
-gives SIGNOFF PASS and `pqs_top_1000` SIGNOFF OPEN on its two tool rows alone (setup +17.6 ps,
-hold +10.8 ps).
+open layout items of release 1.3 are worked in the same layouts (run Grade spares). The locked top
+bench now measures random vertices over a sustained window of 20,000 cycles, and that figure is
+missed at both grades (section Targets and results, run Sustained random vertices). No release
+number is given to this work.
+
+One `make signoff` and `make handoff` of a clean checkout of commit 821f91f, with the locked bench
+of the sustained window, took 220 minutes (run Sustained random vertices, section Whole sign-off):
+
+- `pqs_tile` and `pqs_tile_1000`: SIGNOFF PASS.
+- `pqs_top_eco` and `pqs_top_1000`: SIGNOFF OPEN on the two tool rows alone; `pqs_top`, the frozen
+  release 1.1 top, OPEN with its gate simulation row as well.
+- Every project check of both grades passed, and the hand-off views of both grades were written.
+- The final DEFs of the 850 MHz tile, frozen top and ECO top came out byte for byte as in run
+  Release 1.3, and all five final DEFs as on the working build. The sign-off figures equal those
+  of runs Release 1.3 (850 MHz) and Grade spares (grade): grade top setup +17.6 ps, hold +10.8 ps,
+  55.32 mW; ECO top +64.3 ps, +9.1 ps, 47.98 mW.
+- Sign-off's bench runs seed 1, whose random-vertex figure passes: 6,800.1 Mops at 1.176 ns and
+  7,998.5 at 1.000 ns. Over seeds 1 to 64 the goal is missed at a fifth to a third of the seeds;
+  `signoff/pending` lists both misses as the project's own rows.
+- The grade top's mutant draw now catches 28 of 30: the third survivor of run Grade spares is
+  caught at seed 1 by the bench's 7-cycle ready-low check, which the longer window makes fire and
+  which also fails the clean design at other seeds (row mutant-top-1000-19).
+
+CI (`.ci/run` on a clean clone of 3f86743 with an empty HOME) ran all 12 steps in 25 minutes: 11
+passed, and the grade's lock step failed only because that clone had no lock folder beside it; run
+again with one there, it passed. The top bench's mutant step, whose random_vertices run is now
+five times longer, takes 17 of the 25 minutes (run Sustained random vertices, section CI).
+
+The Interface, the Specification and the Integration Notes now also state what the design does
+in seven places where they said something else or left a case open: sts_count and sts_idle one
+cycle later than the other tile outputs, inserts for full heaps, the one-bank case of an insert
+with an extract behind it, a register access that a core reset meets, mem_rsp_ready after the
+fence, stopping a clock, and the order of the two resets at power-up.
+
+The grade's work since release 1.3:
 
 - Spare cells (Sapele-PQS Spare Cells, 1 GHz Grade): clusters of ten gates and a flop with their
   own TIELO and TIEHI, added behind the clock tree. The tile holds 44 clusters (440 spares, 1.51%
@@ -180,10 +208,11 @@ the layout tool times a gate's inputs on one net one by one, as sign-off's timer
 default reading, which times them as switching together, lies up to 5.0 ps below sign-off's
 (run Grade tile timer comparison). Open for the grade:
 
-- The grade top's mutant draw keeps a third survivor (27 of 30), listed in `signoff/pending`.
-  Traced in a probe copy of the bench (run Grade mutant trace), the mutant shortens register
-  transfers by a fabric cycle at 1.0 ns as well, which the bench does not check, and its catch at
-  1.176 ns came from the prefill status read racing the extract FIFOs' drain.
+- The grade top's mutant draw caught 27 of 30 in release 1.3 and 28 of 30 with the sustained
+  window (run Sustained random vertices). The mutant that the window catches shortens register
+  transfers by a fabric cycle at 1.0 ns (run Grade mutant trace), which the bench does not check;
+  it is caught only by the 7-cycle ready-low check, which also fails the clean design at other
+  seeds (row mutant-top-1000-19 in `signoff/pending`).
 - The locked top bench has two weaknesses found by that trace: it does not check the latency of
   the register handshake, and its tile status check after the prefill passes on the unmutated
   design at seed 1 by less than one core cycle at 1.176 ns and fails from 1.18 ns.
@@ -241,7 +270,7 @@ the project's sign-off and is not part of this repository.
 | `make unit-bench` | the unit testbenches of the heap bank and of the insert queues with the dispatcher |
 | `make model` | the Murphi models of the spill and refill protocol (not run in CI) |
 | `make tile-final`, `make top-final` | the layout flow of each level to GDS, stage by stage |
-| `make signoff` | both grades from the sources, in two lanes side by side whose whole sign-off runs take turns: the 850 MHz tile and release 1.1 top through their sign-off runs and own checks, then the ECO top (`make eco-final`) with its sign-off run and own checks (`make eco-project-checks`); the 1 GHz tile and top with theirs (`make grade-project-checks`); then each grade's hand-off files. About three hours (run Release 1.3) |
+| `make signoff` | both grades from the sources, in two lanes side by side whose whole sign-off runs take turns: the 850 MHz tile and release 1.1 top through their sign-off runs and own checks, then the ECO top (`make eco-final`) with its sign-off run and own checks (`make eco-project-checks`); the 1 GHz tile and top with theirs (`make grade-project-checks`); then each grade's hand-off files. About three to four hours (168 minutes in run Release 1.3, 220 in run Sustained random vertices) |
 | `make eco-final` | the release 1.2 ECO on the routed release 1.1 top: the patched copy of the RTL and bench, its synthesis, the cones and the ECO stage, to GDS |
 | `make handoff` | the hand-off views of the tile and the ECO top in `build/handoff/`, and of the 1 GHz grade's tile and top in `build/handoff_1000/`, as the Sapele-PQS Hand-off Views list them |
 | `make checks`, `make sim-scan sim-xcheck sim-powerdown`, `make flat-timing` | the project's own checks of what sign-off does not judge, among them the notch check that stands in for the two bounding-box checks |
