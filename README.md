@@ -276,6 +276,7 @@ the project's sign-off and is not part of this repository.
 | `make checks`, `make sim-scan sim-xcheck sim-powerdown`, `make flat-timing` | the project's own checks of what sign-off does not judge, among them the notch check that stands in for the two bounding-box checks |
 | `make pictures`, `make top-ir-map` | the layout pictures and the drop map of a supply in `doc/images/` |
 | `make GRADE=_1000 check-spares` | the spare check of the 1 GHz grade's tile and top on their final layouts (`make check-spares-case` for its bad cases) |
+| `make seed-sweep`, `make seed-sweep-signoff`, `make probe-ready-low` (each with `GRADE=_1000` too), `make steering-depth` | the top bench's random_vertices run over seeds 1 to 64 in the project's simulator and in the sign-off command's bench build, the trace of its ready-low runs, and the reference model's sustained window at three queue depths (run Sustained random vertices) |
 | `make top-buffer-report` | the cells that the top's layout adds to its synthesized netlist, by stage and by the paths and nets that needed them |
 
 Items that are not met yet stand in `signoff/pending` with their figures.
