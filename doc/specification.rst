@@ -1096,8 +1096,12 @@ document, in these points:
 The tile and the top each have a self-checking testbench written from this
 specification and the Sapele-PQS Interface. Each workload run prints the
 operations accepted at the level's ports per microsecond over a steady window,
-with 850 as the goal for the tile and 6,800 for the block. The steady window has
-4 inserts and 4 extracts offered every cycle, full heaps and spill traffic. In
+with 850 as the goal for the tile and 6,800 for the block. The tile's window has
+one operation offered every cycle, half of them inserts, with full heaps, 400
+entries in buckets and spill and refill traffic, over 6,000 cycles at seed 1.
+The block's steady window has 4 inserts and 4 extracts offered every cycle after
+a prefill of 260 entries a tile, full heaps and spill traffic, over 4,000 cycles
+from 500 cycles after the steady traffic starts. In
 the top's workload run the insert source picks, in each cycle, vertices whose
 hash sends the four streams to four different tiles, in random order. A traversal
 engine does not shape its vertices that way, so the block's 6,802.7 Mops (seeds 1
