@@ -250,13 +250,15 @@ A core reset alone returns every register to its reset value, so CTRL.enable is
 0 and the configuration is at its defaults. The power-state control starts in
 UP and powers the tiles up again, and the tiles lose their contents when it
 passes through RESET. Entries spilled to memory are abandoned, and the fence read
-keeps their late responses out. An AHB-Lite access in progress completes after
-the core reset with one of two outcomes. If the core served it before the reset
-reached the logic, a write is lost with the reset and a read returns the value
-from before it. Otherwise the core serves it after the reset: a write is applied
-to the reset registers, a second time if it was also served before, and a read
-returns a value read after the reset. Read the register back after the reset
-where the outcome matters. Register accesses wait in wait states until 16 clk cycles after the core reset ends.
+keeps their late responses out. An AHB-Lite access in progress at a core reset
+ends with one of two outcomes. If the core served it before the reset reached
+the logic, the access can end before the core leaves reset, a write is lost with
+the reset and a read returns the value from before it. Otherwise the core serves
+it after the reset: a write is applied to the reset registers, a second time if
+it was also served before, and a read returns a value read after the reset. Read
+the register back after the reset where the outcome matters. Any other register
+access waits in wait states until at least 16 clk cycles after the core reset
+ends.
 
 A fabric reset alone returns the slave to idle, and traffic on clk goes on.
 ahb_hreadyout is low during the fabric reset and up to the third fabric_clk edge

@@ -815,12 +815,15 @@ reset's minimum length.
        the port and is then lost with the reset. From the cycle after the third
        edge, insN_ready, mem_rsp_ready, extN_valid and mem_req_valid are low, a
        presented mem_req is withdrawn, pwr_req is high and iso_n is low. An AHB
-       access waits in wait states.
+       access that the core served before the reset reached its logic can end
+       while the core is in reset; any other waits in wait states.
      - Ready outputs stay low up to the third edge after rst_n rises, so
        nothing is taken at the first three edges. mem_rsp_ready can be high from
        the next cycle, and the first request is the fence read. insN_ready stays
-       low until enable is set and the state reaches ON. A waiting AHB access
-       completes on the reset registers.
+       low until enable is set and the state reaches ON. An AHB access in
+       progress at the reset ends with one of the two outcomes that the
+       Sapele-PQS Specification gives (section Clocks, modes and resets, Core
+       reset alone).
    * - fabric_rst_n
      - ahb_hreadyout is low, ahb_hresp is 0 and ahb_hrdata is 0, so no
        transfer completes. An access in progress ends without effect unless

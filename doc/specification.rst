@@ -586,12 +586,16 @@ Core reset alone
    controller starts in UP, and the tiles lose their contents when it passes
    through RESET. Entries spilled to memory are abandoned, and the fence read
    keeps their late responses out. The fabric side is not reset. An access in
-   progress completes after the core reset with one of two outcomes. If the core
-   served it before the reset reached the logic, a write is lost with the reset
-   and a read returns the value from before it. Otherwise the core serves it
-   after the reset: a write is applied to the reset registers, a second time if
-   it was also served before, and a read returns a value read after the reset.
-   Read the register back after the reset where the outcome matters.
+   progress at a core reset ends with one of two outcomes. If the core served it
+   before the reset reached the logic, the access can end before the core leaves
+   reset, a write is lost with the reset and a read returns the value from before
+   it. The core raises its acknowledge as soon as the request is synchronized,
+   and the fabric half ends the access on fabric_clk once it has seen the
+   acknowledge, whether or not the core is in reset by then. Otherwise the core
+   serves it after the reset: a write is applied to the reset registers, a
+   second time if it was also served before, and a read returns a value read
+   after the reset. Read the register back after the reset where the outcome
+   matters.
 
 Fabric reset alone
    The slave and the fabric half of the crossing return to idle, and traffic on
