@@ -13,7 +13,7 @@ LOGS = Path("build/ci")
 # came in. The top's mutants take longest, so the top keeps its 8 jobs and the tile gives up two.
 STAGES = [
     [
-        ("reference model", "python3 -m pytest -q model/"),
+        ("reference model and trace cases", "python3 -m pytest -q model/ && make probe-ready-low-case"),
         ("unit testbenches", "make unit-bench UNIT_CPUS=0-1"),
         ("tile bench, coverage and mutants",
          "signoff run signoff/pqs_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tile"),

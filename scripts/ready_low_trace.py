@@ -1,22 +1,24 @@
 #!/usr/bin/env python3
 """Judge the top bench's runs of insN_ready low against the specification's condition.
 
-The Sapele-PQS Specification (section Dispatcher and credits) bounds a run of insN_ready low to
-7 cycles while sts_ins_ok and op_ready stay high at the tiles, from two cycles before the first
-cycle counted. The locked bench checks the 7 cycles without that condition. A probe copy of the
-bench (tests/probes/ready_low.patch) prints every cycle in which some tile's sts_ins_ok or
-op_ready is low, and every cycle of a run past 7 cycles:
+The Sapele-PQS Interface (section Insert streams) and Specification (section Dispatcher and
+credits) bound a run of insN_ready low to 7 cycles while the sts_ins_ok and op_ready of the tile
+that the stream's oldest insert targets stay high at the tile's ports, from four cycles before
+the first cycle of the run: the dispatcher sees the flags two cycles late, and a cycle that it
+sees low in the two cycles before the run clears the deferral flag. The locked bench checks the
+7 cycles without that condition. A probe copy of the bench (tests/probes/ready_low.patch) prints
+every cycle in which some tile's sts_ins_ok or op_ready is low, and every cycle of a run past 7
+cycles with the tile that the stream's oldest insert targets:
 
-    TRACE cycle N sts_ins_ok BBBBBBBB op_ready BBBBBBBB
-    TRACE cycle N insS_ready low run R
+    TRACE cycle N sts_ins_ok BBBBBBBB op_ready BBBBBBBB      (tile 7 first, tile 0 last)
+    TRACE cycle N insS_ready low run R tile T
 
-A run past 7 cycles is explained when some tile's sts_ins_ok or op_ready was low in it or in the
-two cycles before it, and the run ends at most 9 cycles after the last such cycle (2 cycles for
-the condition, then 7). This reads any tile's flags, not only the tile that the stalled stream's
-head targets, so an explained run is consistent with the bound but not proven to follow it.
+A run past 7 cycles is explained when tile T's sts_ins_ok or op_ready was low in it or in the
+four cycles before it, and the run ends at most 11 cycles after the last such cycle (4 cycles
+for the condition, then 7). Another tile's low flag explains nothing.
 
-Exit status 1 if any run past 7 cycles is unexplained, or if the bench reports a run past 7
-cycles that the log does not trace (the probe was not applied).
+Exit status 1 if any run past 7 cycles is unexplained, if a run's lines name two tiles, or if
+the bench reports a run past 7 cycles that the log does not trace (the probe was not applied).
 """
 
 import argparse
@@ -24,47 +26,62 @@ import re
 import sys
 
 FLAGS = re.compile(r"^TRACE cycle (\d+) sts_ins_ok ([01]{8}) op_ready ([01]{8})")
-RUN = re.compile(r"^TRACE cycle (\d+) ins(\d)_ready low run (\d+)")
+RUN = re.compile(r"^TRACE cycle (\d+) ins(\d)_ready low run (\d+) tile ([0-7])$")
+LOOKBACK = 4
+BOUND = 7
 LONGEST = re.compile(r"longest runs of ready low by stream from the start of steady traffic: ([\d ]+) cycles")
 
 
 def judge(path):
-    low_cycles = set()
+    low_tiles = {}
     runs = {}
+    tiles = {}
     reported = []
+    problems = []
     with open(path) as handle:
         for line in handle:
             line = line.rstrip("\n")
             match = FLAGS.match(line)
             if match:
-                low_cycles.add(int(match.group(1)))
+                cycle = int(match.group(1))
+                ins_ok, op_ready = match.group(2), match.group(3)
+                low_tiles[cycle] = {7 - bit for bit in range(8) if ins_ok[bit] != "1" or op_ready[bit] != "1"}
                 continue
-            match = RUN.match(line)
-            if match:
-                cycle, stream, length = (int(value) for value in match.groups())
+            if line.startswith("TRACE"):
+                match = RUN.match(line)
+                if not match:
+                    raise ValueError(f"{path}: unparsed trace line: {line}")
+                cycle, stream, length, tile = (int(value) for value in match.groups())
                 start = cycle - length + 1
                 runs[(stream, start)] = max(runs.get((stream, start), 0), length)
+                tiles.setdefault((stream, start), set()).add(tile)
                 continue
             match = LONGEST.search(line)
             if match:
                 reported.append(max(int(value) for value in match.group(1).split()))
     if not reported:
         raise ValueError(f"{path}: no line of longest ready-low runs; not a steady window's log")
-    problems = []
-    if reported[0] > 7 and not runs:
+    if reported[0] > BOUND and not runs:
         problems.append(f"the bench reports a run of {reported[0]} cycles, and the log traces none: "
                         "was the probe applied?")
     rows = []
     for (stream, start), length in sorted(runs.items(), key=lambda item: (item[0][1], item[0][0])):
         end = start + length - 1
-        lows = [cycle for cycle in low_cycles if start - 2 <= cycle <= end]
+        if len(tiles[(stream, start)]) != 1:
+            problems.append(f"ins{stream}_ready low from cycle {start}: the run's lines name tiles "
+                            f"{sorted(tiles[(stream, start)])}")
+            continue
+        tile = next(iter(tiles[(stream, start)]))
+        window = [cycle for cycle in low_tiles if start - LOOKBACK <= cycle <= end]
+        lows = [cycle for cycle in window if tile in low_tiles[cycle]]
+        others = [cycle for cycle in window if low_tiles[cycle] - {tile}]
         last = max(lows) if lows else None
-        explained = last is not None and end - last <= 9
-        rows.append((stream, start, end, length, len(lows), last, explained))
+        explained = last is not None and end - last <= LOOKBACK + BOUND
+        rows.append((stream, start, end, length, tile, len(lows), len(others), last, explained))
         if not explained:
-            problems.append(f"ins{stream}_ready low from cycle {start} to {end} ({length} cycles) "
-                            + ("with every tile's sts_ins_ok and op_ready high" if last is None
-                               else f"{end - last} cycles after the last low flag at cycle {last}"))
+            problems.append(f"ins{stream}_ready low from cycle {start} to {end} ({length} cycles), head at tile {tile}, "
+                            + (f"with that tile's sts_ins_ok and op_ready high from {LOOKBACK} cycles before"
+                               if last is None else f"{end - last} cycles after its last low flag at cycle {last}"))
     return rows, problems
 
 
@@ -81,13 +98,15 @@ def main():
             failed = True
             continue
         print(f"{path}: {len(rows)} runs past 7 cycles")
-        for stream, start, end, length, lows, last, explained in rows:
-            print(f"  ins{stream}_ready low cycles {start} to {end} ({length}): {lows} cycles with a low flag "
-                  f"from 2 before, last at {last}, {'explained' if explained else 'NOT explained'}")
+        for stream, start, end, length, tile, lows, others, last, explained in rows:
+            print(f"  ins{stream}_ready low cycles {start} to {end} ({length}), head at tile {tile}: {lows} cycles "
+                  f"with its flag low from {LOOKBACK} before, last at {last}; {others} cycles with another tile's "
+                  f"low; {'explained' if explained else 'NOT explained'}")
         for problem in problems:
             print(f"  FAIL: {problem}")
         failed = failed or bool(problems)
-    print("ready-low trace: " + ("FAIL" if failed else "every run past 7 cycles follows a low sts_ins_ok or op_ready"))
+    print("ready-low trace: " + ("FAIL" if failed else
+          "every run past 7 cycles follows a low sts_ins_ok or op_ready at the tile that its head targets"))
     return 1 if failed else 0
 
 

@@ -178,8 +178,9 @@ seed-sweep-signoff: $(if $(GRADE),eco-src)
 	$(SWEEP) --binary $(SWEEP_BUILD)/bench/bench/obj/bench --out $(SWEEP_BUILD)/verilator
 
 # Runs of insN_ready low past 7 cycles in the random_vertices run, traced in a probe copy of the
-# bench that prints the tiles' sts_ins_ok and op_ready (tests/probes/ready_low.patch), at seeds
-# whose simulator runs show such runs (run Sustained random vertices)
+# bench that prints the tiles' sts_ins_ok and op_ready and the tile that each stalled stream's
+# head targets (tests/probes/ready_low.patch), at seeds whose simulator runs show such runs
+# (runs Sustained random vertices and Ready bound condition)
 .PHONY: probe-ready-low probe-ready-low-case
 PROBE_SEEDS ?= 40,55
 probe-ready-low: SIM_THREADS := 1
@@ -189,7 +190,8 @@ probe-ready-low: $(if $(GRADE),eco-src)
 		--out $(SWEEP_BUILD)/probe_ready_low
 	python3 scripts/ready_low_trace.py $(SWEEP_BUILD)/probe_ready_low/seed_*.log
 
-# A traced run with every flag high must be refused
+# Traced runs outside the bound's condition must be refused, and runs inside it passed
 probe-ready-low-case:
 	! python3 scripts/ready_low_trace.py tests/cases/ready_low_unexplained.log
 	@echo "The trace refused bad case ready_low_unexplained as expected"
+	python3 scripts/ready_low_trace.py tests/cases/ready_low_explained.log
