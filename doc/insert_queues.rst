@@ -310,9 +310,10 @@ change. In section Insert streams, the stream waits, with its ready low once the
 skid buffer is full, while its oldest insert cannot be written to its tile's
 queue. That is the case while the queue is full, and also while the queue has
 fewer free entries than there are streams whose oldest inserts target it. While
-the tile's sts_ins_ok and op_ready stay high, ready is low for at most 7 cycles
-in a row, and a stream that keeps presenting inserts for one tile has one taken
-in every 8 cycles at least. While the tile's sts_ins_ok is low, ready can stay
+the tile's sts_ins_ok and op_ready stay high at its ports from four cycles before
+the first cycle with ready low, ready is low for at most 7 cycles in a row, and a
+stream that keeps presenting inserts for one tile has one taken in every 8
+cycles at least. While the tile's sts_ins_ok is low, ready can stay
 low throughout, and it can stay low until the 10th cycle after the one in which
 sts_ins_ok rises at the tile's port. The dispatcher sees the rise two cycles
 later, and the queue may then free one entry every second cycle for the four

@@ -408,14 +408,18 @@ power state is ON and the stream's two-entry skid buffer has room. The stream
 waits, with its ready low once the skid buffer is full, while its oldest insert
 cannot be written to its tile's insert queue. That is the case while the queue
 is full, and also while the queue has fewer free entries than there are streams
-whose oldest inserts target it. While the tile's sts_ins_ok and op_ready stay
-high, from two cycles before, ready is low for at most 7 cycles in a row, and a stream that keeps
-presenting inserts for one tile has one taken in every 8 cycles at least. While
-the tile's sts_ins_ok is low, ready can stay low throughout, and it can stay low
-until the 10th cycle after the one in which sts_ins_ok rises at the tile's port.
-The dispatcher sees the rise two cycles later, and the queue may then free one
-entry every second cycle for the four waiting heads. Each vertex always goes to the same
-tile, and the four vertices that share vertex[17:2] go to four different tiles.
+whose oldest inserts target it. The dispatcher sees the tile's sts_ins_ok and
+op_ready two cycles after they leave the tile's ports. While both stay high at
+the ports from four cycles before the first cycle with ready low, ready is low
+for at most 7 cycles in a row, and a stream that keeps presenting inserts for
+one tile has one taken in every 8 cycles at least. One low cycle that the
+dispatcher sees in the two cycles before the run lets the tile yield to an
+extract, after which ready can stay low for 8 or 9 cycles. While the tile's
+sts_ins_ok is low, ready can stay low throughout, and it can stay low until the
+10th cycle after the one in which sts_ins_ok rises at the tile's port. The
+dispatcher sees the rise two cycles later, and the queue may then free one entry
+every second cycle for the four waiting heads. Each vertex always goes to the
+same tile, and the four vertices that share vertex[17:2] go to four different tiles.
 An insert presented while the power state is DRAIN cancels the sleep, and one
 presented in OFF starts a wake (see Power states).
 

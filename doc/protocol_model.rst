@@ -559,10 +559,12 @@ The plan's bounds hold while sts_ins_ok and op_ready stay high, so the model
 counts a wait against 16 only if the dispatcher saw the tile able to take
 inserts in every cycle after the write. It counts a run of insN_ready low
 against 7 only if the dispatcher saw the head's tile able to take inserts in
-every cycle of the run and in the two cycles before it. The two cycles before
-the run are needed. A cycle in which the dispatcher sees sts_ins_ok low leaves
-the deferral flag clear, so the tile may yield to an extract in the next cycle,
-and it then goes two cycles without an insert. Judged on its own cycles alone, a
+every cycle of the run and in the two cycles before it. The dispatcher sees the
+flags two cycles after they leave the tile, so at the tile's ports that is from
+four cycles before the run. The two cycles before the run are needed. A cycle in
+which the dispatcher sees sts_ins_ok low leaves the deferral flag clear, so the
+tile may yield to an extract in the next cycle, and it then goes two cycles
+without an insert. Judged on its own cycles alone, a
 run reached 9 cycles in the hot case over 400 cycles, against 7 with the two
 cycles included (run steering checks). The random_vertices check of 7 cycles
 that the plan gives the top bench takes no account of sts_ins_ok. In run window

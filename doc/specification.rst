@@ -325,14 +325,19 @@ hold:
      - At most 4T inserts are written in T cycles and at most 64 were queued
        before, so at most 4T + 64 of the 8T tile cycles take an insert.
 
-The bounds need sts_ins_ok and op_ready high from two cycles before the first
-cycle counted. A low cycle just before clears the deferral flag, and the
-reference model then shows runs of 8 and 9 cycles with ready low (Spill and
-refill protocol model, section Top steering model). The top bench's
-random_vertices run checks 7 cycles without that condition. Over its sustained
-window it shows longer runs at a quarter of the seeds at 850 MHz, each of those
-traced in the project's simulator coming with some tile's sts_ins_ok low (run
-Sustained random vertices).
+The dispatcher sees sts_ins_ok and op_ready two cycles after they leave the
+tile, through the notch and relay registers, and the bounds need it to see them
+high from two cycles before the first cycle counted. At the tile's ports the
+bounds therefore need the flags high from four cycles before the first cycle
+counted; for the ready bound, from four cycles before the first cycle with
+ready low. A cycle that the dispatcher sees low in those two cycles clears the
+deferral flag, and the reference model then shows runs of 8 and 9 cycles with
+ready low (Spill and refill protocol model, section Top steering model). The
+top bench's random_vertices run checks 7 cycles without that condition. Over its
+sustained window it shows longer runs at a quarter of the seeds at 850 MHz.
+Traced in the project's simulator over seeds 1 to 64, each of them came with
+sts_ins_ok low inside the run at the tile that the stalled stream's oldest
+insert targets (run Ready bound condition).
 
 Hubs and relays
 ---------------

@@ -1009,7 +1009,8 @@ class TopSteering:
                 self._close_ready_run(stream)
             else:
                 # Excuse a run in which the dispatcher saw the head's tile unable to take inserts, or in the
-                # two cycles before it, because one such cycle just before the run can hold back a free entry
+                # two cycles before it, because one such cycle just before the run can hold back a free entry;
+                # with the two status registers that is from four cycles before the run at the tile's ports
                 self.ready_run[stream] += 1
                 if self.last_low[heads[stream].tile] > cycle - self.ready_run[stream] - self.ready_lookback:
                     self.run_excused[stream] = True

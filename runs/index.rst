@@ -265,6 +265,17 @@ written by the sign-off command (signoff run with --record), not by hand.
      - \-
      - \-
 
+   * - `Ready bound condition`_
+     - pqs_top and pqs_top_1000
+     - RTL bench probe over seeds 1 to 64; bounding-box checks of the three tops tried again
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 .. include:: tile_first_synthesis.rst
 .. include:: tile_first_placement.rst
 .. include:: top_first_placement.rst
@@ -289,3 +300,4 @@ written by the sign-off command (signoff run with --record), not by hand.
 .. include:: grade_mutant_trace.rst
 .. include:: grade_spares.rst
 .. include:: sustained_random_vertices.rst
+.. include:: ready_bound_condition.rst

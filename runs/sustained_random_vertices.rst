@@ -137,7 +137,8 @@ tile's sts_ins_ok low in the run or the two cycles before it, and ended within 9
 last such cycle. The trace reads any tile's flags, not only those of the tile that the stalled
 stream's head targets, so these runs are consistent with the bound and not proven to follow it.
 The run of 38 cycles in the sign-off command's build (seed 63) was not traced, since the probe
-runs in the project's simulator, which draws another sequence from that seed.
+runs in the project's simulator, which draws another sequence from that seed. Run Ready bound
+condition traced the same runs again, reading the flags of each stalled stream's target tile.
 
 Prefill status check
 --------------------

@@ -101,13 +101,16 @@ read that every core reset issues.
     at 8 threads an earlier layout of the series ended 3 gcells over.
   - The 375 hold buffers behind the input ports, the long nets between the hubs and the port
     trees on the top edge follow from the port budgets and the floorplan and were left.
-  - The top bench fails any run of insN_ready low past 7 cycles, without the specification's
-    condition that sts_ins_ok and op_ready were high from two cycles before (section Dispatcher
-    and credits). Over the sustained window the check fails at 14 of 64 seeds at 1.176 ns (runs
-    up to 38 cycles, sign-off's bench build) and at 6 of 64 at 1.000 ns; seed 1, which sign-off
-    runs, passes. Traced at seeds 1 to 64 in the project's simulator, every run past 7 cycles
-    came with some tile's sts_ins_ok low, which reads any tile's flag and not only the stalled
-    stream's target (run Sustained random vertices).
+  - The top bench fails any run of insN_ready low past 7 cycles, without the interface's
+    condition that the target tile's sts_ins_ok and op_ready were high at its ports from four
+    cycles before (Sapele-PQS Interface, section Insert streams). Over the sustained window the
+    check fails at 14 of 64 seeds at 1.176 ns (runs up to 38 cycles, sign-off's bench build)
+    and at 6 of 64 at 1.000 ns; seed 1, which sign-off runs, passes. Traced at seeds 1 to 64 in
+    the project's simulator, each of the 38 runs past 7 cycles at 1.176 ns and 17 at 1.000 ns
+    came with sts_ins_ok low inside the run at the tile that the stalled stream's oldest insert
+    targets, and ended at most 7 cycles after the last low cycle (run Ready bound condition).
+    The 38-cycle run of sign-off's bench build (seed 63) was not traced, since the probe runs
+    in the project's simulator, which draws another sequence from that seed.
   - The bench's tile status check after the prefill races the extract FIFOs' drain (run Grade
     mutant trace) and fails the clean design at 1.176 ns at some seeds: seed 2 in sign-off's
     bench build and seed 32 in the project's simulator (run Sustained random vertices).
@@ -276,7 +279,7 @@ the project's sign-off and is not part of this repository.
 | `make checks`, `make sim-scan sim-xcheck sim-powerdown`, `make flat-timing` | the project's own checks of what sign-off does not judge, among them the notch check that stands in for the two bounding-box checks |
 | `make pictures`, `make top-ir-map` | the layout pictures and the drop map of a supply in `doc/images/` |
 | `make GRADE=_1000 check-spares` | the spare check of the 1 GHz grade's tile and top on their final layouts (`make check-spares-case` for its bad cases) |
-| `make seed-sweep`, `make seed-sweep-signoff`, `make probe-ready-low` (each with `GRADE=_1000` too), `make steering-depth` | the top bench's random_vertices run over seeds 1 to 64 in the project's simulator and in the sign-off command's bench build, the trace of its ready-low runs, and the reference model's sustained window at three queue depths (run Sustained random vertices) |
+| `make seed-sweep`, `make seed-sweep-signoff`, `make probe-ready-low` (each with `GRADE=_1000` too), `make steering-depth` | the top bench's random_vertices run over seeds 1 to 64 in the project's simulator and in the sign-off command's bench build, the trace of its ready-low runs against the target tile's flags (`make probe-ready-low-case` for its bad and good cases), and the reference model's sustained window at three queue depths (runs Sustained random vertices and Ready bound condition) |
 | `make top-buffer-report` | the cells that the top's layout adds to its synthesized netlist, by stage and by the paths and nets that needed them |
 
 Items that are not met yet stand in `signoff/pending` with their figures.
